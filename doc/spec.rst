@@ -1,0 +1,383 @@
+Kunene-RTI specification
+========================
+
+Kunene-RTI tests rays against triangles for one shader core of the GPU. The
+core launches rays into a store of 256 resident rays (eight warps of 32).
+Traversal sends node results, each naming a warp, a mask of its active rays and
+a leaf of up to 16 triangles that the triangle stream has written into a
+staging buffer. A compactor packs the active rays into batches, two test lanes
+run the watertight ray-triangle test in IEEE FP32, a shared reciprocal turns
+each hit into a distance, and the hit update keeps the closest hit of every
+ray. When a warp's last node result retires, its 32 hit records go back to the
+core in lane order.
+
+The block is an ASAP7 hard macro clocked at 1.0 GHz. The GPU places 48 copies
+in rows of four, and each copy passes both input streams on to its east
+neighbour. What you see at the ports and registers is given in
+:doc:`interface`. The review of the plan is kept in :doc:`design_review`.
+
+Function
+--------
+
+Each ray carries an origin, the shear constants and axis permutation of the
+watertight test, and a maximum distance ``tmax``. A test of ray and triangle
+gives a hit or a miss. A hit carries the numerator ``T'`` and the denominator
+``det'`` of the distance, and the distance is ``t = T' x (1/det')``.
+
+A ray's record holds the closest hit seen since the ray was launched, as
+``{triangle index, distance}``. A new hit replaces the record when
+``{distance[30:0], index}`` of the new hit is smaller, as one unsigned 63-bit
+number, than that of the record. Distances are never negative apart from
+``-0.0``, so the compare orders hits by distance and then by the lower index.
+A ray with no hit returns distance ``+inf`` (``0x7F800000``) and index
+``0xFFFFFFFF``.
+
+The result does not depend on the order in which tests complete, because the
+compare is a total order on the key. The only exception is two hits with equal
+keys and different sign bits of a zero distance, which needs the same triangle
+index twice with opposite orientations. The record then keeps the first one
+written.
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+Every addition, subtraction and multiplication follows IEEE 754 binary32 with
+these rules, which the reference model in ``model/`` implements bit for bit.
+
+* Subnormal inputs are taken as zero of the same sign.
+* The result is rounded to nearest, ties to even, with an unbounded exponent.
+  If the rounded result's biased exponent is below 1, the result is zero with
+  the sign of the exact result. Above 254 it is infinity with that sign.
+* An exact zero sum is ``+0``, except that ``(-0) + (-0)`` is ``-0``.
+* A product's sign is the exclusive OR of the operands' signs, zero and
+  infinity included.
+* ``inf - inf``, ``0 x inf`` and every operation with a NaN operand give
+  ``0x7FC00000``.
+* Comparisons are IEEE ordered comparisons: ``-0`` equals ``+0``, and a NaN
+  makes every comparison false.
+
+Watertight test
+~~~~~~~~~~~~~~~
+
+The test is the division-free form of the watertight test. Each line below is
+one FP32 operation, and the order of the operands is part of the
+specification, because it decides the rounding. ``A_``, ``B_`` and ``C_`` are
+the vertices translated to the ray origin, and an axis index of 3 is taken as
+2.
+
+.. code-block:: text
+
+   A_ = (A.x - O.x, A.y - O.y, A.z - O.z)       likewise B_ and C_
+   Ax = A_[kx] - Sx * A_[kz]      Ay = A_[ky] - Sy * A_[kz]
+   Bx = B_[kx] - Sx * B_[kz]      By = B_[ky] - Sy * B_[kz]
+   Cx = C_[kx] - Sx * C_[kz]      Cy = C_[ky] - Sy * C_[kz]
+   U  = Cx * By - Cy * Bx
+   V  = Ax * Cy - Ay * Cx
+   W  = Bx * Ay - By * Ax
+   Az = Sz * A_[kz]     Bz = Sz * B_[kz]     Cz = Sz * C_[kz]
+   det = (U + V) + W
+   T   = (U * Az + V * Bz) + W * Cz
+   det' = |det|
+   T'   = T with its sign bit inverted when det is negative
+   bound = tmax * det'
+
+That is 19 multiplications and 22 additions or subtractions. The culling mode
+comes from the ``CTRL`` register.
+
+.. list-table:: Culling modes
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - The triangle is culled when
+   * - 0, 3
+     - none
+     - some of U, V, W are below zero and some are above zero
+   * - 1
+     - back faces
+     - any of U, V, W is below zero
+   * - 2
+     - front faces
+     - any of U, V, W is above zero
+
+A test hits when the triangle is not culled and ``det' > 0``, ``T' >= 0`` and
+``T' <= bound``. A NaN anywhere therefore gives a miss. Note that this differs
+from the published software form of the test, which rejects with the
+negated conditions and so takes a NaN determinant as a hit. The test has no
+double-precision fallback for edges that evaluate to exactly zero.
+
+Reciprocal
+~~~~~~~~~~
+
+The distance needs ``1/det'`` for a positive normal ``det'`` or ``+inf``. The
+reciprocal is evaluated without range reduction of the mantissa, from minimax
+quadratics over 128 uniform segments in Horner form with fixed-point
+coefficients, as the reference document *Elementary Function Evaluation
+without Range Reduction* describes (sections "Polynomial approximation" and
+"Architecture").
+
+Let ``e`` be the biased exponent of ``det'`` and ``f`` its 23-bit fraction, so
+that the mantissa is ``m = 1.f``. The top seven fraction bits ``f[22:16]``
+select the segment, and the remaining sixteen bits ``x = f[15:0]`` are the
+argument within it. The polynomial approximates ``2^26 x 2/m``.
+
+.. code-block:: text
+
+   t1 = (x * c2) >> 16
+   t2 = c1 - t1
+   t3 = (x * t2) >> 16
+   p  = c0 - t3
+   r  = (p + 4) >> 3,  clamped to 2^24 - 1
+
+The result has sign 0, biased exponent ``253 - e`` and fraction ``r[22:0]``.
+Three cases are handled apart:
+
+* ``e = 255`` (``det' = +inf``): the reciprocal is ``+0``.
+* ``f = 0``: the reciprocal is exact, with biased exponent ``254 - e`` and
+  fraction 0.
+* A biased exponent below 1 gives ``+0``.
+
+The distance is then one FP32 multiplication ``t = T' x recip`` with the rules
+above. ``T' = 0`` gives ``t = 0`` with the sign of ``T'``. A large ``T'`` with a
+small ``det'`` can overflow to ``+inf``, which still compares below the no-hit
+record of a ray unless its index is ``0xFFFFFFFF``.
+
+The coefficient table is generated by ``scripts/gen_recip_table.py`` from a
+Remez fit on each segment, and is listed in :doc:`recip_table`.
+
+Units and pipeline
+------------------
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``stream_pipe``
+     - Two register stages per stream, the input stage at the west edge and
+       the output stage at the east edge, with no reset. Captures the beats
+       whose core field equals ``core_id`` from the input stage.
+   * - ``node_queue``
+     - Eight-entry queue of this copy's node results. An entry is freed, with
+       a ``credit_node`` pulse, once the compactor has taken all its lanes.
+   * - ``tri_staging``
+     - Writes captured triangles at their slot in both staging banks and sets
+       the slot's full bit. Frees slots when their node result retires and
+       returns one ``credit_tri`` pulse per slot, at most one every second
+       cycle.
+   * - ``ray_store``
+     - Launch capture, the four ray banks and the warp states.
+   * - ``compactor``
+     - Takes the active lanes of queued node results in order and packs them
+       into dense batches of eight slots, each holding lanes of at most four
+       node results. It takes no node result of a warp that is not active.
+   * - ``dispatcher``
+     - Issues one test for every batch slot and every triangle of its leaf,
+       once the triangle's slot is full, and loads each lane's next operands
+       into a one-deep buffer while the lane runs its current test.
+   * - ``test_lane``
+     - The watertight test, one start every 10 cycles (``LANES`` copies).
+   * - ``recip_unit``
+     - The shared reciprocal and the distance multiplication, one start per
+       cycle with a round-robin grant between lanes.
+   * - ``hit_update``
+     - Read, compare and write of hit records with forwarding, the two hit
+       banks and the 256 record valid bits.
+   * - ``retire``
+     - Sixteen-entry table of node results in flight, indexed by node tag.
+       Retires them in order, frees their staging slots and starts the drain
+       of a warp on its end-of-warp node result.
+   * - ``drain``
+     - Reads a warp's 32 records in lane order and sends them four per beat.
+   * - ``axi_regs``
+     - AXI4-Lite slave, control register, counters and the crossings between
+       the clocks.
+
+Test lane
+~~~~~~~~~
+
+A lane holds two FP32 multiply pipes and three FP32 add pipes, each four
+stages deep. The 19 multiplications need 19 of the 20 multiply slots and the
+22 additions 22 of the 30 add slots in a window of 10 cycles, so a static
+modulo schedule with an initiation interval of 10 fits. The longest dependency
+chain is eight operations (translate, shear product, shear difference, edge
+product, edge difference, the two additions of the determinant and the bound
+product), which sets the latency of about 40 cycles, so four tests are in
+flight in each lane.
+
+Every lane takes a new test in the same cycle of a 10-cycle frame that starts
+when the core reset ends. A start that finds no operands is lost, because the
+schedule cannot slip. With two lanes the block therefore sustains at most one
+test every 5 cycles, with no slack.
+
+Throughput
+~~~~~~~~~~
+
+The dispatcher fills a lane's operand buffer a whole test ahead, with one read
+of the ray's bank and one read of both staging banks. A triangle beat takes both
+staging banks for a cycle and wins over reads, and the producer leaves at least
+one cycle between two triangle beats for the same copy, so at least five of the
+ten cycles of a frame are free for the two triangle reads that the lanes need.
+
+The retire table keeps 16 node results in flight. A node result with one test
+retires about 65 cycles after it is taken, and at one test per 5 cycles 13 node
+results are then in flight, so the table covers the worst case of one test per
+node result.
+
+Ordering
+~~~~~~~~
+
+A warp is loaded by exactly 32 launches and becomes active when the last one is
+written. The compactor takes a node result only when its warp is active. A
+launch for a warp that is active or draining waits until the warp's drain has
+sent its last beat. A node result may arrive before its triangles, and a test
+waits for its slot's full bit. A test is complete at its hit-bank write for a
+hit, or when it leaves the lane for a miss, and node results retire in the
+order the compactor took them. The drain of a warp starts when its end-of-warp
+node result retires, so every hit of the load has been written by then.
+
+Memories
+--------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Use
+     - Organization
+   * - fakeram7_64x256 (1RW)
+     - ``u_ray_bank0`` to ``u_ray_bank3``
+     - resident rays, 230 bits used
+     - bank ``lane[1:0]``, row ``{warp, lane[4:2]}``
+   * - fakeram7_64x256 (1RW)
+     - ``u_tri_bank0``, ``u_tri_bank1``
+     - triangle staging, 320 bits used
+     - row = staging slot, bits 255:0 in bank 0 and 319:256 in bank 1
+   * - fakeregfile_128x64 (1R1W)
+     - ``u_hit_bank0``, ``u_hit_bank1``
+     - hit records ``{index, distance}``
+     - bank ``lane[0]``, row ``{warp, lane[4:1]}``
+
+Every macro sits behind a wrapper (``sram_64x256`` and ``regfile_128x64``).
+The simulation models in ``rtl/models`` have the kit's pins, read one cycle
+after the address edge, and return the old data when one edge reads and writes
+the same row. The kit ships no model that fits.
+
+Ray and staging reads take three cycles from the request: the address is
+registered next to the macro, the macro reads, and the read data is registered
+next to the macro before it travels. Test reads of a ray bank win over a launch
+write, which waits a cycle. A triangle beat wins over a test read of the staging
+banks, which retries the next cycle.
+
+The hit update presents the address of a record in cycle 0 and compares the
+macro's read data in cycle 1, with the record that was written at the end of
+cycle 0 forwarded when it belongs to the same ray. It writes the winner at the
+end of cycle 1. The forward is needed because the register file returns old
+data when a read and a write of one row share a clock edge. The drain reads the
+hit banks in cycles in which the update does not. A valid bit per ray, cleared
+at launch and set by a record write, marks the records that hold a hit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 1.0 GHz
+     - the whole datapath and every unit but the register file
+   * - ``s_axi_aclk``
+     - 500 MHz
+     - the AXI4-Lite slave and the control register, asynchronous to the core
+
+In the ``shift`` mode both clocks run at 100 MHz from the same tester edge and
+``scan_en`` is high. Eight scan chains are stitched in the layout, seven on
+``core_clk`` and one on ``s_axi_aclk``.
+
+Each reset pin passes through a two-flop synchronizer of its own clock for both
+assertion and release. A domain is in reset while its synchronizer's output is
+asserted, and every control register takes that output as a synchronous reset.
+Datapath registers have no reset. The handshake outputs of the ports
+(``launch_ready``, ``result_valid``, ``credit_tri``, ``credit_node``, and the
+AXI ready and valid outputs) are gated by the synchronized reset of their
+domain, so no port takes or offers a transfer while the logic behind it is in
+reset.
+
+A core reset alone clears the warp states, the queues, the retire table, the
+full bits, the lanes' valid bits and the counters. The stream stages keep
+forwarding beats to the copies east of this one. For 16 core cycles after the
+core reset ends the block ignores beats addressed to it, which covers a beat
+that was sent just before the reset and was still crossing the row. It then
+returns 64 ``credit_tri`` pulses and 8 ``credit_node`` pulses, one every second
+cycle.
+
+A fabric reset alone clears the control register to its reset value and the
+fabric side of the counter handshake, and leaves the counts alone. A counter
+read after it returns the live count.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it must cover
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - 2 cycles of the synchronizer, then the fabric side seeing the core
+       reset through its own synchronizer and dropping a pending counter
+       request (3 ``s_axi_aclk`` cycles, 6 core cycles), and the dropped
+       request reaching the core side (2 cycles), with a margin of two
+       times for clock drift
+   * - ``s_axi_aresetn``
+     - 8 ``s_axi_aclk`` cycles
+     - 2 cycles of the synchronizer and the dropped counter request reaching
+       the core side, which then lowers its acknowledge
+
+Both resets may be asserted together or apart, in any phase of the other
+clock. The credit pulses that the block can send in the two cycles before its
+synchronizer asserts are ignored by the producer, because the producer holds
+its credit counts at zero from the moment it lowers ``core_rst_n`` until it
+raises it again.
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow of the plan. The six 64x256 macros stand in
+two columns against the west and east edges with their pins facing the
+centre. The west column holds ``u_tri_bank0``, ``u_tri_bank1`` and
+``u_ray_bank0`` from north to south, and the east column ``u_ray_bank3``,
+``u_ray_bank2`` and ``u_ray_bank1``. The lanes, the reciprocal and the hit
+update fill the centre where the six read buses meet, and the two hit banks
+sit in the centre near the south edge, beside the hit update and the drain.
+The launch and result registers line the south edge, and the register file
+sits at the north edge under the AXI pins.
+
+The stream pins stand in one band on the west and east edges at equal offsets
+on M6, over the middle macros, because the macros block M1 to M4. The input
+stage sits just inside the west column and the output stage just inside the
+east column, so the register-to-register crossing of the full width has a
+whole cycle and each side of the block keeps its 500 ps.
+
+Signals route on M1 to M7. Every third M7 track is kept free for the cluster's
+north-south buses by routing blockages, and the LEF abstract leaves those
+tracks free. The power grid uses the M1 and M2 rails, M5 vertical and M6
+horizontal straps, and M7 vertical straps on the unreserved tracks as the
+block's supply pins. The straps cross the macros so that their M4 supply pins
+reach the grid.
+
+The sizes are derived in ``runs/`` from the first synthesis, and the outline
+is sized on the netlist with scan flops so that cells and macros fill 52% of
+the core. A column of three macros needs 3 x 46.8 + 2 x 2 = 144.4 um of core
+height. If the derived height is less, the third macro of each column moves
+to the south edge.
+
+``core_clk`` enters at the north edge, and its tree uses LVT buffers on M5 and
+M6. The SRAM clock pins are taken off the tree while it is built and tapped one
+level above the register leaves, so that they lead the registers by 25 to 50 ps.
+That lead gives hold margin at the macro inputs and read time at the macro
+outputs. The insertion delay must stay within 350 ps at SS, because neighbours
+trade streams every cycle. ``s_axi_aclk`` gets a small tree at the north edge.
