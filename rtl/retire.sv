@@ -39,6 +39,10 @@ module retire #(
 
   logic allocate;
   logic retire_head;
+  logic [127:0] head_span;
+  logic [63:0]  head_range;
+  logic         head_slots_full;
+  logic         head_moved;
 
   assign alloc_ready = !busy[tail];
   assign alloc_tag = tail;
@@ -49,11 +53,6 @@ module retire #(
   // A node result without tests could otherwise free slots that its late
   // triangles then mark full. The check is registered, so it is skipped for
   // the cycle after the head moves or an empty table takes a new head.
-  logic [127:0] head_span;
-  logic [63:0]  head_range;
-  logic         head_slots_full;
-  logic         head_moved;
-
   assign head_span = {64'd0, (64'd1 << entry_count[head]) - 64'd1} << entry_first[head];
   assign head_range = head_span[63:0] | head_span[127:64];
 
