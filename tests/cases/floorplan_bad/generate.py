@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a floorplan that breaks every rule of scripts/check_floorplan.py."""
+"""Write a floorplan that breaks most rules of the floorplan check."""
 
 import os
 import sys

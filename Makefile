@@ -1,0 +1,109 @@
+# Kunene-RTI build
+
+TOP := kunene_rti
+LANES ?= 2
+BUILD ?= build
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+UNITS ?= stream_pipe node_queue tri_staging ray_store compactor dispatcher \
+	test_lane recip_unit hit_update retire drain axi_regs
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+export BUILD_DIR := $(abspath $(BUILD))
+export PLATFORM_DIR LANES
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES := $(filter-out +% -%,$(shell grep -v -E '^\s*(//|\#|$$)' $(RTL_LIST) 2>/dev/null))
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl
+
+# Stage order
+# Each layout stage opens the database of the one before and saves its own.
+STAGES := floorplan pins pdn reserve scan place
+input_floorplan := $(BUILD)/synth/$(TOP).v
+input_pins := $(BUILD)/floorplan/$(TOP).odb
+input_pdn := $(BUILD)/pins/$(TOP).odb
+input_reserve := $(BUILD)/pdn/$(TOP).odb
+input_scan := $(BUILD)/reserve/$(TOP).odb
+input_place := $(BUILD)/scan/$(TOP).odb
+script_floorplan := flow/floorplan.tcl
+script_pins := flow/pins.tcl
+script_pdn := flow/pdn.tcl
+script_reserve := flow/m7_reserve.tcl
+script_scan := flow/scan_swap.tcl
+script_place := flow/place.tcl
+
+all: place
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/scan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# Stamp each stage by the content of its inputs
+# A stamp is rewritten only when the sum of its inputs changes, so a stage
+# reruns when a script, a setting or the stage before it changes, not when a
+# file is merely touched.
+$(BUILD)/stamps/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_LIST) $(RTL_FILES) \
+	flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SYNTH_VERSION) LANES=$(LANES) UNITS=$(UNITS) EFFORT=$(SYNTH_EFFORT)"; \
+	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(PNR_VERSION) LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesize
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth.sum
+	@echo "synth: LANES=$(LANES)"
+	@mkdir -p $(@D)
+	DESIGN_TOP=$(TOP) SYNTH_DIR=$(BUILD_DIR)/synth RTL_FILELIST=$(RTL_LIST) \
+	SYNTH_UNITS="$(UNITS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) SDC_FUNC=flow/kunene_rti.func.sdc \
+	$(SYNTH) 2>&1 | tee $(BUILD)/synth/synth.log
+	@cat $(BUILD)/synth/units.rpt
+
+# Run a layout stage
+$(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb: $(BUILD)/stamps/%.sum
+	@echo "$*: $(script_$*)"
+	@mkdir -p $(@D)
+	$(PNR) $(script_$*) 2>&1 | tee $(BUILD)/$*/$*.log
+
+# Check the floorplan and the scan targets
+# The check must also fail, with its own verdict, on a floorplan that breaks
+# each rule.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan: $(BUILD)/place/$(TOP).odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --floorplan $(BUILD)/scan/$(TOP).def --placed $(BUILD)/place/$(TOP).def --lanes $(LANES)
+	@echo "check-floorplan: the bad case must fail"
+	python3 scripts/check_floorplan.py --settings $(BAD_CASE)/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --floorplan $(BAD_CASE)/bad.def --placed $(BAD_CASE)/bad.def --lanes 2; test $$? -eq 1
+	@echo "check-floorplan: passed"
+
+# Estimate congestion by a global route
+congestion: $(BUILD)/place/$(TOP).odb
+	$(PNR) flow/route_estimate.tcl 2>&1 | tee $(BUILD)/place/route_estimate.log
+
+# Check constraints, supplies and macros of the placed design
+check-place: $(BUILD)/place/$(TOP).odb
+	$(PNR) flow/check_place.tcl 2>&1 | tee $(BUILD)/place/check_place.log
+
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb ;
+
+# Flow through placement with its checks
+ci-flow: place check-place check-floorplan equiv-place
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow clean FORCE

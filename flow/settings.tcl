@@ -1,0 +1,93 @@
+# Kunene-RTI layout settings
+
+# Design and folders
+set top kunene_rti
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# Technology and cells
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach tag {LVT SLVT} {
+    lappend slow_libs \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_R}
+
+# Outline
+# Cells with scan flops plus macros fill this share of the core, whose width
+# is 1.5 times its height. The die width steps by 1.728 um, a whole number of
+# sites (0.054) and of reserved M7 periods (0.192), so abutted copies keep
+# the M7 pattern. The height steps by two rows so the rails match at the edges.
+set core_utilization 0.52
+set core_aspect 1.5
+set die_width_step 1.728
+set die_height_step 0.54
+set core_margin_x 1.728
+set core_margin_y 1.62
+
+# Outline tolerances
+# Snapping moves a width near 240 um by up to 0.86 um (0.4%) and a height
+# near 160 um by up to 0.27 um (0.2%), so the utilization lands within half
+# a point of its target and the aspect within 1%.
+set utilization_tolerance 0.005
+set aspect_tolerance 0.01
+
+# Macros
+# A column needs 3 x 46.8 + 2 x 2 = 144.4 um and keeps 2 um from the north
+# and south edges of the core, so a core under 148.4 um moves the third macro
+# of each column to the south edge. The hit banks face each other across a
+# channel that holds the compare logic of the hit update.
+set sram_master fakeram7_64x256
+set regfile_master fakeregfile_128x64
+set macro_spacing 2.0
+set macro_edge_margin 2.0
+set macro_halo 2.0
+set west_column {u_tri_bank0 u_tri_bank1 u_ray_bank0}
+set east_column {u_ray_bank3 u_ray_bank2 u_ray_bank1}
+set hit_banks {u_hit_bank0 u_hit_bank1}
+set hit_bank_channel 20.0
+
+# Pins
+# Stream pins use every second M6 track, so the 418 pins of one edge span
+# 53.5 um, centred on the middle macro of each column.
+set stream_layer M6
+set stream_track_step 2
+set edge_pin_layer M5
+set pin_depth 0.5
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_width 0.032
+set m7_pitch 5.376
+set m6_m7_cut_pitch 0.078
+
+# Reserved M7 tracks
+set reserved_layer M7
+set reserved_period 3
+set reserved_phase 0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,485 @@
+#!/usr/bin/env python3
+"""Kunene-RTI floorplan and scan check."""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+SRAM = "fakeram7_64x256"
+REGFILE = "fakeregfile_128x64"
+NORTH = ("core_clk", "core_rst_n", "s_axi_", "scan_")
+SOUTH = ("launch_", "result_", "credit_", "core_id")
+STREAM_WEST = ("tri_in_", "node_in_")
+STREAM_EAST = ("tri_out_", "node_out_")
+LAYERS = ["M%d" % index for index in range(1, 8)]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_lef(lef_dir):
+    """Sizes, classes and signal pin centres of every LEF macro."""
+    macros = {}
+    layers = {}
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+        name = layer = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and name is None and len(words) == 2:
+                layer = words[1]
+                layers.setdefault(layer, {})
+            elif layer and name is None and words[0] in ("WIDTH", "SPACING") and len(words) == 3:
+                layers[layer].setdefault(words[0].lower(), float(words[1]))
+            elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+                layer = None
+            elif words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"pins": []}
+            elif name and words[0] == "CLASS":
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif name and pin and words[0] == "RECT":
+                x1, y1, x2, y2 = map(float, words[1:5])
+                macros[name]["pins"].append(((x1 + x2) / 2, (y1 + y2) / 2))
+                pin = None
+            elif name and words[0] == "END" and len(words) == 2 and words[1] == name:
+                name = None
+    return macros, layers
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "tracks": {}, "m7_straps": [], "nets": {},
+              "m7_wires": []}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for match in re.finditer(r"^TRACKS (X|Y) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"][(layer, axis)] = (int(start), int(count), int(step))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "origin": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        name, net, rest = match.groups()
+        if "USE POWER" in rest or "USE GROUND" in rest:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (int(place.group(2)), int(place.group(3))) if place else None,
+        }
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for match in re.finditer(r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                             section.group(1) if section else ""):
+        design["blockages"].append((match.group(1),) + tuple(int(value) for value in match.groups()[1:]))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    for match in re.finditer(r"(?:ROUTED|NEW) M7 (\d+) [^(]*\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                             section.group(1) if section else ""):
+        design["m7_straps"].append((int(match.group(2)), int(match.group(1))))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section.group(1) if section else "", re.M | re.S):
+        name, rest = match.groups()
+        for wire in re.finditer(r"(?:ROUTED|NEW) M7 (?:\d+ )?\( (-?\d+) (-?\d+) (?:-?\d+ )?\) \( \* ", rest):
+            design["m7_wires"].append(int(wire.group(1)))
+        rest = rest.split("+")[0]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, passed, detail):
+        print("%-5s %-24s %s" % ("pass" if passed else "FAIL", name, detail))
+        if not passed:
+            self.failed += 1
+
+
+def core_box(design, settings):
+    units = design["units"]
+    margin_x = round(float(settings["core_margin_x"]) * units)
+    margin_y = round(float(settings["core_margin_y"]) * units)
+    llx, lly, urx, ury = design["die"]
+    return (llx + margin_x, lly + margin_y, urx - margin_x, ury - margin_y)
+
+
+def cell_area(design, lef, units):
+    area = {"cells": 0.0, "macros": 0.0}
+    for component in design["components"].values():
+        macro = lef.get(component["master"])
+        if macro is None or "size" not in macro:
+            continue
+        width, height = macro["size"]
+        if macro.get("class", "").startswith("BLOCK"):
+            area["macros"] += width * height
+        elif "WELLTAP" not in macro.get("class", "") and "ENDCAP" not in macro.get("class", ""):
+            area["cells"] += width * height
+    return area
+
+
+def macro_box(component, lef, units):
+    width, height = lef[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["origin"]
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def pin_side(component, lef):
+    """Edge of the placed macro on which its signal pins lie."""
+    width, height = lef[component["master"]]["size"]
+    pins = lef[component["master"]]["pins"]
+    mean_x = sum(x for x, _ in pins) / len(pins) / width - 0.5
+    mean_y = sum(y for _, y in pins) / len(pins) / height - 0.5
+    if abs(mean_x) >= abs(mean_y):
+        side = "west" if mean_x < 0 else "east"
+    else:
+        side = "south" if mean_y < 0 else "north"
+    flip = {"west": "east", "east": "west", "north": "north", "south": "south"}
+    turn = {"west": "south", "south": "east", "east": "north", "north": "west"}
+    orient = component["orient"]
+    if orient.startswith("F"):
+        side = flip[side]
+        orient = orient[1:]
+    for _ in range({"N": 0, "W": 1, "S": 2, "E": 3}[orient]):
+        side = turn[side]
+    return side
+
+
+def find_macro(design, master, name):
+    pattern = re.compile(r"(^|[./])%s[./]" % re.escape(name))
+    found = [key for key, value in design["components"].items()
+             if value["master"] == master and pattern.search(key.replace("\\", ""))]
+    return found
+
+
+def check_outline(check, design, settings, lef, label):
+    units = design["units"]
+    llx, lly, urx, ury = core_box(design, settings)
+    width = (urx - llx) / units
+    height = (ury - lly) / units
+    area = cell_area(design, lef, units)
+    utilization = (area["cells"] + area["macros"]) / (width * height)
+    target = float(settings["core_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    if label == "floorplan":
+        check.report("utilization", abs(utilization - target) <= tolerance,
+                     "%.2f%% of the %.1f x %.1f um core (cells %.1f um2 with scan flops, macros %.1f um2), target %.0f%%"
+                     % (100 * utilization, width, height, area["cells"], area["macros"], 100 * target))
+        aspect = width / height
+        wanted = float(settings["core_aspect"])
+        check.report("aspect", abs(aspect / wanted - 1) <= float(settings["aspect_tolerance"]),
+                     "core width over height %.3f, target %.3f" % (aspect, wanted))
+    else:
+        print("info  %-24s %.2f%% after placement, cells %.1f um2" % ("utilization", 100 * utilization, area["cells"]))
+
+
+def check_macros(check, design, settings, lef, lanes):
+    units = design["units"]
+    core = core_box(design, settings)
+    llx, lly, urx, ury = core
+    spacing = float(settings["macro_spacing"]) * units
+    west = settings["west_column"].split()
+    east = settings["east_column"].split()
+    hits = settings["hit_banks"].split()
+    wanted = [(SRAM, name) for name in west + east] + [(REGFILE, name) for name in hits]
+    boxes = {}
+    for master, name in wanted:
+        found = find_macro(design, master, name)
+        if len(found) != 1:
+            check.report("macro " + name, False, "%d instances of %s found" % (len(found), master))
+            continue
+        component = design["components"][found[0]]
+        if component["origin"] is None or component["status"] not in ("FIXED", "FIRM"):
+            check.report("macro " + name, False, "not fixed in place")
+            continue
+        boxes[name] = (found[0], component, macro_box(component, lef, units))
+    count = sum(1 for value in design["components"].values()
+                if lef.get(value["master"], {}).get("class", "").startswith("BLOCK"))
+    check.report("macro count", count == len(wanted) and len(boxes) == len(wanted),
+                 "%d macros in the design, %d found by name" % (count, len(boxes)))
+
+    for name, (instance, component, box) in boxes.items():
+        inside = box[0] >= llx and box[1] >= lly and box[2] <= urx and box[3] <= ury
+        check.report("inside core " + name, inside, "%s at %s" % (instance, tuple(v / units for v in box)))
+        centre_x = (box[0] + box[2]) / 2
+        side = pin_side(component, lef)
+        facing = "east" if centre_x < (llx + urx) / 2 else "west"
+        check.report("pins face centre " + name, side == facing,
+                     "orientation %s puts the pins on the %s side" % (component["orient"], side))
+        check.report("M4 pitch " + name, box[1] % 48 == 0, "y %.3f um" % (box[1] / units))
+
+    names = sorted(boxes)
+    closest = None
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a = boxes[first][2]
+            b = boxes[second][2]
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            gap = max(gap_x, gap_y)
+            if closest is None or gap < closest[0]:
+                closest = (gap, first, second)
+    if closest:
+        check.report("macro spacing", closest[0] >= spacing,
+                     "closest pair %s and %s, %.3f um apart (%s um needed)"
+                     % (closest[1], closest[2], closest[0] / units, settings["macro_spacing"]))
+
+    sram_height = lef[SRAM]["size"][1]
+    snapped = math.ceil(float(settings["macro_spacing"]) / 0.048 - 1e-9) * 0.048
+    column = 3 * sram_height + 2 * snapped
+    three_high = lanes > 1 and (ury - lly) / units - 2 * float(settings["macro_edge_margin"]) >= column
+    stacked = 3 if three_high else 2
+    for edge, names, flush in (("west", west, llx), ("east", east, urx)):
+        members = [boxes[name][2] for name in names[:stacked] if name in boxes]
+        if len(members) != stacked:
+            continue
+        against = all((box[0] if edge == "west" else box[2]) == flush for box in members)
+        ordered = all(members[index][1] > members[index + 1][3] for index in range(stacked - 1))
+        check.report("%s column" % edge, against and ordered,
+                     "%s, %d high, %s" % (" ".join(names[:stacked]), stacked,
+                                          "against the edge, north to south" if against and ordered
+                                          else "not against the edge in order"))
+    south_limit = lly + (float(settings["macro_edge_margin"]) + 0.1) * units
+    on_south = [hits[0], hits[1]] + ([] if three_high else [west[2], east[2]])
+    for name in on_south:
+        if name in boxes:
+            check.report("south edge " + name, boxes[name][2][1] <= south_limit,
+                         "bottom at %.3f um" % ((boxes[name][2][1] - lly) / units))
+    if all(name in boxes for name in hits):
+        middle = (boxes[hits[0]][2][2] + boxes[hits[1]][2][0]) / 2
+        check.report("hit banks centred", abs(middle - (llx + urx) / 2) <= units,
+                     "channel centre %.3f um from the core centre" % ((middle - (llx + urx) / 2) / units))
+    return boxes
+
+
+def check_pins(check, design, settings, boxes):
+    units = design["units"]
+    llx, lly, urx, ury = design["die"]
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["location"] is None:
+            check.report("pin " + name, False, "not placed")
+            continue
+        x, y = pin["location"]
+        distance = {"west": x - llx, "east": urx - x, "south": y - lly, "north": ury - y}
+        sides[name] = min(distance, key=distance.get)
+
+    def wrong(prefixes, side):
+        return [name for name in sides if name.startswith(prefixes) and sides[name] != side]
+
+    for prefixes, side in ((STREAM_WEST, "west"), (STREAM_EAST, "east"), (SOUTH, "south"), (NORTH, "north")):
+        members = [name for name in sides if name.startswith(prefixes)]
+        bad = wrong(prefixes, side)
+        check.report("%s pins" % side, members and not bad,
+                     "%d pins%s" % (len(members), ", wrong side: " + " ".join(bad[:4]) if bad else ""))
+    others = [name for name in sides if not name.startswith(STREAM_WEST + STREAM_EAST + SOUTH + NORTH)]
+    check.report("pins on known sides", not others, " ".join(others[:4]) or "every port has a side")
+
+    layer = settings["stream_layer"]
+    mismatched = []
+    west = [name for name in design["pins"] if name.startswith(STREAM_WEST)]
+    for name in west:
+        twin = name.replace("_in_", "_out_", 1)
+        first = design["pins"][name]
+        second = design["pins"].get(twin)
+        if (second is None or first["location"] is None or second["location"] is None
+                or first["location"][1] != second["location"][1]
+                or first["layer"] != layer or second["layer"] != layer):
+            mismatched.append(name)
+    check.report("stream pin twins", west and not mismatched,
+                 "%d west pins matched on %s%s" % (len(west) - len(mismatched), layer,
+                                                   ", unmatched: " + " ".join(mismatched[:4]) if mismatched else ""))
+    middle = settings["west_column"].split()[1]
+    if west and middle in boxes and not mismatched:
+        box = boxes[middle][2]
+        heights = [design["pins"][name]["location"][1] for name in west]
+        band = (min(heights) + max(heights)) / 2
+        centre = (box[1] + box[3]) / 2
+        pitch = design["tracks"].get((layer, "Y"), (0, 0, 64))[2] * int(settings["stream_track_step"])
+        check.report("stream band centred", abs(band - centre) <= pitch,
+                     "band %.3f-%.3f um, middle macro centre %.3f um"
+                     % (min(heights) / units, max(heights) / units, centre / units))
+
+
+def check_reserved_tracks(check, design, settings, layers):
+    units = design["units"]
+    layer = settings["reserved_layer"]
+    period = int(settings["reserved_period"])
+    phase = int(settings["reserved_phase"])
+    llx, lly, urx, ury = design["die"]
+    track = design["tracks"].get((layer, "X"))
+    if track is None:
+        check.report("reserved tracks", False, "no %s tracks" % layer)
+        return
+    start, count, step = track
+    blockages = [b[1:] for b in design["blockages"] if b[0] == layer]
+    covered = []
+    for index in range(count):
+        x = start + index * step
+        full = any(b[0] <= x <= b[2] and b[1] <= lly and b[3] >= ury for b in blockages)
+        covered.append(full)
+    missing = [index for index in range(count) if index % period == phase and not covered[index]]
+    extra = [index for index in range(count) if index % period != phase and covered[index]]
+    check.report("reserved %s tracks" % layer, not missing and not extra,
+                 "%d of %d tracks blocked edge to edge, %d reserved ones open, %d free ones blocked"
+                 % (sum(covered), count, len(missing), len(extra)))
+    check.report("reserved period fits die", (urx - llx) % (period * step) == 0,
+                 "die width %.3f um, period %.3f um" % ((urx - llx) / units, period * step / units))
+    width = layers.get(layer, {}).get("width", 0.032) * units
+    spacing = layers.get(layer, {}).get("spacing", 0.032) * units
+    reserved = [start + index * step for index in range(count) if index % period == phase]
+    clashes = []
+    for x, strap_width in design["m7_straps"]:
+        nearest = min(reserved, key=lambda value: abs(value - x))
+        if abs(nearest - x) < (width + strap_width) / 2 + spacing:
+            clashes.append(x)
+    check.report("%s straps on free tracks" % layer, design["m7_straps"] and not clashes,
+                 "%d straps, %d on or beside a reserved track" % (len(design["m7_straps"]), len(clashes)))
+    if design["m7_wires"]:
+        taken = [x for x in design["m7_wires"] if (x - start) % step == 0 and ((x - start) // step) % period == phase]
+        check.report("%s signal wires" % layer, not taken,
+                     "%d vertical wires, %d on reserved tracks" % (len(design["m7_wires"]), len(taken)))
+    else:
+        print("info  %-24s no %s signal wires yet" % ("%s signal wires" % layer, layer))
+
+
+def check_layers(check, settings):
+    low = settings.get("min_routing_layer")
+    high = settings.get("max_routing_layer")
+    ok = low in LAYERS and high in LAYERS and high == LAYERS[-1] and LAYERS.index(low) <= LAYERS.index(high)
+    check.report("routing layers", ok, "signals route %s to %s, allowed M1 to M7 with M7 on top" % (low, high))
+
+
+def check_scan(check, design):
+    components = design["components"]
+    plain = [name for name, value in components.items()
+             if re.match(r"(DFF|DHL|DLL)", value["master"])]
+    scan = [name for name, value in components.items() if value["master"].startswith("SDF")]
+    check.report("scan flops", scan and not plain,
+                 "%d scan flops, %d plain flops or latches%s"
+                 % (len(scan), len(plain), " such as " + plain[0] if plain else ""))
+
+    loads = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance != "PIN":
+                loads.setdefault(net, []).append((instance, pin))
+    by_pin = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            by_pin[(instance, pin)] = net
+
+    # Follow the enable through buffers and inverter pairs
+    enable_nets = set()
+    port_net = next((net for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins), None)
+    queue = [(port_net, 0)] if port_net else []
+    seen = set()
+    while queue:
+        net, inverted = queue.pop()
+        if net is None or (net, inverted) in seen:
+            continue
+        seen.add((net, inverted))
+        if not inverted:
+            enable_nets.add(net)
+        for instance, pin in loads.get(net, []):
+            master = components.get(instance, {}).get("master", "")
+            if pin == "A" and master.startswith(("BUF", "HB")):
+                queue.append((by_pin.get((instance, "Y")), inverted))
+            elif pin == "A" and master.startswith(("INV", "CKINV")):
+                queue.append((by_pin.get((instance, "Y")), 1 - inverted))
+    enables = scan + [name for name, value in components.items() if value["master"].startswith("ICG")]
+    unreached = [name for name in enables if by_pin.get((name, "SE")) not in enable_nets]
+    check.report("scan enable", port_net and not unreached,
+                 "%d of %d scan and clock gate enables reach scan_en through buffers and inverter pairs%s"
+                 % (len(enables) - len(unreached), len(enables), ", not: " + unreached[0] if unreached else ""))
+
+    tie_nets = {net for net, pins in design["nets"].items()
+                if any(components.get(i, {}).get("master", "").startswith("TIELO") for i, _ in pins)}
+    tied = [name for name in scan if by_pin.get((name, "SI")) in tie_nets]
+    if len(tied) == len(scan):
+        print("info  %-24s all %d scan inputs tied low, chains not stitched yet" % ("scan chains", len(tied)))
+        return
+    chains = 0
+    visited = set()
+    for port in sorted(n for n in design["pins"] if n.startswith("scan_in")):
+        net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        steps = 0
+        while net is not None and steps <= len(components):
+            if ("PIN", port.replace("scan_in", "scan_out")) in design["nets"].get(net, []):
+                chains += 1
+                break
+            following = None
+            for instance, pin in loads.get(net, []):
+                master = components.get(instance, {}).get("master", "")
+                if pin == "SI" and master.startswith("SDF"):
+                    visited.add(instance)
+                    following = by_pin.get((instance, "QN"))
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    following = by_pin.get((instance, "Y"))
+            net = following
+            steps += 1
+    check.report("scan chains", chains == 8 and len(visited) == len(scan),
+                 "%d chains from scan_in to scan_out, %d of %d scan flops on them" % (chains, len(visited), len(scan)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the floorplan and scan targets of a layout.")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--lanes", type=int, required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    lef, layers = read_lef(arguments.lef_dir)
+    check = Checker()
+    check_layers(check, settings)
+    for label, path in (("floorplan", arguments.floorplan), ("placed", arguments.placed)):
+        print("check_floorplan: %s %s" % (label, path))
+        design = read_def(path)
+        check_outline(check, design, settings, lef, label)
+        if label == "floorplan":
+            continue
+        boxes = check_macros(check, design, settings, lef, arguments.lanes)
+        check_pins(check, design, settings, boxes)
+        check_reserved_tracks(check, design, settings, layers)
+        check_scan(check, design)
+    print("check_floorplan: %d failed" % check.failed)
+    return 1 if check.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        print("check_floorplan: cannot check: %s" % error)
+        sys.exit(2)
