@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "flow/kunene_rti.func.sdc"
     ]
@@ -80,6 +80,8 @@
   "goal": null,
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Elementary Function Evaluation without Range Reduction"
+    ]
   }
 }
