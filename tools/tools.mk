@@ -38,3 +38,12 @@ equiv-place: $(BUILD)/place/$(TOP).v $(BUILD)/synth/$(TOP).v
 	@echo "equiv-place: passed"
 
 .PHONY: equiv equiv-place
+
+# Fail early where a team tool is missing
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: synthesis, layout, simulation and equivalence tools found"
+
+.PHONY: tools-check
