@@ -101,9 +101,15 @@ $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb ;
 # Flow through placement with its checks
 ci-flow: place check-place check-floorplan equiv-place
 
+# Checks of every landing
+# The README names this target as the test command.
+SIGNOFF_CHECKS ?= lock,design,bench
+ci:
+	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
+
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow ci clean FORCE
