@@ -47,3 +47,6 @@ tools-check:
 	@echo "tools-check: synthesis, layout, simulation and equivalence tools found"
 
 .PHONY: tools-check
+
+# Four-state simulation of the final netlist after reset
+SIM_GATE = poppy sim -f {files} --top {top} --seed 1
