@@ -76,6 +76,9 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb
 	@mkdir -p $(@D)
 	$(PNR) $(script_$*) 2>&1 | tee $(BUILD)/$*/$*.log
 
+# Stages from the scan chains to the hand-off views
+include flow/backend.mk
+
 # Check the floorplan and the scan targets
 # The check must also fail, with its own verdict, on a floorplan that breaks
 # each rule.

@@ -1,0 +1,125 @@
+# Kunene-RTI timing ECO
+
+source flow/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+
+# Read both corners
+# The macros have one view, which serves both corners.
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $build/route/$top.odb
+set ::clock_tree_built 1
+read_sdc flow/kunene_rti.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef $build/route/$top.spef
+set block [ord::get_db_block]
+set out $build/eco
+file mkdir $out
+
+# Keep the shift paths timed
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+set_dont_use $dont_use_cells
+
+# Report the routed slack at both corners
+# Hold under 3 ps is repaired to 5 ps, so the block keeps a few ps for the
+# flat timing at the top, which reads hold inside a block a little worse.
+set margins {max 0.0 min 3.0}
+set misses 0
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        puts [format "eco: before, %s %s wns %.1f ps tns %.1f ps" $corner [dict get {max setup min hold} $side] \
+            $slack [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        if {$slack < [dict get $margins $side]} { incr misses }
+    }
+}
+
+if {$misses == 0} {
+    puts "eco: nothing to repair"
+    write_db $out/$top.odb
+    write_def $out/$top.def
+    file copy -force $build/route/$top.spef $out/$top.spef
+} else {
+    # Remember every cell's master and place
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair on the extracted wires
+    global_route -start_incremental
+    repair_timing -setup
+    set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+    set cells_before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin 5
+    set_dont_use $dont_use_cells
+    puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+    # Legalize only the new and resized cells
+    # Unchanged cells are locked, so that their wires stay valid.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    # Unroute the nets at changed cells
+    # The router keeps wires that no longer reach their pins, so every net of
+    # a new, resized or moved cell is routed again.
+    set changed 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: $changed cells changed, [dict size $nets] nets to route again"
+
+    # Route the changes
+    global_route -end_incremental -congestion_report_file $out/congestion.rpt
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $out/drc.rpt
+    check_antennas -report_file $out/antenna.rpt
+
+    write_db $out/$top.odb
+    write_def $out/$top.def
+
+    # Report timing on extracted wires
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$top.spef
+    read_spef $out/$top.spef
+}
+
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        puts [format "eco: after, %s %s wns %.1f ps tns %.1f ps" $corner [dict get {max setup min hold} $side] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 5 > $out/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 > $out/hold_$corner.rpt
+}

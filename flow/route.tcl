@@ -1,0 +1,106 @@
+# Kunene-RTI routing
+
+source flow/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+
+# Read both corners
+# The macros have one view, which serves both corners.
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $build/cts/$top.odb
+set ::clock_tree_built 1
+read_sdc flow/kunene_rti.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Keep the shift paths timed
+# As at the clock tree, scan_en is freed so that repairs see the shift paths.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+set_dont_use $dont_use_cells
+
+# Check that the reserved M7 tracks are still blocked
+set reserved 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_layer} { incr reserved }
+}
+if {$reserved == 0} { error "route: no $reserved_layer blockages in the database" }
+puts "route: $reserved $reserved_layer track blockages kept"
+
+# Derate routing capacity by layer
+# M2 and M3 carry most of the pin access, so they are derated hardest. M7
+# loses a third of its tracks to the blockages, which the router counts on
+# its own.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
+
+# Route globally
+set reports $build/route
+file mkdir $reports
+global_route -congestion_report_file $reports/congestion.rpt
+
+# Repair on global routes
+# The repairs change the netlist, so the routes are updated afterwards.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set cells_before [llength [$block getInsts]]
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 5
+set_dont_use $dont_use_cells
+puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Report timing on global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        puts [format "route: global routes, %s %s wns %.1f ps tns %.1f ps" $corner \
+            [dict get {max setup min hold} $side] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+}
+
+# Repair antennas
+# The ASAP7 LEF carries no antenna rules, so this finds nothing on this kit.
+repair_antennas
+check_antennas -report_file $reports/antenna_global.rpt
+
+# Route in detail
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $reports/drc.rpt
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $build/route/$top.odb
+write_def $build/route/$top.def
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/$top.spef
+read_spef $reports/$top.spef
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+        puts [format "route: extracted, %s %s wns %.1f ps tns %.1f ps" $corner \
+            [dict get {max setup min hold} $side] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 5 > $reports/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 > $reports/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
