@@ -110,9 +110,13 @@ SIGNOFF_CHECKS ?= lock,design,bench
 ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
+# Whole sign-off from the layout
+signoff: finish views signoff-own
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow ci clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow ci signoff clean FORCE

@@ -98,7 +98,7 @@ set picture [join [list \
     "read_lef $tech_lef" \
     {*}[lmap lef [concat $cell_lefs $macro_lefs] { string cat "read_lef " $lef }] \
     "read_def $out/$top.def" \
-    "save_image -width 1600$hidden $out/$top.png"] "\n"]
+    "save_image -width 800$hidden $out/$top.png"] "\n"]
 set ::env(QT_QPA_PLATFORM) offscreen
 exec openroad -no_splash -exit << $picture >@ stdout 2>@ stderr
 puts "finish: wrote $out/$top.png"

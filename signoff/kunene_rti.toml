@@ -50,3 +50,40 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = [
+    "launch_data[238]", "launch_data[239]", "launch_data[240]", "launch_data[241]",
+    "launch_data[242]", "launch_data[243]", "launch_data[244]", "launch_data[245]",
+    "launch_data[246]", "launch_data[247]", "launch_data[248]", "launch_data[249]",
+    "launch_data[250]", "launch_data[251]", "launch_data[252]", "launch_data[253]",
+    "launch_data[254]", "launch_data[255]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+    "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[6]",
+    "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+    "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+    "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]",
+    "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+    "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "reserved ray bits, the AXI byte offset, and CTRL bits and strobes that hold no field"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_regs.count_enable_q", "u_axi_regs.cull_mode_q", "u_axi_regs.dispatch_enable_q", "u_axi_regs.snapshot_req", "u_axi_regs.u_event_counters.snapshot_ack", "u_axi_regs.core_reset_state"]
+reason = "control bits, the snapshot request and acknowledge, and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_regs.u_event_counters.snapshot"]
+to = ["u_axi_regs.rdata_q"]
+reason = "the snapshot holds still while the synchronized acknowledge is high, and the fabric loads it only then"
