@@ -61,7 +61,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sparse",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_phase",
+      "+test=axi",
+      "+test=fp",
+      "+test=review",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

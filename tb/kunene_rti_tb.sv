@@ -1,0 +1,1863 @@
+// Kunene-RTI testbench
+
+`timescale 1ns / 1ps
+
+module kunene_rti_tb;
+
+  // Fixed values
+  localparam logic [5:0] OWN_CORE = 6'd5;
+  localparam int MAX_LAUNCH = 16384;
+  localparam int MAX_TRI = 65536;
+  localparam int MAX_NODE = 32768;
+  localparam int MAX_RESULT = 4096;
+  localparam int TRI_CREDITS = 64;
+  localparam int NODE_CREDITS = 8;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int BURST_LENGTH = 16;
+  localparam int LINE_DEPTH = 8;
+  localparam int MAX_ERRORS = 20;
+  localparam int STALL_CYCLES = 20000;
+  localparam int AXI_TIMEOUT = 1000;
+  localparam real FABRIC_PERIOD_NS = 2.0;
+  localparam real FABRIC_PHASE_NS = 0.3183;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_TEST_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_HIT_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_NODE_COUNT = 12'h018;
+  localparam logic [11:0] ADDR_RAY_COUNT = 12'h01C;
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0100;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [63:0] NO_HIT_RECORD = 64'hFFFF_FFFF_7F80_0000;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+
+  // Streams
+  logic tri_in_valid = 1'b0;
+  logic [351:0] tri_in_data = '0;
+  logic node_in_valid = 1'b0;
+  logic [63:0] node_in_data = '0;
+  logic tri_out_valid;
+  logic [351:0] tri_out_data;
+  logic node_out_valid;
+  logic [63:0] node_out_data;
+
+  // Shader core ports
+  logic launch_valid = 1'b0;
+  logic [255:0] launch_data = '0;
+  logic launch_ready;
+  logic result_valid;
+  logic [255:0] result_data;
+  logic [2:0] result_warp;
+  logic result_last;
+  logic result_ready = 1'b0;
+  logic credit_tri;
+  logic credit_node;
+  logic [5:0] core_id = OWN_CORE;
+
+  // AXI4-Lite
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+
+  // Scan
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  kunene_rti dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .s_axi_aclk(s_axi_aclk),
+    .s_axi_aresetn(s_axi_aresetn),
+    .tri_in_valid(tri_in_valid),
+    .tri_in_data(tri_in_data),
+    .node_in_valid(node_in_valid),
+    .node_in_data(node_in_data),
+    .tri_out_valid(tri_out_valid),
+    .tri_out_data(tri_out_data),
+    .node_out_valid(node_out_valid),
+    .node_out_data(node_out_data),
+    .launch_valid(launch_valid),
+    .launch_data(launch_data),
+    .launch_ready(launch_ready),
+    .result_valid(result_valid),
+    .result_data(result_data),
+    .result_warp(result_warp),
+    .result_last(result_last),
+    .result_ready(result_ready),
+    .credit_tri(credit_tri),
+    .credit_node(credit_node),
+    .core_id(core_id),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "";
+  string case_root = "tests/cases";
+  int seed = 1;
+  real core_period_ns = 1.0;
+
+  // Generate the core clock
+  initial begin
+    string period_text;
+    if ($value$plusargs("period_ns=%s", period_text)) core_period_ns = period_text.atoreal();
+    if (core_period_ns <= 0.0) core_period_ns = 1.0;
+    forever begin
+      /* verilator lint_off ZERODLY */
+      #(core_period_ns / 2.0);
+      /* verilator lint_on ZERODLY */
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Generate the fabric clock with its own phase
+  initial begin
+    #(FABRIC_PHASE_NS);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0);
+      s_axi_aclk = ~s_axi_aclk;
+    end
+  end
+
+  // Error handling
+  int error_count = 0;
+
+  function automatic string stamp();
+    return $sformatf("[%10.1f ns]", $realtime);
+  endfunction
+
+  task automatic note(input string message);
+    $display("%s %s", stamp(), message);
+  endtask
+
+  bit finishing = 1'b0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1'b1;
+    if (error_count == 0) begin
+      $display("%s run %s finished without errors", stamp(), test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s run %s finished with %0d errors", stamp(), test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finishing) return;
+    error_count++;
+    $display("%s ERROR %s", stamp(), message);
+    if (error_count >= MAX_ERRORS) begin
+      note("too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  // Random numbers (xorshift32, one state per process)
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  logic [31:0] driver_random = 32'h1234_5678;
+  logic [31:0] consumer_random = 32'h8765_4321;
+  logic [31:0] main_random = 32'h0BAD_F00D;
+
+  function automatic logic [31:0] driver_word();
+    driver_random = next_random(driver_random);
+    return driver_random;
+  endfunction
+
+  function automatic bit driver_chance(input int percent);
+    if (percent <= 0) return 1'b0;
+    if (percent >= 100) return 1'b1;
+    return (driver_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [31:0] consumer_word();
+    consumer_random = next_random(consumer_random);
+    return consumer_random;
+  endfunction
+
+  function automatic bit consumer_chance(input int percent);
+    if (percent <= 0) return 1'b0;
+    if (percent >= 100) return 1'b1;
+    return (consumer_word() % 100) < percent;
+  endfunction
+
+  function automatic logic [31:0] main_word();
+    main_random = next_random(main_random);
+    return main_random;
+  endfunction
+
+  function automatic logic [5:0] other_core();
+    logic [5:0] core;
+    core = 6'(driver_word() % 63);
+    if (core >= OWN_CORE) core = core + 6'd1;
+    return core;
+  endfunction
+
+  // Case storage
+  logic [31:0] meta_mem [0:7];
+  logic [255:0] launch_mem [0:MAX_LAUNCH-1];
+  logic [351:0] tri_mem [0:MAX_TRI-1];
+  logic [63:0] node_mem [0:MAX_NODE-1];
+  logic [259:0] result_mem [0:MAX_RESULT-1];
+
+  string case_name = "";
+  int case_launches = 0;
+  int case_triangles = 0;
+  int case_nodes = 0;
+  int case_results = 0;
+  int case_cull = 0;
+  int case_tests = 0;
+  int case_flags = 0;
+  int case_hit_records = 0;
+  int case_first_slot = 0;
+
+  // Core-side producer controls
+  int launch_count = 0;
+  int tri_count = 0;
+  int node_count = 0;
+  bit launch_enable = 1'b0;
+  bit tri_enable = 1'b0;
+  bit node_enable = 1'b0;
+  bit nodes_first = 1'b0;
+  bit burst_mode = 1'b0;
+  int launch_gap_percent = 0;
+  int tri_gap_percent = 0;
+  int node_gap_percent = 0;
+  int other_tri_percent = 0;
+  int other_node_percent = 0;
+  int row_delay = 0;
+  int slot_offset = 0;
+  int ring_position = 0;
+
+  // Core-side producer state
+  longint core_cycle = 0;
+  longint last_progress = 0;
+  int launch_next = 0;
+  int tri_next = 0;
+  int node_next = 0;
+  int tri_credits = 0;
+  int node_credits = 0;
+  int launch_accepted [8] = '{default: 0};
+  int eow_sent [8] = '{default: 0};
+  int node_cover = 0;
+  longint tri_last_own = -8;
+  int tri_burst_left = 0;
+  bit hold_nodes = 1'b0;
+  bit core_released_once = 1'b0;
+  logic tri_line_valid [0:LINE_DEPTH-1] = '{default: 1'b0};
+  logic [351:0] tri_line_data [0:LINE_DEPTH-1] = '{default: '0};
+  logic node_line_valid [0:LINE_DEPTH-1] = '{default: 1'b0};
+  logic [63:0] node_line_data [0:LINE_DEPTH-1] = '{default: '0};
+
+  // Core reset sequencer
+  localparam int RESET_IDLE = 0;
+  localparam int RESET_SAVE = 1;
+  localparam int RESET_WAIT = 2;
+  localparam int RESET_LOW = 3;
+  int reset_state = RESET_LOW;
+  int reset_countdown = CORE_RESET_CYCLES + 4;
+  int reset_requests = 0;
+  int reset_served = 0;
+  int resets_done = 0;
+  bit request_save = 1'b0;
+  int request_delay = 0;
+  int request_length = CORE_RESET_CYCLES;
+  bit core_pin = 1'b0;
+  longint save_start = 0;
+  longint pin_low_cycle = -1000;
+  int tri_credits_saved = 0;
+  int node_credits_saved = 0;
+  int filler_slots = 0;
+
+  // Core-side driver
+  always @(posedge core_clk) begin : core_driver
+    logic accepted;
+    logic [2:0] warp;
+    logic [351:0] tri_beat;
+    logic [63:0] node_beat;
+    logic tri_own;
+    logic node_own;
+    logic tri_fill_valid;
+    logic [351:0] tri_fill;
+    logic node_fill_valid;
+    logic [63:0] node_fill;
+    logic eligible;
+    logic filling;
+    int need;
+
+    core_cycle++;
+
+    // Step the reset sequencer
+    if (reset_state == RESET_IDLE && reset_served != reset_requests) begin
+      reset_served++;
+      reset_countdown = request_delay;
+      save_start = core_cycle;
+      reset_state = request_save ? RESET_SAVE : RESET_WAIT;
+    end
+    if (reset_state == RESET_SAVE) begin
+      hold_nodes = 1'b1;
+      warp = node_mem[node_next][8:6];
+      if ((tri_credits >= 6 && node_credits >= NODE_CREDITS) || core_cycle - save_start > 400) begin
+        hold_nodes = 1'b0;
+        tri_credits_saved = tri_credits;
+        node_credits_saved = node_credits;
+        reset_state = RESET_WAIT;
+      end
+    end
+    if (reset_state == RESET_WAIT) begin
+      if (reset_countdown == 0) begin
+        core_pin = 1'b0;
+        pin_low_cycle = core_cycle;
+        reset_countdown = request_length;
+        reset_state = RESET_LOW;
+      end else begin
+        reset_countdown--;
+      end
+    end else if (reset_state == RESET_LOW) begin
+      reset_countdown--;
+      if (reset_countdown <= 0) begin
+        core_pin = 1'b1;
+        core_released_once = 1'b1;
+        reset_state = RESET_IDLE;
+        resets_done++;
+      end
+    end
+    core_rst_n <= core_pin;
+
+    // Count credits, held at zero while the pin is low
+    if (!core_pin || core_rst_n !== 1'b1 || !core_released_once) begin
+      tri_credits = 0;
+      node_credits = 0;
+    end else begin
+      if (credit_tri === 1'b1) tri_credits++;
+      if (credit_node === 1'b1) node_credits++;
+    end
+    if (!core_pin) begin
+      launch_accepted = '{default: 0};
+      eow_sent = '{default: 0};
+      tri_burst_left = 0;
+    end
+
+    // Top up the last cycles before a saved-credit reset with legal filler beats
+    filling = reset_state == RESET_WAIT && request_save && core_pin;
+
+    // Launch port
+    accepted = launch_valid === 1'b1 && launch_ready === 1'b1 && core_rst_n === 1'b1;
+    if (accepted) begin
+      warp = launch_data[232:230];
+      launch_accepted[warp]++;
+      launch_next++;
+      last_progress = core_cycle;
+    end
+    if (!core_pin) begin
+      launch_valid <= 1'b0;
+    end else if (launch_valid === 1'b1 && !accepted) begin
+      launch_valid <= 1'b1;
+    end else if (launch_enable && launch_next < launch_count && !driver_chance(launch_gap_percent)) begin
+      launch_valid <= 1'b1;
+      launch_data <= launch_mem[launch_next];
+    end else begin
+      launch_valid <= 1'b0;
+    end
+
+    // Own triangle beat, at most every second cycle
+    tri_own = 1'b0;
+    tri_beat = '0;
+    if (tri_enable && core_pin && tri_next < tri_count && tri_credits > 0
+        && core_cycle - tri_last_own >= 2) begin
+      eligible = 1'b1;
+      if (nodes_first && node_cover <= tri_next) eligible = 1'b0;
+      if (eligible && burst_mode && tri_burst_left == 0) begin
+        need = (tri_count - tri_next < BURST_LENGTH) ? tri_count - tri_next : BURST_LENGTH;
+        if (tri_credits >= need) tri_burst_left = need;
+        else eligible = 1'b0;
+      end
+      if (eligible && driver_chance(tri_gap_percent)) eligible = 1'b0;
+      if (eligible) begin
+        tri_beat = tri_mem[tri_next];
+        tri_beat[325:320] = tri_beat[325:320] + 6'(slot_offset);
+        tri_own = 1'b1;
+        tri_credits--;
+        tri_next++;
+        if (tri_burst_left > 0) tri_burst_left--;
+        tri_last_own = core_cycle;
+        last_progress = core_cycle;
+        if (tri_credits < 0) fail("triangle credit count went negative");
+      end
+    end
+    if (!tri_own && filling && tri_credits > 0 && core_cycle - tri_last_own >= 2) begin
+      for (int i = 0; i < 10; i++) tri_beat[32*i +: 32] = driver_word();
+      tri_beat[351:320] = '0;
+      tri_beat[331:326] = OWN_CORE;
+      tri_beat[325:320] = 6'(slot_offset + tri_next + filler_slots);
+      filler_slots++;
+      tri_own = 1'b1;
+      tri_credits--;
+      tri_last_own = core_cycle;
+    end
+
+    // Own node beat, only after the load's 32nd launch
+    node_own = 1'b0;
+    node_beat = '0;
+    if (node_enable && core_pin && !hold_nodes && node_next < node_count && node_credits > 0) begin
+      node_beat = node_mem[node_next];
+      warp = node_beat[8:6];
+      if (launch_accepted[warp] >= 32 * (eow_sent[warp] + 1) && !driver_chance(node_gap_percent)) begin
+        node_beat[46:41] = node_beat[46:41] + 6'(slot_offset);
+        node_own = 1'b1;
+        node_credits--;
+        node_next++;
+        node_cover += int'(node_beat[51:47]);
+        if (node_beat[52]) eow_sent[warp]++;
+        last_progress = core_cycle;
+        if (node_credits < 0) fail("node credit count went negative");
+      end
+    end
+    if (!node_own && filling && node_credits > 0) begin
+      for (int w = 0; w < 8; w++) begin
+        if (!node_own && launch_accepted[w] >= 32 * (eow_sent[w] + 1)) begin
+          node_beat = '0;
+          node_beat[5:0] = OWN_CORE;
+          node_beat[8:6] = 3'(w);
+          node_beat[46:41] = 6'(slot_offset + node_cover);
+          node_own = 1'b1;
+          node_credits--;
+        end
+      end
+    end
+
+    // Fill idle cycles with beats for other copies
+    tri_fill_valid = tri_own;
+    tri_fill = tri_beat;
+    if (!tri_own && driver_chance(other_tri_percent)) begin
+      for (int i = 0; i < 11; i++) tri_fill[32*i +: 32] = driver_word();
+      tri_fill[331:326] = other_core();
+      tri_fill_valid = 1'b1;
+    end
+    node_fill_valid = node_own;
+    node_fill = node_beat;
+    if (!node_own && driver_chance(other_node_percent)) begin
+      node_fill = {driver_word(), driver_word()};
+      node_fill[5:0] = other_core();
+      node_fill_valid = 1'b1;
+    end
+
+    // Pass the beats through the upstream delay line
+    if (row_delay <= 0) begin
+      tri_in_valid <= tri_fill_valid;
+      tri_in_data <= tri_fill;
+      node_in_valid <= node_fill_valid;
+      node_in_data <= node_fill;
+    end else begin
+      tri_in_valid <= tri_line_valid[row_delay - 1];
+      tri_in_data <= tri_line_data[row_delay - 1];
+      node_in_valid <= node_line_valid[row_delay - 1];
+      node_in_data <= node_line_data[row_delay - 1];
+    end
+    for (int i = LINE_DEPTH - 1; i > 0; i--) begin
+      tri_line_valid[i] = tri_line_valid[i - 1];
+      tri_line_data[i] = tri_line_data[i - 1];
+      node_line_valid[i] = node_line_valid[i - 1];
+      node_line_data[i] = node_line_data[i - 1];
+    end
+    tri_line_valid[0] = tri_fill_valid;
+    tri_line_data[0] = tri_fill;
+    node_line_valid[0] = node_fill_valid;
+    node_line_data[0] = node_fill;
+  end
+
+  // Result consumer
+  bit consumer_enable = 1'b0;
+  int result_count = 0;
+  int result_received = 0;
+  int ready_percent = 100;
+  int stall_percent = 0;
+  int stall_left = 0;
+
+  always @(posedge core_clk) begin : result_consumer
+    logic [259:0] expected;
+    logic [259:0] observed;
+    bit ready;
+
+    // Check a completed beat
+    if (result_valid === 1'b1 && result_ready === 1'b1 && core_rst_n === 1'b1 && core_released_once) begin
+      last_progress = core_cycle;
+      observed = {result_last, result_warp, result_data};
+      if (!consumer_enable || result_received >= result_count) begin
+        fail($sformatf("unexpected result beat: warp %0d last %0b", result_warp, result_last));
+      end else begin
+        expected = result_mem[result_received];
+        if (observed !== expected) begin
+          fail($sformatf("%s result beat %0d differs: expected warp %0d last %0b, got warp %0d last %0b",
+                         case_name, result_received, expected[258:256], expected[259], result_warp, result_last));
+          for (int k = 0; k < 4; k++) begin
+            if (observed[64*k +: 64] !== expected[64*k +: 64]) begin
+              $display("    lane %0d: expected index %h distance %h, got index %h distance %h",
+                       4 * (result_received % 8) + k, expected[64*k+32 +: 32], expected[64*k +: 32],
+                       observed[64*k+32 +: 32], observed[64*k +: 32]);
+            end
+          end
+        end
+        result_received++;
+      end
+    end
+
+    // Drive result_ready with optional back-pressure
+    if (stall_left > 0) begin
+      stall_left--;
+      ready = 1'b0;
+    end else if (consumer_chance(stall_percent)) begin
+      stall_left = 4 + int'(consumer_word() % 40);
+      ready = 1'b0;
+    end else begin
+      ready = consumer_chance(ready_percent);
+    end
+    result_ready <= ready;
+  end
+
+  // Model the synchronizers of both reset pins
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  logic fabric_sync1 = 1'b1;
+  logic fabric_sync2 = 1'b1;
+  bit fabric_released_once = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_sync1 <= core_rst_n;
+    core_sync2 <= core_sync1;
+  end
+
+  always @(posedge s_axi_aclk) begin
+    fabric_sync1 <= s_axi_aresetn;
+    fabric_sync2 <= fabric_sync1;
+  end
+
+  // Core port checks
+  logic result_held = 1'b0;
+  logic [259:0] result_held_beat = '0;
+  logic launch_held = 1'b0;
+  logic [255:0] launch_held_data = '0;
+  logic tri_history_valid [0:1] = '{default: 1'b0};
+  logic [351:0] tri_history_data [0:1] = '{default: '0};
+  logic node_history_valid [0:1] = '{default: 1'b0};
+  logic [63:0] node_history_data [0:1] = '{default: '0};
+  int history_depth = 0;
+  int monitor_launches [8] = '{default: 0};
+  int monitor_eows [8] = '{default: 0};
+  logic [31:0] monitor_lanes [8] = '{default: '0};
+  int monitor_tri_balance = 0;
+  int monitor_node_balance = 0;
+  bit previous_own_tri = 1'b0;
+  int passed_tri = 0;
+  int passed_node = 0;
+  int near_reset_tri = 0;
+  int near_reset_node = 0;
+
+  always @(posedge core_clk) begin : core_checks
+    logic [2:0] warp;
+    logic [4:0] lane;
+    logic own_tri;
+    logic own_node;
+
+    // Gated handshake outputs stay low in reset
+    if (core_sync2 !== 1'b1) begin
+      if (launch_ready !== 1'b0) fail("launch_ready not low while the core domain is in reset");
+      if (result_valid !== 1'b0) fail("result_valid not low while the core domain is in reset");
+      if (credit_tri !== 1'b0) fail("credit_tri pulse while the core domain is in reset");
+      if (credit_node !== 1'b0) fail("credit_node pulse while the core domain is in reset");
+    end else if (core_released_once) begin
+      if ($isunknown({launch_ready, result_valid, credit_tri, credit_node, tri_out_valid, node_out_valid, scan_out}))
+        fail("unknown value on a core control output");
+      if (result_valid === 1'b1 && $isunknown({result_last, result_warp, result_data}))
+        fail("unknown value on result_data, result_warp or result_last");
+      if (tri_out_valid === 1'b1 && $isunknown(tri_out_data)) fail("unknown value on tri_out_data");
+      if (node_out_valid === 1'b1 && $isunknown(node_out_data)) fail("unknown value on node_out_data");
+    end
+
+    // Result beat holds until taken
+    if (result_held && core_sync2 === 1'b1) begin
+      if (result_valid !== 1'b1 || {result_last, result_warp, result_data} !== result_held_beat)
+        fail("result beat changed or withdrawn before result_ready");
+    end
+    result_held = core_sync2 === 1'b1 && result_valid === 1'b1 && result_ready !== 1'b1;
+    result_held_beat = {result_last, result_warp, result_data};
+
+    // Launch offer holds until taken
+    if (launch_held && core_rst_n === 1'b1) begin
+      if (launch_valid !== 1'b1 || launch_data !== launch_held_data)
+        fail("testbench withdrew or changed a launch before launch_ready");
+    end
+    launch_held = core_rst_n === 1'b1 && launch_valid === 1'b1 && launch_ready !== 1'b1;
+    launch_held_data = launch_data;
+
+    // Other copies' beats leave unchanged two cycles later
+    if (history_depth >= 2) begin
+      if (tri_history_valid[1] === 1'b1 && tri_history_data[1][331:326] != OWN_CORE) begin
+        if (tri_out_valid !== 1'b1 || tri_out_data !== tri_history_data[1])
+          fail($sformatf("triangle beat for core %0d not passed through unchanged", tri_history_data[1][331:326]));
+        else
+          passed_tri++;
+      end else if (tri_history_valid[1] === 1'b1) begin
+        if (tri_out_valid === 1'b1 && tri_out_data !== tri_history_data[1])
+          fail("own triangle beat passed on with changed data");
+      end else if (tri_out_valid !== 1'b0) begin
+        fail("tri_out_valid without a triangle beat two cycles earlier");
+      end
+      if (node_history_valid[1] === 1'b1 && node_history_data[1][5:0] != OWN_CORE) begin
+        if (node_out_valid !== 1'b1 || node_out_data !== node_history_data[1])
+          fail($sformatf("node beat for core %0d not passed through unchanged", node_history_data[1][5:0]));
+        else
+          passed_node++;
+      end else if (node_history_valid[1] === 1'b1) begin
+        if (node_out_valid === 1'b1 && node_out_data !== node_history_data[1])
+          fail("own node beat passed on with changed data");
+      end else if (node_out_valid !== 1'b0) begin
+        fail("node_out_valid without a node beat two cycles earlier");
+      end
+    end
+    tri_history_valid[1] = tri_history_valid[0];
+    tri_history_data[1] = tri_history_data[0];
+    node_history_valid[1] = node_history_valid[0];
+    node_history_data[1] = node_history_data[0];
+    tri_history_valid[0] = tri_in_valid;
+    tri_history_data[0] = tri_in_data;
+    node_history_valid[0] = node_in_valid;
+    node_history_data[0] = node_in_data;
+    if (history_depth < 2) history_depth++;
+
+    // Producer rules seen at the pins
+    own_tri = tri_in_valid === 1'b1 && tri_in_data[331:326] == OWN_CORE;
+    own_node = node_in_valid === 1'b1 && node_in_data[5:0] == OWN_CORE;
+    if (own_tri && previous_own_tri) fail("own triangle beats in consecutive cycles");
+    previous_own_tri = own_tri;
+    if (core_cycle >= pin_low_cycle - 4 && core_cycle <= pin_low_cycle + 8) begin
+      if (own_tri) near_reset_tri++;
+      if (own_node) near_reset_node++;
+    end
+    if (core_rst_n !== 1'b1) begin
+      monitor_launches = '{default: 0};
+      monitor_eows = '{default: 0};
+      monitor_lanes = '{default: '0};
+      monitor_tri_balance = 0;
+      monitor_node_balance = 0;
+    end else begin
+      if (credit_tri === 1'b1) monitor_tri_balance++;
+      if (credit_node === 1'b1) monitor_node_balance++;
+      if (own_tri) begin
+        monitor_tri_balance--;
+        if (monitor_tri_balance < 0) fail("own triangle beat sent without a credit");
+      end
+      if (own_node) begin
+        monitor_node_balance--;
+        if (monitor_node_balance < 0) fail("own node beat sent without a credit");
+        warp = node_in_data[8:6];
+        if (monitor_launches[warp] < 32 * (monitor_eows[warp] + 1))
+          fail($sformatf("node result for warp %0d sent before the 32nd launch of its load", warp));
+        if (node_in_data[52]) monitor_eows[warp]++;
+      end
+      if (launch_valid === 1'b1 && launch_ready === 1'b1) begin
+        warp = launch_data[232:230];
+        lane = launch_data[237:233];
+        if (monitor_lanes[warp][lane]) fail($sformatf("lane %0d of warp %0d launched twice in one load", lane, warp));
+        monitor_lanes[warp][lane] = 1'b1;
+        monitor_launches[warp]++;
+        if (monitor_launches[warp] % 32 == 0) monitor_lanes[warp] = '0;
+      end
+    end
+  end
+
+  // AXI port checks
+  logic read_held = 1'b0;
+  logic [33:0] read_held_beat = '0;
+  logic write_held = 1'b0;
+  logic [1:0] write_held_response = '0;
+  int aw_handshakes = 0;
+  int w_handshakes = 0;
+  int b_handshakes = 0;
+  int ar_handshakes = 0;
+  int r_handshakes = 0;
+
+  always @(posedge s_axi_aclk) begin : fabric_checks
+    int writes_open;
+
+    // Gated handshake outputs stay low in reset
+    if (fabric_sync2 !== 1'b1) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+        fail("AXI ready or valid output not low while the fabric domain is in reset");
+      aw_handshakes = 0;
+      w_handshakes = 0;
+      b_handshakes = 0;
+      ar_handshakes = 0;
+      r_handshakes = 0;
+      read_held = 1'b0;
+      write_held = 1'b0;
+    end else if (fabric_released_once) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown value on an AXI ready or valid output");
+      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) fail("unknown value on s_axi_bresp");
+      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata})) fail("unknown value on s_axi_rdata or s_axi_rresp");
+
+      // Responses hold until taken
+      if (read_held && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== read_held_beat))
+        fail("read response changed or withdrawn before s_axi_rready");
+      if (write_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== write_held_response))
+        fail("write response changed or withdrawn before s_axi_bready");
+      read_held = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+      read_held_beat = {s_axi_rresp, s_axi_rdata};
+      write_held = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+      write_held_response = s_axi_bresp;
+
+      // Responses only follow requests
+      writes_open = (aw_handshakes < w_handshakes ? aw_handshakes : w_handshakes) - b_handshakes;
+      if (s_axi_bvalid === 1'b1 && writes_open <= 0) fail("write response without an open write");
+      if (s_axi_rvalid === 1'b1 && ar_handshakes - r_handshakes <= 0) fail("read response without an open read");
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) aw_handshakes++;
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) w_handshakes++;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) b_handshakes++;
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) ar_handshakes++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) r_handshakes++;
+    end
+  end
+
+  // AXI master
+
+  // Sequences act on the falling edge of s_axi_aclk. The values in place then are the ones the next rising
+  // edge samples, so every handshake is known half a cycle ahead. A process woken on the rising edge would
+  // read the design's outputs after that edge in Verilator, and its drives would race the design.
+  bit axi_lock = 1'b0;
+  longint axi_ar_cycle = 0;
+  int step_address_writes = 0;
+  int step_data_writes = 0;
+  int step_read_requests = 0;
+  int step_write_answers = 0;
+  int step_read_answers = 0;
+  logic [1:0] step_write_response = '0;
+  logic [31:0] step_read_data [0:3] = '{default: '0};
+  logic [1:0] step_read_response [0:3] = '{default: '0};
+
+  task automatic fabric_wait(input int cycles);
+    repeat (cycles) @(negedge s_axi_aclk);
+  endtask
+
+  function automatic bit at_fabric_fall();
+    real phase;
+    phase = ($realtime - FABRIC_PHASE_NS) / FABRIC_PERIOD_NS;
+    return phase > 0.5 && (phase - $floor(phase + 0.5) < 0.01) && (phase - $floor(phase + 0.5) > -0.01);
+  endfunction
+
+  // Take the master and stand on a falling edge, so that a caller already there loses no cycle
+  task automatic axi_acquire();
+    while (axi_lock) @(negedge s_axi_aclk);
+    axi_lock = 1'b1;
+    if (!at_fabric_fall()) @(negedge s_axi_aclk);
+  endtask
+
+  task automatic axi_release();
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic clear_steps();
+    step_address_writes = 0;
+    step_data_writes = 0;
+    step_read_requests = 0;
+    step_write_answers = 0;
+    step_read_answers = 0;
+  endtask
+
+  // Advance one fabric cycle, withdrawing every request and taking every response of the coming edge
+  task automatic axi_step();
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    bit write_answered;
+    bit read_answered;
+    address_taken = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+    data_taken = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    read_taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    write_answered = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+    read_answered = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+    if (read_taken) axi_ar_cycle = core_cycle;
+    if (write_answered) step_write_response = s_axi_bresp;
+    if (read_answered) begin
+      step_read_data[step_read_answers % 4] = s_axi_rdata;
+      step_read_response[step_read_answers % 4] = s_axi_rresp;
+    end
+    @(negedge s_axi_aclk);
+    if (address_taken) begin
+      s_axi_awvalid = 1'b0;
+      step_address_writes++;
+    end
+    if (data_taken) begin
+      s_axi_wvalid = 1'b0;
+      step_data_writes++;
+    end
+    if (read_taken) begin
+      s_axi_arvalid = 1'b0;
+      step_read_requests++;
+    end
+    if (write_answered) step_write_answers++;
+    if (read_answered) step_read_answers++;
+  endtask
+
+  // Single read and write transfers are served by one process, which keeps the generated code small
+  int axi_posted = 0;
+  int axi_served = 0;
+  bit request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [3:0] request_strobes = '0;
+  logic [31:0] reply_data = '0;
+  logic [1:0] reply_response = '0;
+
+  initial begin : axi_server
+    int waited;
+    forever begin
+      wait (axi_posted != axi_served);
+      if (!at_fabric_fall()) @(negedge s_axi_aclk);
+      clear_steps();
+      reply_data = '0;
+      reply_response = 2'b11;
+      waited = 0;
+      if (request_write) begin
+        s_axi_awaddr = request_address;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata = request_data;
+        s_axi_wstrb = request_strobes;
+        s_axi_wvalid = 1'b1;
+        s_axi_bready = 1'b1;
+        while (step_write_answers == 0 && waited < AXI_TIMEOUT) begin
+          axi_step();
+          waited++;
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        if (step_address_writes == 0 || step_data_writes == 0)
+          fail($sformatf("AXI write of 0x%03h: address or data never taken", request_address));
+        else if (step_write_answers == 0)
+          fail($sformatf("AXI write of 0x%03h: no write response", request_address));
+        else
+          reply_response = step_write_response;
+      end else begin
+        s_axi_araddr = request_address;
+        s_axi_arvalid = 1'b1;
+        s_axi_rready = 1'b1;
+        while (step_read_answers == 0 && waited < AXI_TIMEOUT) begin
+          axi_step();
+          waited++;
+        end
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        if (step_read_requests == 0) begin
+          fail($sformatf("AXI read of 0x%03h: s_axi_arready never rose", request_address));
+        end else if (step_read_answers == 0) begin
+          fail($sformatf("AXI read of 0x%03h: no read response", request_address));
+        end else begin
+          reply_data = step_read_data[0];
+          reply_response = step_read_response[0];
+        end
+      end
+      axi_served++;
+    end
+  end
+
+  // Read one register, offered at once when the caller stands on a falling edge
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    while (axi_lock) @(negedge s_axi_aclk);
+    axi_lock = 1'b1;
+    request_write = 1'b0;
+    request_address = address;
+    axi_posted++;
+    wait (axi_served == axi_posted);
+    data = reply_data;
+    response = reply_response;
+    axi_lock = 1'b0;
+  endtask
+
+  // Write one register
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response);
+    while (axi_lock) @(negedge s_axi_aclk);
+    axi_lock = 1'b1;
+    request_write = 1'b1;
+    request_address = address;
+    request_data = data;
+    request_strobes = strobes;
+    axi_posted++;
+    wait (axi_served == axi_posted);
+    response = reply_response;
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] expected_response,
+                             input string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== expected_response || data !== expected)
+      fail($sformatf("%s: read of 0x%03h returned %h with response %b, expected %h with %b",
+                     label, address, data, response, expected, expected_response));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                              input logic [1:0] expected_response, input string label);
+    logic [1:0] response;
+    axi_write(address, data, strobes, response);
+    if (response !== expected_response)
+      fail($sformatf("%s: write of 0x%03h answered %b, expected %b", label, address, response, expected_response));
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi_read(address, value, response);
+    if (response !== RESP_OKAY) fail($sformatf("counter read of 0x%03h answered %b", address, response));
+  endtask
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Case loading
+  function automatic int count_lines(input string path);
+    int handle;
+    int lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) return -1;
+    lines = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() > 0 && line.getc(0) != "\n" && line.getc(0) != "\r") lines++;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic load_file_check(input string path, input int expected_lines, input int limit);
+    int lines;
+    lines = count_lines(path);
+    if (lines < 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      finish_run();
+    end
+    if (lines != expected_lines) begin
+      fail($sformatf("case file %s has %0d lines, meta.hex gives %0d", path, lines, expected_lines));
+      finish_run();
+    end
+    if (lines > limit) begin
+      fail($sformatf("case file %s has %0d lines, the testbench holds %0d", path, lines, limit));
+      finish_run();
+    end
+  endtask
+
+  // Cases are loaded by one process, which keeps the generated code small
+  string load_name = "";
+  int loads_posted = 0;
+  int loads_served = 0;
+
+  task automatic load_case(input string name);
+    load_name = name;
+    loads_posted++;
+    wait (loads_served == loads_posted);
+  endtask
+
+  initial begin : case_loader
+    string name;
+    string folder;
+    int lines;
+    int loads;
+    int covered;
+    logic [5:0] next_slot;
+    forever begin
+      wait (loads_posted != loads_served);
+      name = load_name;
+      folder = {case_root, "/", name, "/"};
+      lines = count_lines({folder, "meta.hex"});
+      if (lines != 8) begin
+        fail($sformatf("case %s: %smeta.hex missing or not 8 lines", name, folder));
+        finish_run();
+      end
+      $readmemh({folder, "meta.hex"}, meta_mem);
+      case_name = name;
+      case_launches = int'(meta_mem[0]);
+      case_triangles = int'(meta_mem[1]);
+      case_nodes = int'(meta_mem[2]);
+      case_results = int'(meta_mem[3]);
+      case_cull = int'(meta_mem[4][1:0]);
+      case_tests = int'(meta_mem[5]);
+      case_flags = int'(meta_mem[6]);
+
+      // Read the beat files
+      load_file_check({folder, "launch.hex"}, case_launches, MAX_LAUNCH);
+      load_file_check({folder, "tri.hex"}, case_triangles, MAX_TRI);
+      load_file_check({folder, "node.hex"}, case_nodes, MAX_NODE);
+      load_file_check({folder, "result.hex"}, case_results, MAX_RESULT);
+      if (case_launches > 0) $readmemh({folder, "launch.hex"}, launch_mem, 0, case_launches - 1);
+      if (case_triangles > 0) $readmemh({folder, "tri.hex"}, tri_mem, 0, case_triangles - 1);
+      if (case_nodes > 0) $readmemh({folder, "node.hex"}, node_mem, 0, case_nodes - 1);
+      if (case_results > 0) $readmemh({folder, "result.hex"}, result_mem, 0, case_results - 1);
+
+      // Check what the producers rely on
+      loads = 0;
+      covered = 0;
+      case_first_slot = case_triangles > 0 ? int'(tri_mem[0][325:320]) : (case_nodes > 0 ? int'(node_mem[0][46:41]) : 0);
+      next_slot = 6'(case_first_slot);
+      for (int i = 0; i < case_nodes; i++) begin
+        if (node_mem[i][5:0] != OWN_CORE) fail($sformatf("case %s: node beat %0d is not addressed to core 5", name, i));
+        if (node_mem[i][51:47] > 5'd16) fail($sformatf("case %s: node beat %0d has %0d triangles", name, i, node_mem[i][51:47]));
+        if (node_mem[i][46:41] != next_slot) fail($sformatf("case %s: node beat %0d breaks the slot ring order", name, i));
+        next_slot = next_slot + 6'(node_mem[i][51:47]);
+        covered += int'(node_mem[i][51:47]);
+        if (node_mem[i][52]) loads++;
+      end
+      for (int i = 0; i < case_triangles; i++) begin
+        if (tri_mem[i][331:326] != OWN_CORE) fail($sformatf("case %s: triangle beat %0d is not addressed to core 5", name, i));
+        if (tri_mem[i][325:320] != 6'(case_first_slot + i)) fail($sformatf("case %s: triangle beat %0d breaks the slot ring order", name, i));
+      end
+      if (covered != case_triangles) fail($sformatf("case %s: node results covered %0d triangles of %0d", name, covered, case_triangles));
+      if (case_launches != 32 * loads) fail($sformatf("case %s: %0d launches for %0d loads", name, case_launches, loads));
+      if (case_results != 8 * loads) fail($sformatf("case %s: %0d result beats for %0d loads", name, case_results, loads));
+      case_hit_records = 0;
+      for (int i = 0; i < case_results; i++) begin
+        for (int k = 0; k < 4; k++) if (result_mem[i][64*k +: 64] != NO_HIT_RECORD) case_hit_records++;
+      end
+      note($sformatf("case %s: %0d launches, %0d triangles, %0d node results, %0d result beats, %0d tests, cull mode %0d, flags %0h",
+                     name, case_launches, case_triangles, case_nodes, case_results, case_tests, case_cull, case_flags));
+      loads_served++;
+    end
+  end
+
+  // Counter baseline of the running case
+  logic [31:0] base_tests = '0;
+  logic [31:0] base_hits = '0;
+  logic [31:0] base_nodes = '0;
+  logic [31:0] base_rays = '0;
+
+  task automatic read_baseline();
+    read_counter(ADDR_TEST_COUNT, base_tests);
+    read_counter(ADDR_HIT_COUNT, base_hits);
+    read_counter(ADDR_NODE_COUNT, base_nodes);
+    read_counter(ADDR_RAY_COUNT, base_rays);
+  endtask
+
+  task automatic write_ctrl(input bit dispatch, input bit count, input int cull);
+    logic [31:0] value;
+    value = {26'b0, 2'(cull), 2'b00, count, dispatch};
+    expect_write(ADDR_CTRL, value, 4'hF, RESP_OKAY, "CTRL write");
+    core_wait(8);
+  endtask
+
+  // Producers and consumer for a loaded case
+  task automatic arm_producers(input bit restart_ring);
+    if (restart_ring) ring_position = 0;
+    slot_offset = (ring_position - case_first_slot) & 63;
+    launch_next = 0;
+    tri_next = 0;
+    node_next = 0;
+    node_cover = 0;
+    launch_count = case_launches;
+    tri_count = case_triangles;
+    node_count = case_nodes;
+    nodes_first = case_flags[0];
+    result_received = 0;
+    result_count = case_results;
+    consumer_enable = 1'b1;
+    last_progress = core_cycle;
+  endtask
+
+  task automatic start_streams();
+    @(negedge core_clk);
+    last_progress = core_cycle;
+    launch_enable = 1'b1;
+    tri_enable = 1'b1;
+    node_enable = 1'b1;
+  endtask
+
+  task automatic stop_producers();
+    launch_enable = 1'b0;
+    tri_enable = 1'b0;
+    node_enable = 1'b0;
+  endtask
+
+  task automatic begin_case(input string name, input bit restart_ring);
+    @(negedge core_clk);
+    load_case(name);
+    write_ctrl(1'b1, 1'b1, case_cull);
+    read_baseline();
+    @(negedge core_clk);
+    arm_producers(restart_ring);
+    start_streams();
+  endtask
+
+  // Wait for every result beat, then check credits and counters; one process serves every caller
+  bit exact_counters = 1'b1;
+  int checks_posted = 0;
+  int checks_served = 0;
+
+  task automatic wait_case_done(input bit exact);
+    exact_counters = exact;
+    checks_posted++;
+    wait (checks_served == checks_posted);
+  endtask
+
+  initial begin : case_checker
+    int tenth;
+    logic [31:0] tests;
+    logic [31:0] hits;
+    logic [31:0] nodes;
+    logic [31:0] rays;
+    forever begin
+      wait (checks_posted != checks_served);
+      tenth = 1;
+      while (result_received < result_count || launch_next < launch_count || tri_next < tri_count
+             || node_next < node_count) begin
+        @(negedge core_clk);
+        if (core_cycle - last_progress > longint'(STALL_CYCLES)) begin
+          fail($sformatf("%s stalled for %0d cycles: %0d/%0d launches, %0d/%0d triangles, %0d/%0d node results, %0d/%0d result beats, credits %0d/%0d",
+                         case_name, STALL_CYCLES, launch_next, launch_count, tri_next, tri_count, node_next, node_count,
+                         result_received, result_count, tri_credits, node_credits));
+          finish_run();
+        end
+        if (result_count > 0 && result_received * 10 >= tenth * result_count && tenth <= 10) begin
+          note($sformatf("%s: %0d/%0d result beats", case_name, result_received, result_count));
+          tenth = result_received * 10 / result_count + 1;
+        end
+      end
+      stop_producers();
+      ring_position = (ring_position + case_triangles) & 63;
+      core_wait(300);
+      consumer_enable = 1'b0;
+
+      // Every staging slot and queue entry is free again
+      if (tri_credits != TRI_CREDITS || node_credits != NODE_CREDITS)
+        fail($sformatf("%s: %0d triangle and %0d node credits held after the case, expected %0d and %0d",
+                       case_name, tri_credits, node_credits, TRI_CREDITS, NODE_CREDITS));
+
+      // Counters moved by the case
+      read_counter(ADDR_TEST_COUNT, tests);
+      read_counter(ADDR_HIT_COUNT, hits);
+      read_counter(ADDR_NODE_COUNT, nodes);
+      read_counter(ADDR_RAY_COUNT, rays);
+      if (exact_counters) begin
+        tests = tests - base_tests;
+        hits = hits - base_hits;
+        nodes = nodes - base_nodes;
+        rays = rays - base_rays;
+        if (tests != 32'(case_tests)) fail($sformatf("%s: TEST_COUNT rose by %0d, expected %0d", case_name, tests, case_tests));
+        if (nodes != 32'(case_nodes)) fail($sformatf("%s: NODE_COUNT rose by %0d, expected %0d", case_name, nodes, case_nodes));
+        if (rays != 32'(case_launches)) fail($sformatf("%s: RAY_COUNT rose by %0d, expected %0d", case_name, rays, case_launches));
+        if (hits < 32'(case_hit_records) || hits > 32'(case_tests))
+          fail($sformatf("%s: HIT_COUNT rose by %0d, outside %0d to %0d", case_name, hits, case_hit_records, case_tests));
+      end
+      note($sformatf("%s done: %0d result beats checked, %0d tests, %0d hits, %0d node results, %0d launches counted",
+                     case_name, result_received, tests, hits, nodes, rays));
+      checks_served++;
+    end
+  end
+
+  // Throughput over the steady part of a case
+
+  // Poll TEST_COUNT and keep the first reads past 20% and 90% of the case's tests. The node results
+  // sent are no measure here, because the producer runs up to a queue's depth ahead of the lanes.
+  task automatic measure_window(input string figure);
+    logic [31:0] count;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    longint start_cycle;
+    longint end_cycle;
+    bit started;
+
+    started = 1'b0;
+    start_count = '0;
+    start_cycle = 0;
+    end_count = '0;
+    end_cycle = 0;
+    count = '0;
+    while (count - base_tests < 32'(case_tests * 9 / 10) && result_received < result_count) begin
+      read_counter(ADDR_TEST_COUNT, count);
+      if (!started && count - base_tests >= 32'(case_tests / 5)) begin
+        started = 1'b1;
+        start_count = count;
+        start_cycle = axi_ar_cycle;
+      end
+      end_count = count;
+      end_cycle = axi_ar_cycle;
+    end
+    if (!started || end_count - base_tests < 32'(case_tests * 9 / 10) || end_count <= start_count) begin
+      fail($sformatf("%s: TEST_COUNT never crossed 20%% and 90%% of %0d tests", case_name, case_tests));
+    end else begin
+      note($sformatf("%s: %0d tests in %0d core cycles", case_name, end_count - start_count, end_cycle - start_cycle));
+      $display("FIGURE %s %.2f", figure, real'(end_cycle - start_cycle) / real'(end_count - start_count));
+    end
+  endtask
+
+  // Resets
+  task automatic request_core_reset(input bit save, input int delay, input int length);
+    request_save = save;
+    request_delay = delay;
+    request_length = length;
+    reset_requests++;
+  endtask
+
+  task automatic wait_core_reset_done(input int count);
+    while (resets_done < count) @(negedge core_clk);
+  endtask
+
+  task automatic release_fabric_reset_at_power_on();
+    fabric_wait(FABRIC_RESET_CYCLES + 2);
+    s_axi_aresetn = 1'b1;
+    fabric_released_once = 1'b1;
+  endtask
+
+  task automatic power_up();
+    fork
+      release_fabric_reset_at_power_on();
+      wait_core_reset_done(1);
+    join
+    fabric_wait(4);
+    note("both resets released");
+  endtask
+
+  // Check the credit grant after a core reset with the streams held
+  task automatic check_credit_grant();
+    longint quiet_since;
+    int last_tri;
+    int last_node;
+    int waited;
+    last_tri = -1;
+    last_node = -1;
+    quiet_since = core_cycle;
+    waited = 0;
+    while (waited < 800) begin
+      @(negedge core_clk);
+      waited++;
+      if (tri_credits != last_tri || node_credits != last_node) begin
+        last_tri = tri_credits;
+        last_node = node_credits;
+        quiet_since = core_cycle;
+      end
+      if (tri_credits >= TRI_CREDITS && node_credits >= NODE_CREDITS && core_cycle - quiet_since > 64) break;
+    end
+    if (tri_credits != TRI_CREDITS || node_credits != NODE_CREDITS)
+      fail($sformatf("credit grant after the core reset: %0d credit_tri and %0d credit_node pulses, expected %0d and %0d",
+                     tri_credits, node_credits, TRI_CREDITS, NODE_CREDITS));
+    else
+      note($sformatf("credit grant: %0d credit_tri and %0d credit_node pulses", tri_credits, node_credits));
+  endtask
+
+  // Fabric reset for the minimum length, then a register read in the first cycle after it
+  task automatic fabric_reset_then_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    @(negedge s_axi_aclk);
+    s_axi_aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    fabric_wait(FABRIC_RESET_CYCLES);
+    s_axi_aresetn = 1'b1;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY) fail($sformatf("first read after the fabric reset answered %b", response));
+  endtask
+
+  // Workload and sparse cases with their throughput figures
+  task automatic run_measured(input string name, input string figure, input bit bursts);
+    power_up();
+    burst_mode = bursts;
+    other_tri_percent = 50;
+    other_node_percent = 30;
+    begin_case(name, 1'b1);
+    fork
+      measure_window(figure);
+      wait_case_done(1'b1);
+    join
+  endtask
+
+  task automatic run_backpressure();
+    power_up();
+    other_tri_percent = 30;
+    other_node_percent = 30;
+    ready_percent = 50;
+    stall_percent = 4;
+    begin_case("backpressure", 1'b1);
+    wait_case_done(1'b1);
+  endtask
+
+  task automatic run_random();
+    power_up();
+    launch_gap_percent = int'(main_word() % 40);
+    tri_gap_percent = int'(main_word() % 60);
+    node_gap_percent = int'(main_word() % 60);
+    other_tri_percent = int'(main_word() % 80);
+    other_node_percent = int'(main_word() % 80);
+    ready_percent = 30 + int'(main_word() % 70);
+    stall_percent = int'(main_word() % 6);
+    note($sformatf("seed %0d: gaps %0d/%0d/%0d percent, other beats %0d/%0d percent, ready %0d percent, stalls %0d percent",
+                   seed, launch_gap_percent, tri_gap_percent, node_gap_percent, other_tri_percent,
+                   other_node_percent, ready_percent, stall_percent));
+    begin_case("random", 1'b1);
+    wait_case_done(1'b1);
+  endtask
+
+  task automatic run_review();
+    power_up();
+    other_tri_percent = 20;
+    other_node_percent = 20;
+    begin_case("review", 1'b1);
+    if (nodes_first) note("node results sent before their triangles");
+    else note("node results sent independently of their triangles");
+    wait_case_done(1'b1);
+  endtask
+
+  task automatic run_fp();
+    string names [3];
+    names = '{"fp_cull0", "fp_cull1", "fp_cull2"};
+    power_up();
+    other_tri_percent = 20;
+    other_node_percent = 20;
+    foreach (names[i]) begin
+      begin_case(names[i], 1'b0);
+      expect_read(ADDR_CTRL, {26'b0, 2'(case_cull), 4'b0011}, RESP_OKAY, "CTRL cull mode");
+      wait_case_done(1'b1);
+    end
+  endtask
+
+  // Core reset in mid-traffic, then the reset_after case
+  task automatic run_core_reset();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [1:0] response;
+
+    power_up();
+    row_delay = 6;
+    other_tri_percent = 100;
+    other_node_percent = 100;
+    begin_case("reset_traffic", 1'b1);
+    if (case_results == 0) fail("reset_traffic has no result beats to interrupt");
+
+    // Reset in mid-traffic once every triangle is out, spending saved credits in the cycles around it
+    while (node_next < case_nodes * 40 / 100 || tri_next < tri_count) @(negedge core_clk);
+    note($sformatf("core reset requested after %0d/%0d node results and %0d/%0d result beats",
+                   node_next, case_nodes, result_received, result_count));
+    request_core_reset(1'b1, 10, CORE_RESET_CYCLES);
+    while (core_pin) @(negedge core_clk);
+    note($sformatf("core_rst_n low after a burst on %0d triangle and %0d node credits", tri_credits_saved, node_credits_saved));
+
+    // Ask the register file while the core is in reset
+    fork
+      begin
+        fabric_wait(4);
+        status = '0;
+        for (int i = 0; i < 8 && status[0] !== 1'b1; i++) axi_read(ADDR_STATUS, status, response);
+        if (status[0] !== 1'b1) fail("STATUS never showed the core reset");
+        axi_read(ADDR_TEST_COUNT, count, response);
+        if (axi_ar_cycle > pin_low_cycle + longint'(CORE_RESET_CYCLES))
+          fail("the counter read could not be issued while core_rst_n was low");
+        else if (count !== 32'h0 || response !== RESP_OKAY)
+          fail($sformatf("TEST_COUNT read during the core reset returned %h with response %b", count, response));
+        else
+          note("STATUS and TEST_COUNT answered during the core reset");
+      end
+      begin
+        core_wait(3);
+        consumer_enable = 1'b0;
+        stop_producers();
+        load_case("reset_after");
+        arm_producers(1'b1);
+        launch_enable = 1'b1;
+      end
+    join
+    wait_core_reset_done(2);
+    note($sformatf("core_rst_n released after %0d cycles, %0d own triangle and %0d own node beats arrived near the reset edge",
+                   CORE_RESET_CYCLES, near_reset_tri, near_reset_node));
+
+    // Launch offered in the first cycle, credits granted once
+    check_credit_grant();
+    if (launch_next == 0) fail("no launch accepted in the credit grant window after the core reset");
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS after the core reset");
+    expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID after the core reset");
+    base_tests = '0;
+    base_hits = '0;
+    base_nodes = '0;
+    base_rays = '0;
+    write_ctrl(1'b1, 1'b1, case_cull);
+    start_streams();
+    wait_case_done(1'b1);
+    note($sformatf("%0d triangle and %0d node beats for other copies passed through", passed_tri, passed_node));
+  endtask
+
+  // Fabric reset during a write and during a counter read, with traffic running
+  task automatic run_fabric_reset();
+    logic [31:0] earlier;
+    logic [31:0] after;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    power_up();
+    other_tri_percent = 40;
+    other_node_percent = 40;
+    begin_case("reset_traffic", 1'b1);
+    if (case_cull != 0 && case_cull != 3)
+      fail("reset_traffic must use cull mode 0 or 3, because a fabric reset restores the CTRL reset value");
+
+    // Reset during a write to CTRL, its response held back
+    while (result_received < result_count / 4) @(negedge s_axi_aclk);
+    read_counter(ADDR_TEST_COUNT, earlier);
+    axi_acquire();
+    clear_steps();
+    s_axi_awaddr = ADDR_CTRL;
+    s_axi_wdata = 32'h0000_0003;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    axi_step();
+    axi_release();
+    note("fabric reset during a CTRL write");
+    fabric_reset_then_read(ADDR_TEST_COUNT, after);
+    if (after < earlier || after > 32'(case_tests))
+      fail($sformatf("first TEST_COUNT after the fabric reset is %0d, expected %0d to %0d", after, earlier, case_tests));
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL after the fabric reset");
+    expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID after the fabric reset");
+
+    // Reset in the middle of a counter read, its response held back
+    while (result_received < result_count * 6 / 10) @(negedge s_axi_aclk);
+    read_counter(ADDR_TEST_COUNT, earlier);
+    axi_acquire();
+    clear_steps();
+    s_axi_araddr = ADDR_TEST_COUNT;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    repeat (3) axi_step();
+    axi_release();
+    note("fabric reset during a TEST_COUNT read");
+    fabric_reset_then_read(ADDR_TEST_COUNT, after);
+    if (after < earlier || after > 32'(case_tests))
+      fail($sformatf("first TEST_COUNT after the fabric reset is %0d, expected %0d to %0d", after, earlier, case_tests));
+
+    // Counts survive, and the first read after a reset gives them
+    wait_case_done(1'b1);
+    fabric_reset_then_read(ADDR_TEST_COUNT, data);
+    if (data != 32'(case_tests)) fail($sformatf("TEST_COUNT after an idle fabric reset is %0d, expected %0d", data, case_tests));
+    expect_read(ADDR_RAY_COUNT, 32'(case_launches), RESP_OKAY, "RAY_COUNT after the fabric reset");
+    expect_read(ADDR_NODE_COUNT, 32'(case_nodes), RESP_OKAY, "NODE_COUNT after the fabric reset");
+    axi_read(ADDR_STATUS, data, response);
+    if (data !== 32'h0 || response !== RESP_OKAY) fail("STATUS shows a core reset after a fabric reset alone");
+    note($sformatf("%0d triangle and %0d node beats for other copies passed through", passed_tri, passed_node));
+  endtask
+
+  // Both resets together from whatever state the simulator starts in
+  task automatic run_both_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+
+    core_wait(6);
+    note("asserting both resets together");
+    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    fork
+      begin
+        @(negedge core_rst_n);
+        load_case("reset_after");
+        arm_producers(1'b1);
+        launch_enable = 1'b1;
+      end
+      begin
+        @(negedge core_rst_n);
+        s_axi_aresetn = 1'b0;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        fabric_wait(FABRIC_RESET_CYCLES);
+        s_axi_aresetn = 1'b1;
+        fabric_released_once = 1'b1;
+        axi_read(ADDR_TEST_COUNT, data, response);
+        if (data !== 32'h0 || response !== RESP_OKAY)
+          fail($sformatf("first TEST_COUNT after both resets read %h with response %b", data, response));
+      end
+      wait_core_reset_done(1);
+    join
+    note("both resets released");
+    check_credit_grant();
+    expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID after both resets");
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL after both resets");
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS after both resets");
+    base_tests = '0;
+    base_hits = '0;
+    base_nodes = '0;
+    base_rays = '0;
+    write_ctrl(1'b1, 1'b1, case_cull);
+    start_streams();
+    wait_case_done(1'b1);
+  endtask
+
+  // Counter reads cut by a reset at every point of the snapshot handshake
+  task automatic launch_rays(input int first_lane, input int count);
+    @(negedge core_clk);
+    launch_enable = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      launch_mem[i] = '0;
+      launch_mem[i][237:233] = 5'(first_lane + i);
+    end
+    launch_next = 0;
+    launch_count = count;
+    last_progress = core_cycle;
+    launch_enable = 1'b1;
+    while (launch_next < count) begin
+      @(negedge core_clk);
+      if (core_cycle - last_progress > 2000) begin
+        fail("launches not accepted");
+        finish_run();
+      end
+    end
+    launch_enable = 1'b0;
+  endtask
+
+  task automatic wait_counter(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] data;
+    data = '1;
+    for (int i = 0; i < 20 && data != expected; i++) begin
+      read_counter(address, data);
+      if (data != expected) fabric_wait(4);
+    end
+    if (data != expected) fail($sformatf("%s: counter 0x%03h reads %0d, expected %0d", label, address, data, expected));
+  endtask
+
+  task automatic run_reset_phase();
+    logic [31:0] data;
+    int reset_count;
+    int core_steps;
+    int fabric_steps;
+
+    power_up();
+    reset_count = 1;
+    core_steps = 40;
+    fabric_steps = 20;
+
+    // Core reset k core cycles after the read starts
+    for (int k = 0; k <= core_steps; k++) begin
+      launch_rays(0, 5);
+      wait_counter(ADDR_RAY_COUNT, 32'd5, "RAY_COUNT before the core reset");
+      axi_acquire();
+      clear_steps();
+      s_axi_araddr = ADDR_RAY_COUNT;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      request_core_reset(1'b0, k, CORE_RESET_CYCLES);
+      for (int i = 0; i < AXI_TIMEOUT && step_read_answers == 0; i++) axi_step();
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      axi_release();
+      data = step_read_data[0];
+      if (step_read_answers == 0) fail($sformatf("counter read hung with the core reset %0d cycles after it began", k));
+      else if (data != 32'd0 && data != 32'd5)
+        fail($sformatf("counter read with the core reset %0d cycles after it began returned %0d", k, data));
+      reset_count++;
+      wait_core_reset_done(reset_count);
+      wait_counter(ADDR_RAY_COUNT, 32'd0, "RAY_COUNT after the core reset");
+      if (k % 10 == 0) note($sformatf("core reset %0d cycles into a counter read: read returned %0d", k, data));
+    end
+
+    // Fabric reset k fabric cycles after the read starts
+    for (int k = 0; k <= fabric_steps; k++) begin
+      launch_rays(k, 1);
+      wait_counter(ADDR_RAY_COUNT, 32'(k + 1), "RAY_COUNT before the fabric reset");
+      axi_acquire();
+      clear_steps();
+      s_axi_araddr = ADDR_RAY_COUNT;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      repeat (k) axi_step();
+      axi_release();
+      fabric_reset_then_read(ADDR_RAY_COUNT, data);
+      if (data != 32'(k + 1))
+        fail($sformatf("first read after a fabric reset %0d cycles into a counter read returned %0d, expected %0d",
+                       k, data, k + 1));
+      if (k % 5 == 0) note($sformatf("fabric reset %0d cycles into a counter read: next read returned %0d", k, data));
+    end
+
+    // Traffic afterwards
+    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    reset_count++;
+    wait_core_reset_done(reset_count);
+    begin_case("reset_after", 1'b1);
+    wait_case_done(1'b1);
+  endtask
+
+  // Register file
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] launches_before;
+    logic [11:0] unmapped [6];
+    logic [11:0] read_only [6];
+    int waited;
+
+    unmapped = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h7FC, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_TEST_COUNT, ADDR_HIT_COUNT, ADDR_NODE_COUNT, ADDR_RAY_COUNT};
+    power_up();
+
+    // Reset values
+    note("register reset values");
+    expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID");
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL reset value");
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS");
+    expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT reset value");
+    expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT reset value");
+    expect_read(ADDR_NODE_COUNT, 32'h0, RESP_OKAY, "NODE_COUNT reset value");
+    expect_read(ADDR_RAY_COUNT, 32'h0, RESP_OKAY, "RAY_COUNT reset value");
+    expect_read(12'h003, ID_VALUE, RESP_OKAY, "ID with address bits 1:0 set");
+    expect_read(12'h006, CTRL_RESET, RESP_OKAY, "CTRL with address bits 1:0 set");
+
+    // Unmapped addresses
+    note("unmapped addresses");
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, RESP_SLVERR, "unmapped read");
+      expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write");
+    end
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL after unmapped writes");
+
+    // Read-only registers ignore writes
+    note("writes to read-only registers");
+    foreach (read_only[i]) expect_write(read_only[i], 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "read-only write");
+    expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID after a write");
+    expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS after a write");
+    expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT after a write");
+    expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT after a write");
+    expect_read(ADDR_NODE_COUNT, 32'h0, RESP_OKAY, "NODE_COUNT after a write");
+    expect_read(ADDR_RAY_COUNT, 32'h0, RESP_OKAY, "RAY_COUNT after a write");
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL after read-only writes");
+
+    // CTRL fields and byte strobes
+    note("CTRL fields and byte strobes");
+    expect_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "CTRL all ones");
+    expect_read(ADDR_CTRL, 32'h0000_0033, RESP_OKAY, "CTRL unused bits");
+    expect_write(ADDR_CTRL, 32'h0000_0000, 4'h0, RESP_OKAY, "CTRL no strobes");
+    expect_read(ADDR_CTRL, 32'h0000_0033, RESP_OKAY, "CTRL after a write without strobes");
+    expect_write(ADDR_CTRL, 32'h0000_0000, 4'hE, RESP_OKAY, "CTRL upper strobes");
+    expect_read(ADDR_CTRL, 32'h0000_0033, RESP_OKAY, "CTRL after a write to the upper bytes");
+    expect_write(ADDR_CTRL, 32'hFFFF_FF12, 4'h1, RESP_OKAY, "CTRL byte 0");
+    expect_read(ADDR_CTRL, 32'h0000_0012, RESP_OKAY, "CTRL after a byte 0 write");
+    expect_write(ADDR_CTRL, 32'h0000_0021, 4'hF, RESP_OKAY, "CTRL cull mode 2");
+    expect_read(ADDR_CTRL, 32'h0000_0021, RESP_OKAY, "CTRL cull mode 2");
+    expect_write(ADDR_CTRL, CTRL_RESET, 4'hF, RESP_OKAY, "CTRL restore");
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL restored");
+
+    // Data phase ahead of the address, then the address ahead of the data
+    note("write data and address in either order");
+    axi_acquire();
+    clear_steps();
+    s_axi_wdata = 32'h0000_0013;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    repeat (3) axi_step();
+    s_axi_awaddr = ADDR_CTRL;
+    s_axi_awvalid = 1'b1;
+    for (waited = 0; waited < AXI_TIMEOUT && step_write_answers == 0; waited++) axi_step();
+    s_axi_bready = 1'b0;
+    axi_release();
+    if (step_write_answers == 0) fail("write with data first never answered");
+    else if (step_write_response !== RESP_OKAY) fail("write with data first answered with an error");
+    expect_read(ADDR_CTRL, 32'h0000_0013, RESP_OKAY, "CTRL written data first");
+    axi_acquire();
+    clear_steps();
+    s_axi_awaddr = ADDR_CTRL;
+    s_axi_awvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    repeat (3) axi_step();
+    s_axi_wdata = 32'h0000_0003;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    for (waited = 0; waited < AXI_TIMEOUT && step_write_answers == 0; waited++) axi_step();
+    s_axi_bready = 1'b0;
+    axi_release();
+    if (step_write_answers == 0) fail("write with the address first never answered");
+    else if (step_write_response !== RESP_OKAY) fail("write with the address first answered with an error");
+    expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL written address first");
+
+    // Read and write of CTRL offered in the same cycle, responses held back
+    note("read and write in the same cycle, back-pressure on B and R");
+    axi_acquire();
+    clear_steps();
+    s_axi_awaddr = ADDR_CTRL;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = 32'h0000_0011;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_CTRL;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (40) axi_step();
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) fail("write and read responses not both offered");
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (waited = 0; waited < AXI_TIMEOUT && (step_write_answers == 0 || step_read_answers == 0); waited++) begin
+      axi_step();
+      if (step_write_answers > 0) s_axi_bready = 1'b0;
+      if (step_read_answers > 0) s_axi_rready = 1'b0;
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_release();
+    if (step_write_answers == 0 || step_read_answers == 0) begin
+      fail("read or write beside each other never answered");
+    end else begin
+      if (step_write_response !== RESP_OKAY) fail("CTRL write beside a read answered with an error");
+      if (step_read_response[0] !== RESP_OKAY || (step_read_data[0] !== CTRL_RESET && step_read_data[0] !== 32'h0000_0011))
+        fail($sformatf("CTRL read beside a write returned %h, expected the old or the new value", step_read_data[0]));
+    end
+    expect_read(ADDR_CTRL, 32'h0000_0011, RESP_OKAY, "CTRL after a write beside a read");
+
+    // Two reads with R held back
+    axi_acquire();
+    clear_steps();
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    for (waited = 0; waited < AXI_TIMEOUT && step_read_requests == 0; waited++) axi_step();
+    s_axi_araddr = ADDR_CTRL;
+    s_axi_arvalid = 1'b1;
+    repeat (6) axi_step();
+    s_axi_rready = 1'b1;
+    for (waited = 0; waited < AXI_TIMEOUT && step_read_answers < 2; waited++) axi_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_release();
+    if (step_read_answers < 2) fail("two reads with R held back: not both answered");
+    else if (step_read_data[0] !== ID_VALUE || step_read_data[1] !== 32'h0000_0011)
+      fail($sformatf("two reads with R held back returned %h and %h, expected %h and 00000011",
+                     step_read_data[0], step_read_data[1], ID_VALUE));
+
+    // Enables: launches uncounted, then tests held back by dispatch_enable
+    note("count_enable and dispatch_enable with traffic");
+    @(negedge core_clk);
+    load_case("sparse");
+    write_ctrl(1'b0, 1'b0, case_cull);
+    base_tests = '0;
+    base_hits = '0;
+    base_nodes = '0;
+    base_rays = '0;
+    arm_producers(1'b1);
+    launch_enable = 1'b1;
+    while (core_cycle - last_progress < 300) @(negedge core_clk);
+    launches_before = 32'(launch_next);
+    expect_read(ADDR_RAY_COUNT, 32'h0, RESP_OKAY, "RAY_COUNT with count_enable low");
+    write_ctrl(1'b0, 1'b1, case_cull);
+    tri_enable = 1'b1;
+    node_enable = 1'b1;
+    core_wait(1500);
+    expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT with dispatch_enable low");
+    expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT with dispatch_enable low");
+    base_rays = -launches_before;
+    last_progress = core_cycle;
+    write_ctrl(1'b1, 1'b1, case_cull);
+    note($sformatf("dispatch enabled with %0d launches taken uncounted", launches_before));
+    wait_case_done(1'b1);
+  endtask
+
+  // Run selection
+  longint limit_ns = 3_000_000;
+
+  initial begin
+    string seed_text;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("seed=%s", seed_text)) seed = seed_text.atoi();
+    driver_random = next_random(32'h1234_5678 ^ 32'(seed) * 32'h9E37_79B9);
+    consumer_random = next_random(32'h8765_4321 ^ 32'(seed) * 32'h85EB_CA6B);
+    main_random = next_random(32'h0BAD_F00D ^ 32'(seed) * 32'hC2B2_AE35);
+
+    // Start from the simulator's own state in the reset run that asks for it
+    if (test_name == "both_resets") begin
+      core_pin = 1'b1;
+      core_rst_n = 1'b1;
+      s_axi_aresetn = 1'b1;
+      reset_state = RESET_IDLE;
+    end
+    note($sformatf("run %s, core clock %.3f ns, cases in %s", test_name, core_period_ns, case_root));
+
+    case (test_name)
+      "workload": run_measured("workload", "cycles_per_test", 1'b1);
+      "sparse": run_measured("sparse", "sparse_cycles_per_test", 1'b0);
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets": run_both_resets();
+      "reset_phase": run_reset_phase();
+      "axi": run_axi();
+      "fp": run_fp();
+      "review": run_review();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    /* verilator lint_off ZERODLY */
+    #(limit_ns * 1.0);
+    /* verilator lint_on ZERODLY */
+    fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+    finish_run();
+  end
+
+endmodule
