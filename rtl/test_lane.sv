@@ -228,7 +228,7 @@ module test_lane (
   // Idle phases repeat a selection that the port already has.
 
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       phase[0]:    add_a[0] = add_result[1];
       phase[1]:    add_a[0] = c_at_z;
       phase[2]:    add_a[0] = hold[20];
@@ -242,7 +242,7 @@ module test_lane (
   end
 
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       phase[0]:    add_b[0] = mul_result[0];
       phase[1]:    add_b[0] = o_at_z;
       phase[2]:    add_b[0] = mul_result[0];
@@ -257,7 +257,7 @@ module test_lane (
   end
 
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       phase[0]:    add_a[1] = mul_result[1];
       phase[1]:    add_a[1] = mul_result[0];
       phase[2]:    add_a[1] = a_at_z;
@@ -272,7 +272,7 @@ module test_lane (
   end
 
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       phase[0]:    add_b[1] = hold[26];
       phase[1]:    add_b[1] = mul_result[1];
       phase[2]:    add_b[1] = o_at_z;
