@@ -27,3 +27,13 @@ this file give the reports behind each run that decided something.
      - not run
      - 34,227
      - ``place_first.rst``
+   * - route_first
+     - cd2919c
+     - GDS and views
+     - +33.7 (SS)
+     - 0
+     - +30.6 SS, +9.0 FF
+     - 0 (4 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``route_first.rst``
