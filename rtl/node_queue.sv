@@ -76,7 +76,7 @@ module node_queue (
   assign nq_data  = {11'd0, entry_q[0], 6'd0};
 
   // Flag overflow
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(node_cap_valid && full))
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(node_cap_valid && full))
     else $error("node queue overflow: capture while all %0d entries are taken", DEPTH);
 
   // Pace node credits

@@ -322,6 +322,8 @@ module kunene_rti_tb;
   int tri_credits_saved = 0;
   int node_credits_saved = 0;
   int filler_slots = 0;
+  bit launch_offered_at_release = 1'b0;
+  bit releasing = 1'b0;
 
   // Core-side driver
   always @(posedge core_clk) begin : core_driver
@@ -351,7 +353,7 @@ module kunene_rti_tb;
     if (reset_state == RESET_SAVE) begin
       hold_nodes = 1'b1;
       warp = node_mem[node_next][8:6];
-      if ((tri_credits >= 6 && node_credits >= NODE_CREDITS) || core_cycle - save_start > 400) begin
+      if ((tri_credits >= 6 && node_credits >= 6) || core_cycle - save_start > 3000) begin
         hold_nodes = 1'b0;
         tri_credits_saved = tri_credits;
         node_credits_saved = node_credits;
@@ -371,6 +373,7 @@ module kunene_rti_tb;
       reset_countdown--;
       if (reset_countdown <= 0) begin
         core_pin = 1'b1;
+        releasing = 1'b1;
         core_released_once = 1'b1;
         reset_state = RESET_IDLE;
         resets_done++;
@@ -413,6 +416,10 @@ module kunene_rti_tb;
     end else begin
       launch_valid <= 1'b0;
     end
+    if (releasing) begin
+      launch_offered_at_release = launch_enable && launch_next < launch_count;
+      releasing = 1'b0;
+    end
 
     // Own triangle beat, at most every second cycle
     tri_own = 1'b0;
@@ -421,6 +428,7 @@ module kunene_rti_tb;
         && core_cycle - tri_last_own >= 2) begin
       eligible = 1'b1;
       if (nodes_first && node_cover <= tri_next) eligible = 1'b0;
+      if (reset_state == RESET_SAVE && tri_credits <= 6) eligible = 1'b0;
       if (eligible && burst_mode && tri_burst_left == 0) begin
         need = (tri_count - tri_next < BURST_LENGTH) ? tri_count - tri_next : BURST_LENGTH;
         if (tri_credits >= need) tri_burst_left = need;
@@ -450,10 +458,21 @@ module kunene_rti_tb;
       tri_last_own = core_cycle;
     end
 
-    // Own node beat, only after the load's 32nd launch
+    // Own node beat after its load's 32nd launch, with empty fillers first in a burst
     node_own = 1'b0;
     node_beat = '0;
-    if (node_enable && core_pin && !hold_nodes && node_next < node_count && node_credits > 0) begin
+    if (filling && node_credits > 0) begin
+      for (int w = 0; w < 8; w++) begin
+        if (!node_own && launch_accepted[w] >= 32 * (eow_sent[w] + 1)) begin
+          node_beat[5:0] = OWN_CORE;
+          node_beat[8:6] = 3'(w);
+          node_beat[46:41] = 6'(slot_offset + node_cover);
+          node_own = 1'b1;
+          node_credits--;
+        end
+      end
+    end
+    if (!node_own && node_enable && core_pin && !hold_nodes && node_next < node_count && node_credits > 0) begin
       node_beat = node_mem[node_next];
       warp = node_beat[8:6];
       if (launch_accepted[warp] >= 32 * (eow_sent[warp] + 1) && !driver_chance(node_gap_percent)) begin
@@ -465,18 +484,8 @@ module kunene_rti_tb;
         if (node_beat[52]) eow_sent[warp]++;
         last_progress = core_cycle;
         if (node_credits < 0) fail("node credit count went negative");
-      end
-    end
-    if (!node_own && filling && node_credits > 0) begin
-      for (int w = 0; w < 8; w++) begin
-        if (!node_own && launch_accepted[w] >= 32 * (eow_sent[w] + 1)) begin
-          node_beat = '0;
-          node_beat[5:0] = OWN_CORE;
-          node_beat[8:6] = 3'(w);
-          node_beat[46:41] = 6'(slot_offset + node_cover);
-          node_own = 1'b1;
-          node_credits--;
-        end
+      end else begin
+        node_beat = '0;
       end
     end
 
@@ -606,6 +615,8 @@ module kunene_rti_tb;
   int passed_node = 0;
   int near_reset_tri = 0;
   int near_reset_node = 0;
+  logic [12:0] own_tri_history = '0;
+  logic [12:0] own_node_history = '0;
 
   always @(posedge core_clk) begin : core_checks
     logic [2:0] warp;
@@ -684,9 +695,11 @@ module kunene_rti_tb;
     own_node = node_in_valid === 1'b1 && node_in_data[5:0] == OWN_CORE;
     if (own_tri && previous_own_tri) fail("own triangle beats in consecutive cycles");
     previous_own_tri = own_tri;
-    if (core_cycle >= pin_low_cycle - 4 && core_cycle <= pin_low_cycle + 8) begin
-      if (own_tri) near_reset_tri++;
-      if (own_node) near_reset_node++;
+    own_tri_history = {own_tri_history[11:0], own_tri};
+    own_node_history = {own_node_history[11:0], own_node};
+    if (core_cycle == pin_low_cycle + 8) begin
+      near_reset_tri = $countones(own_tri_history);
+      near_reset_node = $countones(own_node_history);
     end
     if (core_rst_n !== 1'b1) begin
       monitor_launches = '{default: 0};
@@ -853,7 +866,7 @@ module kunene_rti_tb;
     if (read_answered) step_read_answers++;
   endtask
 
-  // Single read and write transfers are served by one process, which keeps the generated code small
+  // Serve single reads and writes in one process, which keeps the generated code small
   int axi_posted = 0;
   int axi_served = 0;
   bit request_write = 1'b0;
@@ -1003,7 +1016,7 @@ module kunene_rti_tb;
     end
   endtask
 
-  // Cases are loaded by one process, which keeps the generated code small
+  // Load cases in one process
   string load_name = "";
   int loads_posted = 0;
   int loads_served = 0;
@@ -1100,7 +1113,7 @@ module kunene_rti_tb;
     core_wait(8);
   endtask
 
-  // Producers and consumer for a loaded case
+  // Producers and consumer
   task automatic arm_producers(input bit restart_ring);
     if (restart_ring) ring_position = 0;
     slot_offset = (ring_position - case_first_slot) & 63;
@@ -1142,13 +1155,11 @@ module kunene_rti_tb;
     start_streams();
   endtask
 
-  // Wait for every result beat, then check credits and counters; one process serves every caller
-  bit exact_counters = 1'b1;
+  // Check a finished case in one process for every caller, which keeps the generated code small
   int checks_posted = 0;
   int checks_served = 0;
 
-  task automatic wait_case_done(input bit exact);
-    exact_counters = exact;
+  task automatic wait_case_done();
     checks_posted++;
     wait (checks_served == checks_posted);
   endtask
@@ -1191,17 +1202,15 @@ module kunene_rti_tb;
       read_counter(ADDR_HIT_COUNT, hits);
       read_counter(ADDR_NODE_COUNT, nodes);
       read_counter(ADDR_RAY_COUNT, rays);
-      if (exact_counters) begin
-        tests = tests - base_tests;
-        hits = hits - base_hits;
-        nodes = nodes - base_nodes;
-        rays = rays - base_rays;
-        if (tests != 32'(case_tests)) fail($sformatf("%s: TEST_COUNT rose by %0d, expected %0d", case_name, tests, case_tests));
-        if (nodes != 32'(case_nodes)) fail($sformatf("%s: NODE_COUNT rose by %0d, expected %0d", case_name, nodes, case_nodes));
-        if (rays != 32'(case_launches)) fail($sformatf("%s: RAY_COUNT rose by %0d, expected %0d", case_name, rays, case_launches));
-        if (hits < 32'(case_hit_records) || hits > 32'(case_tests))
-          fail($sformatf("%s: HIT_COUNT rose by %0d, outside %0d to %0d", case_name, hits, case_hit_records, case_tests));
-      end
+      tests = tests - base_tests;
+      hits = hits - base_hits;
+      nodes = nodes - base_nodes;
+      rays = rays - base_rays;
+      if (tests != 32'(case_tests)) fail($sformatf("%s: TEST_COUNT rose by %0d, expected %0d", case_name, tests, case_tests));
+      if (nodes != 32'(case_nodes)) fail($sformatf("%s: NODE_COUNT rose by %0d, expected %0d", case_name, nodes, case_nodes));
+      if (rays != 32'(case_launches)) fail($sformatf("%s: RAY_COUNT rose by %0d, expected %0d", case_name, rays, case_launches));
+      if (hits < 32'(case_hit_records) || hits > 32'(case_tests))
+        fail($sformatf("%s: HIT_COUNT rose by %0d, outside %0d to %0d", case_name, hits, case_hit_records, case_tests));
       note($sformatf("%s done: %0d result beats checked, %0d tests, %0d hits, %0d node results, %0d launches counted",
                      case_name, result_received, tests, hits, nodes, rays));
       checks_served++;
@@ -1323,7 +1332,7 @@ module kunene_rti_tb;
     begin_case(name, 1'b1);
     fork
       measure_window(figure);
-      wait_case_done(1'b1);
+      wait_case_done();
     join
   endtask
 
@@ -1334,7 +1343,7 @@ module kunene_rti_tb;
     ready_percent = 50;
     stall_percent = 4;
     begin_case("backpressure", 1'b1);
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   task automatic run_random();
@@ -1350,7 +1359,7 @@ module kunene_rti_tb;
                    seed, launch_gap_percent, tri_gap_percent, node_gap_percent, other_tri_percent,
                    other_node_percent, ready_percent, stall_percent));
     begin_case("random", 1'b1);
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   task automatic run_review();
@@ -1360,7 +1369,7 @@ module kunene_rti_tb;
     begin_case("review", 1'b1);
     if (nodes_first) note("node results sent before their triangles");
     else note("node results sent independently of their triangles");
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   task automatic run_fp();
@@ -1372,7 +1381,7 @@ module kunene_rti_tb;
     foreach (names[i]) begin
       begin_case(names[i], 1'b0);
       expect_read(ADDR_CTRL, {26'b0, 2'(case_cull), 4'b0011}, RESP_OKAY, "CTRL cull mode");
-      wait_case_done(1'b1);
+      wait_case_done();
     end
   endtask
 
@@ -1389,13 +1398,16 @@ module kunene_rti_tb;
     begin_case("reset_traffic", 1'b1);
     if (case_results == 0) fail("reset_traffic has no result beats to interrupt");
 
-    // Reset in mid-traffic once every triangle is out, spending saved credits in the cycles around it
-    while (node_next < case_nodes * 40 / 100 || tri_next < tri_count) @(negedge core_clk);
+    // Reset in mid-traffic while a load is open, spending saved credits in the cycles around it
+    while (node_next < case_nodes * 40 / 100 || node_next >= node_count
+           || launch_accepted[node_mem[node_next][8:6]] < 32 * (eow_sent[node_mem[node_next][8:6]] + 1))
+      @(negedge core_clk);
     note($sformatf("core reset requested after %0d/%0d node results and %0d/%0d result beats",
                    node_next, case_nodes, result_received, result_count));
     request_core_reset(1'b1, 10, CORE_RESET_CYCLES);
     while (core_pin) @(negedge core_clk);
-    note($sformatf("core_rst_n low after a burst on %0d triangle and %0d node credits", tri_credits_saved, node_credits_saved));
+    note($sformatf("core_rst_n low after %0d/%0d result beats and a burst on %0d triangle and %0d node credits",
+                   result_received, result_count, tri_credits_saved, node_credits_saved));
 
     // Ask the register file while the core is in reset
     fork
@@ -1422,10 +1434,11 @@ module kunene_rti_tb;
       end
     join
     wait_core_reset_done(2);
-    note($sformatf("core_rst_n released after %0d cycles, %0d own triangle and %0d own node beats arrived near the reset edge",
+    note($sformatf("core_rst_n released after %0d cycles; from 4 cycles before it fell to 8 after, %0d own triangle and %0d own node beats arrived",
                    CORE_RESET_CYCLES, near_reset_tri, near_reset_node));
 
     // Launch offered in the first cycle, credits granted once
+    if (!launch_offered_at_release) fail("no launch offered in the first cycle after the core reset");
     check_credit_grant();
     if (launch_next == 0) fail("no launch accepted in the credit grant window after the core reset");
     expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS after the core reset");
@@ -1436,7 +1449,7 @@ module kunene_rti_tb;
     base_rays = '0;
     write_ctrl(1'b1, 1'b1, case_cull);
     start_streams();
-    wait_case_done(1'b1);
+    wait_case_done();
     note($sformatf("%0d triangle and %0d node beats for other copies passed through", passed_tri, passed_node));
   endtask
 
@@ -1490,7 +1503,7 @@ module kunene_rti_tb;
       fail($sformatf("first TEST_COUNT after the fabric reset is %0d, expected %0d to %0d", after, earlier, case_tests));
 
     // Counts survive, and the first read after a reset gives them
-    wait_case_done(1'b1);
+    wait_case_done();
     fabric_reset_then_read(ADDR_TEST_COUNT, data);
     if (data != 32'(case_tests)) fail($sformatf("TEST_COUNT after an idle fabric reset is %0d, expected %0d", data, case_tests));
     expect_read(ADDR_RAY_COUNT, 32'(case_launches), RESP_OKAY, "RAY_COUNT after the fabric reset");
@@ -1543,7 +1556,7 @@ module kunene_rti_tb;
     base_rays = '0;
     write_ctrl(1'b1, 1'b1, case_cull);
     start_streams();
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   // Counter reads cut by a reset at every point of the snapshot handshake
@@ -1580,6 +1593,7 @@ module kunene_rti_tb;
 
   task automatic run_reset_phase();
     logic [31:0] data;
+    string outcomes;
     int reset_count;
     int core_steps;
     int fabric_steps;
@@ -1590,6 +1604,7 @@ module kunene_rti_tb;
     fabric_steps = 20;
 
     // Core reset k core cycles after the read starts
+    outcomes = "";
     for (int k = 0; k <= core_steps; k++) begin
       launch_rays(0, 5);
       wait_counter(ADDR_RAY_COUNT, 32'd5, "RAY_COUNT before the core reset");
@@ -1610,8 +1625,11 @@ module kunene_rti_tb;
       reset_count++;
       wait_core_reset_done(reset_count);
       wait_counter(ADDR_RAY_COUNT, 32'd0, "RAY_COUNT after the core reset");
+      if (step_read_answers == 0) outcomes = {outcomes, "-"};
+      else outcomes = {outcomes, $sformatf("%0d", data)};
       if (k % 10 == 0) note($sformatf("core reset %0d cycles into a counter read: read returned %0d", k, data));
     end
+    note($sformatf("reads cut by a core reset at 0 to %0d cycles returned %s", core_steps, outcomes));
 
     // Fabric reset k fabric cycles after the read starts
     for (int k = 0; k <= fabric_steps; k++) begin
@@ -1636,12 +1654,11 @@ module kunene_rti_tb;
     reset_count++;
     wait_core_reset_done(reset_count);
     begin_case("reset_after", 1'b1);
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   // Register file
   task automatic run_axi();
-    logic [31:0] data;
     logic [31:0] launches_before;
     logic [11:0] unmapped [6];
     logic [11:0] read_only [6];
@@ -1808,11 +1825,11 @@ module kunene_rti_tb;
     last_progress = core_cycle;
     write_ctrl(1'b1, 1'b1, case_cull);
     note($sformatf("dispatch enabled with %0d launches taken uncounted", launches_before));
-    wait_case_done(1'b1);
+    wait_case_done();
   endtask
 
   // Run selection
-  longint limit_ns = 3_000_000;
+  longint limit_ns = 150_000;
 
   initial begin
     string seed_text;
