@@ -106,7 +106,7 @@ ci-flow: place check-place check-floorplan equiv-place
 
 # Checks of every landing
 # The README names this target as the test command.
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 

@@ -28,6 +28,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Scan ports in functional mode
+# They are idle there, and the constraints give them half a core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # Scan ports in shift mode
 [[timing.port]]
 name = ["*"]
