@@ -73,3 +73,42 @@ DRC and IR. It failed two items that needed only entries in the
 configuration: 53 unread inputs (reserved ray bits, the AXI byte offset and
 the CTRL bits without a field) and the unlisted crossings. Both lists were
 added afterwards and have not been run again.
+
+Sign-off excerpt (``signoff run --only logic,timing,layout,decks``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 53 unread inputs not listed under [[allow]]
+   FAIL  crossings    1 of 2 items passed
+           fail unlisted/func: 137 crossings with no [[crossing]] entry
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  sdc          19 of 21 items passed
+           fail input_delay/func: scan_in[0] ... no [[timing.port]] gives input_ns
+   figures: setup_slack_ns=0.038069 hold_slack_ns=0.008438 ir_drop_pct=1.19
+            clock_latency_ns=0.2507 clock_skew_ns=0.0496 power_mw=76.1
+
+Mutants on commit 4cb4110 (``--only coverage,mutants``) passed, with three
+survivors that no test reaches yet: bit 3 of the HIT_COUNT snapshot stuck at 0
+(the bench checks HIT_COUNT against a range, because the cases do not carry the
+exact hit count), a lane's clock-gate enable stuck at 1 (it only saves power),
+and a lane's start condition stuck at 1 in the register that holds the axis
+permutation (seen only when consecutive tests of a lane differ in their axis
+order before it is read). Each still needs a better test.
