@@ -307,9 +307,12 @@ The registers are 32 bits wide. Bits 1:0 of the address are ignored.
      - launches accepted
 
 With ``dispatch_enable`` at 0 the block starts no new tests, and tests in
-flight complete. The counters count while ``count_enable`` is 1, wrap at
-2^32 and clear only on a core reset. The culling mode and the enables reach
-the core through synchronizers, so change them only while the block is idle.
+flight complete. The counters count while ``count_enable`` is 1, wrap at 2^32
+and clear only on a core reset. ``TEST_COUNT`` and ``HIT_COUNT`` count a test
+when it leaves its lane, ahead of its hit-bank write, so a read taken while
+tests are in flight can lead the records. The culling mode and the enables
+reach the core through synchronizers, so change them only while the block is
+idle.
 
 A write to an unmapped address is ignored and answered with SLVERR. A read of
 an unmapped address returns 0 with SLVERR. A write to a read-only register is

@@ -689,7 +689,7 @@ def write_case(case, table, folder):
     outcome = model.run(case.launches, case.triangles, case.nodes, case.cull_mode, table,
                         events=events, observer=observe)
     meta = [len(case.launches), len(case.triangles), len(case.nodes), len(outcome.results),
-            case.cull_mode, outcome.tests, case.flags, case.seed]
+            case.cull_mode, outcome.tests, case.flags, case.seed, outcome.hits]
 
     # Write the five files
     os.makedirs(folder, exist_ok=True)
@@ -711,7 +711,7 @@ def write_case(case, table, folder):
 def summary(meta, outcome):
     rate = 100.0 * outcome.hits / max(outcome.tests, 1)
     return (f"launch {meta[0]:4d}  tri {meta[1]:4d}  node {meta[2]:4d}  "
-            f"result {meta[3]:4d}  tests {meta[5]:5d}  hits {outcome.hits:5d} ({rate:4.1f}%)  "
+            f"result {meta[3]:4d}  tests {meta[5]:5d}  hits {meta[8]:5d} ({rate:4.1f}%)  "
             f"records hit {outcome.records_hit}")
 
 
@@ -723,6 +723,18 @@ def generate(names, table, out):
         print(f"wrote {os.path.relpath(folder):24s} " + summary(meta, outcome))
         if name.startswith("fp_"):
             print("  " + ", ".join(f"{key} {value}" for key, value in sorted(counts.items())))
+
+
+def meta_difference(fresh, kept):
+    # Name the meta fields that changed, or the line count when it changed
+    with open(fresh) as handle:
+        want = [line.strip() for line in handle if line.strip()]
+    with open(kept) as handle:
+        have = [line.strip() for line in handle if line.strip()]
+    if len(have) != len(want):
+        return f"{len(have)} lines kept, {len(want)} expected"
+    names = [name for name, a, b in zip(model.META_FIELDS, want, have) if a != b]
+    return "fields " + ", ".join(names)
 
 
 def main():
@@ -760,6 +772,8 @@ def main():
                 if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
                     print(f"{name}/{file_name}: differs from a fresh generation")
                     different += 1
+                    if file_name == "meta.hex" and os.path.exists(kept):
+                        print("  " + meta_difference(fresh, kept))
         print(f"{5 * len(names) - different} files match, {different} differ")
         return 1 if different else 0
     finally:

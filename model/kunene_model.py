@@ -573,7 +573,7 @@ def run(launches, triangles, nodes, cull_mode, table, core_id=CORE_ID, events=No
 # Case files
 
 META_FIELDS = ("n_launch", "n_tri", "n_node", "n_result", "cull_mode", "n_tests",
-               "flags", "seed")
+               "flags", "seed", "n_hits")
 DIGITS = {"launch": 64, "tri": 88, "node": 16, "result": 65, "meta": 8}
 
 
@@ -631,6 +631,8 @@ def check_case(folder, table):
     outcome = run(case.launches, case.triangles, case.nodes, meta["cull_mode"], table)
     if outcome.tests != meta["n_tests"]:
         problems.append(f"n_tests is {meta['n_tests']}, model counts {outcome.tests}")
+    if outcome.hits != meta["n_hits"]:
+        problems.append(f"n_hits is {meta['n_hits']}, model counts {outcome.hits}")
     expected = [result_word(beat) for beat in outcome.results]
     if len(expected) != len(case.results):
         problems.append(f"{len(case.results)} result beats, model gives {len(expected)}")

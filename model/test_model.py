@@ -470,6 +470,7 @@ def test_case_matches_model(name, table):
     assert case.meta["flags"] == (1 if name == "review" else 0)
     expected_mode = {"fp_cull1": 1, "fp_cull2": 2, "random": 3}.get(name, 0)
     assert case.meta["cull_mode"] == expected_mode
+    assert outcome.records_hit <= case.meta["n_hits"] <= case.meta["n_tests"]
 
 
 def test_tampered_case_is_rejected(tmp_path, table):
@@ -484,9 +485,15 @@ def test_tampered_case_is_rejected(tmp_path, table):
 
     meta = (folder / "meta.hex").read_text().splitlines()
     meta[5] = f"{int(meta[5], 16) + 1:08x}"
+    meta[8] = f"{int(meta[8], 16) ^ 0x8:08x}"
     (folder / "meta.hex").write_text("\n".join(meta) + "\n")
     _, problems = model.check_case(str(folder), table)
     assert any("n_tests" in problem for problem in problems)
+    assert any("n_hits" in problem for problem in problems)
+
+    (folder / "meta.hex").write_text("\n".join(meta[:8]) + "\n")
+    with pytest.raises(model.ProducerError, match="8 lines"):
+        model.check_case(str(folder), table)
 
 
 def drains(outcome):

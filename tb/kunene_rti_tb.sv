@@ -248,7 +248,7 @@ module kunene_rti_tb;
   endfunction
 
   // Case storage
-  logic [31:0] meta_mem [0:7];
+  logic [31:0] meta_mem [0:8];
   logic [255:0] launch_mem [0:MAX_LAUNCH-1];
   logic [351:0] tri_mem [0:MAX_TRI-1];
   logic [63:0] node_mem [0:MAX_NODE-1];
@@ -262,6 +262,7 @@ module kunene_rti_tb;
   int case_cull = 0;
   int case_tests = 0;
   int case_flags = 0;
+  int case_hits = 0;
   int case_hit_records = 0;
   int case_first_slot = 0;
 
@@ -1039,8 +1040,8 @@ module kunene_rti_tb;
       name = load_name;
       folder = {case_root, "/", name, "/"};
       lines = count_lines({folder, "meta.hex"});
-      if (lines != 8) begin
-        fail($sformatf("case %s: %smeta.hex missing or not 8 lines", name, folder));
+      if (lines != 9) begin
+        fail($sformatf("case %s: %smeta.hex missing or not 9 lines", name, folder));
         finish_run();
       end
       $readmemh({folder, "meta.hex"}, meta_mem);
@@ -1052,6 +1053,7 @@ module kunene_rti_tb;
       case_cull = int'(meta_mem[4][1:0]);
       case_tests = int'(meta_mem[5]);
       case_flags = int'(meta_mem[6]);
+      case_hits = int'(meta_mem[8]);
 
       // Read the beat files
       load_file_check({folder, "launch.hex"}, case_launches, MAX_LAUNCH);
@@ -1087,8 +1089,10 @@ module kunene_rti_tb;
       for (int i = 0; i < case_results; i++) begin
         for (int k = 0; k < 4; k++) if (result_mem[i][64*k +: 64] != NO_HIT_RECORD) case_hit_records++;
       end
-      note($sformatf("case %s: %0d launches, %0d triangles, %0d node results, %0d result beats, %0d tests, cull mode %0d, flags %0h",
-                     name, case_launches, case_triangles, case_nodes, case_results, case_tests, case_cull, case_flags));
+      if (case_hits < case_hit_records || case_hits > case_tests)
+        fail($sformatf("case %s: meta.hex gives %0d hits, outside %0d to %0d", name, case_hits, case_hit_records, case_tests));
+      note($sformatf("case %s: %0d launches, %0d triangles, %0d node results, %0d result beats, %0d tests, %0d hits, cull mode %0d, flags %0h",
+                     name, case_launches, case_triangles, case_nodes, case_results, case_tests, case_hits, case_cull, case_flags));
       loads_served++;
     end
   end
@@ -1209,8 +1213,7 @@ module kunene_rti_tb;
       if (tests != 32'(case_tests)) fail($sformatf("%s: TEST_COUNT rose by %0d, expected %0d", case_name, tests, case_tests));
       if (nodes != 32'(case_nodes)) fail($sformatf("%s: NODE_COUNT rose by %0d, expected %0d", case_name, nodes, case_nodes));
       if (rays != 32'(case_launches)) fail($sformatf("%s: RAY_COUNT rose by %0d, expected %0d", case_name, rays, case_launches));
-      if (hits < 32'(case_hit_records) || hits > 32'(case_tests))
-        fail($sformatf("%s: HIT_COUNT rose by %0d, outside %0d to %0d", case_name, hits, case_hit_records, case_tests));
+      if (hits != 32'(case_hits)) fail($sformatf("%s: HIT_COUNT rose by %0d, expected %0d", case_name, hits, case_hits));
       note($sformatf("%s done: %0d result beats checked, %0d tests, %0d hits, %0d node results, %0d launches counted",
                      case_name, result_received, tests, hits, nodes, rays));
       checks_served++;
