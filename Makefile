@@ -104,6 +104,13 @@ $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb ;
 # Flow through placement with its checks
 ci-flow: place check-place check-floorplan equiv-place
 
+# Run the clock gating bench, then show it failing with the gates held open
+check-gating:
+	scripts/gating_bench --out $(BUILD)/gating/rtl --jobs $(PNR_THREADS)
+	! scripts/gating_bench --out $(BUILD)/gating/enable_on --jobs $(PNR_THREADS) \
+	    --fault tests/cases/gating_enable_on/enable_on.sed
+	@echo "check-gating: the bench passed and failed with the gates held open"
+
 # Checks of every landing
 # The README names this target as the test command.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -119,4 +126,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan congestion ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff clean FORCE

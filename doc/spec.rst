@@ -210,6 +210,11 @@ when the core reset ends. A start that finds no operands is lost, because the
 schedule cannot slip. With two lanes the block therefore sustains at most one
 test every 5 cycles, with no slack.
 
+Each lane's datapath registers take a gated clock. The clock gate is enabled in
+the cycle in which the lane starts a test and while any of its four slots holds
+a test in flight, so an idle lane draws no clock power. ``scan_en`` forces the
+gate open, so the lane's registers shift with the rest of their chain.
+
 Throughput
 ~~~~~~~~~~
 

@@ -37,6 +37,7 @@ bench_pid=$!
 
 step model python3 -m pytest -q model/
 step flow make ci-flow
+step gating make check-gating
 step early signoff run signoff/kunene_rti.toml --early build/place/kunene_rti.def --out build/signoff/ci_early
 
 # Collect the bench checks
