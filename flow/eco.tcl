@@ -27,9 +27,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 set_dont_use $dont_use_cells
 
 # Report the routed slack at both corners
-# Hold under 3 ps is repaired to 5 ps, so the block keeps a few ps for the
-# flat timing at the top, which reads hold inside a block a little worse.
-set margins {max 0.0 min 3.0}
+# Hold under 8 ps is repaired to 10 ps, so the block keeps a few ps for the
+# flat timing at the top, which reads hold inside a block 4 to 6 ps worse.
+set margins {max 0.0 min 8.0}
 set misses 0
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -58,7 +58,7 @@ if {$misses == 0} {
     repair_timing -setup
     set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
     set_dont_use $dont_use_cells
     puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
