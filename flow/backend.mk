@@ -63,6 +63,11 @@ own-clock: $(BUILD)/finish/$(TOP).odb
 	@mkdir -p $(OWN)
 	$(LAYOUT_ENV) $(PNR) scripts/check_clock.tcl 2>&1 | tee $(OWN)/check_clock.log
 
+own-floorplan: $(BUILD)/finish/$(TOP).odb
+	@echo "own-floorplan: utilization, macros, pins, reserved tracks and scan chains of the routed layout"
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --floorplan $(BUILD)/scan/$(TOP).def --placed $(BUILD)/finish/$(TOP).def --lanes $(LANES)
+
 own-vt: $(BUILD)/finish/$(TOP).odb
 	@echo "own-vt: SLVT share"
 	python3 scripts/check_vt.py $(BUILD)/finish/$(TOP).def
@@ -97,6 +102,11 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb
 	sed -f tests/cases/pins_m7_bad/break_layout.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/pins_m7.def
 	! python3 scripts/check_pins_m7.py --def $(OWN)/bad/pins_m7.def --tech-lef $(TECH_LEF) \
 	    --settings flow/settings.tcl
+	@echo "own-bad-cases: a scan input taken off its chain in the routed layout must fail"
+	sed -f tests/cases/scan_chain_cut_def/cut_chain.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/chain_cut.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --floorplan $(BUILD)/scan/$(TOP).def --placed $(OWN)/bad/chain_cut.def --lanes $(LANES); \
+	    test $$? -eq 1
 	@echo "own-bad-cases: a cut chain must fail"
 	! scripts/scan_shift_sim --netlist tests/cases/scan_chain_broken/netlist.v \
 	    --chains tests/cases/scan_chain_broken/chains.tsv --platform $(PLATFORM_DIR) \
@@ -107,7 +117,7 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb
 	    --simulator '$(SIM_GATE)' --out $(OWN)/bad/x_reset
 	@echo "own-bad-cases: every check failed on its bad input"
 
-signoff-own: own-clock own-vt own-pins own-scan own-x-reset own-bad-cases
+signoff-own: own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases
 
-.PHONY: scan cts route eco finish views own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
+.PHONY: scan cts route eco finish views own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
 	signoff-own

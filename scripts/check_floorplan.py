@@ -139,7 +139,7 @@ def cell_area(design, lef, units):
         width, height = macro["size"]
         if macro.get("class", "").startswith("BLOCK"):
             area["macros"] += width * height
-        elif "WELLTAP" not in macro.get("class", "") and "ENDCAP" not in macro.get("class", ""):
+        elif not any(kind in macro.get("class", "") for kind in ("WELLTAP", "ENDCAP", "SPACER")):
             area["cells"] += width * height
     return area
 
@@ -198,7 +198,7 @@ def check_outline(check, design, settings, lef, label):
         check.report("aspect", abs(aspect / wanted - 1) <= float(settings["aspect_tolerance"]),
                      "core width over height %.3f, target %.3f" % (aspect, wanted))
     else:
-        print("info  %-24s %.2f%% after placement, cells %.1f um2" % ("utilization", 100 * utilization, area["cells"]))
+        print("info  %-24s %.2f%% in this layout, cells %.1f um2 without fill" % ("utilization", 100 * utilization, area["cells"]))
 
 
 def check_macros(check, design, settings, lef, lanes):
@@ -427,24 +427,48 @@ def check_scan(check, design):
     if len(tied) == len(scan):
         print("info  %-24s all %d scan inputs tied low, chains not stitched yet" % ("scan chains", len(tied)))
         return
+    # Follow each chain from scan flop to scan flop
+    # After repair a flop output also drives buffers of the functional logic,
+    # so the next link is found by a search through buffers and inverters that
+    # stops at the first scan input or scan output.
+    def next_link(net, port_out):
+        frontier = [net]
+        seen_nets = set()
+        found = []
+        while frontier and not found:
+            following = []
+            for current in frontier:
+                if current is None or current in seen_nets:
+                    continue
+                seen_nets.add(current)
+                if ("PIN", port_out) in design["nets"].get(current, []):
+                    return "PORT", None
+                for instance, pin in loads.get(current, []):
+                    master = components.get(instance, {}).get("master", "")
+                    if pin == "SI" and master.startswith("SDF"):
+                        found.append(instance)
+                    elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                        following.append(by_pin.get((instance, "Y")))
+            frontier = following
+        if len(found) == 1:
+            return "FLOP", found[0]
+        return "LOST", None
+
     chains = 0
     visited = set()
     for port in sorted(n for n in design["pins"] if n.startswith("scan_in")):
         net = next((n for n, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        port_out = port.replace("scan_in", "scan_out")
         steps = 0
         while net is not None and steps <= len(components):
-            if ("PIN", port.replace("scan_in", "scan_out")) in design["nets"].get(net, []):
+            kind, instance = next_link(net, port_out)
+            if kind == "PORT":
                 chains += 1
                 break
-            following = None
-            for instance, pin in loads.get(net, []):
-                master = components.get(instance, {}).get("master", "")
-                if pin == "SI" and master.startswith("SDF"):
-                    visited.add(instance)
-                    following = by_pin.get((instance, "QN"))
-                elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
-                    following = by_pin.get((instance, "Y"))
-            net = following
+            if kind == "LOST" or instance in visited:
+                break
+            visited.add(instance)
+            net = by_pin.get((instance, "QN"))
             steps += 1
     check.report("scan chains", chains == 8 and len(visited) == len(scan),
                  "%d chains from scan_in to scan_out, %d of %d scan flops on them" % (chains, len(visited), len(scan)))
@@ -455,7 +479,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--placed", required=True, help="DEF after placement or routing")
     parser.add_argument("--lanes", type=int, required=True)
     arguments = parser.parse_args()
 
