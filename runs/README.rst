@@ -37,3 +37,23 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``route_first.rst``
+   * - signoff_first
+     - e4b06f2
+     - GDS, views and whole sign-off (SIGNOFF PASS on 2f90d4f)
+     - +43.8 (SS, sign-off)
+     - 0
+     - +7.4 SS, +3.9 FF
+     - 0 (24 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_first.rst``
+   * - signoff_eco
+     - 8ac8dc6
+     - hold ECO, GDS, views and whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +43.8 (SS, sign-off)
+     - 0
+     - +30.7 SS, +9.6 FF
+     - 0 (24 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_eco.rst``
