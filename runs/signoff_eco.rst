@@ -107,8 +107,10 @@ Sign-off excerpt:
 Every other check passed as in ``signoff_first``. The DRC deck found no
 violation in its 74 windows, and its 36,203 markers in rules that stock blocks
 break too were not judged. Because the recording run compares nothing,
-``record`` was not applicable here. A later whole run compares its figures
-with this file.
+``record`` was not applicable here. A second whole run on commit bf7881a,
+on the same build and without ``--record``, compared its figures with
+``runs/signoff.csv`` and ended in SIGNOFF PASS with 29 checks passed
+(``record`` 17 of 17 items) in 29 minutes.
 
 Before and after, as the sign-off reports them:
 
