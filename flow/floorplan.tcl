@@ -20,18 +20,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells with scan flops %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the outline
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set die_height [expr {round(($core_height + 2 * $core_margin_y) / $die_height_step) * $die_height_step}]
-set die_width [expr {round(($core_aspect * $core_height + 2 * $core_margin_x) / $die_width_step) * $die_width_step}]
+# Check the fixed outline
+# The die is set in the settings. Its width and height must stay whole steps,
+# so that abutted copies keep the rails and the reserved M7 tracks in phase.
+foreach {size step} [list $die_width $die_width_step $die_height $die_height_step] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: $size um is not a whole number of $step um steps"
+    }
+}
 set core_box [list $core_margin_x $core_margin_y \
     [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 lassign $core_box core_llx core_lly core_urx core_ury
 set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
-    $die_width $die_height $core_width $core_height \
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, utilization %.2f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site

@@ -28,21 +28,24 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_R}
 
 # Outline
-# Cells with scan flops plus macros fill this share of the core, whose width
-# is 1.5 times its height. The die width steps by 1.728 um, a whole number of
-# sites (0.054) and of reserved M7 periods (0.192), so abutted copies keep
-# the M7 pattern. The height steps by two rows so the rails match at the edges.
-set core_utilization 0.52
-set core_aspect 1.5
+# The outline is fixed at RTL freeze: 3:2 at 52% starting utilization of the
+# frozen scan netlist gave this die. Later hold cells or ECOs move the
+# utilization, which the floorplan check reports, never the outline, so
+# abutted copies keep their pattern. The width is a whole number of sites
+# (0.054) and of reserved M7 periods (0.192), the height a whole number of
+# row pairs.
+set die_width 229.824
+set die_height 154.440
 set die_width_step 1.728
 set die_height_step 0.54
 set core_margin_x 1.728
 set core_margin_y 1.62
 
-# Outline tolerances
-# Snapping moves a width near 240 um by up to 0.86 um (0.4%) and a height
-# near 160 um by up to 0.27 um (0.2%), so the utilization lands within half
-# a point of its target and the aspect within 1%.
+# Starting utilization
+# The floorplan reports how far the frozen outline lies from the 52% and 3:2
+# targets for the cells it is given.
+set core_utilization 0.52
+set core_aspect 1.5
 set utilization_tolerance 0.005
 set aspect_tolerance 0.01
 

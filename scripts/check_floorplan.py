@@ -182,6 +182,12 @@ def find_macro(design, master, name):
 
 def check_outline(check, design, settings, lef, label):
     units = design["units"]
+    die_llx, die_lly, die_urx, die_ury = design["die"]
+    wanted_die = (round(float(settings["die_width"]) * units), round(float(settings["die_height"]) * units))
+    check.report("outline", (die_llx, die_lly) == (0, 0) and (die_urx, die_ury) == wanted_die,
+                 "die %.3f x %.3f um, fixed outline %s x %s um"
+                 % ((die_urx - die_llx) / units, (die_ury - die_lly) / units,
+                    settings["die_width"], settings["die_height"]))
     llx, lly, urx, ury = core_box(design, settings)
     width = (urx - llx) / units
     height = (ury - lly) / units

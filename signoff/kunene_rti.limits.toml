@@ -68,3 +68,9 @@ output_ns = [0.0, 1.1]
 [[goal]]
 figure = "bench_cycles_per_test"
 max = 5.0
+
+# Outline fixed at RTL freeze: 3:2 at 52% starting utilization of the
+# scan netlist gives a 229.824 x 154.440 um die (35,494 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 35500

@@ -10,6 +10,8 @@ MARGIN_X = 1728
 MARGIN_Y = 1620
 
 SETTINGS = """# Floorplan check case with wrong settings
+set die_width 229.824
+set die_height 154.440
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin_x 1.728

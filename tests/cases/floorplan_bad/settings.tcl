@@ -1,4 +1,6 @@
 # Floorplan check case with wrong settings
+set die_width 229.824
+set die_height 154.440
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin_x 1.728
