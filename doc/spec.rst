@@ -213,7 +213,10 @@ test every 5 cycles, with no slack.
 Each lane's datapath registers take a gated clock. The clock gate is enabled in
 the cycle in which the lane starts a test and while any of its four slots holds
 a test in flight, so an idle lane draws no clock power. ``scan_en`` forces the
-gate open, so the lane's registers shift with the rest of their chain.
+gate open, so the lane's registers shift with the rest of their chain. The
+gate is an LVT cell, as every other cell of the clock tree is, so that the
+lane branches keep their delay ratio to the rest of the tree from SS to FF and
+the skew balanced at SS does not open up at FF.
 
 Throughput
 ~~~~~~~~~~

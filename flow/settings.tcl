@@ -21,7 +21,6 @@ foreach tag {LVT SLVT} {
         $platform/lib/NLDM/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
         $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
-lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib $platform/lib/NLDM/fakeregfile_128x64.lib
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

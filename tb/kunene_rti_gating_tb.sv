@@ -93,7 +93,7 @@ module kunene_rti_gating_tb;
     end
   end
 
-  bind ICGx1_ASAP7_75t_R kunene_rti_gate_probe u_gate_probe (
+  bind ICGx1_ASAP7_75t_L kunene_rti_gate_probe u_gate_probe (
     .gated_clock(GCLK),
     .test_enable(SE)
   );
