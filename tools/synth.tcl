@@ -7,8 +7,7 @@ file mkdir $out
 set_thread_count $::env(SYNTH_THREADS)
 
 # Read the SS libraries
-# LVT comes first so that flops and clock cells are LVT. The RVT sequential
-# library is read only for the clock gate that the RTL instantiates.
+# LVT comes first so that flops and clock cells are LVT.
 foreach tag {LVT SLVT} {
     read_liberty [list \
         $lib_dir/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz \
@@ -17,7 +16,6 @@ foreach tag {LVT SLVT} {
         $lib_dir/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib]
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.lib]
 
 # Read the cell and macro LEF
@@ -33,7 +31,7 @@ read_lef [list $lef_dir/asap7_tech_1x_201209.lef \
 # congestion, and SLVT flops are barred so that the tree sees LVT sinks only.
 set_dont_use [list DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF* ICG* \
     *_ASAP7_75t_R *x1p*_ASAP7_* *xp*_ASAP7_* DFFHQN*_ASAP7_75t_SL]
-unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx1_ASAP7_75t_L
 
 # Read the RTL
 # Paths in the file list count from the repository root, as for Verilator.
