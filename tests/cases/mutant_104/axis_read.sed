@@ -1,0 +1,12 @@
+# Axis read port of the test lane
+
+# Add the port after the last exit field
+s/^  output logic \[3:0\]   exit_tag$/  output logic [3:0]   exit_tag,\
+  output logic [1:0]   axis_read/
+
+# Show axis_x whenever the test of the current frame reads it
+# Phases 6 to 8 are the only phases that select by axis_x, and busy[0] is set
+# in them exactly when phase 0 of the same frame started a test.
+/^  \/\/ Exit record$/i\
+  assign axis_read = busy[0] && (phase[6] || phase[7] || phase[8]) ? axis_x : 2'd0;\
+
