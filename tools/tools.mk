@@ -50,3 +50,6 @@ tools-check:
 
 # Four-state simulation of the final netlist after reset
 SIM_GATE = poppy sim -f {files} --top {top} --seed 1
+
+# Proofs of mutant 104
+include tools/mutant_proof.mk
