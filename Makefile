@@ -20,7 +20,7 @@ export PLATFORM_DIR LANES
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell grep -v -E '^\s*(//|\#|$$)' $(RTL_LIST) 2>/dev/null))
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/extract.tcl flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl
 
 # Stage order
 # Each layout stage opens the database of the one before and saves its own.
@@ -118,8 +118,10 @@ ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
 # Whole sign-off from the layout
+# SIGNOFF_ARGS can add --record or --release.
+SIGNOFF_ARGS ?=
 signoff: finish views signoff-own
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*

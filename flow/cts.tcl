@@ -118,22 +118,27 @@ dict for {name pins} $macros {
 }
 
 # Hang the SRAM buffers above the leaves
+# The lead of a macro's clock over the registers' mean arrival is hold margin
+# at the macro's inputs, which need 50 ps of hold at every corner, and costs
+# setup on the same inputs. Its aim is set at FF, where hold binds: 45 ps
+# covers the hold less the clock-to-output and wire of the short register to
+# macro paths. At SS the lead is about twice that, and is held to 120 ps,
+# because the macro inputs had 170 ps of setup slack at SS at a 40 ps lead.
 # Each buffer is tried in eight sizes on the input nets of the leaf buffers
-# near its macro and on the two nets above each, and keeps the net and size
-# that bring its macro's lead at SS nearest the aim. The lead gives hold
-# margin at the macro inputs and read time at the outputs. The clock pin
-# slew limit is 60 ps at the typical corner, and cell slews at SS run about
-# 1.5 times those at TT, so sizes are held to 75 ps at SS. Each hookup loads
-# the tree that the others hang on, so later passes try again only the
-# macros whose lead has left the inner window, which keeps room for the
-# drift that routing brings.
-set sram_lead_aim 37.5
-set sram_lead_window {30.0 45.0}
+# near its macro and on the nets above each, and keeps the net and size
+# that bring its macro's FF lead nearest the aim. The clock pin slew limit
+# is 60 ps at the typical corner, and cell slews at SS run about 1.5 times
+# those at TT, so sizes are held to 75 ps at SS. Each hookup loads the tree
+# that the others hang on, so later passes try again only the macros whose
+# lead has left the inner window.
+set sram_lead_aim 45.0
+set sram_lead_window {40.0 50.0}
+set sram_lead_max_slow 120.0
 set sram_buffer_sizes {}
 foreach size {4 4f 5 6f 8 10 12 16f} { lappend sram_buffer_sizes BUFx${size}_ASAP7_75t_L }
 set sram_max_slew 75.0
 set candidate_leaves 4
-set candidate_levels 3
+set candidate_levels 10
 set ::clock_tree_built 1
 set leaves [ungated_leaf_buffers core_clk]
 
@@ -147,9 +152,9 @@ foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     if {![string match SDFH* [get_property [$pin instance] ref_name]]} continue
     if {[incr count] % 25 == 0} { lappend sample $pin }
 }
-proc sample_mean {pins} {
+proc sample_mean {pins corner} {
     set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [clock_pin_arrival $pin slow]}] }
+    foreach pin $pins { set sum [expr {$sum + [clock_pin_arrival $pin $corner]}] }
     expr {$sum / [llength $pins]}
 }
 
@@ -160,7 +165,10 @@ dict for {name pins} $macros {
 set pending [dict keys $sram_buffers]
 for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
     estimate_parasitics -placement
-    set offset [expr {[mean_clock_arrival core_clk slow] - [sample_mean $sample]}]
+    set offset {}
+    foreach corner {slow fast} {
+        dict set offset $corner [expr {[mean_clock_arrival core_clk $corner] - [sample_mean $sample $corner]}]
+    }
     foreach name $pending {
         set buffer [dict get $sram_buffers $name]
         set probe [dict get $probes $name]
@@ -185,36 +193,172 @@ for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
             foreach size $sram_buffer_sizes {
                 $buffer swapMaster [$db findMaster $size]
                 estimate_parasitics -placement
-                set lead [expr {[sample_mean $sample] + $offset - [clock_pin_arrival $probe slow]}]
                 if {[get_property $probe slew_max_rise] > $sram_max_slew} continue
-                if {$best eq "" || abs($lead - $sram_lead_aim) < abs($best_lead - $sram_lead_aim)} {
+                set lead {}
+                foreach corner {slow fast} {
+                    dict set lead $corner [expr {[sample_mean $sample $corner] + [dict get $offset $corner] \
+                        - [clock_pin_arrival $probe $corner]}]
+                }
+                if {[dict get $lead slow] > $sram_lead_max_slow} continue
+                set miss [expr {abs([dict get $lead fast] - $sram_lead_aim)}]
+                if {$best eq "" || $miss < $best_miss} {
                     set best $net
                     set best_size $size
                     set best_lead $lead
+                    set best_miss $miss
                 }
             }
         }
-        if {$best eq ""} { error "cts: no net and size for $name within the slew limit" }
+        if {$best eq ""} { error "cts: no net and size for $name within the slew and SS lead limits" }
         [$buffer findITerm A] connect $best
         $buffer swapMaster [$db findMaster $best_size]
-        puts [format "cts: pass %d hangs %s on %s through %s, lead %.1f ps at SS" $pass $name \
-            [$best getName] $best_size $best_lead]
+        puts [format "cts: pass %d hangs %s on %s through %s, lead %.1f ps at FF, %.1f ps at SS" $pass $name \
+            [$best getName] $best_size [dict get $best_lead fast] [dict get $best_lead slow]]
     }
 
     # Find the macros that left the inner window
     estimate_parasitics -placement
-    set mean [mean_clock_arrival core_clk slow]
+    set mean [mean_clock_arrival core_clk fast]
     set pending {}
     dict for {name probe} $probes {
-        set lead [expr {$mean - [clock_pin_arrival $probe slow]}]
+        set lead [expr {$mean - [clock_pin_arrival $probe fast]}]
         if {$lead < [lindex $sram_lead_window 0] || $lead > [lindex $sram_lead_window 1]} {
             lappend pending $name
         }
     }
-    puts "cts: after pass $pass, [llength $pending] macros outside the inner window"
+    puts "cts: after pass $pass, [llength $pending] macros outside the inner window at FF"
 }
 estimate_parasitics -placement
 set_dont_touch [get_cells [lmap buffer [dict values $sram_buffers] { $buffer getName }]]
+
+# Read the chains as stitched
+set chain_members {}
+set channel [open $build/stitch/chain_order.tsv]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chain_members $chain $name
+}
+close $channel
+
+# Order a chain's units by leaf buffer
+# A hop between two flops on one leaf net sees almost no skew, so each chain
+# takes its flops leaf by leaf. The leaves follow a serpentine of columns
+# across the chain's stripe, an even number of them, so that the chain still
+# starts and ends at its north end beside its ports. Inside a leaf, each
+# next unit is the nearest one left.
+proc order_by_leaf {units column_width} {
+    set leaves {}
+    foreach unit $units { dict lappend leaves [lindex $unit 3] $unit }
+    set centres {}
+    dict for {leaf members} $leaves {
+        set x 0.0
+        set y 0.0
+        foreach unit $members {
+            set x [expr {$x + [lindex $unit 0]}]
+            set y [expr {$y + [lindex $unit 1]}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $leaf]
+    }
+    set xs [lmap centre $centres { lindex $centre 0 }]
+    set left [tcl::mathfunc::min {*}$xs]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - $left, $column_width)}]
+    set columns [expr {max(2, 2 * round($span / $column_width / 2))}]
+    set step [expr {$span / $columns}]
+    set buckets {}
+    foreach centre $centres {
+        set column [expr {min($columns - 1, int(([lindex $centre 0] - $left) / $step))}]
+        dict lappend buckets $column $centre
+    }
+    set order {}
+    set here {}
+    for {set column 0} {$column < $columns} {incr column} {
+        if {![dict exists $buckets $column]} continue
+        set sorted [lsort -real -index 1 [dict get $buckets $column]]
+        if {$column % 2 == 0} { set sorted [lreverse $sorted] }
+        foreach centre $sorted {
+            set left_over [dict get $leaves [lindex $centre 2]]
+            if {![llength $here]} { set here [lrange [lindex $left_over 0] 0 1] }
+            while {[llength $left_over]} {
+                set best 0
+                set best_distance Inf
+                for {set index 0} {$index < [llength $left_over]} {incr index} {
+                    set unit [lindex $left_over $index]
+                    set distance [expr {abs([lindex $unit 0] - [lindex $here 0]) \
+                        + abs([lindex $unit 1] - [lindex $here 1])}]
+                    if {$distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                }
+                set unit [lindex $left_over $best]
+                set left_over [lreplace $left_over $best $best]
+                lappend order {*}[lindex $unit 2]
+                set here [lrange $unit 0 1]
+            }
+        }
+    }
+    return $order
+}
+
+# Stitch each chain again in leaf order
+# A chain keeps its flops, so its length and its output's polarity stay. A
+# synchronizer's second stage still follows its first. The output driver
+# moves beside the new last flop.
+set leaf_column_width 8.0
+set hops_before 0
+set hops_after 0
+set order_file [open $build/cts/chain_order.tsv w]
+puts $order_file "chain\tposition\tinstance"
+dict for {chain names} [lsort -stride 2 -integer -index 0 $chain_members] {
+    set units {}
+    set paired 0
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        set name [lindex $names $index]
+        set inst [$block findInst $name]
+        set members [list $name]
+        if {[regexp {_sync[./]meta} $name]} {
+            incr index
+            lappend members [lindex $names $index]
+        }
+        lassign [$inst getLocation] x y
+        lappend units [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $members \
+            [[[$inst findITerm CLK] getNet] getName]]
+    }
+    set previous ""
+    foreach name $names {
+        set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr hops_before }
+        set previous $leaf
+    }
+    set order [order_by_leaf $units $leaf_column_width]
+    if {[lsort $order] ne [lsort $names]} { error "cts: chain $chain lost flops in its new order" }
+
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set position 0
+    set previous ""
+    foreach name $order {
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm SI]
+        $iterm disconnect
+        $iterm connect $net
+        set net [[$inst findITerm QN] getNet]
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr hops_after }
+        set previous $leaf
+        puts $order_file "$chain\t$position\t$name"
+        incr position
+    }
+    set driver [$block findInst scan_out_driver_$chain]
+    if {$driver eq "NULL"} { error "cts: chain $chain has no output driver" }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    $driver setLocation {*}[$inst getLocation]
+    $driver setPlacementStatus PLACED
+}
+close $order_file
+puts "cts: scan hops between leaf nets, $hops_before as stitched, $hops_after in leaf order"
 
 # Read the constraints again on the built tree
 # Port delays now count from the mean register arrival.
@@ -226,6 +370,11 @@ set_propagated_clock [all_clocks]
 # Freed here, those paths get hold repair at the same uncertainty that the
 # shift mode gives them.
 unset_case_analysis [get_ports scan_en]
+
+# Time the hold of the scan enable
+# In shift the tester may move scan_en right at the clock edge, as the shift
+# constraints allow, so its paths get hold repair here too.
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 
 estimate_parasitics -placement
 
@@ -250,7 +399,9 @@ repair_timing -setup
 # SLVT delay cells would only cost leakage on paths that need delay.
 set cells_before [llength [$block getInsts]]
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 

@@ -1,6 +1,7 @@
 # Kunene-RTI timing ECO
 
 source flow/settings.tcl
+source flow/extract.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 # Read both corners
@@ -12,10 +13,16 @@ foreach lib $slow_libs {
 }
 read_db $build/route/$top.odb
 set ::clock_tree_built 1
+
+# Read the parasitics ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so the parasitics come first,
+# as in sign-off. Picked on estimates, that register sat 2.6 ps (FF) to
+# 6.6 ps (SS) off the extracted mean.
+foreach corner {slow fast} { read_spef -corner $corner $build/route/$top.spef }
 read_sdc flow/kunene_rti.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_spef $build/route/$top.spef
 set block [ord::get_db_block]
 set out $build/eco
 file mkdir $out
@@ -23,13 +30,20 @@ file mkdir $out
 # Keep the shift paths timed
 unset_case_analysis [get_ports scan_en]
 
+# Time the hold of the scan enable
+# In shift the tester may move scan_en right at the clock edge, as the shift
+# constraints allow, so its paths get hold repair here too.
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 set_dont_use $dont_use_cells
 
 # Report the routed slack at both corners
-# Hold under 8 ps is repaired to 10 ps, so the block keeps a few ps for the
-# flat timing at the top, which reads hold inside a block 4 to 6 ps worse.
-set margins {max 0.0 min 8.0}
+# Hold under 1 ps is repaired to 1 ps. The flow times the layout as sign-off
+# does, with the same extraction and the parasitics read before the
+# constraints, and on the layout of run signoff_eco its hold slack then stood
+# at most 0.9 ps above sign-off's, which the margin covers.
+set margins {max 0.0 min 1.0}
 set misses 0
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -57,8 +71,10 @@ if {$misses == 0} {
     global_route -start_incremental
     repair_timing -setup
     set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+    unset_dont_use $hold_cells
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 1
+    unset_dont_use *_ASAP7_75t_SL
     set_dont_use $dont_use_cells
     puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
@@ -108,9 +124,12 @@ if {$misses == 0} {
     write_def $out/$top.def
 
     # Report timing on extracted wires
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$top.spef
-    read_spef $out/$top.spef
+    extract_routed $out/$top.def $out/$top.spef
+    foreach corner {slow fast} { read_spef -corner $corner $out/$top.spef }
+    read_sdc flow/kunene_rti.func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 }
 
 foreach corner {slow fast} {

@@ -1,6 +1,7 @@
 # Kunene-RTI finishing
 
 source flow/settings.tcl
+source flow/extract.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 # Read both corners
@@ -43,9 +44,12 @@ write_def $out/$top.def
 write_verilog -remove_cells $fillers $out/$top.v
 
 # Extract and report timing at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$top.spef
-read_spef $out/$top.spef
+# The constraints are read again once the parasitics are in, so that the
+# port budgets count from the register nearest the extracted mean arrival.
+extract_routed $out/$top.def $out/$top.spef
+foreach corner {slow fast} { read_spef -corner $corner $out/$top.spef }
+read_sdc flow/kunene_rti.func.sdc
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {

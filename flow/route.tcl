@@ -1,6 +1,7 @@
 # Kunene-RTI routing
 
 source flow/settings.tcl
+source flow/extract.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
 # Read both corners
@@ -21,6 +22,11 @@ set block [ord::get_db_block]
 # Keep the shift paths timed
 # As at the clock tree, scan_en is freed so that repairs see the shift paths.
 unset_case_analysis [get_ports scan_en]
+
+# Time the hold of the scan enable
+# In shift the tester may move scan_en right at the clock edge, as the shift
+# constraints allow, so its paths get hold repair here too.
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 set_dont_use $dont_use_cells
@@ -48,14 +54,22 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
-# The repairs change the netlist, so the routes are updated afterwards.
+# The repairs change the netlist, so the routes are updated afterwards. The
+# constraints are read again on the routed estimate, so that the port
+# budgets count from the register nearest its mean arrival.
 estimate_parasitics -global_routing
+read_sdc flow/kunene_rti.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
@@ -88,9 +102,12 @@ write_db $build/route/$top.odb
 write_def $build/route/$top.def
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/$top.spef
-read_spef $reports/$top.spef
+extract_routed $build/route/$top.def $reports/$top.spef
+foreach corner {slow fast} { read_spef -corner $corner $reports/$top.spef }
+read_sdc flow/kunene_rti.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {

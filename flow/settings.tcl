@@ -26,6 +26,13 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* *_ASAP7_75t_R}
 
+# Hold delay cells
+# The thin cells are barred for pin access, which also bars the kit's delay
+# cells. Hold repair alone may use the LVT ones: one HB4xp67 delays about
+# 30 ps at FF in the area of a BUFx2, which delays 11 ps, so a port input or
+# scan hop takes one cell instead of a chain of buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Outline
 # The outline is fixed at RTL freeze: 3:2 at 52% starting utilization of the
 # frozen scan netlist gave this die. Later hold cells or ECOs move the

@@ -1,15 +1,23 @@
 # Kunene-RTI clock tree check
 
 set max_insertion 350.0
-set min_lead 25.0
-set max_lead 50.0
+set min_lead_fast 35.0
+set max_lead_slow 120.0
 
-# Open the final layout at SS
+# Open the final layout at SS and FF
+# The macros have one view, which serves both corners.
+source flow/settings.tcl
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $build/finish/$top.odb
 set ::clock_tree_built 1
-set previous finish
-source flow/load.tcl
+read_sdc flow/kunene_rti.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/finish/$top.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/finish/$top.spef }
+set block [ord::get_db_block]
 
 # Add constraints under test
 if {[info exists ::env(CHECK_CLOCK_SDC)]} {
@@ -20,7 +28,7 @@ if {[info exists ::env(CHECK_CLOCK_SDC)]} {
 set failures 0
 
 # Check the insertion delay
-set insertion [mean_clock_arrival core_clk]
+set insertion [mean_clock_arrival core_clk slow]
 puts [format "check_clock: core_clk insertion %.1f ps at SS, limit %.0f ps" $insertion $max_insertion]
 if {$insertion > $max_insertion} {
     puts "check_clock: FAIL insertion delay over the limit"
@@ -29,7 +37,10 @@ if {$insertion > $max_insertion} {
 
 # Check the SRAM clock lead
 # The lead is the mean register arrival less the arrival at the macro clock
-# pin, both as the midpoint of the early and late rising edges.
+# pin, both as the midpoint of the early and late rising edges. At FF it must
+# cover most of the macros' 50 ps input hold, and at SS it is bounded by the
+# setup of the macro input paths.
+set limits [dict create slow [list -Inf $max_lead_slow] fast [list $min_lead_fast Inf]]
 set pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -37,19 +48,25 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] eq "NULL"} continue
         set pin [sta::db_to_sta_pin $iterm]
         if {![get_property $pin is_clock]} continue
-        with_output_to_variable text { report_arrival -digits 3 $pin }
-        if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-            puts "check_clock: FAIL no core_clk arrival at [get_full_name $pin]"
-            incr failures
-            continue
+        set leads {}
+        foreach corner {slow fast} {
+            with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+            if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+                puts "check_clock: FAIL no core_clk arrival at [get_full_name $pin] at $corner"
+                incr failures
+                continue
+            }
+            dict set leads $corner [expr {[mean_clock_arrival core_clk $corner] - ($early + $late) / 2}]
         }
-        set lead [expr {$insertion - ($early + $late) / 2}]
+        if {[dict size $leads] != 2} continue
         set verdict ok
-        if {$lead < $min_lead || $lead > $max_lead} {
-            set verdict FAIL
-            incr failures
+        dict for {corner lead} $leads {
+            lassign [dict get $limits $corner] low high
+            if {$lead < $low || $lead > $high} { set verdict FAIL }
         }
-        puts [format "check_clock: %s lead %.1f ps %s" [get_full_name $pin] $lead $verdict]
+        if {$verdict eq "FAIL"} { incr failures }
+        puts [format "check_clock: %s lead %.1f ps at SS, %.1f ps at FF %s" [get_full_name $pin] \
+            [dict get $leads slow] [dict get $leads fast] $verdict]
         incr pins
     }
 }
@@ -57,7 +74,8 @@ if {$pins == 0} {
     puts "check_clock: FAIL no SRAM clock pins found"
     incr failures
 }
-puts [format "check_clock: %d SRAM clock pins, lead limits %.0f to %.0f ps" $pins $min_lead $max_lead]
+puts [format "check_clock: %d SRAM clock pins, lead at most %.0f ps at SS and at least %.0f ps at FF" \
+    $pins $max_lead_slow $min_lead_fast]
 
 if {$failures} {
     puts "check_clock: FAIL ($failures)"
