@@ -10,10 +10,6 @@ create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 60 [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold 60 [get_clocks s_axi_aclk]
 
-# Hold scan on
-# Every flop loads its scan input while the tester shifts.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 # The SRAM macros have only a typical view, so they get twice the cell derate.
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -31,7 +27,7 @@ set stream_outputs [get_ports {tri_out_* node_out_*}]
 set south_outputs [get_ports {launch_ready result_valid result_data* result_warp* result_last credit_*}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready
     s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_load 3 $stream_outputs
+set_load 8 $stream_outputs
 set_load 10 $south_outputs
 set_load 10 $axi_outputs
 set_load 10 [get_ports scan_out*]
@@ -55,6 +51,16 @@ set_input_delay {*}$fabric -max 5000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+
+# Scan enable
+# The tester drives scan_en like the other scan inputs, so both of its values
+# reach the flops and its buffer tree is timed. It is timed against core_clk,
+# whose chains hold all but the 78 flops of chain 7. Those get one shift
+# period from the same tester edge, bounded as a crossing, since the tester
+# starts both shift clocks together.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks s_axi_aclk]
 
 # Functional ports
 # The tester holds or strobes them like the scan ports, so they get the same
