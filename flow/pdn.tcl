@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Put the M7 straps on free tracks
 # Every third M7 track is kept for the cluster's buses, which leaves pairs of
-# free tracks. VDD takes the first track of a pair and VSS the second, both at
+# free tracks. VSS takes the first track of a pair and VDD the second, both at
 # the least width, since the next allowed width would cover a kept track.
 set m7_tracks [[$block findTrackGrid [$tech findLayer $reserved_layer]] getGridX]
 set core_llx [[$block getCoreArea] xMin]

@@ -28,11 +28,17 @@ if {$view eq "lef"} {
     set layer [$tech findLayer $reserved_layer]
     set spacing [$layer getSpacing]
     set die [$block getDieArea]
+    # The neighbours' tracks count too, since a copy abutted to the east
+    # has a reserved track one pitch past this die's edge, whose spacing
+    # reaches into this die.
     set bands {}
+    set die_width [expr {[$die xMax] - [$die xMin]}]
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne $reserved_layer} continue
-        lappend bands [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        foreach shift [list 0 [expr {-$die_width}] $die_width] {
+            lappend bands [list [expr {[$box xMin] + $shift - $spacing}] [expr {[$box xMax] + $shift + $spacing}]]
+        }
     }
     if {![llength $bands]} { error "views: no $reserved_layer blockages in the database" }
     set bands [lsort -integer -index 0 $bands]
@@ -40,6 +46,7 @@ if {$view eq "lef"} {
     set x [$die xMin]
     foreach band $bands {
         lassign $band left right
+        set left [expr {min($left, [$die xMax])}]
         if {$left > $x} {
             lappend rects [format "     RECT %.3f %.3f %.3f %.3f ;" [expr {double($x) / $dbu}] \
                 [expr {double([$die yMin]) / $dbu}] [expr {double($left) / $dbu}] \
@@ -79,7 +86,7 @@ if {$view eq "lef"} {
     puts -nonewline $channel [join $result \n]
     close $channel
     file delete $out/$top.raw.lef
-    puts "views: $top.lef with [llength $bands] $reserved_layer tracks left open"
+    puts "views: $top.lef with [expr {[llength $bands] / 3}] $reserved_layer tracks left open"
 } else {
     # Drop the driving cells from the constraints
     # A driving cell on the clock port would be counted into every arc of the

@@ -16,12 +16,13 @@ name = "shift"
 sdc = ["flow/kunene_rti.shift.sdc"]
 
 # Port drivers and loads
-# A stream output drives the abutted copy to the east, so its load is a port
-# buffer and a few um of M6. The other ports cross a channel of about 50 um.
+# A stream output drives the abutted copy to the east, so its load is the M6
+# wire across that copy's macro column and its port buffer. The other ports
+# cross a channel of about 50 um.
 [[timing.port]]
 name = ["tri_out_*", "node_out_*"]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3
+load_ff = 8
 
 [[timing.port]]
 name = ["*"]
@@ -95,3 +96,17 @@ scheme = "qualified"
 from = ["u_axi_regs.u_event_counters.snapshot"]
 to = ["u_axi_regs.rdata_q"]
 reason = "the snapshot holds still while the synchronized acknowledge is high, and the fabric loads it only then"
+
+# Committed hand-off views
+# make update-views copies them from the hand-off set that make views builds.
+[[rebuilt]]
+committed = "views/kunene_rti.lef"
+built = "build/handoff/kunene_rti.lef"
+
+[[rebuilt]]
+committed = "views/kunene_rti_*.lib"
+built = "build/handoff/kunene_rti_*.lib"
+
+[[rebuilt]]
+committed = "views/kunene_rti.*.sdc"
+built = "build/handoff/kunene_rti.*.sdc"
