@@ -561,6 +561,8 @@ def run_deck(deck, gds, report, log, timeout):
 
 
 def check_drc(layout, top, origins, width, height, args):
+    # The deck runs in its own folder, so every path it gets is absolute
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     deck = os.path.join(args.out, "seam.drc")
     write_deck(args.deck, deck)
