@@ -86,6 +86,14 @@ from = ["core_rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
+# The shift mode times scan_en, so the reset pins reach their synchronizers'
+# first stages there too.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in shift the reset pins still reach only the first stage of their own two-flop synchronizer, which the tester holds while it shifts"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi_regs.count_enable_q", "u_axi_regs.cull_mode_q", "u_axi_regs.dispatch_enable_q", "u_axi_regs.snapshot_req", "u_axi_regs.u_event_counters.snapshot_ack", "u_axi_regs.core_reset_state"]
