@@ -6,7 +6,11 @@ reading worked concrete cases through the plan, one class of failure at a time
 (ordinary operation, limits and mode changes, budgets), and reported only the
 faults it could show with a failing case. The plan was then fixed. A second
 reading of the plan and the requirements added DR-13 to DR-15, and the unit
-tests of the compactor and dispatcher found DR-16 and DR-17.
+tests of the compactor and dispatcher found DR-16 and DR-17. A reading of the
+signed-off block as chip integration would read its hand-off (the README, the
+run records, the flow and constraints, the layout picture) found DR-18 to
+DR-25, which were fixed at their cause on the layout that the release run
+signs off.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. The state of each run is kept in the README's results table.
@@ -173,3 +177,94 @@ that covers it. The state of each run is kept in the README's results table.
        its range is full.
      - ``random`` and ``review``: node results with mask 0 and a non-zero
        count, sent ahead of their triangles.
+   * - DR-18
+     - medium
+     - The floorplan sized the die from the netlist, so a change of hold cells
+       or an ECO would move the outline and with it the abutment pattern that
+       the array relies on.
+     - The die is fixed at 229.824 x 154.440 um (35,494 um2), the outline that
+       52% starting utilization gave the frozen scan netlist. The
+       specification's limits bound it at 35,500 um2, and the floorplan stops
+       where a side is not a whole number of steps.
+     - Sign-off goal ``die_area_um2``, and ``make own-floorplan``, which
+       compares the routed die with the fixed outline (bad case
+       ``floorplan_bad``).
+   * - DR-19
+     - high
+     - Nothing measured the Liberty views against the extracted block. Once
+       measured, views written from the router's own extraction were up to
+       21 ps later than the block on stream outputs, because that extraction
+       gave most nets 15% more capacitance than OpenROAD's, which sign-off
+       uses. Stream inputs also showed 27 fF, because timing repair had
+       replaced their port buffers with cells 120 um inside the block.
+     - The flow extracts every routed layout with OpenROAD. Port buffers stay
+       beside their pins with their port nets kept from repair, and the
+       stream output load is the 8 fF that an abutted copy's input presents.
+     - ``make own-liberty``: every port arc at SS, TT and FF at three table
+       points, within 10 ps (bad case ``liberty_arc_moved``).
+   * - DR-20
+     - medium
+     - The layout carried 6,227 hold cells, 10% of its instances, against the
+       4,000 of the area plan: macro inputs relied on buffers because the SRAM
+       clock led by only 8 to 21 ps at FF, scan chains stitched by location
+       hopped between leaf buffers (3,392 hops of the release placement),
+       port buffers stood far from their pins, the kit's delay cells were
+       barred so every hold fix was a chain of buffers, and the ECO repaired
+       every slack under 8 ps to 10 ps on a gap to sign-off that had not been
+       measured.
+     - The SRAM lead aims at 45 ps at FF and stays under 120 ps at SS, the
+       bound from the macro input paths' setup. The chains are stitched again
+       along the leaf buffers after the clock tree (594 hops between leaves).
+       Port buffers stay beside their pins. Hold repair may use the LVT delay
+       cells. The flow times as sign-off does (same extraction,
+       parasitics read before the constraints), and the ECO margin is the
+       1 ps gap that remains.
+     - ``runs/hold_cells.rst``: hold cells by class before and after, and the
+       measured gap. ``make own-clock`` holds the SRAM lead to its band.
+   * - DR-21
+     - medium
+     - Both modes held ``scan_en`` by case analysis, so its tree of 11,249
+       pins was timed in neither, and a short path from the port to a scan
+       enable pin could break hold in shift unseen.
+     - The shift mode times ``scan_en`` as a tester input with the shift
+       budget, its paths to the fabric chain bounded as a crossing. The flow
+       repairs its hold.
+     - Sign-off ``slack``, ``constrained`` and ``exceptions`` in shift mode;
+       ``runs/hold_cells.rst`` gives the tree's arrival and slew at SS.
+   * - DR-22
+     - low
+     - The lanes' clock gates were RVT cells in an LVT tree, so the lane
+       branches would scale differently from the rest of the tree between SS
+       and FF.
+     - The clock gate wrapper names the LVT gate.
+     - ``make own-vt`` (no RVT cell left), and the gating bench
+       (``make check-gating``) on the new gate.
+   * - DR-23
+     - low
+     - Mutant 104 (lane 0's start held at 1 in the load of ``axis_x``)
+       survived the mutation check and was called equivalent by reasoning
+       alone.
+     - None in the design. The equivalence checker proves from reset that the
+       mutant's ``axis_x`` equals the design's whenever a started test reads
+       it, and the exit fields of a frame without a start are read only with
+       ``exit_valid``, which such a frame never raises. The direct comparison
+       of the whole block stays undecided after 30 minutes, so the mutant
+       stays a listed survivor.
+     - ``make mutant-104`` (with the stuck-at-0 case, which must fail).
+   * - DR-24
+     - low
+     - The layout picture showed macros and wires but not where the units
+       sit, so the data flow of the floorplan could not be read against the
+       plan.
+     - A placement picture with each unit in its own colour, and the worst
+       setup and hold paths of the final layout, read against the plan.
+     - ``make runs-picture``; ``runs/floorplan_units.rst``.
+   * - DR-25
+     - low
+     - The README gave the sign-off verdict but not each target of the
+       specification with its own figure, so a target that nothing measured
+       could not be told from one that was met.
+     - The README lists every target beside its measured figure and the run
+       that made it, apart from the sign-off verdict, with open items listed
+       as open.
+     - The release run, ``runs/signoff_release.rst``.
