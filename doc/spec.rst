@@ -302,9 +302,13 @@ Clocks, resets and modes
      - 500 MHz
      - the AXI4-Lite slave and the control register, asynchronous to the core
 
-In the ``shift`` mode both clocks run at 100 MHz from the same tester edge and
-``scan_en`` is high. Eight scan chains are stitched in the layout, seven on
-``core_clk`` and one on ``s_axi_aclk``.
+In the ``shift`` mode both clocks run at 100 MHz from the same tester edge.
+``scan_en`` is a tester input there, timed with the shift budget of 5 ns on
+each side like the scan ports, so both of its values reach the flops and its
+buffer tree is timed. Eight scan chains are stitched in the layout, seven on
+``core_clk`` and one on ``s_axi_aclk``, and after the clock tree is built
+each chain is stitched again along the leaf buffers, so that most hops stay
+under one leaf.
 
 Each reset pin passes through a two-flop synchronizer of its own clock for both
 assertion and release. A domain is in reset while its synchronizer's output is
@@ -377,15 +381,21 @@ horizontal straps, and M7 vertical straps on the unreserved tracks as the
 block's supply pins. The straps cross the macros so that their M4 supply pins
 reach the grid.
 
-The sizes are derived in ``runs/`` from the first synthesis, and the outline
-is sized on the netlist with scan flops so that cells and macros fill 52% of
-the core. A column of three macros needs 3 x 46.8 + 2 x 2 = 144.4 um of core
+The sizes are derived in ``runs/`` from the first synthesis. The outline was
+sized on the frozen netlist with scan flops, so that cells and macros fill 52%
+of the core, and is fixed at 229.824 x 154.440 um from then on. Later changes
+move the utilization, never the outline or the abutment pattern. A column of three macros needs 3 x 46.8 + 2 x 2 = 144.4 um of core
 height. If the derived height is less, the third macro of each column moves
 to the south edge.
 
 ``core_clk`` enters at the north edge, and its tree uses LVT buffers on M5 and
-M6. The SRAM clock pins are taken off the tree while it is built and tapped one
-level above the register leaves, so that they lead the registers by 25 to 50 ps.
-That lead gives hold margin at the macro inputs and read time at the macro
-outputs. The insertion delay must stay within 350 ps at SS, because neighbours
+M6. The SRAM clock pins are taken off the tree while it is built and each
+gets a buffer of its own, hung on the tree where the macro's clock leads the
+registers by about 45 ps at FF. The macros ask 50 ps of input hold at every
+corner, and the lead covers most of it, less the clock-to-output and wire of
+the short register-to-macro paths. The same tap leads by about twice as much
+at SS, which costs setup on the macro inputs, so the lead is held under 120 ps
+there; those inputs had 170 ps of setup slack at SS at a 40 ps lead. The lead
+also gives read time at the macro outputs, whose 218 ps clock-to-output
+leaves their hold safe. The insertion delay must stay within 350 ps at SS, because neighbours
 trade streams every cycle. ``s_axi_aclk`` gets a small tree at the north edge.

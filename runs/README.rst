@@ -57,3 +57,15 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``signoff_eco.rst``
+   * - signoff_release
+     - 6d7032f (sign-off on 8990584 and 6fb733b)
+     - clean build to GDS and views, own checks, whole sign-off with
+       ``--record`` and ``--release``
+     - +39.1 (SS, sign-off)
+     - 0
+     - +26.6 SS, +6.9 FF
+     - 0 (36 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release.rst``, ``hold_cells.rst``, ``floorplan_units.rst``,
+       ``row_of_four.rst``
