@@ -1,0 +1,991 @@
+Kunene-RTI integration notes
+============================
+
+Kunene-RTI is the ray-triangle batch intersector of one shader core. It is
+delivered as an ASAP7 hard macro that runs at 1.0 GHz. The GPU carries 48
+copies in twelve rows of four. The copies of a row abut, and the triangle and
+node-result streams pass from each copy to its east neighbour through pins
+that meet at the shared edge. The cluster's north-south buses cross the rows
+on M7 tracks that the block leaves free. The function behind the ports is
+given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
+cycle, in *Kunene-RTI interface*.
+
+The figures in the tables come from the release run, which is the whole
+sign-off of the release layout together with the project's own checks of the
+same build. Each table names the run.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the south-west corner of the die.
+The core, which holds the standard cell rows, sits 1.728 um inside the west
+and east edges and 1.62 um inside the north and south edges.
+
+The die width is a whole number of 1.728 um steps. One step holds 32
+placement sites of 0.054 um and 9 periods of the reserved M7 pattern
+(0.192 um), so copies placed side by side keep both the site grid and the M7
+pattern. The die height is a whole number of 0.54 um steps, which is two rows
+of 0.27 um, so the rail order of the rows matches at the north and south
+edges. The outline is fixed in the flow's settings, so it stays the same when
+the layout is rebuilt.
+
+.. list-table:: Outline, release run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 229.824 x 154.440 um (35,494 um2)
+   * - Core
+     - 226.368 x 151.200 um, lower-left corner at (1.728, 1.620)
+   * - Die width
+     - 133 steps of 1.728 um, 4,256 sites, 1,197 reserved M7 periods
+   * - Die height
+     - 286 steps of 0.54 um
+   * - Core rows
+     - 560 rows of 4,192 sites
+   * - Row of four copies
+     - 919.296 x 154.440 um
+
+Place each copy unrotated and unmirrored (R0). The stream pins must face the
+neighbours, and the south edge must face the shader core. Give the copies of
+all rows the same x positions, or positions that differ by whole 1.728 um
+steps, so that the reserved M7 tracks of all rows line up under the
+cluster's buses.
+
+Pins
+----
+
+The block has 1,491 signal pins and two supply pins. The signal pins lie on
+the die edge, 418 on the west edge, 418 on the east edge, 528 on the south
+edge and 127 on the north edge. Offsets in the tables below are pin centres
+measured from the south-west corner of the die along the edge, as y on the
+west and east edges and as x on the north and south edges.
+
+.. list-table:: Pin shapes
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Depth into the die
+     - Width
+   * - West and east
+     - M6
+     - 0.5 um
+     - 0.032 um
+   * - North and south
+     - M5
+     - 0.084 um (0.5 um for ``core_clk``)
+     - 0.024 um
+
+The stream pins are fixed by the pin script on every second M6 track and keep
+their offsets when the layout is rebuilt. The north and south pins are placed
+by the pin placer inside their edge regions, at least 0.096 um apart. Their
+bits are not in order, and they can move when the layout is rebuilt, so take
+their exact offsets from the LEF abstract of the release that you integrate.
+
+.. list-table:: West and east edges (M6), equal offsets on both edges
+   :header-rows: 1
+
+   * - West pins (in)
+     - East pins (out)
+     - Bits
+     - First (um)
+     - Last (um)
+     - Step (um)
+   * - ``tri_in_valid``
+     - ``tri_out_valid``
+     - 1
+     - 50.576
+     -
+     -
+   * - ``tri_in_data``
+     - ``tri_out_data``
+     - 352
+     - 50.704 (bit 0)
+     - 95.632 (bit 351)
+     - 0.128
+   * - ``node_in_valid``
+     - ``node_out_valid``
+     - 1
+     - 95.760
+     -
+     -
+   * - ``node_in_data``
+     - ``node_out_data``
+     - 64
+     - 95.888 (bit 0)
+     - 103.952 (bit 63)
+     - 0.128
+
+.. list-table:: South edge (M5), release run
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Bits
+     - First (um)
+     - Last (um)
+     - Order
+   * - ``launch_data``
+     - in
+     - 256
+     - 37.020
+     - 114.876
+     - mixed
+   * - ``launch_valid``
+     - in
+     - 1
+     - 92.700
+     -
+     -
+   * - ``launch_ready``
+     - out
+     - 1
+     - 92.796
+     -
+     -
+   * - ``core_id``
+     - in
+     - 6
+     - 114.972 (bit 0)
+     - 115.452 (bit 5)
+     - rising, 0.096 um step
+   * - ``credit_node``
+     - out
+     - 1
+     - 115.548
+     -
+     -
+   * - ``credit_tri``
+     - out
+     - 1
+     - 115.644
+     -
+     -
+   * - ``result_data``
+     - out
+     - 256
+     - 130.524
+     - 162.780
+     - mixed
+   * - ``result_last``
+     - out
+     - 1
+     - 134.940
+     -
+     -
+   * - ``result_ready``
+     - in
+     - 1
+     - 135.036
+     -
+     -
+   * - ``result_valid``
+     - out
+     - 1
+     - 135.132
+     -
+     -
+   * - ``result_warp``
+     - out
+     - 3
+     - 135.228 (bit 0)
+     - 135.420 (bit 2)
+     - rising, 0.096 um step
+
+.. list-table:: North edge (M5), release run
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Bits
+     - First (um)
+     - Last (um)
+     - Order
+   * - ``scan_in``
+     - in
+     - 8
+     - 37.020 (bit 7)
+     - 37.692 (bit 0)
+     - falling, 0.096 um step
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - 37.788
+     - 109.788
+     - mixed
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - 38.076
+     - 192.444
+     - mixed
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - 89.532
+     - 104.892
+     - mixed
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     - 103.356
+     -
+     -
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - 103.932
+     - 192.828
+     - mixed
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - 106.524
+     -
+     -
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - 106.812
+     -
+     -
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - 106.908 (bit 0)
+     - 107.100 (bit 1)
+     - rising, 0.192 um step
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - 107.196
+     -
+     -
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - 107.292
+     -
+     -
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - 107.676
+     -
+     -
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - 109.020
+     -
+     -
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - 109.116
+     -
+     -
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - 109.212
+     -
+     -
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - 109.308
+     -
+     -
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - 110.172 (bit 0)
+     - 110.460 (bit 1)
+     - rising, 0.288 um step
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 110.364
+     -
+     -
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - 110.844
+     -
+     -
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - 111.132
+     -
+     -
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - 111.420
+     - 192.636
+     - mixed
+   * - ``scan_en``
+     - in
+     - 1
+     - 114.300
+     -
+     -
+   * - ``scan_out``
+     - out
+     - 8
+     - 114.492
+     - 124.380
+     - mixed
+   * - ``core_clk``
+     - in
+     - 1
+     - 114.924
+     -
+     -
+
+.. list-table:: Supply pins (M7, 0.032 um wide, from y = 1.611 to 152.829 um)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First x (um)
+     - Last x (um)
+     - Pitch (um)
+   * - ``VSS``
+     - 42
+     - 7.184
+     - 227.600
+     - 5.376
+   * - ``VDD``
+     - 42
+     - 7.248
+     - 227.664
+     - 5.376
+
+Abutment and the row
+--------------------
+
+Place the four copies of a row side by side with no gap, 229.824 um apart.
+Each east stream pin then touches the west pin of the same bit of the next
+copy at the shared edge, on the same M6 track, so the streams need no wiring
+inside the row. In the cluster netlist, connect ``tri_out_valid``,
+``tri_out_data``, ``node_out_valid`` and ``node_out_data`` of each copy to
+``tri_in_valid``, ``tri_in_data``, ``node_in_valid`` and ``node_in_data`` of
+the copy to its east. The producer drives the west pins of the first copy.
+The east stream pins of the last copy can be left unconnected.
+
+Each copy registers the streams at its west edge and again at its east edge,
+so a beat leaves a copy two ``core_clk`` cycles after it enters, unchanged.
+The delay is the same for all bits, and it holds whatever the beat's core
+field and whether or not the copy is in reset. A beat that the producer drives
+into the first copy in cycle t reaches the west pins of copy k (k = 0 to 3
+from the west) in cycle t + 2k and leaves the row in cycle t + 8. The copy
+whose ``core_id`` equals the beat's core field also captures it. Tie
+``core_id`` of each copy to a constant, the copy's number in the GPU.
+
+The path from the output register of one copy to the input register of the
+next is a whole cycle, with 500 ps on each side of the shared edge. It holds
+when both copies see the clock at the same time, as described under Clocks.
+
+``make own-row`` builds a row of four copies from the hand-off views and
+checks its seams, as described under Views.
+
+Reserved M7 tracks
+------------------
+
+The M7 tracks of the block start 0.016 um from the west edge at a pitch of
+0.064 um, 3,591 tracks across the die. The cluster owns every third track,
+starting with the first, at x = 0.016 + 0.192 j um for j = 0 to 1,196. The
+die width is 1,197 periods of 0.192 um, so in a row of abutted copies the
+pattern runs on without a break. Your M7 track grid must have the same pitch,
+with a track 0.016 um east of the origin of each copy.
+
+Inside the block, each reserved track carries a routing blockage one wire
+wide from the south edge to the north edge. The block's own M7 signal wires
+and its supply straps lie on the other two tracks of each period.
+
+In the LEF abstract, the M7 obstruction covers only the block's tracks. Each
+reserved track is left open over the full height of the die in a window of
+0.096 um centred on the track, which is the wire and its spacing on both
+sides. The first window is cut to 0 to 0.064 um by the west edge. The last
+0.032 um at the east edge (from x = 229.792 um) is left open as well,
+because the spacing of the first reserved track of the copy to the east
+reaches that far into the block. A bus on a reserved track must therefore be
+a single wire of the least M7 width (0.032 um).
+
+Supply pins and the cluster grid
+--------------------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Inside,
+M1 and M2 rails follow the rows, vertical M5 straps (0.12 um wide) and
+horizontal M6 straps (0.288 um wide) form the grid at a pitch of 5.4 um, and
+the straps cross the macros to reach their M4 supply bars.
+
+The vertical M7 straps are the block's supply pins (table above). They sit in
+pairs on the two free tracks between reserved tracks, ``VSS`` on the western
+one and ``VDD`` on the eastern one. They have the least width because the next
+allowed width would cover a reserved track. A pair repeats every 5.376 um,
+which is 28 reserved periods.
+
+Connect the cluster grid with horizontal M8 straps that cross the block and
+drop vias onto each M7 strap pin they meet. The M7 straps span the core
+height, so any M8 strap over the core crosses all 84 of them. The block's IR
+analysis takes both supplies as ideal at all 42 pin shapes of each net, so
+your grid must feed all of them. The abstract obstructs M1 to M7 only, and
+M8 and above are free over the block.
+
+Clocks
+------
+
+The block has two clocks, which are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Inside the block
+   * - ``core_clk``
+     - 1.0 GHz (100 MHz in scan shift)
+     - a tree of LVT buffers on M5 and M6 from the north edge. Each SRAM
+       clock pin has a buffer of its own, hung higher in the tree than the
+       register leaves so that it leads the registers. The lanes' clock gates
+       are LVT cells too.
+   * - ``s_axi_aclk``
+     - 500 MHz (100 MHz in scan shift)
+     - a small tree at the north edge
+
+Each port budget in the constraints counts from the mean arrival of the port's
+clock at the block's register clock pins, not from the clock pin. The SRAM
+clock pins and the clock gates are left out of the mean. The constraints
+take the register whose arrival lies nearest the mean as the reference of
+each budget. A stream output is therefore valid 500 ps before the next clock
+edge as seen by a register of mean arrival, and an input may arrive up to 500
+ps after that edge.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+     - Output load
+   * - ``tri_in_*``, ``node_in_*``, ``tri_out_*``, ``node_out_*``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+     - 8 fF
+   * - ``launch_*``, ``result_*``, ``credit_*``, ``core_id``
+     - ``core_clk``
+     - 400 ps
+     - 400 ps
+     - 10 fF
+   * - AXI4-Lite channels
+     - ``s_axi_aclk``
+     - 1,100 ps
+     - 1,100 ps
+     - 10 fF
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+     - 10 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``s_axi_aclk``
+     - 1,000 ps
+     - 1,000 ps
+     - 10 fF
+
+The minimum input and output delays are 0, and each input is driven by an
+LVT ``BUFx4`` in the constraints. In the scan shift mode all ports get 5 ns
+on each side, ``scan_en`` included.
+
+Each port buffer of the block, the scan ports aside, stands beside its pin
+outside the macro halos. On the west edge that is just outside the halo of
+the macro column, so a stream input reaches its buffer on an M6 wire of
+about 37 um. The stream output load of 8 fF stands for that wire
+(0.18 fF/um) and the buffer input (0.6 fF) of the abutted neighbour. The
+10 fF loads stand for 50 um of wire and one buffer input, so a south or north
+output that is wired further away needs a buffer in the cluster.
+
+In the SS Liberty view a stream input presents 4.8 to 14.5 fF, 8.7 fF on
+average, so about two thirds of the stream outputs drive more than the 8 fF
+of the constraints in a row. At SS a stream output comes 2 to 4 ps later
+for each femtofarad more, at most about 24 ps at the largest input, which
+the setup slack of the stream crossing below covers. The Liberty views give
+each output arc against its load, so a cluster timed on them includes this.
+
+.. list-table:: Clock arrival at the register clock pins, release run
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` mean arrival (insertion delay)
+     - 246.8 ps
+     - 180.7 ps
+     - 143.2 ps
+   * - ``s_axi_aclk`` mean arrival
+     - 58.6 ps
+     - 43.6 ps
+     - 35.0 ps
+   * - ``core_clk`` port registers, largest distance from the mean (2,068
+       registers)
+     - 20.4 ps
+     - 16.7 ps
+     - 14.8 ps
+   * - ``s_axi_aclk`` port registers, largest distance from the mean (68
+       registers)
+     - 0.6 ps
+     - 0.5 ps
+     - 0.5 ps
+   * - ``core_clk`` skew between register clock pins
+     - 37.5 ps
+     - 30.3 ps
+     - 26.5 ps
+   * - SRAM clock lead over the mean (10 macro clock pins)
+     - 67.5 to 101.7 ps
+     -
+     - 37.7 to 58.0 ps
+   * - Worst clock pin slew
+     -
+     - 24.2 ps
+     -
+
+The scan shift mode gives the same arrivals. The specification's limit on the
+``core_clk`` insertion delay is 350 ps at SS. The SRAM clock lead is held to
+at least 35 ps at FF, where it covers most of the macros' 50 ps input hold,
+and to at most 120 ps at SS, where it costs setup on the macro input paths.
+The lead figures come from the project's own clock check on the flow's
+extraction, and all others from sign-off.
+
+Your clock tree must balance the following at each corner:
+
+* The ``core_clk`` pins of the copies in a row. The copies are identical, so
+  equal arrival at their pins gives equal mean arrival inside, which is what
+  the stream crossing between neighbours assumes.
+* Each copy's mean ``core_clk`` arrival against the registers of the shader
+  core and of the stream producer that talk to it. Give the ``core_clk`` pin
+  of each copy an insertion delay equal to the mean arrival at the corner at
+  which you build the tree.
+* Each copy's mean ``s_axi_aclk`` arrival against the fabric's AXI4-Lite
+  registers, in the same way.
+
+The two clocks need no relation to each other. The Liberty views carry each
+tree as minimum and maximum clock tree path arcs on the clock pin, and their
+port arcs count from the pin, so a cluster timed on the Liberty views needs
+no further figure.
+
+The slack that the block leaves at its budgets is the margin for the
+cluster's skew and wiring. Across an abutment, the slacks of the sender's
+stream outputs and the receiver's stream inputs add up (last row of the
+table below). A copy's ``core_clk`` may arrive later than that of its west
+neighbour by at most the hold figure of that row before hold fails at FF, and
+earlier by at most its setup figure before setup fails at SS. Keep the skew
+between neighbours well inside the hold figure.
+
+.. list-table:: Worst port slack by interface, functional mode, release run
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Stream inputs
+     - +226.0 ps
+     - +6.9 ps
+   * - Stream outputs
+     - +139.1 ps
+     - +83.5 ps
+   * - South inputs
+     - +123.6 ps
+     - +10.0 ps
+   * - South outputs
+     - +152.9 ps
+     - +46.7 ps
+   * - AXI4-Lite inputs
+     - +500.5 ps
+     - +9.0 ps
+   * - AXI4-Lite outputs
+     - +590.4 ps
+     - +12.9 ps
+   * - Stream crossing between neighbours, outputs plus inputs
+     - +365.1 ps
+     - +90.4 ps
+
+The stream input hold at FF (``tri_in_data[199]``) is also the worst hold
+slack of the whole block, so the hold margin of a stream crossing lies almost
+entirely on the sending side.
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each pin goes to a two-flop
+synchronizer of its own clock for both assertion and release, so you can
+assert and release them in any phase of either clock, together or apart. The
+constraints bound each reset wire to 1 ns from the pin to its synchronizer
+and check no hold on it. While a domain is in reset, its handshake outputs
+are held low, so no port takes or offers a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - What the length covers
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 32 ``core_clk`` cycles
+     - the synchronizer, the fabric side seeing the core reset and dropping a
+       pending counter request, and that request reaching the core side, with
+       a margin of two for clock drift
+   * - ``s_axi_aresetn``
+     - ``s_axi_aclk``
+     - 8 ``s_axi_aclk`` cycles
+     - the synchronizer and the dropped counter request reaching the core
+       side
+
+A core reset alone clears the warp states, the queues, the retire table, the
+staging full bits, the lanes' valid bits and the counters. The stream stages
+have no reset and keep passing beats to the copies east of the one in reset.
+``launch_ready`` and ``result_valid`` stay low, rays already taken are lost
+with their warp, and a warp that was draining is cut short and must be
+launched again. For 16 core cycles after the reset ends the copy ignores beats
+addressed to it, and it then sends 64 ``credit_tri`` and 8 ``credit_node``
+pulses, one every second cycle on each. A counter read during a core reset
+returns 0, and ``STATUS[0]`` reads 1.
+
+A fabric reset alone returns ``CTRL`` to its reset value (``0x00000003``) and
+clears the fabric side of the counter handshake. An AXI transfer in progress
+is dropped, so the AXI master must be reset with the same pin. The counts are
+kept, and the next counter read returns the live count.
+
+Producer rules
+--------------
+
+The stream producer sits at the west end of the row and keeps one credit count
+per stream for each copy. A count starts at zero, rises by one for each pulse
+on that copy's ``credit_tri`` or ``credit_node``, and falls by one for each
+beat that the producer addresses to that copy. A beat is sent only with a
+credit. After the pulses that follow a reset, a ``credit_node`` pulse follows
+each node result that the compactor has taken whole, and one ``credit_tri``
+pulse follows each staging slot that is freed when its node result retires.
+Pulses on ``credit_tri`` are at least two cycles apart.
+
+The producer must also keep these rules:
+
+1. Each load of a warp is 32 launches, one for each lane, in any order.
+2. The node results of a load are sent only after the 32nd launch of that load
+   has been accepted. The last node result of a load has the end-of-warp flag
+   set, and no other node result of the load has it.
+3. Two triangle beats for the same copy are not sent in consecutive cycles.
+   The free cycle between them may carry a beat for another copy.
+4. Staging slots are filled in ring order, one beat per slot use, and node
+   results take their slot ranges in the same order. A node result's first
+   slot is the previous node result's first slot plus its triangle count,
+   modulo 64.
+5. A node result is sent only once the producer has been granted a triangle
+   credit for each slot of its range. Slot uses are counted in ring order
+   from the reset. The 64 credits after the reset cover the first 64 uses, and
+   each later credit covers the next one. The node result may still go ahead
+   of its triangles.
+6. From the cycle in which it lowers a copy's ``core_rst_n`` until it raises
+   it again, the producer holds both of that copy's counts at zero, ignores
+   its credit pulses and sends no beat addressed to it.
+
+Rule 6 means that the producer must drive, or at least see, the core reset of
+each copy that it feeds. The block can pulse a credit in the two cycles
+before its synchronizer asserts, and the producer discards such a pulse
+because it ignores pulses for the whole reset. Registers that the cluster adds
+on a copy's ``core_rst_n`` and credit wires are harmless while together they
+delay a pulse by well under 30 core cycles.
+
+Launches and results use valid/ready handshakes on ``core_clk``. A transfer
+happens in a cycle in which valid and ready are both high, and the sender
+holds its data while valid is high and ready is low. ``launch_ready`` is low
+during a core reset and while a launch is held for a warp that is still
+active or draining. Launches into other warps wait behind it until the warp's
+last result beat has been taken. A warp returns as eight beats in order, four
+records per beat in lane order, with ``result_warp`` naming the warp and
+``result_last`` high on the eighth. Idle cycles may separate the beats. The
+bit fields of the beats are given in *Kunene-RTI interface*, section Beats.
+
+Scan chains
+-----------
+
+The layout has eight scan chains, stitched by location. Once the clock trees
+are built, each chain is stitched again leaf buffer by leaf buffer, and it
+keeps its flops. Each chain starts and ends near the north edge and shifts
+its input to its output unchanged. The final order of the flops in each chain
+is written to ``build/cts/chain_order.tsv`` and the summary to
+``build/stitch/chains.tsv``.
+
+.. list-table:: Scan chains, release run
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``core_clk``
+     - 1,595 or 1,596 (1,596 in chains 0, 2, 4 and 6)
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 7
+     - ``s_axi_aclk``
+     - 78
+     - ``scan_in[7]``, ``scan_out[7]``
+   * - all
+     -
+     - 11,247
+     -
+
+In shift, ``scan_en`` is high and both clocks run at 100 MHz from the same
+tester edge. The tester drives the scan inputs and strobes the scan outputs
+half a shift cycle from the clock edge. It drives ``scan_en`` in the same
+way, and the shift constraints time ``scan_en`` on ``core_clk``. Its paths to
+the 78 flops of chain 7 are bounded to one shift period instead, because the
+tester starts both shift clocks together. ``scan_en`` also holds the lanes'
+clock gates open so that their registers shift with their chain. A full load
+takes as many shift cycles as the longest chain has flops, about 16 us at 100
+MHz. Each two-flop synchronizer keeps its second stage right after its first
+in the chain, so no chain ends on a first stage. ``scan_en`` must be 0 in
+functional operation.
+
+Clock-domain crossings
+----------------------
+
+No port crosses between the clocks. Each port belongs to one clock, as listed
+in *Kunene-RTI interface*, section Ports. All crossings sit inside the
+AXI4-Lite slave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Direction
+     - Scheme
+   * - ``CTRL`` fields ``dispatch_enable``, ``count_enable`` and ``cull_mode``
+     - fabric to core
+     - a two-flop synchronizer for each bit
+   * - Counter snapshot request and acknowledge
+     - both ways
+     - a two-flop synchronizer in each direction
+   * - Core reset state (``STATUS[0]``)
+     - core to fabric
+     - a two-flop synchronizer
+   * - Counter snapshot, four words of 32 bits
+     - core to fabric
+     - held still under the synchronized acknowledge, loaded only then
+
+The constraints bound each direction to one core period and check no hold. In
+the release run the sign-off crossing check searched both modes and found 137
+crossings, all of them listed with a reason. They are 2 on the resets, 7
+through synchronizers and 128 qualified by the acknowledge. It takes
+``scan_en`` as 0, so paths along the scan chains are not searched.
+
+Because each ``CTRL`` bit is synchronized alone, a write that changes both
+``cull_mode`` bits can show an intermediate culling mode to the core for one
+cycle. Change ``CTRL`` only while the block is idle, with no test running.
+A counter read takes a snapshot of all four counters through the handshake,
+so it takes several fabric cycles.
+
+Power and IR drop
+-----------------
+
+Power was measured at TT in the functional mode on the sustained workload run
+of the testbench. That run keeps both lanes busy at one test every 5 cycles.
+The static IR analysis took 2.0 mW for each 64x256 macro and 1.0 mW for each
+128x64 macro, with both supplies ideal at the M7 pins.
+
+.. list-table:: Power and IR drop, release run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total power at TT, workload
+     - 75.10 mW
+   * - of it in the SRAM macros (estimate)
+     - 42.0 mW
+   * - of it in the clock network
+     - 6.53 mW
+   * - of it leakage
+     - 1.13 mW
+   * - 48 copies at that activity
+     - 3.60 W
+   * - Static IR drop, ``VDD``
+     - 1.19% (8.36 mV), worst at ``u_hit_update.u_hit_bank0`` (100.7, 20.6)
+   * - Static IR drop, ``VSS``
+     - 0.75% (5.26 mV), worst at ``u_hit_update.u_hit_bank1`` (129.1, 20.2)
+   * - Left for the cluster grid within 2% per rail
+     - 0.81% on ``VDD``, 1.25% on ``VSS``
+
+The drop in the cluster grid adds to the block's drop, so the cluster has
+only what the block leaves of the specification's 2% per rail.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/handoff`` from the routed
+database. It builds the routed database first if it is out of date, so ``make
+finish views`` in a clean checkout runs the whole flow. Each Liberty view is
+written in a separate session at its corner, from the routed database with the
+flow's SPEF and the functional constraints.
+
+The hand-off constraints are written for each mode at each corner, again in a
+session of its own. They are the flow's constraints with the reference
+arrival of the port budgets written out as numbers. The late arrival of the
+reference register is added to each maximum input delay and the early one to
+each minimum input delay, and each output delay also keeps the clock
+pessimism credit that its register shares with the reference. The files
+therefore need no sign-off installation, but they hold for this layout at
+their own corner only, and they time the clocks as propagated through the
+block's own tree in the hand-off netlist and SPEF.
+
+.. list-table:: Reference arrival in the hand-off constraints, release run
+   :header-rows: 1
+
+   * - Clock
+     - SS, early and late
+     - TT, early and late
+     - FF, early and late
+   * - ``core_clk``
+     - 229.6 and 263.8 ps
+     - 168.3 and 193.0 ps
+     - 133.7 and 152.7 ps
+   * - ``s_axi_aclk``
+     - 54.0 and 63.2 ps
+     - 40.3 and 46.9 ps
+     - 32.5 and 37.6 ps
+
+The LEF, the three Liberty views and the six hand-off SDCs are also kept in
+the repository under ``views/``. ``make update-views`` copies them there from
+``build/handoff``, and sign-off compares the committed copies with a fresh
+build. In the release run every committed view equalled the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/handoff``
+     - Kept in ``views/``
+     - Rebuilt by
+     - Check
+   * - GDS
+     - ``kunene_rti.gds``
+     - no
+     - ``make finish``
+     - sign-off DRC and LVS
+   * - LEF abstract
+     - ``kunene_rti.lef``
+     - yes
+     - ``make build/handoff/kunene_rti.lef``
+     - ``make own-abstract``
+   * - Liberty at SS, TT and FF
+     - ``kunene_rti_ss.lib``, ``kunene_rti_tt.lib``, ``kunene_rti_ff.lib``
+     - yes
+     - ``make build/handoff/kunene_rti_ss.lib`` (likewise ``_tt``, ``_ff``)
+     - ``make own-liberty``
+   * - Netlist
+     - ``kunene_rti.v``
+     - no
+     - ``make finish``
+     - sign-off equivalence and gate-level simulation
+   * - SPEF
+     - ``kunene_rti.spef``
+     - no
+     - ``make finish``
+     -
+   * - Constraints, ``func`` and ``shift`` at SS, TT and FF
+     - ``kunene_rti.func.ss.sdc`` to ``kunene_rti.shift.ff.sdc``
+     - yes
+     - ``make build/handoff/kunene_rti.func.ss.sdc`` (likewise each mode and
+       corner)
+     - ``make own-handoff-sdc``
+
+The netlist holds the scan chains, the clock trees and the 2,124 hold cells
+of the release layout. The SPEF is the flow's own extraction with the kit's
+one set of RC rules and the platform's via resistances, the same rules that
+sign-off extracts with at every corner.
+
+The project's own checks compare each view with the routed block.
+
+.. list-table:: Checks of the views, release run
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Result
+   * - ``make own-abstract``
+     - The LEF against the routed DEF: every signal pin by edge, layer,
+       offset and size, the west and east stream pins at equal offsets, the
+       supply pins, and an M7 obstruction that leaves every reserved track
+       and its spacing open, the first track of the east neighbour included
+     - pass, 1,491 signal pins, 418 stream pin pairs, 1,197 of 1,197
+       reserved tracks open, 42 shapes each of ``VDD`` and ``VSS``
+   * - ``make own-liberty``
+     - Every port arc of the SS, TT and FF views against the extracted
+       block, at the driver and load of the constraints and at two more
+       table points, within the specification's 10 ps
+     - pass, 5,736 arcs at each corner and point, largest difference 6.8 ps
+   * - ``make own-handoff-sdc``
+     - Port slacks of a fresh session on the hand-off netlist, SPEF,
+       libraries and constraints against those of the flow's constraints,
+       within 1 ps
+     - pass, 1,491 ports in both modes at each corner, largest difference
+       0.001 ps
+   * - ``make own-row``
+     - Four copies abutted from the hand-off GDS and LEF: stream pins,
+       rails, straps and reserved tracks at each seam, and the kit's DRC
+       deck on a 10 um window around each seam
+     - pass, 418 of 418 stream pin pairs at each of the three seams, rails
+       and straps continuous, none of 4,788 reserved tracks used, no marker
+       of a judged rule at a seam (``runs/row_of_four.rst``)
+
+In the release run the row check first failed because the DRC deck could not
+write its report from a relative path; with that mended it passed on the same
+build.
+
+What was checked and what was not
+---------------------------------
+
+The block passed the whole sign-off (release run) in both modes at SS, TT and
+FF, with SIGNOFF PASS. The project's own checks of the same build passed,
+and each failed on its bad case. The following limits apply to the result:
+
+* The SRAM macros have typical-only timing views. The constraints derate them
+  by 10%, twice the derate of the cells, at all corners. Slacks on paths
+  through the macros, the macro power and the IR drop are estimates.
+* The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
+  cells' pins and extracted no devices. The SRAMs entered DRC and LVS as
+  black boxes given by their LEF pins.
+* The DRC deck ran on 74 of the die's 368 windows. Its 35,462 markers in 11
+  rules that stock blocks also break were not judged.
+* The kit has no antenna rules, so no antenna check ran.
+* One set of RC rules serves all corners.
+* The power comes from activity without cell delays, so glitch power is left
+  out.
+* Equivalence with the RTL was checked with ``scan_en`` held at 0, and 441 of
+  36,346 compare points rest on 20,000 random cycles rather than a proof.
+* Hold at FF has +6.9 ps at the worst port (``tri_in_data[199]``) and
+  +7.6 ps between the block's own registers. The flow repairs hold slack
+  only up to 1 ps and keeps no margin for flat timing, which can read hold
+  inside a block 4 to 6 ps worse than the block alone. Time hold at FF again
+  on the flat cluster.
+* One mutant survives in the sign-off's mutant check. A lane's start held at
+  1 in the load of the axis registers changes no result, because those
+  registers are read only in the frame that a start opens and every start
+  loads them. ``make mutant-104`` proves from reset that the mutated lane's
+  axis register equals the design's whenever a started test reads it, but
+  the direct comparison of the whole block stays undecided, so the mutant
+  remains listed as a survivor. A lane's clock-gate enable held at
+  1 changes no output either. The mutant check did not draw it in the release
+  run. ``make check-gating`` catches it, but that bench reaches inside the
+  design and so runs outside sign-off.
