@@ -97,7 +97,7 @@ own-clock: $(BUILD)/finish/$(TOP).odb
 	$(LAYOUT_ENV) $(PNR) scripts/check_clock.tcl 2>&1 | tee $(OWN)/check_clock.log
 
 own-floorplan: $(BUILD)/finish/$(TOP).odb
-	@echo "own-floorplan: utilization, macros, pins, reserved tracks and scan chains of the routed layout"
+	@echo "own-floorplan: utilization, macros, pins, stream stages, reserved tracks and scan chains of the routed layout"
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	    --floorplan $(BUILD)/scan/$(TOP).def --placed $(BUILD)/finish/$(TOP).def --lanes $(LANES)
 
@@ -133,6 +133,18 @@ own-handoff-sdc: views
 	@mkdir -p $(OWN)
 	CHECK_TIMER='$(PNR)' $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl 2>&1 | tee $(OWN)/check_handoff_sdc.log
 
+# Check the stream output load against the stream inputs of the views
+STREAM_LOAD_SOURCES = --sdc flow/$(TOP).func.sdc flow/$(TOP).shift.sdc $(HANDOFF_SDCS) --config signoff/$(TOP).toml
+
+own-stream-load: $(VIEW_LIBS) views
+	@echo "own-stream-load: stream output load against the stream input capacitance of the views"
+	python3 scripts/check_stream_load.py $(STREAM_LOAD_SOURCES) $(VIEW_LIBS)
+
+# Time the stream seam between two abutted copies
+own-seam: $(VIEW_LIBS)
+	@echo "own-seam: stream crossing between abutted copies on the timing views, and the clock skew it tolerates"
+	tclsh scripts/seam_timing.tcl --build $(BUILD) --out $(OWN)/seam --timer '$(PNR)'
+
 # Build a row of four copies from the hand-off views and check its seams
 ROW_ARGS = --lef $(HANDOFF)/$(TOP).lef --settings flow/settings.tcl --platform $(PLATFORM_DIR) --copies 4 --jobs 4
 
@@ -162,6 +174,33 @@ runs-picture: $(BUILD)/finish/$(TOP).odb
 	@echo "runs-picture: five worst hold paths at FF"
 	WORST_CORNER=FF WORST_CHECK=hold WORST_COUNT=5 WORST_OUT=$(PICTURE)/hold_FF.tsv $(WORST_ENV) \
 	    $(LAYOUT_ENV) openroad -threads $(PNR_THREADS) -no_splash -exit scripts/worst_paths.tcl 2>&1 | tee $(PICTURE)/hold_FF.log
+
+# Measure each unit's registers to the spare clusters
+SPARES := $(BUILD)/spares
+SPARE_ARGS = --lef-dir $(PLATFORM_DIR)/lef
+
+runs-spares: $(BUILD)/finish/$(TOP).odb
+	@mkdir -p $(SPARES)
+	@echo "runs-spares: registers to the nearest spare cluster"
+	python3 scripts/spare_report.py --def $(BUILD)/finish/$(TOP).def $(SPARE_ARGS) \
+	    --rst $(SPARES)/spares.rst --tsv $(SPARES)/spares.tsv 2>&1 | tee $(SPARES)/spares.log
+	@echo "runs-spares: a cluster without cells must fail"
+	! python3 scripts/spare_report.py --def tests/cases/spare_missing/clusters.def $(SPARE_ARGS) \
+	    --rst $(SPARES)/bad.rst --tsv $(SPARES)/bad.tsv 2>&1 | tee $(SPARES)/bad_cluster.log
+	grep -q "FAIL cluster 02 has no cells" $(SPARES)/bad_cluster.log
+	@echo "runs-spares: the layout with its spares renamed must fail"
+	sed -f tests/cases/spare_missing/rename_spares.sed $(BUILD)/finish/$(TOP).def > $(SPARES)/renamed.def
+	! python3 scripts/spare_report.py --def $(SPARES)/renamed.def $(SPARE_ARGS) \
+	    --rst $(SPARES)/bad.rst --tsv $(SPARES)/bad.tsv 2>&1 | tee $(SPARES)/bad_renamed.log
+	grep -q "FAIL no spare cells" $(SPARES)/bad_renamed.log
+
+# Sort the hold cells by class with area, power and worst hold
+# OpenROAD times the sessions on sign-off's parasitics and power, so this
+# runs after make signoff.
+runs-hold: $(BUILD)/finish/$(TOP).odb
+	@mkdir -p $(BUILD)/hold
+	HOLD_TIMER='openroad -threads $(PNR_THREADS) -no_splash -exit' $(LAYOUT_ENV) \
+	    $(PNR) scripts/hold_cells.tcl 2>&1 | tee $(BUILD)/hold/hold_cells.log
 
 # The simulator command comes from the tools include as SIM_GATE, with
 # {files} for the file list and {top} for the bench.
@@ -223,10 +262,35 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	! python3 scripts/check_row.py --def $(OWN)/bad/row/$(TOP)_row.def --gds $(OWN)/bad/row/$(TOP)_row.gds \
 	    $(ROW_ARGS) --out $(OWN)/bad/row/seams | tee $(OWN)/bad/row.log
 	grep -q "stream pin pairs miss" $(OWN)/bad/row.log
+	@echo "own-bad-cases: a stream stage register and a port buffer moved off their strips must fail"
+	sed -f tests/cases/stream_stage_moved/move_stage.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/stage_moved.def
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	    --floorplan $(BUILD)/scan/$(TOP).def --placed $(OWN)/bad/stage_moved.def --lanes $(LANES) \
+	    > $(OWN)/bad/stage_moved.log; test $$? -eq 1
+	grep "^FAIL  stream stage east .* 1 off: tri_out_q\[5\] " $(OWN)/bad/stage_moved.log
+	grep "^FAIL  port buffers west .* 1 off: input345 of tri_in_data\[100\] " $(OWN)/bad/stage_moved.log
+	@echo "own-bad-cases: a node stream output 700 ps late must fail setup at the seam"
+	tclsh tests/cases/seam_late_output/late_output.tcl $(BUILD)/views/$(TOP)_ss.lib $(OWN)/bad/seam_late_ss.lib
+	tclsh scripts/seam_timing.tcl --build $(BUILD) --corners ss --view ss=$(OWN)/bad/seam_late_ss.lib \
+	    --out $(OWN)/bad/seam --timer '$(PNR)' > $(OWN)/bad/seam.log 2>&1; test $$? -eq 1
+	grep "^seam_timing: FAIL SS node setup -" $(OWN)/bad/seam.log
+	@echo "own-bad-cases: a view with one stream input 1 fF above the stream output load must fail"
+	python3 tests/cases/stream_load_over/raise_stream_pin.py --sdc flow/$(TOP).func.sdc --pin 'tri_in_data[200]' \
+	    --below $(OWN)/bad/stream_load_below_ss.lib --over $(OWN)/bad/stream_load_over_ss.lib $(BUILD)/views/$(TOP)_ss.lib
+	python3 scripts/check_stream_load.py $(STREAM_LOAD_SOURCES) $(OWN)/bad/stream_load_below_ss.lib
+	python3 scripts/check_stream_load.py $(STREAM_LOAD_SOURCES) $(OWN)/bad/stream_load_over_ss.lib \
+	    | tee $(OWN)/bad/stream_load_over.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "1 of 418 stream inputs above" $(OWN)/bad/stream_load_over.log
+	@echo "own-bad-cases: a shift constraint that loads tri_out_valid apart must fail"
+	cat flow/$(TOP).shift.sdc tests/cases/stream_load_over/heavy_valid.sdc > $(OWN)/bad/stream_load_shift.sdc
+	python3 scripts/check_stream_load.py --sdc flow/$(TOP).func.sdc $(OWN)/bad/stream_load_shift.sdc \
+	    --config signoff/$(TOP).toml $(OWN)/bad/stream_load_below_ss.lib | tee $(OWN)/bad/stream_load_disagree.log; \
+	    test $${PIPESTATUS[0]} -eq 1
+	grep -q "sources disagree: tri_out_valid" $(OWN)/bad/stream_load_disagree.log
 	@echo "own-bad-cases: every check failed on its bad input"
 
 signoff-own: own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-abstract own-liberty \
-	own-handoff-sdc own-row own-bad-cases
+	own-handoff-sdc own-stream-load own-seam own-row own-bad-cases
 
-.PHONY: scan cts route eco finish views update-views runs-picture own-abstract own-liberty own-handoff-sdc own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
+.PHONY: scan cts route eco finish views update-views runs-picture runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
 	signoff-own

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+SPARE = re.compile(r"spare_\d+_")
+
 SRAM = "fakeram7_64x256"
 REGFILE = "fakeregfile_128x64"
 NORTH = ("core_clk", "core_rst_n", "s_axi_", "scan_")
@@ -15,6 +17,13 @@ SOUTH = ("launch_", "result_", "credit_", "core_id")
 STREAM_WEST = ("tri_in_", "node_in_")
 STREAM_EAST = ("tri_out_", "node_out_")
 LAYERS = ["M%d" % index for index in range(1, 8)]
+STREAMS = (("tri", 352), ("node", 64))
+STAGE_SETTINGS = ("macro_halo", "stream_stage_width", "stream_stage_reach")
+SHOWN = 4
+
+# Turn pin shapes by orientation, x' = a x + b y and y' = c x + d y
+PIN_TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "E": (0, 1, -1, 0), "W": (0, -1, 1, 0),
+             "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FE": (0, 1, 1, 0), "FW": (0, -1, -1, 0)}
 
 
 def read_settings(path):
@@ -89,10 +98,18 @@ def read_def(path):
         if "USE POWER" in rest or "USE GROUND" in rest:
             continue
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
-        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        centre = None
+        if layer and place:
+            x1, y1, x2, y2 = (int(value) for value in layer.groups()[1:])
+            a, b, c, d = PIN_TURNS[place.group(4)]
+            shape_x, shape_y = (x1 + x2) / 2, (y1 + y2) / 2
+            centre = (int(place.group(2)) + a * shape_x + b * shape_y, int(place.group(3)) + c * shape_x + d * shape_y)
         design["pins"][name] = {
+            "net": net,
             "layer": layer.group(1) if layer else None,
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "centre": centre,
         }
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for match in re.finditer(r"- LAYER (\S+)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
@@ -335,6 +352,121 @@ def check_pins(check, design, settings, boxes):
                      % (min(heights) / units, max(heights) / units, centre / units))
 
 
+def stream_bits(direction):
+    bits = []
+    for stream, width in STREAMS:
+        prefix = "%s_%s_" % (stream, direction)
+        bits.append((prefix + "valid", "%svalid_q" % prefix))
+        bits += [("%sdata[%d]" % (prefix, bit), "%sq[%d]" % (prefix, bit)) for bit in range(width)]
+    return bits
+
+
+def column_inner_edge(boxes, names, side):
+    # Use only the macros against the die edge, because a two-high column
+    # puts its third macro beside it on the south edge.
+    found = [boxes[name][2] for name in names if name in boxes]
+    if not found:
+        return None
+    if side == "west":
+        outer = min(box[0] for box in found)
+        return max(box[2] for box in found if box[0] == outer)
+    outer = max(box[2] for box in found)
+    return min(box[0] for box in found if box[2] == outer)
+
+
+def summarize_stage(check, name, units, strip, reach, places, unmatched, expected, kind):
+    over = [place for place in places if place[1] > 0 or place[2] > reach]
+    over.sort(key=lambda place: max(place[1], place[2] - reach), reverse=True)
+    worst_x = max((place[1] for place in places), default=0)
+    worst_y = max((place[2] for place in places), default=0)
+    detail = "%d of %d %s, strip %.3f-%.3f um, worst x overshoot %.3f um, worst y offset %.3f um" % (
+        len(places), expected, kind, strip[0] / units, strip[1] / units, worst_x / units, worst_y / units)
+    if over:
+        detail += ", %d off: %s" % (len(over), " ".join(
+            "%s (x %.3f y %.3f)" % (place[0], place[1] / units, place[2] / units) for place in over[:SHOWN]))
+    if unmatched:
+        detail += ", %d unmatched: %s" % (len(unmatched), " ".join(unmatched[:SHOWN]))
+    check.report(name, not over and not unmatched and len(places) == expected, detail)
+
+
+def check_stream_stages(check, design, settings, lef, boxes):
+    absent = [name for name in STAGE_SETTINGS if name not in settings]
+    if absent:
+        check.report("stream stages", False, "settings lack %s" % " ".join(absent))
+        return
+    units = design["units"]
+    halo = round(float(settings["macro_halo"]) * units)
+    width = round(float(settings["stream_stage_width"]) * units)
+    reach = float(settings["stream_stage_reach"]) * units
+
+    # Find the strips inside the column halos
+    west_edge = column_inner_edge(boxes, settings["west_column"].split(), "west")
+    east_edge = column_inner_edge(boxes, settings["east_column"].split(), "east")
+    if west_edge is None or east_edge is None:
+        check.report("stream stages", False, "no macros found in the west or east column")
+        return
+    strips = {"west": (west_edge + halo, west_edge + halo + width),
+              "east": (east_edge - halo - width, east_edge - halo)}
+    print("check_floorplan: stream stages in %.3f-%.3f um (west) and %.3f-%.3f um (east), reach %s um"
+          % (strips["west"][0] / units, strips["west"][1] / units,
+             strips["east"][0] / units, strips["east"][1] / units, settings["stream_stage_reach"]))
+
+    # Index the stage registers by bit
+    registers = {}
+    for name in design["components"]:
+        match = re.match(r"u_stream_pipe\.((?:tri|node)_(?:in|out)_(?:valid_q|q\[\d+\]))(\$\S*)?$",
+                         name.replace("\\", ""))
+        if match:
+            registers.setdefault(match.group(1), []).append(name)
+
+    for side, direction in (("west", "in"), ("east", "out")):
+        strip = strips[side]
+        bits = stream_bits(direction)
+        stage, buffers = [], []
+        stage_unmatched, buffer_unmatched = [], []
+
+        def place(label, component, pin_y):
+            if component is None or component["origin"] is None:
+                return None
+            box = macro_box(component, lef, units)
+            return (label, max(strip[0] - box[0], box[2] - strip[1], 0), abs((box[1] + box[3]) / 2 - pin_y))
+
+        for pin_name, register in bits:
+            pin = design["pins"].get(pin_name)
+            if pin is None or pin["centre"] is None:
+                stage_unmatched.append("%s (no pin)" % pin_name)
+                buffer_unmatched.append("%s (no pin)" % pin_name)
+                continue
+            pin_y = pin["centre"][1]
+
+            # Match the register to its pin
+            found = registers.get(register, [])
+            measured = place(register, design["components"][found[0]], pin_y) if len(found) == 1 else None
+            if measured:
+                stage.append(measured)
+            else:
+                state = {0: "missing", 1: "unplaced"}.get(len(found), "%d cells" % len(found))
+                stage_unmatched.append("%s (%s)" % (register, state))
+
+            # Take the one cell on the port net
+            cells = [instance for instance, _ in design["nets"].get(pin["net"], []) if instance != "PIN"]
+            if len(cells) != 1:
+                buffer_unmatched.append("%s (%d cells)" % (pin_name, len(cells)))
+                continue
+            measured = place("%s of %s" % (cells[0], pin_name), design["components"].get(cells[0]), pin_y)
+            if measured:
+                buffers.append(measured)
+            else:
+                buffer_unmatched.append("%s (unplaced)" % cells[0])
+
+        expected = {register for _, register in bits}
+        extra = sorted("%s (extra)" % name for name in registers if "_%s_" % direction in name and name not in expected)
+        summarize_stage(check, "stream stage " + side, units, strip, reach, stage, stage_unmatched + extra,
+                        len(bits), "registers")
+        summarize_stage(check, "port buffers " + side, units, strip, reach, buffers, buffer_unmatched,
+                        len(bits), "buffers")
+
+
 def check_reserved_tracks(check, design, settings, layers):
     units = design["units"]
     layer = settings["reserved_layer"]
@@ -389,6 +521,11 @@ def check_scan(check, design):
     plain = [name for name, value in components.items()
              if re.match(r"(DFF|DHL|DLL)", value["master"])]
     scan = [name for name, value in components.items() if value["master"].startswith("SDF")]
+
+    # Keep the spare flops apart
+    # They stay off the chains, with every input but the clock tied low.
+    spares = [name for name in scan if SPARE.match(name)]
+    scan = [name for name in scan if not SPARE.match(name)]
     check.report("scan flops", scan and not plain,
                  "%d scan flops, %d plain flops or latches%s"
                  % (len(scan), len(plain), " such as " + plain[0] if plain else ""))
@@ -429,6 +566,12 @@ def check_scan(check, design):
 
     tie_nets = {net for net, pins in design["nets"].items()
                 if any(components.get(i, {}).get("master", "").startswith("TIELO") for i, _ in pins)}
+    if spares:
+        loose = [name for name in spares
+                 if any(by_pin.get((name, pin)) not in tie_nets for pin in ("D", "SI", "SE"))]
+        check.report("spare flops", not loose,
+                     "%d spare flops off the chains, %d with an input not tied low%s"
+                     % (len(spares), len(loose), ", such as " + loose[0] if loose else ""))
     tied = [name for name in scan if by_pin.get((name, "SI")) in tie_nets]
     if len(tied) == len(scan):
         print("info  %-24s all %d scan inputs tied low, chains not stitched yet" % ("scan chains", len(tied)))
@@ -501,6 +644,7 @@ def main():
             continue
         boxes = check_macros(check, design, settings, lef, arguments.lanes)
         check_pins(check, design, settings, boxes)
+        check_stream_stages(check, design, settings, lef, boxes)
         check_reserved_tracks(check, design, settings, layers)
         check_scan(check, design)
     print("check_floorplan: %d failed" % check.failed)

@@ -30,6 +30,70 @@ proc lookup {table key default} {
     expr {[dict exists $table $key] ? [dict get $table $key] : $default}
 }
 
+# Time the endpoints in one mode and corner
+# The report starts a session of this script for each mode and corner,
+# because two corners in one session moved hold slacks against sign-off's.
+# Each session reads the libraries of its corner and that corner's SPEF
+# before the constraints, as sign-off does.
+if {[info exists ::env(HOLD_SESSION)]} {
+    lassign $::env(HOLD_SESSION) mode corner
+    set layout $::env(HOLD_TIMING_LAYOUT)
+    set spef [string map [list "{corner}" $corner] $::env(HOLD_SPEF)]
+    set sdc flow/$top.$mode.sdc
+    foreach path [list $layout $spef $sdc $::env(HOLD_PINS)] {
+        if {![file readable $path]} { fail "cannot read $path" }
+    }
+
+    # Read every flavour of the corner
+    set releases {INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz SEQ 220123.lib}
+    foreach flavour {RVT LVT SLVT} {
+        dict for {group release} $releases {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
+        }
+    }
+    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+    read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+    # Read the layout and its parasitics
+    puts "hold_cells: $mode at $corner, layout $layout, parasitics $spef"
+    if {[file extension $layout] eq ".def"} {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+        read_def $layout
+    } else {
+        read_db $layout
+    }
+    read_spef $spef
+    with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { fail "no parasitic annotation summary" }
+    if {$unannotated > [llength [[ord::get_db_block] getNets]] / 100} { fail "$spef does not fit $layout" }
+
+    # Read the constraints of the mode
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    set_cmd_units -time ps
+    with_output_to_variable text { check_setup -verbose -no_clock }
+    if {[regexp {(\d+) unclocked register} $text -> unclocked]} { fail "$unclocked register clock pins have no clock" }
+
+    # Write the hold slack of every endpoint
+    set channel [open $::env(HOLD_PINS)]
+    set names [split [read -nonewline $channel] \n]
+    close $channel
+    set out [open $::env(HOLD_SLACKS).new w]
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { fail "no pin $name in $layout" }
+        puts $out "$name\t[get_property $pin slack_min]"
+    }
+    puts $out end
+    close $out
+    file rename -force $::env(HOLD_SLACKS).new $::env(HOLD_SLACKS)
+    puts "hold_cells: $mode at $corner, [llength $names] endpoints timed"
+    exit
+}
+
 # Pick the inputs
 # HOLD_STAGE_DEFS pairs each stage, in flow order, with its DEF.
 set database [setting HOLD_DATABASE $build/finish/$top.odb]
@@ -40,7 +104,19 @@ if {[llength $stage_defs] % 2 || ![llength $stage_defs]} {
     fail "HOLD_STAGE_DEFS must pair each stage with its DEF"
 }
 set out [setting HOLD_OUT $build/hold]
-foreach path [concat [list $database] [dict values $stage_defs]] {
+
+# HOLD_POWER names sign-off's power of every instance at TT on the workload,
+# and HOLD_TIMER the command that runs a timing session of this script. The
+# sessions read the routed DEF by default, which every timer can open.
+set power_file [setting HOLD_POWER $build/signoff/$top/power/instances.tsv]
+set timer [setting HOLD_TIMER ""]
+if {$timer eq ""} { fail "HOLD_TIMER must give the command that runs a timing session" }
+set timing_layout [setting HOLD_TIMING_LAYOUT [file rootname $database].def]
+set spef_pattern [setting HOLD_SPEF $build/signoff/$top/parasitics/{corner}.spef]
+set sessions {{func SS} {func FF} {shift SS} {shift FF}}
+set inputs [concat [list $database $power_file $timing_layout] [dict values $stage_defs]]
+foreach corner {SS FF} { lappend inputs [string map [list "{corner}" $corner] $spef_pattern] }
+foreach path $inputs {
     if {![file readable $path]} { fail "cannot read $path" }
 }
 
@@ -329,6 +405,8 @@ set macro_pins {}
 set other_units {}
 set port_groups {}
 set deep 0
+set class_ends {}
+set untimed {}
 dict for {head names} $chains {
     set members [lmap name $names { dict get $hold_cells $name }]
     set ends [endpoints $members]
@@ -336,6 +414,14 @@ dict for {head names} $chains {
     if {[lindex $ends 0 0] eq "deep" || [lindex $starts 0 0] eq "deep"} { incr deep }
     set class [classify $ends $starts]
     dict set class_of $head $class
+    foreach end $ends {
+        lassign $end kind name pin
+        switch $kind {
+            register - macro { dict set class_ends $class "$name/$pin" 1 }
+            output { dict set class_ends $class $name 1 }
+            default { dict incr untimed $class }
+        }
+    }
     set pin_roles [lsort -unique [lmap end $ends {
         if {[lindex $end 0] in {macro output}} { lindex $end 0 } else { lindex $end 2 }
     }]]
@@ -387,11 +473,103 @@ foreach inst [$block getInsts] {
 }
 set hold_area [tcl::mathop::+ 0.0 {*}[dict values $areas]]
 
+# Sum the power of the hold cells
+puts "hold_cells: reading the power of every instance from $power_file"
+set channel [open $power_file]
+set columns [split [gets $channel] \t]
+set name_column [lsearch -exact $columns instance]
+set power_column [lsearch -exact $columns total_w]
+if {$name_column < 0 || $power_column < 0} {
+    close $channel
+    fail "$power_file has no instance and total_w columns"
+}
+set power_of {}
+while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    set name [lindex $fields $name_column]
+    if {![dict exists $hold_cells $name]} continue
+    set value [lindex $fields $power_column]
+    if {![string is double -strict $value]} {
+        close $channel
+        fail "$power_file gives $name the power '$value'"
+    }
+    dict set power_of $name $value
+}
+close $channel
+set unpowered [lmap name [dict keys $hold_cells] { if {[dict exists $power_of $name]} continue; set name }]
+if {[llength $unpowered]} {
+    fail "[llength $unpowered] hold cells are missing from $power_file, [lindex $unpowered 0] first"
+}
+set powers {}
+dict for {name watts} $power_of {
+    set class [dict get $class_of [dict get $chain_of $name]]
+    dict set powers $class [expr {[lookup $powers $class 0.0] + $watts * 1e6}]
+}
+set hold_power [tcl::mathop::+ 0.0 {*}[dict values $powers]]
+
+# Time the endpoints of every class
+# Endpoints behind a cell without a timing view, and chains that hit the
+# search bound, stay untimed and are counted below the table.
+set end_names {}
+dict for {class ends} $class_ends { foreach name [dict keys $ends] { dict set end_names $name 1 } }
+file mkdir $out
+set pin_file $out/hold_endpoints.txt
+set channel [open $pin_file w]
+puts $channel [join [dict keys $end_names] \n]
+close $channel
+set ::env(HOLD_PINS) $pin_file
+set ::env(HOLD_TIMING_LAYOUT) $timing_layout
+set ::env(HOLD_SPEF) $spef_pattern
+set worst {}
+foreach session $sessions {
+    lassign $session mode corner
+    set slack_file $out/hold_slacks.$mode.$corner.tsv
+    set log $out/hold_timing.$mode.$corner.log
+    file delete $slack_file
+    set ::env(HOLD_SESSION) $session
+    set ::env(HOLD_SLACKS) $slack_file
+    puts "hold_cells: timing [dict size $end_names] endpoints, $mode at $corner, log $log"
+    if {[catch { exec {*}$timer scripts/hold_cells.tcl >& $log }] || ![file exists $slack_file]} {
+        set channel [open $log]
+        set tail [lrange [split [read -nonewline $channel] \n] end-4 end]
+        close $channel
+        fail "the timing session of $mode at $corner failed, see $log:\n[join $tail \n]"
+    }
+    set channel [open $slack_file]
+    set rows [split [read -nonewline $channel] \n]
+    close $channel
+    if {[lindex $rows end] ne "end"} { fail "$slack_file is cut short" }
+    set slack_of {}
+    foreach row [lrange $rows 0 end-1] {
+        lassign [split $row \t] name slack
+        if {$slack ne "INF" && ![string is double -strict $slack]} { fail "cannot read this line of $slack_file: $row" }
+        dict set slack_of $name $slack
+    }
+    dict for {class ends} $class_ends {
+        foreach name [dict keys $ends] {
+            if {![dict exists $slack_of $name]} { fail "$slack_file misses $name" }
+            set slack [dict get $slack_of $name]
+            if {$slack eq "INF" || abs($slack) >= 1e20} continue
+            foreach key [list "$class $corner" "all $corner"] {
+                if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                    dict set worst $key [list $slack $mode $name]
+                }
+            }
+        }
+    }
+}
+unset ::env(HOLD_SESSION)
+
+proc slack_field {key} {
+    if {![dict exists $::worst $key]} { return [format " %9s" -] }
+    format " %+9.1f" [lindex [dict get $::worst $key] 0]
+}
+
 # Print the table
 set lines {}
 set header [format "%-20s" class]
 foreach stage $stages { append header [format " %7s" $stage] }
-append header [format " %7s %10s" total "area um2"]
+append header [format " %7s %10s %10s %9s %9s" total "area um2" "power uW" "hold SS" "hold FF"]
 lappend lines $header
 set totals {}
 foreach class $classes {
@@ -401,13 +579,33 @@ foreach class $classes {
         append row [format " %7d" $count]
         dict incr totals $stage $count
     }
-    append row [format " %10.2f" [lookup $areas $class 0.0]]
+    append row [format " %10.2f %10.2f" [lookup $areas $class 0.0] [lookup $powers $class 0.0]]
+    append row [slack_field "$class SS"] [slack_field "$class FF"]
     lappend lines $row
 }
 set row [format "%-20s" all]
 foreach stage [concat $stages total] { append row [format " %7d" [dict get $totals $stage]] }
-append row [format " %10.2f" $hold_area]
+append row [format " %10.2f %10.2f" $hold_area $hold_power] [slack_field "all SS"] [slack_field "all FF"]
 lappend lines $row
+lappend lines ""
+lappend lines "power: sum of total_w at TT on the workload from $power_file"
+lappend lines "hold: worst slack in ps, functional and shift modes, at the endpoints that each class delays,\
+    one session for each mode and corner on $timing_layout with that corner's SPEF ($spef_pattern)"
+foreach class [concat $classes all] {
+    set title [expr {$class eq "all" ? "all" : [dict get $class_titles $class]}]
+    set count [expr {$class eq "all" ? [dict size $end_names] : [dict size [lookup $class_ends $class {}]]}]
+    set line [format "  %-20s %5d endpoints" $title $count]
+    foreach corner {SS FF} {
+        if {[dict exists $worst "$class $corner"]} {
+            lassign [dict get $worst "$class $corner"] slack mode name
+            append line [format ", %s %+.1f ps %s at %s" $corner $slack $mode $name]
+        } else {
+            append line ", $corner no timed hold check"
+        }
+    }
+    if {$class ne "all" && [dict exists $untimed $class]} { append line ", [dict get $untimed $class] untimed" }
+    lappend lines $line
+}
 lappend lines ""
 lappend lines "macro input cells by pin: [join [lmap {kind count} $macro_pins { string cat $kind " " $count }] {, }]"
 set ranked [lsort -integer -decreasing -index 1 [lmap {stem count} $port_groups { list $stem $count }]]
