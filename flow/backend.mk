@@ -175,6 +175,20 @@ runs-picture: $(BUILD)/finish/$(TOP).odb
 	WORST_CORNER=FF WORST_CHECK=hold WORST_COUNT=5 WORST_OUT=$(PICTURE)/hold_FF.tsv $(WORST_ENV) \
 	    $(LAYOUT_ENV) openroad -threads $(PNR_THREADS) -no_splash -exit scripts/worst_paths.tcl 2>&1 | tee $(PICTURE)/hold_FF.log
 
+# Measure the SRAM read buses and the hit bank ports
+# The activity comes from the sign-off run of the build. Macro pin names
+# hold from layout to layout, so another build's activity file serves too.
+BUSES := $(BUILD)/buses
+BUS_ACTIVITY ?= $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+
+runs-buses: $(BUILD)/finish/$(TOP).odb
+	@mkdir -p $(BUSES)
+	@echo "runs-buses: read buses and hit bank ports of the routed layout"
+	BUS_DATABASE=$(BUILD)/finish/$(TOP).odb BUS_STAGE=routed \
+	    BUS_SPEF_SS=$(BUILD)/finish/$(TOP).spef BUS_SPEF_TT=$(BUILD)/finish/$(TOP).spef \
+	    BUS_ACTIVITY=$(BUS_ACTIVITY) BUS_OUT=$(BUSES)/routed.tsv \
+	    $(LAYOUT_ENV) $(PNR) scripts/bus_figures.tcl 2>&1 | tee $(BUSES)/routed.log
+
 # Measure each unit's registers to the spare clusters
 SPARES := $(BUILD)/spares
 SPARE_ARGS = --lef-dir $(PLATFORM_DIR)/lef
@@ -292,5 +306,5 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 signoff-own: own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-abstract own-liberty \
 	own-handoff-sdc own-stream-load own-seam own-row own-bad-cases
 
-.PHONY: scan cts route eco finish views update-views runs-picture runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
+.PHONY: scan cts route eco finish views update-views runs-picture runs-buses runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
 	signoff-own

@@ -89,10 +89,158 @@ proc clock_pin_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+set db [ord::get_db]
+set ::clock_tree_built 1
+
+# Hang a group of port registers on a trunk of its own
+# A trunk buffer in the middle of the group drives leaf buffers of
+# consecutive registers, and trunk and leaves take the net and sizes that
+# clock the latest register of the group earliest at FF. Every register must
+# stay within the bound on port registers at both corners, less a margin.
+# The candidate nets are those above the group's old leaves, which are
+# removed once empty.
+proc hang_port_trunk {name registers bound} {
+    global block db
+    set leaf_size 24
+    set old_leaves {}
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        dict set old_leaves [$net getName] $net
+    }
+    set trunk [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_trunk]
+    set trunk_net [odb::dbNet_create $block ${name}_clock_trunk]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    set registers [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+    }}} $registers]
+    set leaves {}
+    set sum_x 0
+    set sum_y 0
+    for {set first 0} {$first < [llength $registers]} {incr first $leaf_size} {
+        set members [lrange $registers $first [expr {$first + $leaf_size - 1}]]
+        set number [llength $leaves]
+        set leaf [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${name}_clock_leaf_$number]
+        set net [odb::dbNet_create $block ${name}_clock_leaf_$number]
+        $net setSigType CLOCK
+        [$leaf findITerm Y] connect $net
+        [$leaf findITerm A] connect $trunk_net
+        set x 0
+        set y 0
+        foreach inst $members {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $net
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        $leaf setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $leaf setPlacementStatus PLACED
+        incr sum_x $x
+        incr sum_y $y
+        lappend leaves $leaf
+    }
+    $trunk setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $trunk setPlacementStatus PLACED
+
+    # Collect the nets above the old leaves
+    set candidates {}
+    dict for {leaf_name net} $old_leaves {
+        set driver [[$net getFirstOutput] getInst]
+        set above [[$driver findITerm A] getNet]
+        while {$above ne "NULL" && [$above getFirstOutput] ne "NULL"} {
+            if {$above ni $candidates} { lappend candidates $above }
+            set up [[$above getFirstOutput] getInst]
+            if {![string match BUF* [[$up getMaster] getName]]} break
+            set above [[$up findITerm A] getNet]
+        }
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # Try each net and size
+    estimate_parasitics -placement
+    set mean {}
+    foreach corner {slow fast} { dict set mean $corner [mean_clock_arrival core_clk $corner] }
+    set probes {}
+    for {set index 0} {$index < [llength $registers]} {incr index 6} {
+        lappend probes [sta::db_to_sta_pin [[lindex $registers $index] findITerm CLK]]
+    }
+    set best ""
+    foreach candidate $candidates {
+        [$trunk findITerm A] connect $candidate
+        foreach leaf_master {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+            foreach leaf $leaves { $leaf swapMaster [$db findMaster $leaf_master] }
+            foreach size {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+                $trunk swapMaster [$db findMaster $size]
+                estimate_parasitics -placement
+                set fits 1
+                foreach corner {slow fast} {
+                    set offsets [lmap pin $probes { expr {[clock_pin_arrival $pin $corner] - [dict get $mean $corner]} }]
+                    if {[tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]] > $bound} { set fits 0 }
+                }
+                if {!$fits} continue
+                set lead [expr {-[tcl::mathfunc::max {*}$offsets]}]
+                if {$best eq "" || $lead > $best_lead} {
+                    set best $candidate
+                    set best_size $size
+                    set best_leaf $leaf_master
+                    set best_lead $lead
+                }
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no net keeps the $name registers within $bound ps of the mean" }
+    [$trunk findITerm A] connect $best
+    $trunk swapMaster [$db findMaster $best_size]
+    foreach leaf $leaves { $leaf swapMaster [$db findMaster $best_leaf] }
+    puts [format "cts: %s trunk on %s through %s, %d leaves of %s, latest register %.1f ps before the mean at FF" \
+        $name [$best getName] $best_size [llength $leaves] $best_leaf $best_lead]
+    return [concat [list [$trunk getName]] [lmap leaf $leaves { $leaf getName }]]
+}
+
+# Find the port registers
+# The stream input stage takes its ports through its port buffers alone,
+# and the two launch entries of the ray store through one multiplexer. The
+# ports' minimum input delay of 0 counts from the mean register arrival, so
+# a port register clocked after the mean needs delay on its input. Both
+# groups lie far from the clock pin, at the west and south edges.
+set stage {}
+set launch {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_stream_pipe\.(tri|node)_in(_valid)?_q} [$inst getName]]} { lappend stage $inst }
+    if {[regexp {^u_ray_store\.entry_q} [$inst getName]]} { lappend launch $inst }
+}
+if {[llength $stage] != 418} { error "cts: found [llength $stage] stream input stage registers, not 418" }
+if {[llength $launch] != 476} { error "cts: found [llength $launch] launch entry registers, not 476" }
+
+# Clock the port registers early
+# The bound binds at SS, where a group leads by about three times its lead
+# at FF.
+set port_bound 24.0
+set port_buffers [concat [hang_port_trunk stage $stage $port_bound] [hang_port_trunk launch $launch $port_bound]]
+
+# Remove the clock buffers left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        set removed 1
+    }
+}
+estimate_parasitics -placement
+set_dont_touch [get_cells $port_buffers]
+
 # Give each SRAM a clock buffer of its own
 # A macro clock pin loads 25 fF, as much as a whole leaf cluster, so it gets
 # a strong buffer beside its pin instead of a long branch of a tree net.
-set db [ord::get_db]
 set sram_buffers {}
 set macros {}
 foreach entry $macro_clock_pins {
@@ -139,7 +287,6 @@ foreach size {4 4f 5 6f 8 10 12 16f} { lappend sram_buffer_sizes BUFx${size}_ASA
 set sram_max_slew 75.0
 set candidate_leaves 4
 set candidate_levels 10
-set ::clock_tree_built 1
 set leaves [ungated_leaf_buffers core_clk]
 
 # Sample the register clock pins
@@ -230,6 +377,7 @@ for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
 }
 estimate_parasitics -placement
 set_dont_touch [get_cells [lmap buffer [dict values $sram_buffers] { $buffer getName }]]
+
 
 # Read the chains as stitched
 set chain_members {}
@@ -395,15 +543,10 @@ report_clock_skew
 repair_design
 repair_timing -setup
 
-# Repair hold with LVT cells
-# SLVT delay cells would only cost leakage on paths that need delay.
-set cells_before [llength [$block getInsts]]
-set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $dont_use_cells
-puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+# Leave hold to the routed stages
+# On placement estimates the stream inputs read 10 to 20 ps short of hold
+# that the extracted layout meets, so repair here put a delay cell on most
+# of them for nothing. Global routes come close enough to extraction.
 
 # Legalize
 detailed_placement

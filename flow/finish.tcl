@@ -91,13 +91,10 @@ exec klayout -zz -rd design_name=$top -rd in_def=$out/$top.def -rd in_files=$gds
 puts "finish: wrote $out/$top.gds"
 
 # Draw the layout
-# OpenROAD reads the DEF in a session of its own and draws it off screen.
-# Signal wires, supplies and fill are hidden, so the picture shows the
-# macros, the cells and the clock tree.
-set hidden {}
-foreach layer {Nets/Signal Nets/Power Nets/Ground {Instances/Physical/Fill\ cell}} {
-    append hidden " -display_option {$layer false}"
-}
+# OpenROAD reads the DEF in a session of its own and draws it off screen,
+# with the macros, the cells and the wires of every routing layer. Only the
+# fill cells are hidden.
+set hidden " -display_option {Instances/Physical/Fill\\ cell false}"
 set picture [join [list \
     "read_lef $tech_lef" \
     {*}[lmap lef [concat $cell_lefs $macro_lefs] { string cat "read_lef " $lef }] \

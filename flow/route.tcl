@@ -56,7 +56,11 @@ global_route -congestion_report_file $reports/congestion.rpt
 # Repair on global routes
 # The repairs change the netlist, so the routes are updated afterwards. The
 # constraints are read again on the routed estimate, so that the port
-# budgets count from the register nearest its mean arrival.
+# budgets count from the register nearest its mean arrival. Hold is repaired
+# where it fails, with a margin just under 0, because at a margin of 0 or
+# more the repair also pads every endpoint that meets hold narrowly, about
+# 1,000 cells that sign-off's timing does not ask for. The ECO repairs hold
+# under 1 ps on the extracted layout.
 estimate_parasitics -global_routing
 read_sdc flow/kunene_rti.func.sdc
 set_propagated_clock [all_clocks]
@@ -68,7 +72,7 @@ repair_timing -setup
 set cells_before [llength [$block getInsts]]
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.01
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

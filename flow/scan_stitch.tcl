@@ -10,9 +10,10 @@ set fabric_chain 7
 set column_width 4.0
 
 # Collect the scan flops
+# Spare flops stay off the chains, with their inputs tied.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set flops [$inst getName] $inst
     }
 }

@@ -81,6 +81,30 @@ set pin_depth 0.5
 # Taps
 set tap_distance 25
 
+# Stream stages
+# Each stream pin's port buffer and its stage register stand in a strip just
+# inside the macro column of their edge, in rows within the reach of the pin,
+# so that the crossing of the full width lies between the two stages.
+set stream_stage_width 10.0
+set stream_stage_reach 1.5
+set stream_stage_gap 0.108
+
+# Hold the stages to their strips
+# Repair and legalization may move a stage register a few rows after its
+# placement, so the floorplan check allows twice the reach.
+set stream_stage_tolerance 3.0
+
+# Input port buffers
+# The ports' minimum input delay of 0 counts from the early arrival of the
+# reference register, while a port register captures on its late arrival.
+# At FF the 5% derates on the 150 ps tree put 15 ps between the two, and with
+# the 10 ps uncertainty and the flop's 6 ps hold time a stream or launch input
+# needs about 31 ps from its pin to its register. A buffer gives 12 ps, so
+# each of these ports gets a delay cell as its port buffer, which gives 30 to
+# 36 ps at FF.
+set input_delay_ports {tri_in_* node_in_* launch_data*}
+set input_delay_buffer HB4xp67_ASAP7_75t_L
+
 # Power grid
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
@@ -100,3 +124,19 @@ set max_routing_layer M7
 
 # Placement
 set place_density 0.60
+
+# Spare cells
+# Clusters of tied gates and flops for metal-only fixes, about 1.5% of the
+# cell area, shared among the units by their area.
+set spare_share 0.015
+set spare_cluster {
+    flop SDFHx1_ASAP7_75t_L 3
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    inv INVx2_ASAP7_75t_L 2
+    ao22 AO22x1_ASAP7_75t_L 2
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2 XOR2x1_ASAP7_75t_L 1
+    buf BUFx4_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L

@@ -18,7 +18,7 @@ STREAM_WEST = ("tri_in_", "node_in_")
 STREAM_EAST = ("tri_out_", "node_out_")
 LAYERS = ["M%d" % index for index in range(1, 8)]
 STREAMS = (("tri", 352), ("node", 64))
-STAGE_SETTINGS = ("macro_halo", "stream_stage_width", "stream_stage_reach")
+STAGE_SETTINGS = ("macro_halo", "stream_stage_width", "stream_stage_tolerance")
 SHOWN = 4
 
 # Turn pin shapes by orientation, x' = a x + b y and y' = c x + d y
@@ -397,7 +397,7 @@ def check_stream_stages(check, design, settings, lef, boxes):
     units = design["units"]
     halo = round(float(settings["macro_halo"]) * units)
     width = round(float(settings["stream_stage_width"]) * units)
-    reach = float(settings["stream_stage_reach"]) * units
+    reach = float(settings["stream_stage_tolerance"]) * units
 
     # Find the strips inside the column halos
     west_edge = column_inner_edge(boxes, settings["west_column"].split(), "west")
@@ -409,7 +409,7 @@ def check_stream_stages(check, design, settings, lef, boxes):
               "east": (east_edge - halo - width, east_edge - halo)}
     print("check_floorplan: stream stages in %.3f-%.3f um (west) and %.3f-%.3f um (east), reach %s um"
           % (strips["west"][0] / units, strips["west"][1] / units,
-             strips["east"][0] / units, strips["east"][1] / units, settings["stream_stage_reach"]))
+             strips["east"][0] / units, strips["east"][1] / units, settings["stream_stage_tolerance"]))
 
     # Index the stage registers by bit
     registers = {}
