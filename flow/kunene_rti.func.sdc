@@ -27,16 +27,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # Port loads
 # A stream output drives the abutted copy to the east: the M6 wire across
-# that copy's macro column to its port buffer, which stands just outside the
-# column's halo (37 um at 0.18 fF/um), and the buffer (0.6 fF), 7.3 fF, taken
-# as 8.
+# that copy's macro column to its port buffer, which stands just inside the
+# column's halo, and the buffer. Beside the other stream wires that M6 run of
+# 38 um presents up to 11.2 fF in the block's own views, the seam adds 0.2 fF,
+# and 1.6 fF is kept for the spread between layouts, 13 fF in all.
 # South and north outputs cross a channel to the shader core or the fabric,
 # taken as 50 um of wire and one buffer input, 9.5 fF, taken as 10.
 set stream_outputs [get_ports {tri_out_* node_out_*}]
 set south_outputs [get_ports {launch_ready result_valid result_data* result_warp* result_last credit_*}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready
     s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_load 8 $stream_outputs
+set_load 13 $stream_outputs
 set_load 10 $south_outputs
 set_load 10 $axi_outputs
 set_load 10 [get_ports scan_out*]

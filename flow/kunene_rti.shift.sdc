@@ -27,7 +27,7 @@ set stream_outputs [get_ports {tri_out_* node_out_*}]
 set south_outputs [get_ports {launch_ready result_valid result_data* result_warp* result_last credit_*}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready
     s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_load 8 $stream_outputs
+set_load 13 $stream_outputs
 set_load 10 $south_outputs
 set_load 10 $axi_outputs
 set_load 10 [get_ports scan_out*]

@@ -22,7 +22,7 @@ sdc = ["flow/kunene_rti.shift.sdc"]
 [[timing.port]]
 name = ["tri_out_*", "node_out_*"]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 8
+load_ff = 13
 
 [[timing.port]]
 name = ["*"]
