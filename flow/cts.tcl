@@ -93,6 +93,8 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 
 # Hang a group of port registers on a trunk of its own
+# Nets and instances take different names, since a netlist cannot give one
+# name to both.
 # A trunk buffer in the middle of the group drives leaf buffers of
 # consecutive registers, and trunk and leaves take the net and sizes that
 # clock the latest register of the group earliest at FF. Every register must
@@ -108,7 +110,7 @@ proc hang_port_trunk {name registers bound} {
         dict set old_leaves [$net getName] $net
     }
     set trunk [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_trunk]
-    set trunk_net [odb::dbNet_create $block ${name}_clock_trunk]
+    set trunk_net [odb::dbNet_create $block ${name}_trunk_clock]
     $trunk_net setSigType CLOCK
     [$trunk findITerm Y] connect $trunk_net
     set registers [lsort -command {apply {{a b} {
@@ -121,7 +123,7 @@ proc hang_port_trunk {name registers bound} {
         set members [lrange $registers $first [expr {$first + $leaf_size - 1}]]
         set number [llength $leaves]
         set leaf [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${name}_clock_leaf_$number]
-        set net [odb::dbNet_create $block ${name}_clock_leaf_$number]
+        set net [odb::dbNet_create $block ${name}_leaf_clock_$number]
         $net setSigType CLOCK
         [$leaf findITerm Y] connect $net
         [$leaf findITerm A] connect $trunk_net
