@@ -139,8 +139,9 @@ switch $stage {
 }
 
 # Stop on SS parasitics that miss the layout
-# Unused macro outputs and ports leave a few hundred drivers without
-# parasitics, and a SPEF of another layout leaves nearly all of them. Every
+# Unused macro outputs and ports and the open outputs of the spare cells
+# leave about 1,100 drivers without parasitics, and a SPEF of another layout
+# leaves nearly all of them. Every
 # bus net is also checked at both corners below.
 if {$stage eq "routed"} {
     with_output_to_variable text { report_parasitic_annotation }
@@ -149,7 +150,7 @@ if {$stage eq "routed"} {
     }
     set nets [llength [$block getNets]]
     puts "bus_figures: $unannotated of $nets nets without SS parasitics"
-    if {$unannotated > $nets / 100} { fail "the SS parasitics do not fit the layout" }
+    if {$unannotated > $nets / 10} { fail "the SS parasitics do not fit the layout" }
 }
 puts "bus_figures: lengths from $method"
 

@@ -66,7 +66,7 @@ if {[info exists ::env(HOLD_SESSION)]} {
     read_spef $spef
     with_output_to_variable text { report_parasitic_annotation }
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} { fail "no parasitic annotation summary" }
-    if {$unannotated > [llength [[ord::get_db_block] getNets]] / 100} { fail "$spef does not fit $layout" }
+    if {$unannotated > [llength [[ord::get_db_block] getNets]] / 10} { fail "$spef does not fit $layout" }
 
     # Read the constraints of the mode
     set ::clock_tree_built 1
