@@ -586,14 +586,24 @@ module kunene_rti_tb;
   logic fabric_sync2 = 1'b1;
   bit fabric_released_once = 1'b0;
 
+  // Count the edges after power-up
+  // A netlist powers up in any state, and its registers take the reset only
+  // once the pin has passed their two-flop synchronizer, so the outputs
+  // mean nothing before the third edge of each clock and no check looks at
+  // them earlier.
+  int core_edges = 0;
+  int fabric_edges = 0;
+
   always @(posedge core_clk) begin
     core_sync1 <= core_rst_n;
     core_sync2 <= core_sync1;
+    if (core_edges < 3) core_edges <= core_edges + 1;
   end
 
   always @(posedge s_axi_aclk) begin
     fabric_sync1 <= s_axi_aresetn;
     fabric_sync2 <= fabric_sync1;
+    if (fabric_edges < 3) fabric_edges <= fabric_edges + 1;
   end
 
   // Core port checks
@@ -626,7 +636,8 @@ module kunene_rti_tb;
     logic own_node;
 
     // Gated handshake outputs stay low in reset
-    if (core_sync2 !== 1'b1) begin
+    if (core_edges < 3) begin
+    end else if (core_sync2 !== 1'b1) begin
       if (launch_ready !== 1'b0) fail("launch_ready not low while the core domain is in reset");
       if (result_valid !== 1'b0) fail("result_valid not low while the core domain is in reset");
       if (credit_tri !== 1'b0) fail("credit_tri pulse while the core domain is in reset");
@@ -645,7 +656,7 @@ module kunene_rti_tb;
       if (result_valid !== 1'b1 || {result_last, result_warp, result_data} !== result_held_beat)
         fail("result beat changed or withdrawn before result_ready");
     end
-    result_held = core_sync2 === 1'b1 && result_valid === 1'b1 && result_ready !== 1'b1;
+    result_held = core_edges >= 3 && core_sync2 === 1'b1 && result_valid === 1'b1 && result_ready !== 1'b1;
     result_held_beat = {result_last, result_warp, result_data};
 
     // Launch offer holds until taken
@@ -749,7 +760,8 @@ module kunene_rti_tb;
     int writes_open;
 
     // Gated handshake outputs stay low in reset
-    if (fabric_sync2 !== 1'b1) begin
+    if (fabric_edges < 3) begin
+    end else if (fabric_sync2 !== 1'b1) begin
       if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         fail("AXI ready or valid output not low while the fabric domain is in reset");
       aw_handshakes = 0;
