@@ -189,6 +189,11 @@ runs-buses: $(BUILD)/finish/$(TOP).odb
 	    BUS_ACTIVITY=$(BUS_ACTIVITY) BUS_OUT=$(BUSES)/routed.tsv \
 	    $(LAYOUT_ENV) $(PNR) scripts/bus_figures.tcl 2>&1 | tee $(BUSES)/routed.log
 
+# Place the build again with the lanes held to the centre
+# A trial only: it writes its own folder and leaves the build as it was.
+runs-trial-lanes: $(BUILD)/place/$(TOP).odb
+	scripts/trial_lane_guide $(BUILD) $(BUILD)/trial_lanes '$(PNR)' $(BUS_ACTIVITY)
+
 # Measure each unit's registers to the spare clusters
 SPARES := $(BUILD)/spares
 SPARE_ARGS = --lef-dir $(PLATFORM_DIR)/lef
@@ -306,5 +311,5 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 signoff-own: own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-abstract own-liberty \
 	own-handoff-sdc own-stream-load own-seam own-row own-bad-cases
 
-.PHONY: scan cts route eco finish views update-views runs-picture runs-buses runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
+.PHONY: scan cts route eco finish views update-views runs-picture runs-buses runs-trial-lanes runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
 	signoff-own
