@@ -10,7 +10,8 @@ tests of the compactor and dispatcher found DR-16 and DR-17. A reading of the
 signed-off block as chip integration would read its hand-off (the README, the
 run records, the flow and constraints, the layout picture) found DR-18 to
 DR-25, which were fixed at their cause on the layout that the release run
-signs off.
+signs off. A second such reading of release 1.0 found DR-26 to DR-31, fixed
+on the layout of release 1.1.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. The state of each run is kept in the README's results table.
@@ -268,3 +269,72 @@ that covers it. The state of each run is kept in the README's results table.
        that made it, apart from the sign-off verdict, with open items listed
        as open.
      - The release run, ``runs/signoff_release.rst``.
+   * - DR-26
+     - medium
+     - The specification puts the stream input stage just inside the west
+       column and the output stage just inside the east column, but in
+       release 1.0 259 of the 352 ``tri_out_q`` registers stood west of
+       x 60 um and none east of 150 um. The full-width crossing then lay
+       inside the 500 ps output budget, and the seam figures of the
+       integration notes rested on that placement.
+     - The flow places each stream pin's port buffer and stage register in a
+       10 um strip inside the column of its edge, by query on the stage
+       registers, before global placement. The seam is timed directly
+       between two abutted copies on the hand-off views.
+     - ``make own-floorplan`` (every stage register and port buffer in its
+       strip and within 3 um of its pin; bad case ``stream_stage_moved``)
+       and ``make own-seam`` (bad case ``seam_late_output``).
+   * - DR-27
+     - medium
+     - The constraints loaded each stream output with 8 fF, while the SS
+       view of the same block presented 4.8 to 14.5 fF at a stream input,
+       above 8 fF for two thirds of the bits.
+     - The port buffers stand beside their pins in the strips, and the load
+       is the largest stream input of the views plus the seam, with room for
+       the spread between layouts: 13 fF, in both modes' constraints and in
+       the sign-off configuration.
+     - ``make own-stream-load``, which reads the built views, both
+       constraint files, the hand-off constraints and the sign-off
+       configuration (bad cases in ``stream_load_over``).
+   * - DR-28
+     - medium
+     - 1,253 of the 2,124 hold cells of release 1.0 sat on input ports. The
+       stream and launch registers' clocks came later than the mean, while
+       the ports' minimum input delay of 0 counts from the mean, and every
+       endpoint that met hold narrowly was padded.
+     - The stream input stage and the launch entries have clock trunks of
+       their own that clock them before the mean within the bound on port
+       registers. Their port buffers are delay cells that cover the clock
+       derates and the hold uncertainty. Hold is repaired on global routes
+       where it fails and on the extracted layout under 1 ps.
+     - Sign-off ``slack`` and ``clocks``; ``runs/hold_cells.rst`` gives the
+       cells by class with area, power and worst hold (``make runs-hold``).
+   * - DR-29
+     - low
+     - The specification put the lanes in the centre where the read buses
+       meet, while the layout had them against the ray column, with no
+       figure to say which was better.
+     - Each read bus and the hit bank ports are measured for wire length,
+       switching power and worst setup slack. A rule that held the lanes to
+       the centre shortened the buses but missed setup at placement, so the
+       placer's arrangement stands and the specification says so with the
+       figures.
+     - ``make runs-buses``; ``runs/floorplan_units.rst``.
+   * - DR-30
+     - medium
+     - The block had no spare cells, so a fault found after tape-out would
+       need every mask again.
+     - 54 clusters of fifteen tied gates and flops, 1.5% of the cell area,
+       near each unit's registers, named for query, mended in metal on M2 to
+       M7 and V1 to V6.
+     - ``make own-floorplan`` (spare flops off the chains with their inputs
+       tied) and ``make runs-spares`` (distance from each unit's registers
+       to the nearest cluster; bad case ``spare_missing``).
+   * - DR-31
+     - low
+     - The README's picture showed the macros and the clock net only, so the
+       routed layout itself could not be seen.
+     - The flow draws the routed layout with its cells and every routing
+       layer, and the README shows that picture.
+     - ``make finish`` writes ``build/finish/kunene_rti.png``;
+       ``runs/layout.png``.

@@ -10,9 +10,11 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-The figures in the tables come from the release run, which is the whole
-sign-off of the release layout together with the project's own checks of the
-same build. Each table names the run.
+The figures in the tables come from the release 1.1 run
+(``runs/signoff_release11.rst``), which is the whole sign-off of the release
+layout together with the project's own checks of the same build. Each table
+names the run. The pin positions, the scan chains and the crossings are
+those of release 1.0, whose floorplan and chains this layout keeps.
 
 Outline
 -------
@@ -480,7 +482,7 @@ ps after that edge.
      - ``core_clk``
      - 500 ps
      - 500 ps
-     - 8 fF
+     - 13 fF
    * - ``launch_*``, ``result_*``, ``credit_*``, ``core_id``
      - ``core_clk``
      - 400 ps
@@ -507,21 +509,23 @@ LVT ``BUFx4`` in the constraints. In the scan shift mode all ports get 5 ns
 on each side, ``scan_en`` included.
 
 Each port buffer of the block, the scan ports aside, stands beside its pin
-outside the macro halos. On the west edge that is just outside the halo of
-the macro column, so a stream input reaches its buffer on an M6 wire of
-about 37 um. The stream output load of 8 fF stands for that wire
-(0.18 fF/um) and the buffer input (0.6 fF) of the abutted neighbour. The
-10 fF loads stand for 50 um of wire and one buffer input, so a south or north
-output that is wired further away needs a buffer in the cluster.
+outside the macro halos. On the west and east edges that is a strip just
+inside the macro column, which also holds the stream stage registers, so a
+stream pin reaches its buffer on an M6 wire of about 38 um across the
+column. The stream output load of 13 fF stands for that wire and the buffer
+of the abutted neighbour: beside the other stream wires the run presents up
+to 11.3 fF in this release's views, and the seam adds 0.2 fF. The
+10 fF loads stand for 50 um of wire and one buffer input, so a south or
+north output that is wired further away needs a buffer in the cluster.
 
-In the SS Liberty view a stream input presents 4.8 to 14.5 fF, 8.7 fF on
-average, so about two thirds of the stream outputs drive more than the 8 fF
-of the constraints in a row. At SS a stream output comes 2 to 4 ps later
-for each femtofarad more, at most about 24 ps at the largest input, which
-the setup slack of the stream crossing below covers. The Liberty views give
-each output arc against its load, so a cluster timed on them includes this.
+The port buffers of the stream and launch data inputs are delay cells
+(``HB4xp67``). The minimum input delay of 0 counts from the early arrival of
+the reference register, while a port register captures on its late arrival,
+and the delay cell covers the clock derates, the hold uncertainty and the
+flop's hold time, so these inputs need no hold cells behind them. Their
+setup slack at SS is given below.
 
-.. list-table:: Clock arrival at the register clock pins, release run
+.. list-table:: Clock arrival at the register clock pins, release 1.1 run
    :header-rows: 1
 
    * - Figure
@@ -529,34 +533,34 @@ each output arc against its load, so a cluster timed on them includes this.
      - TT
      - FF
    * - ``core_clk`` mean arrival (insertion delay)
-     - 246.8 ps
-     - 180.7 ps
-     - 143.2 ps
+     - 261.7 ps
+     - 192.1 ps
+     - 153.6 ps
    * - ``s_axi_aclk`` mean arrival
-     - 58.6 ps
-     - 43.6 ps
-     - 35.0 ps
-   * - ``core_clk`` port registers, largest distance from the mean (2,068
+     - 59.2 ps
+     - 43.9 ps
+     - 35.2 ps
+   * - ``core_clk`` port registers, largest distance from the mean (2,065
        registers)
-     - 20.4 ps
-     - 16.7 ps
-     - 14.8 ps
-   * - ``s_axi_aclk`` port registers, largest distance from the mean (68
+     - 16.3 ps
+     - 12.3 ps
+     - 11.5 ps
+   * - ``s_axi_aclk`` port registers, largest distance from the mean (69
        registers)
-     - 0.6 ps
      - 0.5 ps
      - 0.5 ps
-   * - ``core_clk`` skew between register clock pins
-     - 37.5 ps
-     - 30.3 ps
-     - 26.5 ps
-   * - SRAM clock lead over the mean (10 macro clock pins)
-     - 67.5 to 101.7 ps
+     - 0.5 ps
+   * - ``core_clk`` skew between register clock pins, worst corner
+     - 29.0 ps
      -
-     - 37.7 to 58.0 ps
+     -
+   * - SRAM clock lead over the mean (10 macro clock pins)
+     - 74.7 to 100.2 ps
+     -
+     - 44.7 to 56.3 ps
    * - Worst clock pin slew
      -
-     - 24.2 ps
+     - 23.7 ps
      -
 
 The scan shift mode gives the same arrivals. The specification's limit on the
@@ -584,12 +588,10 @@ port arcs count from the pin, so a cluster timed on the Liberty views needs
 no further figure.
 
 The slack that the block leaves at its budgets is the margin for the
-cluster's skew and wiring. Across an abutment, the slacks of the sender's
-stream outputs and the receiver's stream inputs add up (last row of the
-table below). A copy's ``core_clk`` may arrive later than that of its west
-neighbour by at most the hold figure of that row before hold fails at FF, and
-earlier by at most its setup figure before setup fails at SS. Keep the skew
-between neighbours well inside the hold figure.
+cluster's skew and wiring. The table gives the worst port slack of each
+interface, from the own hand-off constraint check of the release run, which
+times the extracted block under the flow's constraints, one corner a
+session.
 
 .. list-table:: Worst port slack by interface, functional mode, release run
    :header-rows: 1
@@ -598,30 +600,60 @@ between neighbours well inside the hold figure.
      - Setup at SS
      - Hold at FF
    * - Stream inputs
-     - +226.0 ps
-     - +6.9 ps
+     - +260.7 ps
+     - +5.7 ps
    * - Stream outputs
-     - +139.1 ps
-     - +83.5 ps
+     - +270.0 ps
+     - +39.3 ps
    * - South inputs
-     - +123.6 ps
-     - +10.0 ps
+     - +77.2 ps
+     - +16.7 ps
    * - South outputs
-     - +152.9 ps
-     - +46.7 ps
+     - +193.5 ps
+     - +38.0 ps
    * - AXI4-Lite inputs
-     - +500.5 ps
-     - +9.0 ps
+     - +508.1 ps
+     - +4.6 ps
    * - AXI4-Lite outputs
-     - +590.4 ps
-     - +12.9 ps
-   * - Stream crossing between neighbours, outputs plus inputs
-     - +365.1 ps
-     - +90.4 ps
+     - +564.4 ps
+     - +9.5 ps
 
-The stream input hold at FF (``tri_in_data[199]``) is also the worst hold
-slack of the whole block, so the hold margin of a stream crossing lies almost
-entirely on the sending side.
+The stream crossing between neighbours is timed directly by ``make
+own-seam``, on two abutted copies of the hand-off Liberty views with one
+``core_clk`` at both pins, each corner in a session of its own, with
+propagated clocks and the uncertainties of the constraints.
+
+.. list-table:: Stream crossing between abutted copies, release run
+   :header-rows: 1
+
+   * - Corner
+     - Setup, triangle stream
+     - Hold, triangle stream
+     - Setup, node stream
+     - Hold, node stream
+   * - SS
+     - +641.8 ps
+     - +160.2 ps
+     - +653.2 ps
+     - +161.2 ps
+   * - TT
+     - +737.4 ps
+     - +111.3 ps
+     - +745.7 ps
+     - +113.1 ps
+   * - FF
+     - +790.0 ps
+     - +79.8 ps
+     - +796.7 ps
+     - +82.3 ps
+
+A copy's ``core_clk`` may therefore arrive up to 79.8 ps later than
+that of its west neighbour before hold fails at FF, and up to 641.8 ps
+earlier before setup fails at SS; the check shows both limits by timing the
+seam 1 ps inside and 1 ps outside each. Keep the skew between neighbours well
+inside the late figure. Time the views with propagated clocks: with ideal
+clocks the clock tree arcs drop out of both ends of the path and the seam
+reads more than 100 ps better than it is.
 
 Resets
 ------
@@ -805,21 +837,21 @@ of the testbench. That run keeps both lanes busy at one test every 5 cycles.
 The static IR analysis took 2.0 mW for each 64x256 macro and 1.0 mW for each
 128x64 macro, with both supplies ideal at the M7 pins.
 
-.. list-table:: Power and IR drop, release run
+.. list-table:: Power and IR drop, release 1.1 run
    :header-rows: 1
 
    * - Figure
      - Value
    * - Total power at TT, workload
-     - 75.10 mW
+     - 76.27 mW
    * - of it in the SRAM macros (estimate)
      - 42.0 mW
    * - of it in the clock network
-     - 6.53 mW
+     - 6.97 mW
    * - of it leakage
-     - 1.13 mW
+     - 1.14 mW
    * - 48 copies at that activity
-     - 3.60 W
+     - 3.66 W
    * - Static IR drop, ``VDD``
      - 1.19% (8.36 mV), worst at ``u_hit_update.u_hit_bank0`` (100.7, 20.6)
    * - Static IR drop, ``VSS``
@@ -849,7 +881,7 @@ therefore need no sign-off installation, but they hold for this layout at
 their own corner only, and they time the clocks as propagated through the
 block's own tree in the hand-off netlist and SPEF.
 
-.. list-table:: Reference arrival in the hand-off constraints, release run
+.. list-table:: Reference arrival in the hand-off constraints, release 1.1 run
    :header-rows: 1
 
    * - Clock
@@ -857,18 +889,18 @@ block's own tree in the hand-off netlist and SPEF.
      - TT, early and late
      - FF, early and late
    * - ``core_clk``
-     - 229.6 and 263.8 ps
-     - 168.3 and 193.0 ps
-     - 133.7 and 152.7 ps
+     - 243.5 and 280.1 ps
+     - 178.8 and 205.1 ps
+     - 142.5 and 164.5 ps
    * - ``s_axi_aclk``
-     - 54.0 and 63.2 ps
-     - 40.3 and 46.9 ps
-     - 32.5 and 37.6 ps
+     - 54.6 and 63.8 ps
+     - 40.6 and 47.2 ps
+     - 32.7 and 37.7 ps
 
 The LEF, the three Liberty views and the six hand-off SDCs are also kept in
 the repository under ``views/``. ``make update-views`` copies them there from
 ``build/handoff``, and sign-off compares the committed copies with a fresh
-build. In the release run every committed view equalled the build.
+build. In the release 1.1 run every committed view equalled the build.
 
 .. list-table::
    :header-rows: 1
@@ -910,14 +942,14 @@ build. In the release run every committed view equalled the build.
        corner)
      - ``make own-handoff-sdc``
 
-The netlist holds the scan chains, the clock trees and the 2,124 hold cells
-of the release layout. The SPEF is the flow's own extraction with the kit's
+The netlist holds the scan chains, the clock trees, the 836 hold cells and
+the 810 spare cells of the release layout. The SPEF is the flow's own extraction with the kit's
 one set of RC rules and the platform's via resistances, the same rules that
 sign-off extracts with at every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. list-table:: Checks of the views, release run
+.. list-table:: Checks of the views, release 1.1 run
    :header-rows: 1
 
    * - Check
@@ -934,7 +966,7 @@ The project's own checks compare each view with the routed block.
      - Every port arc of the SS, TT and FF views against the extracted
        block, at the driver and load of the constraints and at two more
        table points, within the specification's 10 ps
-     - pass, 5,736 arcs at each corner and point, largest difference 6.8 ps
+     - pass, 5,736 arcs at each corner and point, largest difference 5.4 ps
    * - ``make own-handoff-sdc``
      - Port slacks of a fresh session on the hand-off netlist, SPEF,
        libraries and constraints against those of the flow's constraints,
@@ -949,14 +981,24 @@ The project's own checks compare each view with the routed block.
        and straps continuous, none of 4,788 reserved tracks used, no marker
        of a judged rule at a seam (``runs/row_of_four.rst``)
 
-In the release run the row check first failed because the DRC deck could not
-write its report from a relative path; with that mended it passed on the same
-build.
+The checks ``make own-stream-load`` and ``make own-seam``, which also read
+the views, are described under Clocks.
+
+Metal-only fixes
+----------------
+
+The block carries 54 clusters of spare cells for a fix after tape-out, each
+with three scan flops on ``core_clk``, ten gates and a buffer, their inputs
+tied low (specification, section Spare cells). A fix of the block changes
+only the signal routing inside its outline, on M2 to M7 and the vias V1 to
+V6. The pins, the supply straps, the obstructions of the abstract and the
+reserved M7 tracks stay as they are, so the cluster needs no change for it,
+though the block's timing views and netlist are issued again with the fix.
 
 What was checked and what was not
 ---------------------------------
 
-The block passed the whole sign-off (release run) in both modes at SS, TT and
+The block passed the whole sign-off (release 1.1 run) in both modes at SS, TT and
 FF, with SIGNOFF PASS. The project's own checks of the same build passed,
 and each failed on its bad case. The following limits apply to the result:
 
@@ -966,19 +1008,20 @@ and each failed on its bad case. The following limits apply to the result:
 * The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices. The SRAMs entered DRC and LVS as
   black boxes given by their LEF pins.
-* The DRC deck ran on 74 of the die's 368 windows. Its 35,462 markers in 11
+* The DRC deck ran on 74 of the die's 368 windows. Its 39,007 markers in 11
   rules that stock blocks also break were not judged.
 * The kit has no antenna rules, so no antenna check ran.
 * One set of RC rules serves all corners.
 * The power comes from activity without cell delays, so glitch power is left
   out.
-* Equivalence with the RTL was checked with ``scan_en`` held at 0, and 441 of
+* Equivalence with the RTL was checked with ``scan_en`` held at 0, and 435 of
   36,346 compare points rest on 20,000 random cycles rather than a proof.
-* Hold at FF has +6.9 ps at the worst port (``tri_in_data[199]``) and
-  +7.6 ps between the block's own registers. The flow repairs hold slack
-  only up to 1 ps and keeps no margin for flat timing, which can read hold
-  inside a block 4 to 6 ps worse than the block alone. Time hold at FF again
-  on the flat cluster.
+* Hold at FF has +4.5 ps at its worst, from ``scan_in[2]`` to the first flop
+  of its chain in the functional mode, and +4.7 ps at the worst port register
+  (``s_axi_rready``). The flow repairs hold where it
+  fails on global routes and under 1 ps on the extracted layout, and keeps
+  no margin for flat timing, which can read hold inside a block 4 to 6 ps
+  worse than the block alone. Time hold at FF again on the flat cluster.
 * One mutant survives in the sign-off's mutant check. A lane's start held at
   1 in the load of the axis registers changes no result, because those
   registers are read only in the frame that a start opens and every start

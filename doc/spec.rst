@@ -362,17 +362,49 @@ The floorplan follows the data flow of the plan. The six 64x256 macros stand in
 two columns against the west and east edges with their pins facing the
 centre. The west column holds ``u_tri_bank0``, ``u_tri_bank1`` and
 ``u_ray_bank0`` from north to south, and the east column ``u_ray_bank3``,
-``u_ray_bank2`` and ``u_ray_bank1``. The lanes, the reciprocal and the hit
-update fill the centre where the six read buses meet, and the two hit banks
-sit in the centre near the south edge, beside the hit update and the drain.
-The launch and result registers line the south edge, and the register file
-sits at the north edge under the AXI pins.
+``u_ray_bank2`` and ``u_ray_bank1``. The two hit banks sit in the centre near
+the south edge, beside the hit update and the drain. The launch and result
+registers line the south edge, and the register file sits at the north edge
+under the AXI pins.
+
+The lanes, the reciprocal and the hit update are left to the timing-driven
+placer, which puts the lanes between the centre and the ray column, the
+dispatcher between them and the staging banks, and the hit update at the
+south edge around the hit banks. A rule that held the lanes' registers to
+the centre (x 70 to 160 um, y 45 to 125 um) shortened the six read buses and
+the hit bank ports by 10% and cut their switching power at TT from 80 to
+39 uW, 0.05% of the block's power, but the placed block then missed setup at
+SS by 60.4 ps, against 47.2 ps of slack without it. The placer's arrangement
+therefore stands (``runs/floorplan_units.rst``). Most of the read bus wire is
+the bus of ``u_ray_bank0``, which crosses the die to the ray store's bank
+select beside the three east banks, where it toggles least.
 
 The stream pins stand in one band on the west and east edges at equal offsets
 on M6, over the middle macros, because the macros block M1 to M4. The input
 stage sits just inside the west column and the output stage just inside the
 east column, so the register-to-register crossing of the full width has a
-whole cycle and each side of the block keeps its 500 ps.
+whole cycle and each side of the block keeps its 500 ps. Before global
+placement the flow finds the stage registers by name and each pin's port
+buffer on the pin's net, and places them in a strip 10 um wide inside the
+column's halo, the buffer nearest the column and the register beside it, in
+a row within 1.5 um of the pin. One side's 418 buffers and 418 registers take
+418 x (0.27 + 1.35) = 677 um of row, 3.4 um in each of the 198 rows of the
+53.5 um pin band, or 4.0 um with a gap of two sites after each cell, so the
+strip leaves room for taps and for rows that take three bits. The port buffers
+stay fixed and are kept from repair. Repair and legalization may still move
+a register a few rows, so ``make own-floorplan`` holds every stage register
+and port buffer to its strip and to within 3 um of its pin.
+
+A stream output drives the stream input of the abutted copy, that is the M6
+wire across that copy's macro column and its port buffer. The pins of the two
+copies meet at the shared edge, so the seam adds only the two pin shapes of
+0.5 um each, about 0.2 fF. The output load of the constraints is the largest
+stream input capacitance of the block's own views at any corner plus the
+seam, with room for the spread between layouts. Beside the other stream
+wires the 38 um M6 run presented up to 11.2 fF in the first layout of this
+arrangement, so the load is 11.2 + 0.2 fF with 1.6 fF kept, 13 fF.
+``make own-stream-load`` fails where a built view presents more than that
+load, so a layout that needs more must raise it.
 
 Signals route on M1 to M7. Every third M7 track is kept free for the cluster's
 north-south buses by routing blockages, and the LEF abstract leaves those
@@ -397,5 +429,87 @@ the short register-to-macro paths. The same tap leads by about twice as much
 at SS, which costs setup on the macro inputs, so the lead is held under 120 ps
 there; those inputs had 170 ps of setup slack at SS at a 40 ps lead. The lead
 also gives read time at the macro outputs, whose 218 ps clock-to-output
-leaves their hold safe. The insertion delay must stay within 350 ps at SS, because neighbours
-trade streams every cycle. ``s_axi_aclk`` gets a small tree at the north edge.
+leaves their hold safe. The insertion delay must stay within 350 ps at SS,
+because neighbours trade streams every cycle. ``s_axi_aclk`` gets a small
+tree at the north edge.
+
+The port budgets count from the mean register arrival and the minimum input
+delay is 0, so a port register clocked after the mean needs delay on its
+input. The stream input stage stands at the west edge and the ray store's
+two launch entries near the south edge, both far from the clock pin, and each
+group gets a trunk of its own: a buffer in the middle of the group drives
+leaf buffers of 24 registers each, and trunk and leaves take the net and
+sizes that clock the group's latest register earliest at FF while every one
+stays within 24 ps of the mean at both corners, about half of the 50 ps (5%
+of the period) that sign-off allows port registers. The 24 ps bind at SS,
+where a group leads by about three times its lead at FF, so both groups come
+out only a few picoseconds before the mean at FF.
+
+The input still needs delay, because the budget counts from the early
+arrival of the reference register while a port register captures on its
+late arrival. At FF the 5% derates on the 150 ps tree put 15 ps between the
+two, and with the 10 ps uncertainty and the flop's 6 ps hold time an input
+needs about 31 ps from its pin to its register. The port buffer of every
+stream and launch data input is therefore a delay cell (``HB4xp67``, 30 to
+40 ps at FF) in place of a buffer (12 ps). Hold is repaired on global
+routes where it fails and on the extracted layout under 1 ps, and not on
+placement estimates, which read the stream inputs 10 to 20 ps short.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a fault found after tape-out can be
+mended by a change of metal and vias alone. The flow adds them after global
+placement, before the clock tree, in clusters of fifteen cells.
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - flops, clocked by ``core_clk``, with ``D``, ``SI`` and ``SE`` tied low
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - gates
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inverters, and the select inverter of a multiplexer
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - 2:1 multiplexers with an inverter, or AND-OR gates
+   * - ``OAI22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 1 each
+     - gates
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - a buffer for a long new wire
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every input of the cluster low
+
+The kit has no multiplexer cell, so a multiplexer is an AO22 and an inverter.
+A cluster takes 2.29 um2. The count follows from 1.5% of the cell area at
+placement: 0.015 x 8,298 um2 / 2.29 um2 gives 54 clusters, 810 cells and
+124 um2. The clusters are shared among the units by
+their register count, one at least for each, and each stands at the median of
+an equal slice of its unit's registers, cut along the unit's longer side.
+The stream stages' registers are left out, because their strips hold nothing
+else.
+
+A spare is named ``spare_NN_KIND_I``, for cluster ``NN``, so that
+``get_cells spare_*`` finds every one and ``get_cells spare_07_*`` one
+cluster. The tie of a cluster is ``spare_NN_tie_0`` on the net
+``spare_NN_tie``. The gates and ties are kept from timing repair. The flops
+are not, because the clock tree builder stops at a flop kept from repair, so
+their clock pins are on the tree and balanced with the other registers. They
+stay off the scan chains, and ``make own-floorplan`` checks that every input
+of a spare flop but its clock is tied low.
+
+A metal-only fix cuts a spare's inputs from the tie net and connects them and
+its output to the logic on the signal routing layers alone, M2 to M7 with the
+vias V1 to V6. The base layers, the cells' own layouts including their M1
+pins, and the power grid stay as they are. ``runs/spare_cells.rst`` gives the
+distance from each unit's registers to the nearest cluster.

@@ -69,3 +69,15 @@ this file give the reports behind each run that decided something.
      - 34,227
      - ``signoff_release.rst``, ``hold_cells.rst``, ``floorplan_units.rst``,
        ``row_of_four.rst``
+   * - signoff_release11
+     - 0eba304 (layout from 8eab3da, sign-off on 2d0d12e and 582f07f)
+     - clean build to GDS and views, own checks, whole sign-off with
+       ``--record`` and ``--release``
+     - +25.9 (SS, sign-off)
+     - 0
+     - +9.4 SS, +4.5 FF
+     - 0 (14 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release11.rst``, ``hold_cells.rst``, ``floorplan_units.rst``,
+       ``spare_cells.rst``

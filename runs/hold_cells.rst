@@ -1,74 +1,42 @@
 Hold cells by class
 ===================
 
-The layout of run signoff_eco carried 6,227 hold cells, about 10% of its
-instances, against the 4,000 that the area plan keeps. The stage logs had
-counted 6,148, because setup repair also inserts hold buffers (12 at the
-clock tree, 67 at global route). ``scripts/hold_cells.tcl`` follows every
-chain of hold cells (the repair names them ``hold<N>``) to the endpoints it
-delays and sorts it by class and by the stage that added it.
+``scripts/hold_cells.tcl`` (``make runs-hold``) follows every chain of hold
+cells (the repair names them ``hold<N>``) to the endpoints it delays, sorts
+it by class and by the flow stage that added it, and gives each class its
+area, its power at TT on the workload (from sign-off's power of the same
+build) and the worst hold slack at SS and FF of the endpoints it delays
+(functional and shift modes, one session for each mode and corner, on
+sign-off's SPEF of that corner). The figures below are those of the release
+1.1 run (``runs/signoff_release11.rst``) and, for release 1.0, of the same
+script on the release 1.0 build.
 
 Causes and fixes
 ----------------
 
-* Macro inputs: the SRAM clock led the registers by 38 to 45 ps at SS but
-  only 8 to 21 ps at FF, against the macros' 50 ps input hold. The clock
-  tree now hangs each SRAM buffer where its lead is nearest 45 ps at FF,
-  and no higher than 120 ps at SS, the bound that the macro input paths'
-  setup sets (their worst setup slack at SS was 170 ps at a 40 ps lead).
-  ``make own-clock`` holds every SRAM clock pin to that band.
-* Scan hops: after the tree is built, each chain is stitched again leaf by
-  leaf, so that a hop mostly stays under one leaf buffer. On the release
-  layout 3,392 hops crossed between leaf nets as stitched and 594 after.
-* Ports: timing repair had replaced many port buffers with cells far inside
-  the block, so an input's short path to its register needed a chain of
-  buffers, and the flow picked the port budgets' reference register before
-  the parasitics were read. Port buffers now stay beside their pins, and the
-  parasitics are read before the constraints.
-* Every hold fix was a chain of buffers, because the kit's delay cells fall
-  under the bar on thin cells. Hold repair may now use the LVT ``HB1xp67`` to
-  ``HB4xp67``; one ``HB4xp67`` delays about 30 ps at FF in the area of a
-  ``BUFx2``, which delays 11 ps.
-* The ECO repaired every hold slack under 8 ps to 10 ps, for flat timing at
-  a top level that this one-level block does not have.
+Release 1.0 carried 2,124 hold cells, 1,253 of them on input ports. Three
+causes lay behind them:
 
-The margin
-----------
-
-``scripts/hold_gap.tcl`` timed the signoff_eco layout in the flow's way and
-in sign-off's, and changed one thing at a time between them. A positive gap
-is hold slack that the flow reports and sign-off does not. On endpoints within
-20 ps of the worst sign-off slack, the mean gap was +0.48 ps at FF and +0.96 ps
-at SS, and the largest 4.5 ps (FF) and 7.1 ps (SS), both at port registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Share of the gap at FF
-     - Share at SS
-   * - The router's extractor against OpenROAD's, which sign-off uses
-     - 45%
-     - 62%
-   * - No via resistance in the flow's extraction
-     - 52%
-     - 21%
-   * - Constraints read before the parasitics (port budgets only)
-     - 26%
-     - 15%
-   * - Two corners in one session
-     - -7%
-     - 1%
-   * - The router's timer against OpenROAD's
-     - -17%
-     - 0%
-
-The modified sequential libraries, the threshold libraries read, the analysis
-settings and reading the SPEF once or for each corner each changed nothing.
-The flow now extracts with OpenROAD and the platform's via resistances and
-reads the parasitics first. With both changes on the same layout, the largest
-remaining gap on near endpoints was 0.10 ps at FF and 0.64 ps at SS, and
-0.86 ps over all endpoints, so the ECO repairs hold under 1 ps to 1 ps.
+* Port budgets count from the mean register arrival, with a minimum input
+  delay of 0, while the stream input stage and the launch entries were
+  clocked after the mean. Each group now has a clock trunk of its own that
+  clocks its latest register before the mean at FF, within 24 ps of the mean
+  at both corners (specification, section Floorplan and clocking).
+* Even at the mean, an input needs about 31 ps from its pin to its register
+  at FF, because the budget counts from the early arrival of the reference
+  register and the capture from the late arrival of the port register, 15 ps
+  apart under the 5% derates, and the 10 ps uncertainty and the flop's 6 ps
+  hold time come on top. The 656 stream and launch data inputs now have a
+  delay cell (``HB4xp67``) as their port buffer, which gives 30 to 40 ps at
+  FF in one cell where a buffer gave 12 ps. These are port buffers, not hold
+  cells, and the table lists them apart.
+* Hold was repaired on placement estimates, which read the stream inputs 10
+  to 20 ps short, and at every repair the router padded each endpoint that
+  met hold narrowly, about 1,000 cells. The clock tree stage no longer
+  repairs hold, and the global route stage repairs it where it fails, with
+  a margin just under 0, which leaves the padding out. The ECO still
+  repairs hold under 1 ps on the extracted layout, and found nothing to
+  repair in the release run.
 
 Before and after
 ----------------
@@ -77,63 +45,60 @@ Before and after
    :header-rows: 1
 
    * - Class
-     - signoff_eco (CTS, route, ECO)
-     - Release (CTS, route, ECO)
+     - Release 1.0 cells (area um2, power uW)
+     - Release 1.1 cells (area um2, power uW)
+     - Release 1.0 worst hold SS, FF (ps)
+     - Release 1.1 worst hold SS, FF (ps)
    * - Macro inputs
-     - 214 (188, 17, 9)
      - 0
+     - 0
+     -
+     -
    * - Scan hops
-     - 2,862 (656, 483, 1,723)
-     - 437 (278, 159, 0)
-   * - Stream stage pairs
-     - 2
-     - 2
-   * - Ports
-     - 2,706 (1,891, 717, 98)
-     - 1,253 (617, 636, 0)
+     - 437 (30.3, 7.8)
+     - 378 (28.3, 11.1)
+     - +26.6, +7.6
+     - +9.4, +4.5
    * - Synchronizers
-     - 12
-     - 10
+     - 10 (0.8, 0.2)
+     - 7 (0.5, 0.1)
+     - +83.9, +12.4
+     - +67.1, +5.5
+   * - Ports
+     - 1,253 (89.4, 101.0)
+     - 228 (15.7, 24.8)
+     - +37.0, +9.0
+     - +50.5, +4.7
+   * - Stream stage pairs
+     - 2 (0.1, 0.3)
+     - 0
+     - +56.5, +21.7
+     -
    * - Other
-     - 431 (237, 140, 54)
-     - 422 (135, 287, 0)
-   * - All
-     - 6,227 (2,986, 1,357, 1,884)
-     - 2,124 (1,038, 1,086, 0)
-   * - Hold cell area
-     - 512.6 um2
-     - 146.9 um2
-   * - Core utilization, routed, without fill
-     - 55.21% (53.71% without hold cells)
-     - 54.03% (53.60% without hold cells)
-   * - Power at TT, workload (sign-off)
-     - 76.08 mW
-     - 75.10 mW
-   * - Worst hold, ``func`` (sign-off)
-     - +30.7 ps SS, +9.6 ps FF
-     - +26.6 ps SS, +6.9 ps FF
-   * - Worst hold, flow's own timing at the end of the flow
-     - +31.1 ps SS, +10.1 ps FF
-     - +25.5 ps SS, +6.4 ps FF
+     - 422 (26.4, 10.8)
+     - 223 (15.2, 3.8)
+     - +50.6, +8.0
+     - +41.3, +5.2
+   * - All hold cells
+     - 2,124 (146.9, 120.3)
+     - 836 (59.7, 39.8)
+     - +26.6, +7.6
+     - +9.4, +4.5
+   * - Delay cells as input port buffers
+     - none
+     - 656 (67.0, 80.1)
+     -
+     -
 
-On the release layout the flow's worst hold (+25.5 ps SS, +6.4 ps FF) lies
-1.1 ps and 0.5 ps under sign-off's (+26.6 ps, +6.9 ps), so the flow is now the
-more cautious of the two at both corners.
+Of the 228 port cells of release 1.1, 149 sit on stream inputs (103 on
+``tri_in_data``, 46 on ``node_in_data``) and about 80 on AXI4-Lite inputs,
+whose registers stand at the north edge on the small fabric tree. By stage,
+11 came from setup repair at the clock tree and 825 from the repair on
+global routes; the ECO added none.
 
-The port cells that remain are mostly on the stream and launch inputs, whose
-0 ps minimum input delay counts from the mean clock arrival while their
-registers are clocked later. Clocking the input stages early, within the
-30 ps that sign-off allows at port registers, is the next step there.
-
-Scan enable
------------
-
-The shift mode now times ``scan_en`` as a tester input.
-``scripts/scan_enable_tree.tcl`` on the release layout (SS, the flow's SPEF)
-found it reaching 11,249 scan-enable and clock-gate test pins through 244
-buffers in 23 levels; the hold repair of its 0 ps minimum input delay added
-some of those levels. Its latest arrival is 1,933 ps after the 5 ns input
-delay and its earliest 258 ps, and its worst slew is 120.9 ps. In the release
-run's sign-off the shift mode's worst setup slack is +643.7 ps at SS and its
-worst hold slack +6.9 ps at FF, the same endpoint as in the functional
-mode.
+The hold slack at FF is now 3 to 5 ps thinner than in release 1.0, because
+the padding is gone. Every figure includes the 10 ps hold uncertainty of the
+constraints. The area of the hold cells fell from 146.9 to 59.7 um2, and with
+the delay-cell port buffers (67.0 um2, in place of buffers of about 52 um2)
+the cells that delay inputs and hops take about 75 um2 less than in
+release 1.0.
