@@ -17,7 +17,11 @@ A fix that needs a flop takes one of a cluster's three scan flops, whose
 clock is already on the tree. A fix that needs a multiplexer takes an AO22
 and an inverter of the same cluster. Every change is made on M2 to M7 and
 the vias V1 to V6, and the mended layout goes through the whole sign-off
-again. The tables are generated; do not edit them by hand.
+again. No sign-off check needed an entry for the spares in the release run:
+equivalence proved all 11,247 functional registers and counted none of the
+162 spare flops among them, and the structure check found no undriven net or
+unlisted constant among them. The tables are generated; do not edit them by
+hand.
 
 .. list-table:: Registers to the nearest spare cluster centroid (Manhattan distance of cell centres)
    :header-rows: 1
