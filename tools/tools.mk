@@ -51,5 +51,10 @@ tools-check:
 # Four-state simulation of the final netlist after reset
 SIM_GATE = poppy sim -f {files} --top {top} --seed 1
 
+# Cell models of the gate-level benches
+# The scan shift simulation reads the command from the environment, with
+# {libraries} for the Liberty files and {out} for the Verilog file.
+export CELL_MODEL_WRITER = gatesyn -e 'read_liberty {libraries}' 'write_cell_models {out}'
+
 # Proofs of mutant 104
 include tools/mutant_proof.mk
