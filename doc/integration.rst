@@ -699,6 +699,87 @@ clears the fabric side of the counter handshake. An AXI transfer in progress
 is dropped, so the AXI master must be reset with the same pin. The counts are
 kept, and the next counter read returns the live count.
 
+Power-up
+~~~~~~~~
+
+Every flop powers up in an unknown state, the flops of the synchronizers
+included, and the stream stages and the other datapath registers have no
+reset. The figures below follow from the RTL. A pin that is low from
+power-up reaches the output of its ``sync_2ff`` at the second rising edge of
+its clock, because the first stage takes it at the first edge. The control
+registers take the synchronous reset at the third edge. The handshake outputs
+are gated by the synchronizer's output itself, so they are low from the
+second edge and can show anything before it. A receiver samples a value at
+the edge after it appears, so it sees these outputs defined from its third
+edge. The testbench checks the ports only once the third edge of each clock
+has passed.
+
+Hold both pins low from power-up, with both clocks running, for at least the
+lengths in the table above: 32 ``core_clk`` cycles and 8 ``s_axi_aclk``
+cycles, each counted from the first edge of the clock that starts later.
+Cycles before a clock runs do not count, because a synchronizer moves only on
+the edges of its clock. Each domain also sees the other through synchronizers
+that power up unknown. The ``CTRL`` reset value is in the fabric registers
+from the third ``s_axi_aclk`` edge and reaches the core's copies of
+``dispatch_enable``, ``count_enable`` and ``cull_mode`` at most three
+``core_clk`` edges later. The core reset reaches ``STATUS[0]`` after three
+``core_clk`` edges and then at most three ``s_axi_aclk`` edges. At the
+specified frequencies each of these ends within 9 ns of the later clock's
+first edge, well inside both minimums. A core
+reset that ended sooner could leave ``count_enable`` at 0 for the first
+launches, which would then not be counted.
+
+While both pins are low, the neighbours must ignore what they sample at the
+first two edges of each clock:
+
+* The shader core ignores ``launch_ready``, ``result_valid`` with its beat,
+  and both credit pulses at the first two ``core_clk`` edges. The producer
+  ignores credits for the whole reset anyway (rule 6 under Producer rules).
+* The AXI master ignores ``s_axi_awready``, ``s_axi_wready``,
+  ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` at the first two
+  ``s_axi_aclk`` edges. It is reset with the same pin, so it starts no
+  transfer then.
+* The stream outputs have no reset. The output stage of a copy holds an
+  unknown beat until the second ``core_clk`` edge and then passes on what the
+  input stage took at the first edge, so unknown beats move east by one copy
+  every two cycles. Counted from the edge at which the producer drives
+  defined values, copy k of a row (k = 0 to 3 from the west) has defined east
+  outputs from edge 2k + 2, and the last unknown beat leaves a row of four at
+  edge 8. The copy to the east ignores these beats itself while its own core
+  reset is low from power-up. Its captures are gated off from its third edge,
+  the reset clears whatever it took before, and the last unknown beat has
+  passed long before its 32 cycles end. Hold the core reset of every copy
+  in a row low from power-up.
+
+.. list-table:: Outputs after power-up with both pins low
+   :header-rows: 1
+
+   * - Outputs
+     - Defined from
+     - Value until the reset ends
+   * - ``launch_ready``, ``result_valid``, ``credit_tri``, ``credit_node``
+     - the second ``core_clk`` edge
+     - low
+   * - ``result_data``, ``result_last``, ``result_warp``
+     - the first beat with ``result_valid`` high
+     - unknown
+   * - ``tri_out_*``, ``node_out_*``
+     - the second ``core_clk`` edge after the west inputs are defined
+     - the west inputs, two cycles later
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - the second ``s_axi_aclk`` edge
+     - low
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - the third ``s_axi_aclk`` edge
+     - 0 (OKAY)
+   * - ``s_axi_rdata``
+     - the first read with ``s_axi_rvalid`` high
+     - unknown
+   * - ``scan_out``
+     - in the shift mode only
+     - the last flop of each chain, which the layout picks
+
 Producer rules
 --------------
 

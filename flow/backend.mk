@@ -221,6 +221,32 @@ runs-hold: $(BUILD)/finish/$(TOP).odb
 	HOLD_TIMER='openroad -threads $(PNR_THREADS) -no_splash -exit' $(LAYOUT_ENV) \
 	    $(PNR) scripts/hold_cells.tcl 2>&1 | tee $(BUILD)/hold/hold_cells.log
 
+# Measure the port buffers of the delay-cell inputs with the hold cells
+# PORT_BUFFER_BASE can name the build folder of another release, which is
+# then measured on the same inputs. This runs after make signoff.
+PORT_BUFFERS := $(BUILD)/port_buffers
+PORT_BUFFER_BASE ?=
+PORT_BUFFER_ARGS = --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+PORT_BUFFER_LAYOUT = $(BUILD)/finish/$(TOP).def $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+runs-port-buffers: $(BUILD)/finish/$(TOP).odb
+	@mkdir -p $(PORT_BUFFERS)
+	@echo "runs-port-buffers: port buffers, hold cells and the cells behind them"
+	python3 scripts/port_buffers.py $(PORT_BUFFER_ARGS) \
+	    $(if $(PORT_BUFFER_BASE),--layout base $(PORT_BUFFER_BASE)/finish/$(TOP).def \
+	    $(PORT_BUFFER_BASE)/signoff/$(TOP)/power/instances.tsv) \
+	    --layout build $(PORT_BUFFER_LAYOUT) --out $(PORT_BUFFERS)/port_buffers.rpt 2>&1 \
+	    | tee $(PORT_BUFFERS)/port_buffers.log
+	@echo "runs-port-buffers: a layout with one input taken off its port buffer must fail"
+	sed -f tests/cases/port_buffer_cut/cut_buffer.sed $(BUILD)/finish/$(TOP).def > $(PORT_BUFFERS)/cut.def
+	! python3 scripts/port_buffers.py $(PORT_BUFFER_ARGS) --layout build $(PORT_BUFFER_LAYOUT) \
+	    --layout cut $(PORT_BUFFERS)/cut.def $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	    --out $(PORT_BUFFERS)/bad.rpt 2>&1 | tee $(PORT_BUFFERS)/bad_cut.log
+	grep -q "FAIL cut: tri_in_data\[5\] drives 0 cells" $(PORT_BUFFERS)/bad_cut.log
+	rm -f $(PORT_BUFFERS)/cut.def
+
+.PHONY: runs-port-buffers
+
 # The simulator command comes from the tools include as SIM_GATE, with
 # {files} for the file list and {top} for the bench.
 own-x-reset: $(BUILD)/finish/$(TOP).odb

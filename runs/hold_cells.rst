@@ -7,9 +7,11 @@ it by class and by the flow stage that added it, and gives each class its
 area, its power at TT on the workload (from sign-off's power of the same
 build) and the worst hold slack at SS and FF of the endpoints it delays
 (functional and shift modes, one session for each mode and corner, on
-sign-off's SPEF of that corner). The figures below are those of the release
-1.1 run (``runs/signoff_release11.rst``) and, for release 1.0, of the same
-script on the release 1.0 build.
+sign-off's SPEF of that corner). ``scripts/port_buffers.py`` (``make
+runs-port-buffers``) measures the port buffers of the stream and launch data
+inputs beside them. The figures below are those of the release 1.1 run
+(``runs/signoff_release11.rst``) and, for release 1.0, of the same scripts on
+the release 1.0 build.
 
 Causes and fixes
 ----------------
@@ -29,7 +31,7 @@ causes lay behind them:
   hold time come on top. The 656 stream and launch data inputs now have a
   delay cell (``HB4xp67``) as their port buffer, which gives 30 to 40 ps at
   FF in one cell where a buffer gave 12 ps. These are port buffers, not hold
-  cells, and the table lists them apart.
+  cells, and they are compared with the port buffers of release 1.0 below.
 * Hold was repaired on placement estimates, which read the stream inputs 10
   to 20 ps short, and at every repair the router padded each endpoint that
   met hold narrowly, about 1,000 cells. The clock tree stage no longer
@@ -84,11 +86,6 @@ Before and after
      - 836 (59.7, 39.8)
      - +26.6, +7.6
      - +9.4, +4.5
-   * - Delay cells as input port buffers
-     - none
-     - 656 (67.0, 80.1)
-     -
-     -
 
 Of the 228 port cells of release 1.1, 149 sit on stream inputs (103 on
 ``tri_in_data``, 46 on ``node_in_data``) and about 80 on AXI4-Lite inputs,
@@ -98,7 +95,64 @@ global routes; the ECO added none.
 
 The hold slack at FF is now 3 to 5 ps thinner than in release 1.0, because
 the padding is gone. Every figure includes the 10 ps hold uncertainty of the
-constraints. The area of the hold cells fell from 146.9 to 59.7 um2, and with
-the delay-cell port buffers (67.0 um2, in place of buffers of about 52 um2)
-the cells that delay inputs and hops take about 75 um2 less than in
-release 1.0.
+constraints.
+
+Hold cells with the port buffers
+--------------------------------
+
+The hold cells alone do not compare the two releases, because release 1.1
+moved part of the delay of the stream and launch data inputs into their port
+buffers. ``scripts/port_buffers.py`` takes the inputs that
+``input_delay_ports`` in ``flow/settings.tcl`` names and that drive a cell.
+These are the same 656 inputs in both releases, since the 18 unused
+``launch_data`` bits drive nothing, and the script fails unless each of them
+has exactly one port buffer in every layout that it reads. It reads the
+routed DEF of each build, the cell sizes from the kit's LEF and the power of
+every cell from the sign-off power of that build at TT on the workload
+(``signoff/kunene_rti/power/instances.tsv``). With ``PORT_BUFFER_BASE`` set
+to the release 1.0 build, one run gives both columns. The script's count,
+area and power of all hold cells equal those of ``scripts/hold_cells.tcl``,
+and a hold cell is behind a port buffer when the buffer reaches it through
+hold cells alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.0 cells (area um2, power uW)
+     - Release 1.1 cells (area um2, power uW)
+   * - Port buffers of the 656 inputs
+     - 656 (42.2, 181.0)
+     - 656 (67.0, 80.1)
+   * - Hold cells behind these port buffers
+     - 1,061 (75.2, 100.3)
+     - 151 (8.8, 24.5)
+   * - All hold cells
+     - 2,124 (146.9, 120.3)
+     - 836 (59.7, 39.8)
+   * - All hold cells and the port buffers
+     - 2,780 (189.2, 301.3)
+     - 1,492 (126.7, 119.9)
+
+Counted with the port buffers of the same inputs, release 1.1 spends
+181.4 uW (60%) and 62.5 um2 (33%) less on hold cells and port buffers than
+release 1.0. Release 1.0's hold cells alone against release 1.1's hold cells
+and delay cells showed a gain of 0.4 uW.
+
+The port buffers of release 1.0 were not plain buffers. Every one was placed
+as ``BUFx2``, and hold repair at the clock tree and global route stages
+swapped most of them for delay cells, as the components of the stage DEFs of
+the release 1.0 build show. The routed layout holds 74 buffers and 582 delay
+cells (383 ``HB1xp67``, 199 ``HB2xp67``) on these inputs, against 656
+``HB4xp67`` in release 1.1. Most of the difference is switching power
+(137.1 uW in release 1.0 against 36.0 uW), because each buffer of release 1.0
+drove a chain of hold cells and the wire along it, while a delay cell of
+release 1.1 on a stream input drives its stage register beside it in the
+strip.
+
+The saving does not carry over to the cells behind the inputs. The 894 cells that the 656 inputs feed
+(418 stage registers and 476 ``AO32x1`` gates of the launch path) draw
+1,009.4 uW against 783.2 uW in release 1.0, and their switching power rises
+from 70.3 to 297.7 uW, because the input stage registers now drive the wire
+across the block from the west strip. That rise comes with the stage strips,
+not with the hold repair, and the table leaves it out.
