@@ -56,5 +56,9 @@ SIM_GATE = poppy sim -f {files} --top {top} --seed 1
 # {libraries} for the Liberty files and {out} for the Verilog file.
 export CELL_MODEL_WRITER = gatesyn -e 'read_liberty {libraries}' 'write_cell_models {out}'
 
+# Compiler of the scan shift and clock gating benches
+# The scripts read it from the environment and append Verilator's options.
+export SIM_VERILATE = poppy verilate
+
 # Proofs of mutant 104
 include tools/mutant_proof.mk
