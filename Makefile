@@ -78,6 +78,8 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb
 
 # Stages from the scan chains to the hand-off views
 include flow/backend.mk
+include flow/release12.mk
+include flow/release12_layout.mk
 
 # Check the floorplan and the scan targets
 # The check must also fail, with its own verdict, on a floorplan that breaks
@@ -118,14 +120,26 @@ ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
 # Whole sign-off from the layout
-# SIGNOFF_ARGS can add --record or --release.
+# Both layouts and their own checks come first, then release 1.1's sign-off
+# and release 1.2's. SIGNOFF_ARGS can add --record or --release.
 SIGNOFF_ARGS ?=
-signoff: finish views signoff-own
+SIGNOFF_R11 := finish views signoff-own
+SIGNOFF_R12 := eco-synth eco-layout views-r12 signoff-own-r12
+
+signoff: $(SIGNOFF_R11) $(SIGNOFF_R12)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
+
+# Sign off one release alone
+signoff-r11: $(SIGNOFF_R11)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
+
+signoff-r12: $(SIGNOFF_R12)
+	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff signoff-r11 signoff-r12 clean FORCE

@@ -516,16 +516,35 @@ def check_layers(check, settings):
     check.report("routing layers", ok, "signals route %s to %s, allowed M1 to M7 with M7 on top" % (low, high))
 
 
-def check_scan(check, design):
+def read_spares_used(path):
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
+    if not rows or "instance" not in rows[0]:
+        raise ValueError("%s has no header line with an instance column" % path)
+    short = [row for row in rows[1:] if len(row) != len(rows[0])]
+    if short:
+        raise ValueError("%s: the row '%s' does not match its header" % (path, "\t".join(short[0])))
+    column = rows[0].index("instance")
+    print("check_floorplan: %d used spares listed in %s" % (len(rows) - 1, path))
+    return {row[column] for row in rows[1:]}
+
+
+def check_scan(check, design, used):
     components = design["components"]
     plain = [name for name, value in components.items()
              if re.match(r"(DFF|DHL|DLL)", value["master"])]
     scan = [name for name, value in components.items() if value["master"].startswith("SDF")]
 
     # Keep the spare flops apart
-    # They stay off the chains, with every input but the clock tied low.
-    spares = [name for name in scan if SPARE.match(name)]
-    scan = [name for name in scan if not SPARE.match(name)]
+    # They stay off the chains, with every input but the clock tied low. A
+    # spare flop that a metal fix uses is held to its list instead, and
+    # counts as a scan flop once its scan input has left the tie net.
+    tie_nets = {net for net, pins in design["nets"].items()
+                if any(components.get(i, {}).get("master", "").startswith("TIELO") for i, _ in pins)}
+    scan_inputs = {instance: net for net, pins in design["nets"].items() for instance, pin in pins if pin == "SI"}
+    spares = [name for name in scan if SPARE.match(name) and name not in used]
+    used_flops = [name for name in scan if SPARE.match(name) and name in used]
+    stitched = [name for name in used_flops if scan_inputs.get(name) not in tie_nets]
+    scan = [name for name in scan if not SPARE.match(name)] + stitched
     check.report("scan flops", scan and not plain,
                  "%d scan flops, %d plain flops or latches%s"
                  % (len(scan), len(plain), " such as " + plain[0] if plain else ""))
@@ -564,14 +583,20 @@ def check_scan(check, design):
                  "%d of %d scan and clock gate enables reach scan_en through buffers and inverter pairs%s"
                  % (len(enables) - len(unreached), len(enables), ", not: " + unreached[0] if unreached else ""))
 
-    tie_nets = {net for net, pins in design["nets"].items()
-                if any(components.get(i, {}).get("master", "").startswith("TIELO") for i, _ in pins)}
     if spares:
         loose = [name for name in spares
                  if any(by_pin.get((name, pin)) not in tie_nets for pin in ("D", "SI", "SE"))]
         check.report("spare flops", not loose,
                      "%d spare flops off the chains, %d with an input not tied low%s"
                      % (len(spares), len(loose), ", such as " + loose[0] if loose else ""))
+    if used:
+        unknown = sorted(name for name in used if name not in components)
+        idle = [name for name in used_flops if by_pin.get((name, "D")) in tie_nets]
+        check.report("used spare flops", not unknown and not idle,
+                     "%d of %d listed spares are flops, %d of them on the chains, %d with D still tied, "
+                     "%d listed names match no cell%s"
+                     % (len(used_flops), len(used), len(stitched), len(idle), len(unknown),
+                        ", such as " + (idle + unknown)[0] if idle or unknown else ""))
     tied = [name for name in scan if by_pin.get((name, "SI")) in tie_nets]
     if len(tied) == len(scan):
         print("info  %-24s all %d scan inputs tied low, chains not stitched yet" % ("scan chains", len(tied)))
@@ -630,10 +655,14 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after placement or routing")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--spares-used", default=os.environ.get("SPARES_USED"),
+                        help="list of the spare cells that a metal fix uses, with an instance column "
+                        "(default: the SPARES_USED environment variable)")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     lef, layers = read_lef(arguments.lef_dir)
+    used = read_spares_used(arguments.spares_used) if arguments.spares_used else set()
     check = Checker()
     check_layers(check, settings)
     for label, path in (("floorplan", arguments.floorplan), ("placed", arguments.placed)):
@@ -646,7 +675,7 @@ def main():
         check_pins(check, design, settings, boxes)
         check_stream_stages(check, design, settings, lef, boxes)
         check_reserved_tracks(check, design, settings, layers)
-        check_scan(check, design)
+        check_scan(check, design, used)
     print("check_floorplan: %d failed" % check.failed)
     return 1 if check.failed else 0
 

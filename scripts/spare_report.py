@@ -40,8 +40,10 @@ def read_lef(lef_dir):
         raise Failure("no LEF files in %s" % lef_dir)
     sizes = {}
     classes = {}
+    pins = collections.defaultdict(dict)
     for path in paths:
         name = None
+        pin = None
         with open(path) as stream:
             for line in stream:
                 words = line.split()
@@ -49,6 +51,13 @@ def read_lef(lef_dir):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     name = words[1]
+                elif name and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    pins[name][pin] = ["", "SIGNAL"]
+                elif name and pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    pins[name][pin][0 if words[0] == "DIRECTION" else 1] = words[1].rstrip(";")
+                elif name and pin and words[0] == "END" and words[1:2] == [pin]:
+                    pin = None
                 elif name and words[0] == "CLASS":
                     classes[name] = " ".join(words[1:]).rstrip(" ;").strip()
                 elif name and words[0] == "SIZE":
@@ -58,7 +67,7 @@ def read_lef(lef_dir):
                 elif name and words[0] == "END" and words[1:2] == [name]:
                     name = None
     masters = {name: (width, height, classes.get(name)) for name, (width, height) in sizes.items()}
-    return masters
+    return masters, pins
 
 
 def statements(stream, path):
@@ -113,6 +122,63 @@ def read_def(path):
     return units, components
 
 
+# A net statement lists its pins first and its wiring after the first "+",
+# so only the words before it are read.
+def read_nets(path):
+    nets = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("NETS"):
+                break
+        else:
+            raise Failure("%s has no NETS section" % path)
+        pins = None
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "END" and words[1:2] == ["NETS"]:
+                return nets
+            if words[0] == "-":
+                if len(words) < 2:
+                    raise Failure("%s: cannot parse '%s'" % (path, line.strip()))
+                pins = nets.setdefault(words[1], [])
+                words = words[2:]
+            elif pins is None:
+                continue
+            index = 0
+            while index < len(words):
+                if words[index] == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                    pins.append((words[index + 1], words[index + 2]))
+                    index += 4
+                elif words[index] == "+" or words[index].endswith(";"):
+                    pins = None
+                    break
+                else:
+                    raise Failure("%s: cannot parse the pins in '%s'" % (path, line.strip()))
+    raise Failure("%s ends inside its NETS section" % path)
+
+
+def read_used(path):
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream if line.strip() and not line.startswith("#")]
+    if not rows or "instance" not in rows[0]:
+        raise Failure("%s has no header line with an instance column" % path)
+    header = rows[0]
+    used = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(header):
+            raise Failure("%s: row %d has %d columns, the header %d" % (path, number, len(row), len(header)))
+        entry = dict(zip(header, row))
+        name = entry["instance"]
+        if name in used:
+            raise Failure("%s lists %s twice" % (path, name))
+        used[name] = entry
+    if not used:
+        raise Failure("%s lists no spare cell" % path)
+    return used
+
+
 # The second lane's registers sit under its generate block (lane1.u_lane1),
 # so every part of the name is searched, not only the first.
 def unit_of(name):
@@ -142,7 +208,7 @@ def centre(place, size, units):
 def report(args):
     # Read the cell sizes
     say("reading LEF sizes from %s" % args.lef_dir)
-    masters = read_lef(args.lef_dir)
+    masters, pins = read_lef(args.lef_dir)
     say("%d masters" % len(masters))
 
     # Read the layout
@@ -154,6 +220,7 @@ def report(args):
     registers = collections.defaultdict(list)
     clusters = collections.defaultdict(list)
     kinds = collections.defaultdict(lambda: [0, 0.0, set()])
+    spares = {}
     cell_count = 0
     cell_area = 0.0
     for name, master, place in components:
@@ -176,6 +243,7 @@ def report(args):
             if physical:
                 raise Failure("spare cell %s is a %s of class %s" % (name, master, size[2]))
             number, kind, _ = match.groups()
+            spares[name] = (number, kind, master)
             clusters[number].append(centre(place, size, units))
             kinds[kind][0] += 1
             kinds[kind][1] += area
@@ -240,10 +308,134 @@ def report(args):
     share = 100 * spare_area / cell_area
     say("standard cells without fill, taps and macros: %d, %.2f um2, of which spares %.3f%%" % (
         cell_count, cell_area, share))
-    return rows, kinds, (len(clusters), spare_count, spare_area, cell_count, cell_area, share)
+    use = check_use(args, components, pins, spares, owner)
+    return rows, kinds, (len(clusters), spare_count, spare_area, cell_count, cell_area, share), use
 
 
-def write_rst(path, source, rows, kinds, totals):
+def pins_of(pins, master, direction, uses):
+    return [pin for pin, (pin_direction, use) in sorted(pins[master].items())
+            if pin_direction == direction and use in uses]
+
+
+# Follow a clock net back through buffers, inverters and clock gates to its
+# port, or give None where a net has no single driver.
+def clock_root(net, nets, by_pin, cells, pins):
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        drivers = [(instance, pin) for instance, pin in nets.get(net, [])
+                   if instance == "PIN" or pins.get(cells.get(instance), {}).get(pin, [""])[0] == "OUTPUT"]
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return pin
+        master = cells[instance]
+        inputs = pins_of(pins, master, "INPUT", ("CLOCK",)) or pins_of(pins, master, "INPUT", ("SIGNAL",))
+        if len(inputs) != 1:
+            return None
+        net = by_pin.get((instance, inputs[0]))
+    return None
+
+
+def check_use(args, components, pins, spares, owner):
+    # Read the connections
+    say("reading the nets of %s" % args.def_path)
+    nets = read_nets(args.def_path)
+    by_pin = {}
+    for net, members in nets.items():
+        for member in members:
+            by_pin[member] = net
+    cells = {name: master for name, master, _ in components}
+    say("%d nets, %d pins on them" % (len(nets), len(by_pin)))
+
+    # Match the list to the spare cells
+    used = {}
+    if args.spares_used:
+        used = read_used(args.spares_used)
+        say("%d spare cells listed as used in %s" % (len(used), args.spares_used))
+    unknown = sorted(name for name in used if name not in spares)
+    if unknown:
+        raise Failure("no spare cell is named %s" % ", ".join(unknown))
+    for name, entry in sorted(used.items()):
+        number, kind, master = spares[name]
+        if entry.get("master", master) != master:
+            raise Failure("%s is listed as a %s but is a %s" % (name, entry["master"], master))
+        cluster = re.search(r"(\d+)$", entry.get("cluster", number))
+        if not cluster or int(cluster.group(1)) != int(number):
+            raise Failure("%s is listed in cluster %s but belongs to cluster %s" % (name, entry["cluster"], number))
+
+    # Find each cluster's tie net
+    ties = collections.defaultdict(set)
+    for name, (number, kind, master) in spares.items():
+        if kind == "tie":
+            ties[number].update(by_pin[(name, pin)] for pin in pins_of(pins, master, "OUTPUT", ("SIGNAL",))
+                                if (name, pin) in by_pin)
+    failures = []
+    missing = sorted(set(number for number, _, _ in spares.values()) - set(ties))
+    if missing:
+        failures.append("clusters %s have no tie net" % ", ".join(missing))
+
+    # Hold every spare to the list
+    # An unused spare keeps every input but its clock on its cluster's tie
+    # net, its output open and its clock on core_clk. A used one has an input
+    # off the tie net and drives a net.
+    by_kind = collections.Counter()
+    by_cluster = collections.defaultdict(list)
+    gates = 0
+    for name in sorted(spares):
+        number, kind, master = spares[name]
+        if kind == "tie":
+            if name in used:
+                failures.append("listed spare %s is a tie cell, which has no input to use" % name)
+            continue
+        if not pins.get(master):
+            raise Failure("the LEF of %s gives it no pins" % master)
+        gates += 1
+        inputs = pins_of(pins, master, "INPUT", ("SIGNAL",))
+        outputs = pins_of(pins, master, "OUTPUT", ("SIGNAL",))
+        off = [pin for pin in inputs if by_pin.get((name, pin)) not in ties[number]]
+        unconnected = [pin for pin in inputs if (name, pin) not in by_pin]
+        driven = [by_pin[(name, pin)] for pin in outputs
+                  if (name, pin) in by_pin and len(nets[by_pin[(name, pin)]]) > 1]
+        roots = [clock_root(by_pin.get((name, pin)), nets, by_pin, cells, pins)
+                 for pin in pins_of(pins, master, "INPUT", ("CLOCK",))]
+        clock = ", ".join(str(root) for root in roots)
+        if name in used:
+            role = used[name].get("role", "-")
+            by_kind[kind] += 1
+            by_cluster[number].append((name, kind, role))
+            say("used %s (%s, cluster %s, %s): %s off the tie net, drives %s%s" % (
+                name, kind, number, role, ", ".join(off) or "no input", ", ".join(driven) or "nothing",
+                ", clocked from " + clock if roots else ""))
+            if not off:
+                failures.append("listed spare %s has every input still tied" % name)
+            if unconnected:
+                failures.append("listed spare %s leaves %s unconnected" % (name, ", ".join(unconnected)))
+            if not driven:
+                failures.append("listed spare %s drives nothing" % name)
+        else:
+            if off:
+                failures.append("unlisted spare %s has %s off its tie net" % (name, ", ".join(off)))
+            if driven:
+                failures.append("unlisted spare %s drives %s" % (name, ", ".join(driven)))
+            if any(root != "core_clk" for root in roots):
+                failures.append("unlisted spare %s is clocked from %s, not core_clk" % (name, clock))
+
+    # Report the used spares
+    for failure in failures:
+        say("FAIL " + failure)
+    if failures:
+        raise Failure("%d breaches of the spare rules among %d spare gates and flops" % (len(failures), gates))
+    say("%d spare gates and flops, %d used as listed, the rest tied with open outputs" % (gates, len(used)))
+    if used:
+        say("used by kind: " + ", ".join("%s %d" % item for item in sorted(by_kind.items())))
+        say("used by cluster: " + ", ".join("%s %d" % (number, len(by_cluster[number])) for number in sorted(by_cluster)))
+    return {"listed": bool(args.spares_used), "kinds": by_kind, "clusters": by_cluster, "owner": owner,
+            "count": len(used)}
+
+
+def write_rst(path, source, rows, kinds, totals, use):
     clusters, spare_count, spare_area, cell_count, cell_area, share = totals
     lines = [".. Generated by scripts/spare_report.py from %s" % source, "",
              ".. list-table:: Registers to the nearest spare cluster centroid (Manhattan distance of cell centres)",
@@ -265,11 +457,24 @@ def write_rst(path, source, rows, kinds, totals):
               "The spare cells take %.3f%% of the %s um2 of the layout's %s standard cells, which "
               "count every cell but fillers, decaps, taps, end caps and macros." % (
                   share, "{:,.2f}".format(cell_area), "{:,}".format(cell_count)), ""]
+    if use["listed"]:
+        lines += [".. list-table:: Used spare cells by kind", "   :header-rows: 1", "",
+                  "   * - Kind", "     - Used", "     - Of"]
+        for kind in sorted(kinds):
+            lines += ["   * - " + kind, "     - %d" % use["kinds"][kind], "     - %d" % kinds[kind][0]]
+        lines += ["   * - all", "     - %d" % use["count"], "     - %d" % spare_count, "",
+                  ".. list-table:: Used spare cells by cluster", "   :header-rows: 1", "",
+                  "   * - Cluster", "     - Nearest register in", "     - Used", "     - Cells and roles"]
+        for number in sorted(use["clusters"]):
+            members = use["clusters"][number]
+            lines += ["   * - " + number, "     - " + use["owner"][number], "     - %d" % len(members),
+                      "     - " + ", ".join("``%s`` (%s)" % (name, role) for name, _, role in members)]
+        lines.append("")
     with open(path, "w") as stream:
         stream.write("\n".join(lines))
 
 
-def write_tsv(path, source, rows, kinds, totals):
+def write_tsv(path, source, rows, kinds, totals, use):
     clusters, spare_count, spare_area, cell_count, cell_area, share = totals
     header = ["group", "name", "registers", "clusters", "cells", "area_um2", "share_pct",
               "median_um", "p90_um", "max_um"]
@@ -286,6 +491,12 @@ def write_tsv(path, source, rows, kinds, totals):
                             "%.4f" % share, "-", "-", "-"]))
     lines.append("\t".join(["cells", "standard", "-", "-", str(cell_count), "%.4f" % cell_area,
                             "100.0000", "-", "-", "-"]))
+    if use["listed"]:
+        for kind in sorted(kinds):
+            lines.append("\t".join(["used_kind", kind, "-", "-", str(use["kinds"][kind])] + ["-"] * 5))
+        for number in sorted(use["clusters"]):
+            lines.append("\t".join(["used_cluster", number, "-", "-", str(len(use["clusters"][number]))]
+                                   + ["-"] * 5))
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
@@ -297,10 +508,12 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--tsv", required=True)
     parser.add_argument("--clusters", type=int, help="expected cluster count, numbered from 00")
+    parser.add_argument("--spares-used", help="list of the spare cells that a metal fix uses (a header line "
+                        "with an instance column, tab-separated)")
     args = parser.parse_args()
 
     try:
-        rows, kinds, totals = report(args)
+        rows, kinds, totals, use = report(args)
     except (Failure, OSError, ValueError) as error:
         say("FAIL %s" % error)
         return 1
@@ -309,8 +522,8 @@ def main():
     for path in (args.rst, args.tsv):
         if os.path.dirname(path):
             os.makedirs(os.path.dirname(path), exist_ok=True)
-    write_rst(args.rst, args.def_path, rows, kinds, totals)
-    write_tsv(args.tsv, args.def_path, rows, kinds, totals)
+    write_rst(args.rst, args.def_path, rows, kinds, totals, use)
+    write_tsv(args.tsv, args.def_path, rows, kinds, totals, use)
     say("wrote %s and %s" % (args.rst, args.tsv))
     return 0
 
