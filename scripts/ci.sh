@@ -23,34 +23,62 @@ step() {
         failures+=("$name")
         echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
         tail -n 30 "build/ci/$name.log"
+        return 1
     fi
 }
 
-# Start the bench checks beside the layout
-# Sign-off runs the testbench and the mutants in its own folder, so it can
-# overlap the flow, which uses its own thread count.
-echo "ci: bench: signoff run --only $SIGNOFF_CHECKS (in the background)"
-bench_start=$SECONDS
-signoff run signoff/kunene_rti.toml --only "$SIGNOFF_CHECKS" --out build/signoff/ci_bench \
-    > build/ci/bench.log 2>&1 &
-bench_pid=$!
+# Start the bench checks of one release in the background
+# Sign-off runs the testbench and the mutants in its own folder, so both
+# releases can overlap the flow, which uses its own thread count.
+declare -A bench_pid bench_start
+start_bench() {
+    local name=$1 config=$2 out=$3
+    echo "ci: $name: signoff run $config --only $SIGNOFF_CHECKS (in the background)"
+    bench_start[$name]=$SECONDS
+    signoff run "$config" --only "$SIGNOFF_CHECKS" --out "$out" > "build/ci/$name.log" 2>&1 &
+    bench_pid[$name]=$!
+}
+
+# Collect the bench checks of one release
+collect_bench() {
+    local name=$1
+    if wait "${bench_pid[$name]}"; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $((SECONDS - ${bench_start[$name]})) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - ${bench_start[$name]})) s, last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+    grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "build/ci/$name.log" || true
+}
+
+start_bench bench signoff/kunene_rti.toml build/signoff/ci_bench
+
+# Start release 1.2's bench checks on the patched sources
+# Without the patched copy they cannot run, which counts as a failure.
+if step eco-src make eco-src; then
+    start_bench bench_r12 signoff/kunene_rti_r12.toml build/signoff/ci_bench_r12
+else
+    failed=$((failed + 1))
+    failures+=("bench_r12")
+    echo "ci: bench_r12: FAILED, the patches did not apply"
+fi
 
 step model python3 -m pytest -q model/
+if [ -d build/r12/src/model ]; then
+    step model_r12 python3 -m pytest -q build/r12/src/model/
+fi
 step flow make ci-flow
 step gating make check-gating
 step early signoff run signoff/kunene_rti.toml --early build/place/kunene_rti.def --out build/signoff/ci_early
 
 # Collect the bench checks
-if wait "$bench_pid"; then
-    passed=$((passed + 1))
-    echo "ci: bench: passed in $((SECONDS - bench_start)) s"
-else
-    failed=$((failed + 1))
-    failures+=("bench")
-    echo "ci: bench: FAILED, last lines of build/ci/bench.log:"
-    tail -n 30 build/ci/bench.log
+collect_bench bench
+if [ -n "${bench_pid[bench_r12]:-}" ]; then
+    collect_bench bench_r12
 fi
-grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" build/ci/bench.log || true
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
