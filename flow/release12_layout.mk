@@ -90,4 +90,26 @@ runs-spares-r12: $(R12_LAYOUT)
 
 signoff-own-r12: own-r12 runs-spares-r12
 
-.PHONY: eco-layout views-r12 update-views-r12 own-r12 runs-spares-r12 signoff-own-r12
+# Gather the figures of the run record
+# The clock trees are timed on each release's sign-off parasitics, so this
+# runs after make signoff.
+R12_RECORD := $(R12)/record
+TREE_TIMER = $(PNR)
+
+runs-record-r12: $(R12_LAYOUT)
+	@mkdir -p $(R12_RECORD)
+	@echo "runs-record-r12: nets, wire, vias and spares of the change"
+	python3 scripts/eco_figures.py --start $(BUILD)/finish/$(TOP).def --final $(R12)/finish/$(TOP).def \
+	    --spares $(R12_SPARES_USED) --out $(R12_RECORD)/eco_figures.tsv 2>&1 | tee $(R12_RECORD)/eco_figures.log
+	@echo "runs-record-r12: clock trees of both releases at SS and FF"
+	for corner in SS FF; do \
+	    TREE_CORNER=$$corner TREE_LAYOUT=$(BUILD)/finish/$(TOP).def \
+	        TREE_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef TREE_OUT=$(R12_RECORD)/trees_r11_$$corner.tsv \
+	        $(LAYOUT_ENV) $(TREE_TIMER) scripts/clock_trees.tcl > $(R12_RECORD)/trees_r11_$$corner.log 2>&1 || exit 1; \
+	    TREE_CORNER=$$corner TREE_LAYOUT=$(R12)/finish/$(TOP).def \
+	        TREE_SPEF=$(BUILD)/signoff/$(TOP)_r12/parasitics/$$corner.spef TREE_OUT=$(R12_RECORD)/trees_r12_$$corner.tsv \
+	        $(LAYOUT_ENV) $(TREE_TIMER) scripts/clock_trees.tcl > $(R12_RECORD)/trees_r12_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(R12_RECORD)/trees_*.tsv
+
+.PHONY: eco-layout views-r12 update-views-r12 own-r12 runs-spares-r12 signoff-own-r12 runs-record-r12
