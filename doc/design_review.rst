@@ -13,8 +13,17 @@ DR-25, which were fixed at their cause on the layout that the release run
 signs off. A second such reading of release 1.0 found DR-26 to DR-31, fixed
 on the layout of release 1.1.
 
+The reading of release 1.1 that started release 1.2 is DR-36: software could
+not see when the block was idle. The design of that metal-only change was
+then read once more before work on it, in one reading across ordinary
+operation, limits and mode changes, and budgets, which found DR-32 to DR-35.
+Later readings of release 1.1's records and documents found DR-37 to DR-39,
+and the sign-off's frozen check of the changed layout found DR-40.
+
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
-that covers it. The state of each run is kept in the README's results table.
+that covers it. The runs of release 1.2 are added by the testbench patch in
+``eco/``, and run on the patched copy of the sources. The state of each run
+is kept in the README's results table.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +347,117 @@ that covers it. The state of each run is kept in the README's results table.
        layer, and the README shows that picture.
      - ``make finish`` writes ``build/finish/kunene_rti.png``;
        ``runs/layout.png``.
+   * - DR-32
+     - high
+     - Dispatch is cleared in the cycle after the dispatcher issued a test
+       into lane 0's operand buffer. The lane takes the test up to 13 cycles
+       later, so a flag built from the lanes alone reads idle, a poll
+       returns 1, and the ``cull_mode`` write meets a running test.
+     - A test is in flight from its issue into the operand buffer
+       (``busy``) to its hit write, and the lanes' gate enables, the
+       reciprocal's valid stages and the hit update's stages all count. The
+       interface says that an issued test still starts.
+     - ``idle``: the clear of ``dispatch_enable`` is swept over 40 points
+       around the first issues of a warp. After ``STATUS[1]`` reads 1 the
+       culling mode changes, no counter moves for 200 cycles, and every
+       record is that of the mode its test ran in. ``axi``: ``STATUS``
+       reads 0x00000002 with node results queued and dispatch stopped.
+   * - DR-33
+     - medium
+     - Software sets ``dispatch_enable``, then sends the clear and a
+       ``STATUS`` read together. AXI4-Lite does not order them, the read
+       samples the synchronizer before the core flag has fallen, and
+       returns a stale 1 while tests run.
+     - The first poll read follows the clear's write response. The
+       interface derives the flag's latency both ways and the safe wait.
+     - ``idle``: a ``STATUS`` read offered 0 to 7 fabric cycles after a
+       set and after a clear, each sorted by the edge that loaded its data.
+       Data loaded at edge 2 or earlier must show the old flag and at edge 4
+       or later the new one, and the run prints the earliest edge of each
+       (``status_set_edge``, ``status_clear_edge``). Three warps then queue
+       their node results with dispatch stopped, get a set and a clear 0 to
+       2 fabric cycles after the set's response, and a ``STATUS`` read
+       offered beside the clear, while the poll after the clear's response
+       is held to the same checks.
+   * - DR-34
+     - high
+     - The two new fabric flops are adjacent spare scan flops. With 60 ps of
+       fabric hold uncertainty and about 30 ps from clock to QN at FF, each
+       hop misses hold by about 35 ps, and the spares hold no delay cell.
+     - About 40 ps of delay on each new fabric hop, from spare buffers,
+       inverter pairs and gates with a tied input, counted against the
+       clusters near the register block, with nothing else between the
+       stages.
+     - Sign-off hold at FF and SS in both modes on the changed layout, and
+       its crossings check (``signoff/kunene_rti_r12.toml``).
+   * - DR-35
+     - medium
+     - The new flops stay off the chains, so a stuck-at fault in the flag or
+       its flops passes production test and hangs the driver's poll. The
+       spare-cell check also fails on the changed layout, because the used
+       spares no longer have tied inputs.
+     - The new flops join the chains in metal, or a functional pattern reads
+       ``STATUS[1]`` at 0 and 1 and the specification says so. The chains
+       would need two more fabric hops with delay that the spares beside the
+       register block cannot give, and the pattern was taken instead. The
+       spare-cell check takes the list of used spares.
+     - ``idle`` on the RTL and, in sign-off, on the routed netlist of
+       release 1.2. ``make own-r12`` and ``make runs-spares-r12``, with the
+       bad lists ``spare_used_left_out``, ``spare_used_unused`` and
+       ``spare_used_unknown``.
+   * - DR-36
+     - medium
+     - The interface told software to change ``CTRL`` only while the block
+       was idle, with no test running, but no register showed it. A driver
+       could not follow the rule.
+     - Release 1.2 adds ``STATUS[1]`` (dispatch stopped, no test in flight)
+       to release 1.1's routed layout in metal alone, with spare cells, and
+       ``ID`` reads 0x4B520101 for function revision 1.1.
+     - ``idle`` and ``axi``, and the sign-off of release 1.2
+       (``signoff/kunene_rti_r12.toml``).
+   * - DR-37
+     - low
+     - The hold cell record set release 1.0's hold cells alone against
+       release 1.1's hold cells and delay-cell port buffers together, a gain
+       of 0.4 uW, while most port buffers of release 1.0 had also become
+       delay cells in its hold repair.
+     - The port buffers of the same 656 inputs are counted in both releases
+       beside the hold cells: together 126.7 um2 and 119.9 uW in release 1.1
+       against 189.2 um2 and 301.3 uW in release 1.0.
+     - ``make runs-port-buffers`` (bad case ``port_buffer_cut``);
+       ``runs/hold_cells.rst``.
+   * - DR-38
+     - medium
+     - The integration notes gave the minimum reset lengths but not what
+       the block does from power-up. Every flop powers up unknown, and the
+       handshake outputs can show anything before the second edge of their
+       clock. A neighbour that samples them at the first edges can take a
+       false transfer or credit.
+     - The integration notes (Resets, Power-up) say to hold both pins low
+       from power-up for the minimum lengths, counted from the first edge of
+       the later clock, to ignore the outputs at the first two edges of each
+       clock, and from which edge each output is defined. The testbench
+       checks the ports from the third edge.
+     - Sign-off gate-level simulation of every run from random and all-ones
+       starts; ``make own-x-reset``.
+   * - DR-39
+     - low
+     - The scan shift simulation wrote its cell models with Yosys, an open
+       tool that ``tools/README.rst`` did not list, for a step that the
+       team's synthesis tool serves.
+     - The synthesis tool writes the cell models, by the command that the
+       tools include names, and ``tools/README.rst`` lists the step. The
+       same reading found the scan shift and clock gating benches compiled
+       with Verilator directly. They now compile with the simulator's
+       Verilator-compatible mode, also named in the tools include.
+     - ``make own-scan``, ``make own-x-reset`` and ``make check-gating``,
+       each with its bad case.
+   * - DR-40
+     - medium
+     - The specification listed M2 to M7 and V1 to V6 for metal fixes, but
+       every spare pin is on M1, so each new connection lands a V1 via on M1
+       and adds M1 at the landing. The frozen check of release 1.2, with M1
+       among the held layers, failed on 69 such landings.
+     - The specification's list is M1 (via landings only), M2 to M7 and V1
+       to V6, and the frozen check holds V0, V7 to V9, M8, M9 and Pad.
+     - Sign-off ``frozen`` on the release 1.2 layout.

@@ -16,6 +16,11 @@ layout together with the project's own checks of the same build. Each table
 names the run. The pin positions, the scan chains and the crossings are
 those of release 1.0, whose floorplan and chains this layout keeps.
 
+Release 1.2 changes release 1.1's layout in metal alone, to add the idle flag
+``STATUS[1]`` (section Metal-only fixes). Its outline, pins, supply pins,
+reserved tracks and scan chains are those of release 1.1, and it adds one
+crossing. The README gives its timing, power and IR figures.
+
 Outline
 -------
 
@@ -692,7 +697,8 @@ with their warp, and a warp that was draining is cut short and must be
 launched again. For 16 core cycles after the reset ends the copy ignores beats
 addressed to it, and it then sends 64 ``credit_tri`` and 8 ``credit_node``
 pulses, one every second cycle on each. A counter read during a core reset
-returns 0, and ``STATUS[0]`` reads 1.
+returns 0, and ``STATUS[0]`` reads 1. From release 1.2, ``STATUS[1]``
+follows each reset as *Kunene-RTI interface*, section Idle flag, gives.
 
 A fabric reset alone returns ``CTRL`` to its reset value (``0x00000003``) and
 clears the fabric side of the counter handshake. An AXI transfer in progress
@@ -872,6 +878,24 @@ MHz. Each two-flop synchronizer keeps its second stage right after its first
 in the chain, so no chain ends on a first stage. ``scan_en`` must be 0 in
 functional operation.
 
+Release 1.2 keeps these chains. The three flops of its idle flag are spare
+flops that the change connected in metal, and they stay off the chains.
+Joining the fabric pair to chain 7 would need two more fabric hops with about
+40 ps of delay each and ``scan_en`` brought to the spares, which the spare
+cells left beside the register block cannot give (*Kunene-RTI
+specification*, section Scan test of the flag). A functional pattern tests
+the flag instead, and your production test must include it. With both
+resets ended and both clocks running at their specified frequencies:
+
+1. Read ``STATUS``, which must return 0x00000000.
+2. Write ``CTRL`` with 0x00000002, then read ``STATUS`` until it returns
+   0x00000002, for at most 1 us.
+3. Write ``CTRL`` with 0x00000003, then read ``STATUS`` no sooner than 8 ns
+   after the write response. It must return 0x00000000.
+
+The testbench's ``idle`` run contains this pattern, and sign-off also runs it
+on the routed netlist of release 1.2.
+
 Clock-domain crossings
 ----------------------
 
@@ -894,6 +918,11 @@ AXI4-Lite slave:
    * - Core reset state (``STATUS[0]``)
      - core to fabric
      - a two-flop synchronizer
+   * - Idle flag (``STATUS[1]``), release 1.2 onward
+     - core to fabric
+     - registered once on ``core_clk``, then a two-flop synchronizer on
+       ``s_axi_aclk``, with only buffers and inverters, and gates with tied
+       inputs, between its stages
    * - Counter snapshot, four words of 32 bits
      - core to fabric
      - held still under the synchronized acknowledge, loaded only then
@@ -904,11 +933,56 @@ crossings, all of them listed with a reason. They are 2 on the resets, 7
 through synchronizers and 128 qualified by the acknowledge. It takes
 ``scan_en`` as 0, so paths along the scan chains are not searched.
 
+In release 1.2 the idle flag is built from spare cells. Its core register is
+a spare flop near the dispatcher, and its synchronizer is two spare flops
+beside the register block whose clock pins were moved to the ``s_axi_aclk``
+tree. The sign-off crossing check names the core register by its output net
+``status_idle_state_n``. On the release 1.2 layout it found
+138 crossings, all of them listed with a reason.
+
 Because each ``CTRL`` bit is synchronized alone, a write that changes both
 ``cull_mode`` bits can show an intermediate culling mode to the core for one
-cycle. Change ``CTRL`` only while the block is idle, with no test running.
-A counter read takes a snapshot of all four counters through the handshake,
-so it takes several fabric cycles.
+cycle. Change ``cull_mode`` only while the block is idle, with no test
+running, as the next section describes. A counter read takes a snapshot of
+all four counters through the handshake, so it takes several fabric cycles.
+
+Changing the culling mode
+-------------------------
+
+From release 1.2 (``ID`` reads 0x4B520101), ``STATUS[1]`` shows when the
+block is idle. Change ``cull_mode`` or ``count_enable`` with this sequence:
+
+1. Write ``CTRL`` with ``dispatch_enable`` at 0 and the other fields as they
+   are, and wait for the write response.
+2. Once the response has been accepted, read ``STATUS`` until bit 1 reads 1.
+   Give up after 1 us.
+3. Write ``CTRL`` with the new fields and ``dispatch_enable`` still at 0.
+4. Write ``CTRL`` with the same fields and ``dispatch_enable`` at 1.
+
+The time-out follows from the flag's latency (*Kunene-RTI interface*,
+section Idle flag). After the clear's response, ``dispatch_enable`` falls in
+the core within 2 ns, the last test issued before then takes at most about
+65 core cycles to leave its lane or write its hit record, ``idle_state``
+follows one core cycle later, and the read data shows it within 6 ns. The
+flag therefore reads 1 at most about 75 ns after the response. No port can
+hold a test in flight for longer, because an operand read loses at most one
+cycle to each triangle beat and the hit update takes the hit banks ahead of
+the drain, whatever ``result_ready`` does. A time-out of 1 us (500
+fabric cycles) is more than ten times the bound and leaves room for the read
+latency of your interconnect. Count it in time or in fabric cycles, not in
+reads.
+
+A poll that times out means that the core clock has stopped or that the
+block is faulty. Leave ``cull_mode`` as it is and report the error with the
+``STATUS`` value and the counters. To recover, reset the core domain with
+the producer rules of a core reset. The reset clears all tests in flight and
+keeps ``CTRL``. ``STATUS[1]`` then reads 1, and you can go on with step 3.
+Warps that were loaded are lost in the reset and must be launched again.
+
+Releases 1.0 and 1.1 (``ID`` reads 0x4B520100) have no idle flag, and their
+``STATUS[1]`` reads 0, and the poll would always time out. With these
+releases, change ``CTRL`` only when all warps that the core launched into the
+copy have returned their last result beat.
 
 Power and IR drop
 -----------------
@@ -1071,10 +1145,19 @@ Metal-only fixes
 The block carries 54 clusters of spare cells for a fix after tape-out, each
 with three scan flops on ``core_clk``, ten gates and a buffer, their inputs
 tied low (specification, section Spare cells). A fix of the block changes
-only the signal routing inside its outline, on M2 to M7 and the vias V1 to
-V6. The pins, the supply straps, the obstructions of the abstract and the
-reserved M7 tracks stay as they are, so the cluster needs no change for it,
-though the block's timing views and netlist are issued again with the fix.
+only the signal routing inside its outline: M2 to M7 with the vias V1 to V6,
+and M1 only at the landing of each new V1 via on a spare's M1 pin. The pins,
+the supply straps, the obstructions of the abstract and the reserved M7
+tracks stay as they are, so the cluster needs no change for it, though the
+block's timing views and netlist are issued again with the fix.
+
+Release 1.2 is such a fix. It uses 37 of the 810 spare cells for the idle
+flag and the new ``ID`` value, adds, removes, moves or resizes no cell, and
+routes the 73 nets whose pins changed again (specification, section Metal
+change of release 1.2). Two of its spare flops moved from the ``core_clk``
+tree to the ``s_axi_aclk`` tree. ``make views-r12`` builds its hand-off set
+in ``build/r12/handoff``, and the committed part is kept in ``views/r12/``.
+Integrate release 1.2 with these views and its netlist and SPEF.
 
 What was checked and what was not
 ---------------------------------
@@ -1092,6 +1175,8 @@ and each failed on its bad case. The following limits apply to the result:
 * The DRC deck ran on 74 of the die's 368 windows. Its 39,007 markers in 11
   rules that stock blocks also break were not judged.
 * The kit has no antenna rules, so no antenna check ran.
+* The three flops of release 1.2's idle flag are off the scan chains. A
+  functional pattern tests them (section Scan chains).
 * One set of RC rules serves all corners.
 * The power comes from activity without cell delays, so glitch power is left
   out.

@@ -272,8 +272,9 @@ The registers are 32 bits wide. Bits 1:0 of the address are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B520100
-     - block and version number
+     - 0x4B520101
+     - [31:16] block number 0x4B52, [15:8] and [7:0] function revision,
+       major and minor
    * - 0x004
      - ``CTRL``
      - RW
@@ -284,7 +285,8 @@ The registers are 32 bits wide. Bits 1:0 of the address are ignored.
      - ``STATUS``
      - RO
      - 
-     - [0] the core domain is in reset
+     - [0] the core domain is in reset, [1] dispatch stopped and no test in
+       flight (release 1.2 onward)
    * - 0x010
      - ``TEST_COUNT``
      - RO
@@ -306,13 +308,20 @@ The registers are 32 bits wide. Bits 1:0 of the address are ignored.
      - 0
      - launches accepted
 
-With ``dispatch_enable`` at 0 the block starts no new tests, and tests in
-flight complete. The counters count while ``count_enable`` is 1, wrap at 2^32
-and clear only on a core reset. ``TEST_COUNT`` and ``HIT_COUNT`` count a test
-when it leaves its lane, ahead of its hit-bank write, so a read taken while
-tests are in flight can lead the records. The culling mode and the enables
-reach the core through synchronizers, so change them only while the block is
-idle.
+The function revision in ``ID`` changes when what you see at the ports and
+registers changes, and a release that changes only the layout keeps it.
+Releases 1.0 and 1.1 have function revision 1.0 and read 0x4B520100, and
+their ``STATUS[1]`` reads 0. Release 1.2 has function revision 1.1.
+
+With ``dispatch_enable`` at 0 the dispatcher issues no new tests. A test that
+it has already issued into a lane's operand buffer still starts, and the
+tests in flight complete with their counts and hit records. The counters
+count while ``count_enable`` is 1, wrap at 2^32 and clear only on a core
+reset. ``TEST_COUNT`` and ``HIT_COUNT`` count a test when it leaves its lane,
+ahead of its hit-bank write, so a read taken while tests are in flight can
+lead the records. The culling mode and the enables reach the core through
+synchronizers, so change ``cull_mode`` and ``count_enable`` only while the
+block is idle, which ``STATUS[1]`` shows from release 1.2 (section Idle flag).
 
 A write to an unmapped address is ignored and answered with SLVERR. A read of
 an unmapped address returns 0 with SLVERR. A write to a read-only register is
@@ -322,6 +331,139 @@ written.
 A counter read takes a snapshot of all four counters in the core domain
 through a request and acknowledge handshake, so it takes several fabric
 cycles. A read of a counter while the core domain is in reset returns 0.
+
+Idle flag
+~~~~~~~~~
+
+From release 1.2, ``STATUS[1]`` reads 1 when dispatch is stopped in the core
+domain and no test is in flight. The core domain registers this condition on
+``core_clk`` as ``idle_state``, which is the synchronized ``dispatch_enable``
+low and no test in flight. It reaches the fabric through the two-flop
+synchronizer ``u_idle_sync`` and is read through the ``STATUS`` read path.
+
+A test counts as in flight from the cycle after the dispatcher issues it into
+an operand buffer until it leaves its lane, for a miss, or writes its hit
+record. That takes up to about 13 cycles in the operand buffer, 41 cycles in
+the lane from its start and, for a hit, 10 more cycles in the reciprocal and
+the hit update, or more while the reciprocal serves the other lane. Queued node results, resident rays, staged triangles and
+warps that drain do not count, so the flag rises after a clear whatever
+traffic waits. Once ``STATUS[1]`` reads 1, it stays 1 until
+``dispatch_enable`` is set again, because no test can be issued while the
+synchronized enable is low.
+
+A write to ``CTRL`` changes ``dispatch_enable_q`` at the fabric edge at which
+the write completes, which is also the edge that raises ``s_axi_bvalid``.
+This edge is called edge 0 below. ``dispatch_enable`` reaches the core
+through a two-flop synchronizer of its own. A read loads its data at the
+fabric edge after its address is accepted.
+
+The path has the same length for a clear, which lets the flag rise, and for a
+set, which lowers it. A synchronizer flop whose clock edge coincides with a
+change of its input can take either value. The earliest figures below assume
+that it takes the new value, and the latest figures assume that it keeps the
+old one. A core edge that coincides with edge 0 counts as the first core edge
+after it.
+
+.. list-table:: ``STATUS[1]`` after a ``CTRL`` write, at 1.0 GHz and 500 MHz
+   :header-rows: 1
+
+   * - Step
+     - Clock edges
+     - Time after edge 0
+   * - ``CTRL`` changes and ``s_axi_bvalid`` rises
+     - fabric edge 0
+     - 0
+   * - ``dispatch_enable`` changes in the core
+     - second core edge after edge 0
+     - 1 to 2 ns
+   * - ``idle_state`` follows
+     - third core edge after edge 0
+     - 2 to 3 ns
+   * - ``u_idle_sync`` output follows
+     - second fabric edge after the change of ``idle_state``, or the third
+       when that change coincides with a fabric edge
+     - 4 to 6 ns
+   * - Read data shows the change
+     - fabric edge 3 at the earliest, edge 4 at the latest
+     - 6 to 8 ns
+
+After a clear, ``idle_state`` rises at the third core edge only if no test is
+in flight by then. A test that was issued before ``dispatch_enable`` fell in
+the core still runs to its lane exit or hit-bank write, and ``idle_state``
+rises at the first core edge after the last cycle with a test in flight. From
+the stage lengths above, that is at most about 65 core cycles after the last
+issue. Read data shows the rise at the latest three fabric edges (6 ns) after
+that core edge.
+
+After a set, every read whose data is loaded at fabric edge 4 or later (8 ns)
+returns ``STATUS[1]`` at 0. A read loaded at edge 3 or earlier can still
+return the 1 from before the set.
+
+Polling after a write to ``CTRL``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To change ``cull_mode`` or ``count_enable``, clear ``dispatch_enable``, poll
+``STATUS`` until bit 1 reads 1, write the new fields with
+``dispatch_enable`` still at 0, and then set ``dispatch_enable`` again.
+
+AXI4-Lite does not order a read against a write, so a ``STATUS`` read that is
+issued together with the clear can return a 1 from before an earlier set. You
+must issue the first poll read after the clear's write response has been
+accepted. That poll can be trusted when the set's 0 has reached the read path
+before the poll's data is loaded. The set's response is accepted at least one
+fabric edge after the set's edge 0, and a read accepted with or after the
+clear's response loads its data one fabric edge later. The poll is therefore
+safe when the clear's write response is accepted at least two fabric cycles
+(4 ns) after the set's write response.
+
+The register block meets this by itself. It takes the next write only after
+the previous response has been accepted, and answers it two fabric edges
+later, so two write responses are always at least three fabric cycles (6 ns)
+apart. At 1.0 GHz and 500 MHz you need no wait beyond the rule that the first
+poll read follows the clear's write response.
+
+With other clocks, the read data follows a change of ``CTRL`` at the latest
+at fabric edge floor(3 Tc / Tf) + 3, where Tc and Tf are the core and fabric
+periods, and the two responses must be floor(3 Tc / Tf) + 1 fabric cycles
+apart. This exceeds the three cycles of the register block only when the
+core clock is not faster than the fabric clock. For a core clock of 400 MHz
+(2.5 ns), for example, the read data follows at edge 6 (12 ns) and the
+responses must be four fabric cycles apart, so you must wait one more fabric
+cycle (2 ns) after the clear's write response before the first poll read. The
+reference model of release 1.2 derives these figures from the two periods.
+
+The poll's time-out, and what to do when it expires, are given in
+*Kunene-RTI integration notes*, section Changing the culling mode.
+
+Idle flag and resets
+^^^^^^^^^^^^^^^^^^^^
+
+``idle_state`` and ``u_idle_sync`` have no reset. A core reset clears all
+tests in flight, and a fabric reset returns ``CTRL`` to its reset value. In
+each case the flag then follows from ``dispatch_enable``.
+
+.. list-table:: ``STATUS`` across the resets, release 1.2 onward
+   :header-rows: 1
+
+   * - Reset
+     - ``STATUS[1]``
+     - ``STATUS`` read
+   * - Core reset alone
+     - ``CTRL`` keeps its value. Once the reset has cleared the tests in
+       flight, ``STATUS[1]`` reads the inverse of ``dispatch_enable``, in the
+       reset and after it.
+     - 0x00000003 in the reset and 0x00000002 after it with dispatch
+       stopped, 0x00000001 and 0x00000000 with dispatch enabled
+   * - Fabric reset alone
+     - ``CTRL`` returns to 0x00000003, so dispatch is enabled and
+       ``STATUS[1]`` reads 0 once the set has crossed. That happens within
+       the minimum reset length, and the first read after the reset returns
+       0.
+     - 0x00000000
+   * - Both resets
+     - 0, as after a fabric reset
+     - 0x00000001 while the core domain is still in reset, 0x00000000
+       after it
 
 Requests that meet
 ------------------
@@ -350,6 +492,14 @@ Requests that meet
    * - An AXI read and write in the same cycle
      - Both complete, in either order. A read of ``CTRL`` accepted in the same
        cycle as a write to ``CTRL`` returns the value before the write.
+   * - A ``STATUS`` read raced against a ``CTRL`` write that sets or clears
+       ``dispatch_enable`` (release 1.2 onward)
+     - AXI4-Lite does not order them. A read whose data is loaded at fabric
+       edge 3 or earlier after the write's edge 0 can return ``STATUS[1]``
+       from before the write. One loaded at edge 4 or later returns 0 after a
+       set, and after a clear it returns 1 once no test is in flight. A poll
+       read issued after the clear's write response is safe (section Idle
+       flag).
    * - A core reset during a launch
      - ``launch_ready`` is low in every cycle of the reset, so no launch is
        taken. Rays already taken are lost with their warp.

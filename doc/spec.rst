@@ -190,8 +190,8 @@ Units and pipeline
    * - ``drain``
      - Reads a warp's 32 records in lane order and sends them four per beat.
    * - ``axi_regs``
-     - AXI4-Lite slave, control register, counters and the crossings between
-       the clocks.
+     - AXI4-Lite slave, control register, counters, the idle flag (release
+       1.2 onward) and the crossings between the clocks.
 
 Test lane
 ~~~~~~~~~
@@ -330,6 +330,51 @@ cycle.
 A fabric reset alone clears the control register to its reset value and the
 fabric side of the counter handshake, and leaves the counts alone. A counter
 read after it returns the live count.
+
+Idle flag
+~~~~~~~~~
+
+From release 1.2, ``STATUS[1]`` reads 1 when dispatch is stopped and no test
+is in flight, so that software can change ``cull_mode`` between tests. A
+test is in flight from its issue into an operand buffer until it leaves its
+lane, for a miss, or writes its hit record. Four units report the stages
+that hold such a test, and ``tests_in_flight`` in ``kunene_rti`` is the OR
+of their outputs.
+
+.. list-table:: Terms of ``tests_in_flight``
+   :header-rows: 1
+
+   * - Unit
+     - Output
+     - High while
+   * - ``dispatcher``
+     - ``busy[LANES-1:0]``, the operand-buffer busy register
+     - a lane's operand buffer holds an issued test that the lane has not
+       taken
+   * - ``test_lane``, each lane
+     - ``gate_enable``, the clock-gate enable ``start || busy != 4'd0``
+     - the lane starts a test or holds one in any of its four slots
+   * - ``recip_unit``
+     - ``active = |hold_valid | |valid_pipe | upd_valid``
+     - a hit waits in a hold register, is in the reciprocal and distance
+       pipeline, or is handed to the hit update
+   * - ``hit_update``
+     - ``active = req_valid | cmp_valid``
+     - a hit's record is read or compared, up to its write
+
+``axi_regs`` registers ``idle_state <= ~dispatch_enable & ~tests_in_flight``
+on ``core_clk``, where ``dispatch_enable`` is the output of
+``u_dispatch_enable_sync``. The register has no reset, because
+``tests_in_flight`` is low in a core reset and ``dispatch_enable`` comes from
+its own synchronizer. ``sync_2ff u_idle_sync`` takes it to ``idle_seen`` on
+``s_axi_aclk``, and ``STATUS`` reads ``{30'd0, idle_seen, core_in_reset}``.
+
+Queued node results, resident rays, staged triangles and draining warps do not
+count. The sequence of clearing ``dispatch_enable``, polling ``STATUS[1]``,
+changing ``cull_mode`` and setting ``dispatch_enable`` therefore always ends.
+Once the flag reads 1 it stays 1 until dispatch is enabled again. The flag's
+latency in both directions and the safe poll are derived in *Kunene-RTI
+interface*, section Idle flag.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -509,7 +554,163 @@ stay off the scan chains, and ``make own-floorplan`` checks that every input
 of a spare flop but its clock is tied low.
 
 A metal-only fix cuts a spare's inputs from the tie net and connects them and
-its output to the logic on the signal routing layers alone, M2 to M7 with the
-vias V1 to V6. The base layers, the cells' own layouts including their M1
-pins, and the power grid stay as they are. ``runs/spare_cells.rst`` gives the
-distance from each unit's registers to the nearest cluster.
+its output to the logic on M1 (via landings only), M2 to M7 and the vias V1
+to V6. Every spare pin is on M1, so each new connection lands a V1 via on the
+pin, and the via's M1 landing is the only M1 that a fix adds. No M1 wire is
+drawn. The base layers, V0, the cells' own layouts, the power grid and the
+layers above M7 (V7 to V9, M8, M9 and Pad) stay as they are. A fix may also
+move a spare flop's clock pin to another leaf net, as release 1.2 moves two
+of them to the ``s_axi_aclk`` tree. The list named M2 to M7 and V1 to V6
+alone until the sign-off's frozen check of release 1.2 found the M1 landings
+(review finding DR-40). ``runs/spare_cells.rst`` gives the distance from
+each unit's registers to the nearest cluster.
+
+Metal change of release 1.2
+---------------------------
+
+Release 1.2 builds the idle flag and the new ``ID`` value into release 1.1's
+routed layout in metal and vias alone, with 37 of its 810 spare cells. No
+cell is added, removed, moved or resized. ``eco/status_flag.tcl`` finds each
+term and each spare by query and takes the free spare of the needed kind
+nearest to the logic it joins. It writes the list of used spares to
+``build/r12/finish/spares_used.tsv``, removes the wiring of the 73 nets whose
+pins changed and routes them again incrementally, leaving the other wires in
+place.
+
+.. list-table:: Spare cells used by release 1.2
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Clusters
+   * - AND tree of ``dispatch_enable``, the 14 registers of the in-flight
+       terms and the two lane enables
+     - 16: 8 NAND2, 6 NOR2, 2 OAI22 used as NAND2
+     - ``spare_06``, ``spare_08``, ``spare_15``, ``spare_28``, ``spare_41``,
+       ``spare_44``, ``spare_45``, each near the terms it joins
+   * - ``idle_state`` register and its inverter
+     - 2: a flop and a NOR2 with an input left tied low
+     - ``spare_06``, near the dispatcher
+   * - Synchronizer stages and the inverter after the first
+     - 3: two flops and an INV
+     - ``spare_01``, beside the register block
+   * - Read data of ``STATUS[1]`` and ``ID[0]``
+     - 4: two NOR2 and two AO22
+     - ``spare_01``
+   * - Hold delay on the new fabric hops
+     - 12: 2 BUF, 2 XOR2 and 2 AO22 as buffers, 3 INV, 2 NOR2 and an OAI22
+       in inverter pairs
+     - ``spare_00``, ``spare_01``
+
+The AND tree takes the QN outputs of the 14 registers of the in-flight terms,
+which are 1 while their stage is empty, and of the second stage of the
+``dispatch_enable`` synchronizer, which is 1 while dispatch is stopped. A
+NOR2 first joins the two lanes' clock-gate enables, which are 1 while busy.
+The tree then alternates NAND2 and NOR2 levels, pairing each signal with its
+nearest neighbour, and its output feeds the D pin of a spare flop near the
+dispatcher. That flop is ``idle_state``, and its QN net is
+``status_idle_state_n``.
+
+The two synchronizer stages are spare flops of ``spare_01``, beside the read
+data registers. Their clock pins move from a ``core_clk`` leaf net to the
+``s_axi_aclk`` leaf net that clocks ``rdata_q[1]``. They leave the core
+clock tree and join the fabric tree. Each new read data bit takes its old
+next state OR the new term, through one AO22, because the old next state is
+0 wherever the new term is 1. The terms are ``idle_seen`` and the pending
+read with the ``STATUS`` address for ``rdata_q[1]``, and the pending read
+with the ``ID`` address for ``rdata_q[0]``. Both address decodes are nets
+that the read path already has. ``eco/find_decode.py`` finds them by
+evaluating the nets of the read data cone over the read address registers:
+the ``STATUS`` decode is the output of an AND5, and the ``ID`` decode is the
+output of an OR4, inverted.
+
+The fabric clock carries 60 ps of hold uncertainty, and a spare flop's QN
+changes about 30 ps after its clock at FF, so each new fabric hop is about
+40 ps short of hold without delay. The change adds spare buffers (BUF, XOR2
+with an input left tied low, AO22 with its A inputs joined and its B inputs
+left tied low) or inverter pairs (INV, NOR2 with an input left tied low,
+OAI22 with A1 and B1 joined and the other inputs left tied low) to the worst
+hop until all hops clear 15 ps of hold on placement estimates. The hop
+between the synchronizer stages took seven cells beside the inverter of the
+first stage, the hops from the second stage, from the pending read and from
+the ``STATUS`` decode took five more, and the ``ID`` decode needed none. Only
+buffers and inverters, and gates with tied inputs, stand between the two
+stages. The crossing therefore keeps the structure of a two-flop
+synchronizer.
+
+The spare-cell checks of the changed layout take the list of used spares.
+``make own-r12`` runs the release 1.1 checks on the changed layout, where
+the floorplan check holds the unused spare flops to tied inputs and each
+listed one to a D pin that has left the tie net. ``make runs-spares-r12``
+compares the list with the layout, and fails on a list that leaves out a
+used spare flop, names an unused spare or names a cell that is not a spare.
+
+Scan test of the flag
+~~~~~~~~~~~~~~~~~~~~~
+
+The three new flops stay off the scan chains. Joining the fabric pair to
+chain 7 would need two more fabric hops, into the first stage's scan input
+and from the second stage to the next flop of the chain, each with about
+40 ps of delay, and ``scan_en`` brought to both scan enable pins. The two
+clusters beside the register block hold 22 gates, and the change uses 17 of
+them. The five left, four NAND2 and an OAI22, give at most two inverter
+pairs, while the hop between the stages alone took seven cells.
+
+A functional pattern tests the flag instead. The testbench's ``idle`` run
+reads ``STATUS[1]`` at 0 and at 1, and sign-off also runs it on the routed
+netlist. The pattern covers the stuck-at faults of the three flops and of
+the gates from the AND tree's output to the read data, and a term of the AND
+tree stuck at busy, which holds the flag at 0. A term stuck at idle shows
+only as an early 1. The run catches it where a test then starts or leaves
+its lane after the poll, because a counter moves. Such a fault in the
+reciprocal or the hit update can pass. The flop on ``core_clk`` stays off its
+chain as well, since the pattern covers it. Production test must include the
+pattern (*Kunene-RTI integration notes*, section Scan chains).
+
+Releases and function revisions
+-------------------------------
+
+The function revision in ``ID`` counts changes of what is seen at the ports
+and registers. A release that changes only the layout keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Function revision, ``ID``
+     - Change
+     - Built from
+   * - 1.0
+     - 1.0, 0x4B520100
+     - The first signed-off layout.
+     - Its own commit, by ``make signoff``.
+   * - 1.1
+     - 1.0, 0x4B520100
+     - A new layout of the same RTL: stream stages in strips inside the
+       macro columns, delay cells as stream and launch port buffers, hold
+       repaired where it fails, and the spare clusters.
+     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
+       ``make finish``.
+   * - 1.2
+     - 1.1, 0x4B520101
+     - ``STATUS[1]`` and the new ``ID``, in metal on the routed layout of
+       release 1.1.
+     - The release 1.1 database and the patches in ``eco/``, by ``make
+       eco-src`` and ``make eco-layout``.
+
+The RTL, testbench, model and flow scripts of release 1.1 stay as they are,
+so that make rebuilds release 1.1's routed database, which is where the
+change starts. The change to the RTL, the model and the testbench is kept
+as ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``. ``make
+eco-src`` applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and the
+design description in ``build/r12/src``, and stops on a patch that does not
+apply exactly. ``make eco-synth`` synthesizes the patched copy with release
+1.1's settings. ``make eco-layout`` runs ``eco/status_flag.tcl`` on
+``build/finish/kunene_rti.odb`` and writes ``build/r12/finish/kunene_rti``
+as ``.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``. The chains of release
+1.1 stand unchanged in release 1.2.
+
+Release 1.2 is signed off by ``signoff/kunene_rti_r12.toml`` (name
+``kunene_rti_r12``). It includes the same locked limits file, its
+``[frozen]`` table starts from release 1.1's routed DEF, and its goals allow
+no cell to be added, removed, resized or moved.

@@ -81,3 +81,15 @@ this file give the reports behind each run that decided something.
      - 34,227
      - ``signoff_release11.rst``, ``hold_cells.rst``, ``floorplan_units.rst``,
        ``spare_cells.rst``
+   * - signoff_release12
+     - efcafe3 (sign-off on 65eeed6)
+     - clean build of both releases to GDS and views, own checks of both
+       layouts, the metal change, whole sign-off of both configurations
+       with ``--release`` (release 1.2 recorded on a second build)
+     - +25.9 (SS, sign-off)
+     - 0
+     - +9.0 SS, +4.2 FF
+     - 0 congestion markers on the 73 rerouted nets
+     - 0
+     - 34,227
+     - ``signoff_release12.rst``, ``layout_r12.png``
