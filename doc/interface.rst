@@ -465,6 +465,103 @@ each case the flag then follows from ``dispatch_enable``.
      - 0x00000001 while the core domain is still in reset, 0x00000000
        after it
 
+Crossing latencies
+------------------
+
+The two clocks are asynchronous, at any ratio of their periods and at any
+phase, so the edge at which a change crosses moves from one crossing to the
+next. Each crossing therefore has a window of destination edges, not one
+edge. The windows below hold for any pair of periods. A master or a testbench
+must accept every edge in a window.
+
+Edges are counted from a change, at time t. Edge 1 of a clock is its first
+rising edge at or after t, so an edge that coincides with the change counts as
+edge 1, and edge n is the n-th such edge. Edge 0 is the last rising edge
+before t. The counting is for the other clock than the one that made the
+change: when a register changes at an edge of its own clock, this counting
+turns that edge into edges of the other clock. Within one clock, "the next
+edge" is the following one.
+
+Every control bit crosses through a two-flop synchronizer, and the counter
+snapshot's words are read only under its synchronized acknowledge. A
+synchronizer's output follows a change of its
+input at edge 2 or edge 3 of its own clock counted from that change. It is
+edge 2 when its first stage takes the new value at edge 1, and edge 3 when the
+first stage keeps the old value, which it may do when edge 1 coincides with the
+change or follows it by less than a setup time. A register clocked by the
+destination clock after the synchronizer adds one edge. In simulation without
+delays, edge 3 appears only where edge 1 coincides with the change.
+
+.. list-table:: Crossing windows, both releases unless marked
+   :header-rows: 1
+
+   * - Crossing
+     - Change at
+     - Follows
+     - Seen at the ports
+   * - ``core_rst_n`` to the core domain
+     - the pin's edge
+     - core edge 2 or 3
+     - ``launch_ready``, ``result_valid``, ``credit_tri`` and
+       ``credit_node`` are low from core edge 3 after the pin falls at the
+       latest, and stay low until core edge 2 after it rises at the earliest
+   * - ``s_axi_aresetn`` to the fabric domain
+     - the pin's edge
+     - fabric edge 2 or 3
+     - the AXI ready and valid outputs are low from fabric edge 3 after the
+       pin falls at the latest, and stay low until fabric edge 2 after it
+       rises at the earliest
+   * - ``CTRL`` fields to the core (one synchronizer for each bit)
+     - the fabric edge at which the write completes, which raises
+       ``s_axi_bvalid`` (call it W)
+     - core edge 2 or 3 after W
+     - with ``count_enable`` changed, a launch taken at core edge 2 after W
+       or later is counted by the new value, one taken before W (core edge
+       0 or earlier) by the old, and one taken at core edge 1 by either
+   * - Counter snapshot request to the core
+     - the fabric edge after the one at which the read address is taken (call
+       that one A), if the previous counter read's acknowledge is already seen low,
+       else the fabric edge after the one at which it is first seen low
+     - core edge 2 or 3 after the request rises; the snapshot is loaded and
+       the acknowledge rises one core edge later, at core edge 3 or 4 (call
+       it S)
+     - the word read counts every event counted by the core up to core
+       edge S - 1: every launch taken at core edge S - 3 or earlier, and
+       no launch taken later
+   * - Counter snapshot acknowledge to the fabric
+     - core edge S
+     - fabric edge 2 or 3 after S
+     - ``s_axi_rvalid`` rises, with the word, at fabric edge 3 or 4 after S.
+       The request falls at that edge, the acknowledge falls at core edge 3 or
+       4 after it, and the fabric side sees it low at fabric edge 2 or 3
+       after that
+   * - Core reset state (``STATUS[0]``) to the fabric
+     - the core edge after the one at which the core domain enters or leaves
+       reset (the state is registered once on ``core_clk``)
+     - fabric edge 2 or 3 after that core edge
+     - a read whose data is loaded after that fabric edge returns the new
+       ``STATUS[0]``, and while it reads 1 a counter read is answered with 0
+       at the fabric edge after A
+   * - Idle flag (``STATUS[1]``), release 1.2 onward
+     - ``idle_state`` changes at the core edge after the one at which the
+       synchronized ``dispatch_enable`` changes with no test in flight, or
+       after the last cycle with a test in flight. After a ``CTRL`` write that is core
+       edge 3 or 4 after W
+     - fabric edge 2 or 3 after the change of ``idle_state``
+     - a read whose data is loaded at fabric edge 2 after the change of
+       ``idle_state`` or earlier returns the old flag, and one loaded at
+       fabric edge 4 after it or later returns the new flag
+
+A read loads its data at the fabric edge after A, or, for a counter, at the
+edge that raises ``s_axi_rvalid``. A hit holds the idle flag 10 core cycles
+longer than a miss, in the reciprocal and the hit update, so ``idle_state``
+rises 10 core edges later after a single hit than after a single miss that
+started at the same core edge. The first read that returns 1 is loaded at
+fabric edge 3 or 4 after the rise of ``idle_state``, so the two first reads
+differ by 10 core cycles plus less than two fabric cycles either way, and by
+less than one fabric cycle either way where no edge of one clock coincides with
+an edge of the other.
+
 Requests that meet
 ------------------
 
