@@ -63,15 +63,15 @@
     "plusargs": [
       "+test=workload",
       "+test=sparse",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_phase",
-      "+test=axi",
-      "+test=fp",
-      "+test=review",
-      "+test=random +seed=3"
+      "+core_ns=0.95 +fabric_ns=2.1 +fabric_phase_ns=0.77 +test=backpressure",
+      "+core_ns=1.05 +fabric_ns=1.9 +fabric_phase_ns=0.0 +test=core_reset",
+      "+core_ns=0.909 +fabric_phase_ns=1.1 +test=fabric_reset",
+      "+core_ns=0.85 +fabric_ns=2.1 +fabric_phase_ns=0.5 +test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+core_ns=0.909 +fabric_phase_ns=0.77 +test=reset_phase",
+      "+core_ns=0.95 +fabric_ns=2.1 +fabric_phase_ns=0.25 +test=axi",
+      "+core_ns=1.05 +fabric_ns=1.9 +fabric_phase_ns=0.6 +test=fp",
+      "+core_ns=0.909 +fabric_phase_ns=0.0 +test=review",
+      "+core_ns=0.85 +fabric_ns=1.9 +fabric_phase_ns=1.4 +test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

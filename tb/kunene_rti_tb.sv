@@ -19,8 +19,10 @@ module kunene_rti_tb;
   localparam int MAX_ERRORS = 20;
   localparam int STALL_CYCLES = 20000;
   localparam int AXI_TIMEOUT = 1000;
-  localparam real FABRIC_PERIOD_NS = 2.0;
-  localparam real FABRIC_PHASE_NS = 0.3183;
+  localparam int STATUS_PASSES = 12;
+  localparam longint WATCHDOG_CORE_CYCLES = 150_000;
+  localparam longint WATCHDOG_FABRIC_CYCLES = 75_000;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -139,29 +141,114 @@ module kunene_rti_tb;
   string test_name = "";
   string case_root = "tests/cases";
   int seed = 1;
-  real core_period_ns = 1.0;
+
+  // Clock settings in whole picoseconds
+  // Each clock toggles every half period, rounded to 1 ps, so 0.909 ns runs at 0.910 ns. Every edge and window
+  // that the bench checks comes from the edges generated here.
+  longint core_half_ps = 500;
+  longint fabric_half_ps = 1000;
+  longint fabric_phase_ps = 318;
+  bit clocks_set = 1'b0;
+
+  // Rising edges so far, and the time of the last falling edge of the fabric clock
+  longint core_edge = 0;
+  longint fabric_edge = 0;
+  longint fabric_fall_ps = -1;
+
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint half_period_ps(input string text);
+    longint period;
+    period = longint'(text.atoreal() * 1000.0);
+    return (period + 1) / 2;
+  endfunction
+
+  // Read the clock plusargs
+  // +core_ns wins over +period_ns, which sign-off appends to every run with the design's own period.
+  initial begin : clock_settings
+    string text;
+    if ($value$plusargs("period_ns=%s", text) && text.atoreal() > 0.0) core_half_ps = half_period_ps(text);
+    if ($value$plusargs("core_ns=%s", text)) core_half_ps = half_period_ps(text);
+    if ($value$plusargs("fabric_ns=%s", text)) fabric_half_ps = half_period_ps(text);
+    if ($value$plusargs("fabric_phase_ns=%s", text)) fabric_phase_ps = longint'(text.atoreal() * 1000.0);
+    if (core_half_ps < 1 || fabric_half_ps < 1 || fabric_phase_ps < 0) begin
+      $display("[%10.1f ns] ERROR clock plusargs give a core half period of %0d ps, a fabric half period of %0d ps and a phase of %0d ps",
+               $realtime, core_half_ps, fabric_half_ps, fabric_phase_ps);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    clocks_set = 1'b1;
+  end
 
   // Generate the core clock
-  initial begin
-    string period_text;
-    if ($value$plusargs("period_ns=%s", period_text)) core_period_ns = period_text.atoreal();
-    if (core_period_ns <= 0.0) core_period_ns = 1.0;
+  initial begin : core_clock
+    wait (clocks_set);
     forever begin
-      /* verilator lint_off ZERODLY */
-      #(core_period_ns / 2.0);
-      /* verilator lint_on ZERODLY */
+      #(real'(core_half_ps) / 1000.0);
+      if (core_clk == 1'b0) begin
+        core_edge++;
+        if (now_ps() != core_edge_time(core_edge)) fail($sformatf("core edge %0d generated at %0d ps", core_edge, now_ps()));
+      end
       core_clk = ~core_clk;
     end
   end
 
-  // Generate the fabric clock with its own phase
-  initial begin
-    #(FABRIC_PHASE_NS);
+  // Generate the fabric clock after its phase
+  // The time of each falling edge is kept before the clock falls, so a process can tell whether it stands on
+  // that edge.
+  initial begin : fabric_clock
+    wait (clocks_set);
+    /* verilator lint_off ZERODLY */
+    #(real'(fabric_phase_ps) / 1000.0);
+    /* verilator lint_on ZERODLY */
     forever begin
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(real'(fabric_half_ps) / 1000.0);
+      if (s_axi_aclk == 1'b1) begin
+        fabric_fall_ps = now_ps();
+      end else begin
+        fabric_edge++;
+        if (now_ps() != fabric_edge_time(fabric_edge)) fail($sformatf("fabric edge %0d generated at %0d ps", fabric_edge, now_ps()));
+      end
       s_axi_aclk = ~s_axi_aclk;
     end
   end
+
+  // Times of the generated rising edges
+  function automatic longint core_edge_time(input longint number);
+    return (2 * number - 1) * core_half_ps;
+  endfunction
+
+  function automatic longint fabric_edge_time(input longint number);
+    return fabric_phase_ps + (2 * number - 1) * fabric_half_ps;
+  endfunction
+
+  // Edge n of a clock counted from a change at time t
+  // Edge 1 is the first rising edge at or after t, so an edge that coincides with the change is edge 1, and edge
+  // 0 is the last rising edge before t.
+  function automatic longint core_edge_from(input longint t, input longint n);
+    longint first;
+    first = t <= core_half_ps ? 1 : (t + 3 * core_half_ps - 1) / (2 * core_half_ps);
+    return first + n - 1;
+  endfunction
+
+  function automatic longint fabric_edge_from(input longint t, input longint n);
+    longint first;
+    first = t - fabric_phase_ps <= fabric_half_ps ? 1 : (t - fabric_phase_ps + 3 * fabric_half_ps - 1) / (2 * fabric_half_ps);
+    return first + n - 1;
+  endfunction
+
+  // Edges of one clock counted from an edge of the other
+  function automatic longint core_after_fabric(input longint fabric_number, input longint n);
+    return core_edge_from(fabric_edge_time(fabric_number), n);
+  endfunction
+
+  function automatic longint fabric_after_core(input longint core_number, input longint n);
+    return fabric_edge_from(core_edge_time(core_number), n);
+  endfunction
 
   // Error handling
   int error_count = 0;
@@ -179,6 +266,8 @@ module kunene_rti_tb;
   task automatic finish_run();
     if (finishing) return;
     finishing = 1'b1;
+    note($sformatf("traffic signature %08h over %0d core edges, %08h over %0d fabric edges", core_signature, core_edge,
+                   fabric_signature, fabric_edge));
     if (error_count == 0) begin
       $display("%s run %s finished without errors", stamp(), test_name);
       $display("BENCH PASS");
@@ -246,6 +335,34 @@ module kunene_rti_tb;
     if (core >= OWN_CORE) core = core + 6'd1;
     return core;
   endfunction
+
+  // Fold the port traffic of every edge into a signature
+  // Two runs at the same clocks print the same signature only if every edge carried the same traffic, which
+  // shows that a change to the bench left a run's stimulus alone.
+  logic [31:0] core_signature = 32'h0;
+  logic [31:0] fabric_signature = 32'h0;
+
+  always @(posedge core_clk) begin : core_signature_fold
+    logic [31:0] traffic;
+    traffic = {launch_valid === 1'b1, launch_ready === 1'b1, tri_in_valid === 1'b1, node_in_valid === 1'b1,
+               result_valid === 1'b1, result_ready === 1'b1, credit_tri === 1'b1, credit_node === 1'b1,
+               core_rst_n === 1'b1, 23'b0};
+    if (launch_valid === 1'b1) traffic ^= launch_data[31:0] ^ {launch_data[237:230], 24'b0};
+    if (tri_in_valid === 1'b1) traffic ^= tri_in_data[351:320];
+    if (node_in_valid === 1'b1) traffic ^= node_in_data[31:0] ^ node_in_data[63:32];
+    core_signature = next_random(core_signature ^ traffic ^ 32'h9E37_79B9);
+  end
+
+  always @(posedge s_axi_aclk) begin : fabric_signature_fold
+    logic [31:0] traffic;
+    traffic = {s_axi_awvalid === 1'b1, s_axi_awready === 1'b1, s_axi_wvalid === 1'b1, s_axi_wready === 1'b1,
+               s_axi_bvalid === 1'b1, s_axi_bready === 1'b1, s_axi_arvalid === 1'b1, s_axi_arready === 1'b1,
+               s_axi_rvalid === 1'b1, s_axi_rready === 1'b1, s_axi_aresetn === 1'b1, 21'b0};
+    if (s_axi_arvalid === 1'b1) traffic ^= {20'b0, s_axi_araddr};
+    if (s_axi_awvalid === 1'b1) traffic ^= {8'b0, s_axi_awaddr, 12'b0};
+    if (s_axi_wvalid === 1'b1) traffic ^= s_axi_wdata ^ {s_axi_wstrb, 28'b0};
+    fabric_signature = next_random(fabric_signature ^ traffic ^ 32'h85EB_CA6B);
+  end
 
   // Case storage
   logic [31:0] meta_mem [0:8];
@@ -326,6 +443,10 @@ module kunene_rti_tb;
   bit launch_offered_at_release = 1'b0;
   bit releasing = 1'b0;
 
+  // Core edges of the launches taken since the log was cleared
+  bit launch_log_on = 1'b0;
+  longint launch_log [$];
+
   // Core-side driver
   always @(posedge core_clk) begin : core_driver
     logic accepted;
@@ -380,6 +501,7 @@ module kunene_rti_tb;
         resets_done++;
       end
     end
+    if (core_pin !== core_rst_n) core_reset_changed(core_pin);
     core_rst_n <= core_pin;
 
     // Count credits, held at zero while the pin is low
@@ -406,6 +528,7 @@ module kunene_rti_tb;
       launch_accepted[warp]++;
       launch_next++;
       last_progress = core_cycle;
+      if (launch_log_on) launch_log.push_back(core_edge);
     end
     if (!core_pin) begin
       launch_valid <= 1'b0;
@@ -579,32 +702,66 @@ module kunene_rti_tb;
     result_ready <= ready;
   end
 
-  // Model the synchronizers of both reset pins
-  logic core_sync1 = 1'b1;
-  logic core_sync2 = 1'b1;
-  logic fabric_sync1 = 1'b1;
-  logic fabric_sync2 = 1'b1;
+  // Reset windows of both domains
+  // The gated handshake outputs must be low from edge 3 after the pin falls until edge 2 after it rises, and the
+  // domain may be in reset from edge 2 after the fall until edge 3 after the rise. Each window holds the numbers
+  // of the edges whose driven outputs it covers. Both pins start low.
+  longint core_low_first = 3;
+  longint core_low_last = NEVER;
+  longint core_reset_first = 2;
+  longint core_reset_last = NEVER;
+  longint core_fall_ps = 0;
+  longint core_rise_ps = -1;
+  longint fabric_low_first = 3;
+  longint fabric_low_last = NEVER;
+  longint fabric_reset_first = 2;
+  longint fabric_reset_last = NEVER;
   bit fabric_released_once = 1'b0;
 
-  // Count the edges after power-up
-  // A netlist powers up in any state, and its registers take the reset only
-  // once the pin has passed their two-flop synchronizer, so the outputs
-  // mean nothing before the third edge of each clock and no check looks at
-  // them earlier.
-  int core_edges = 0;
-  int fabric_edges = 0;
+  // Keep the windows of a change of core_rst_n now
+  function automatic void core_reset_changed(input logic level);
+    if (level) begin
+      core_rise_ps = now_ps();
+      core_low_last = core_edge_from(core_rise_ps, 2) - 1;
+      core_reset_last = core_edge_from(core_rise_ps, 3) - 1;
+    end else begin
+      core_fall_ps = now_ps();
+      core_low_first = core_edge_from(core_fall_ps, 3);
+      core_low_last = NEVER;
+      core_reset_first = core_edge_from(core_fall_ps, 2);
+      core_reset_last = NEVER;
+    end
+  endfunction
 
-  always @(posedge core_clk) begin
-    core_sync1 <= core_rst_n;
-    core_sync2 <= core_sync1;
-    if (core_edges < 3) core_edges <= core_edges + 1;
-  end
+  // Drive s_axi_aresetn and keep the windows of the change
+  function automatic void drive_fabric_reset(input logic level);
+    s_axi_aresetn = level;
+    if (level) begin
+      fabric_low_last = fabric_edge_from(now_ps(), 2) - 1;
+      fabric_reset_last = fabric_edge_from(now_ps(), 3) - 1;
+    end else begin
+      fabric_low_first = fabric_edge_from(now_ps(), 3);
+      fabric_low_last = NEVER;
+      fabric_reset_first = fabric_edge_from(now_ps(), 2);
+      fabric_reset_last = NEVER;
+    end
+  endfunction
 
-  always @(posedge s_axi_aclk) begin
-    fabric_sync1 <= s_axi_aresetn;
-    fabric_sync2 <= fabric_sync1;
-    if (fabric_edges < 3) fabric_edges <= fabric_edges + 1;
-  end
+  function automatic bit core_must_reset(input longint number);
+    return number >= core_low_first && number <= core_low_last;
+  endfunction
+
+  function automatic bit core_may_reset(input longint number);
+    return number >= core_reset_first && number <= core_reset_last;
+  endfunction
+
+  function automatic bit fabric_must_reset(input longint number);
+    return number >= fabric_low_first && number <= fabric_low_last;
+  endfunction
+
+  function automatic bit fabric_may_reset(input longint number);
+    return number >= fabric_reset_first && number <= fabric_reset_last;
+  endfunction
 
   // Core port checks
   logic result_held = 1'b0;
@@ -629,15 +786,19 @@ module kunene_rti_tb;
   logic [12:0] own_tri_history = '0;
   logic [12:0] own_node_history = '0;
 
+  // A netlist powers up in any state, and its registers take the reset only once the pin has passed their
+  // two-flop synchronizer, so no check looks at the outputs driven before the third edge of each clock.
   always @(posedge core_clk) begin : core_checks
     logic [2:0] warp;
     logic [4:0] lane;
     logic own_tri;
     logic own_node;
+    longint driven;
 
     // Gated handshake outputs stay low in reset
-    if (core_edges < 3) begin
-    end else if (core_sync2 !== 1'b1) begin
+    driven = core_edge - 1;
+    if (driven < 3) begin
+    end else if (core_must_reset(driven)) begin
       if (launch_ready !== 1'b0) fail("launch_ready not low while the core domain is in reset");
       if (result_valid !== 1'b0) fail("result_valid not low while the core domain is in reset");
       if (credit_tri !== 1'b0) fail("credit_tri pulse while the core domain is in reset");
@@ -652,11 +813,11 @@ module kunene_rti_tb;
     end
 
     // Result beat holds until taken
-    if (result_held && core_sync2 === 1'b1) begin
+    if (result_held && !core_may_reset(driven)) begin
       if (result_valid !== 1'b1 || {result_last, result_warp, result_data} !== result_held_beat)
         fail("result beat changed or withdrawn before result_ready");
     end
-    result_held = core_edges >= 3 && core_sync2 === 1'b1 && result_valid === 1'b1 && result_ready !== 1'b1;
+    result_held = driven >= 3 && !core_may_reset(driven) && result_valid === 1'b1 && result_ready !== 1'b1;
     result_held_beat = {result_last, result_warp, result_data};
 
     // Launch offer holds until taken
@@ -758,10 +919,12 @@ module kunene_rti_tb;
 
   always @(posedge s_axi_aclk) begin : fabric_checks
     int writes_open;
+    longint driven;
 
     // Gated handshake outputs stay low in reset
-    if (fabric_edges < 3) begin
-    end else if (fabric_sync2 !== 1'b1) begin
+    driven = fabric_edge - 1;
+    if (driven < 3) begin
+    end else if (fabric_must_reset(driven)) begin
       if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         fail("AXI ready or valid output not low while the fabric domain is in reset");
       aw_handshakes = 0;
@@ -777,14 +940,18 @@ module kunene_rti_tb;
       if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) fail("unknown value on s_axi_bresp");
       if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata})) fail("unknown value on s_axi_rdata or s_axi_rresp");
 
-      // Responses hold until taken
+      // Responses hold until taken, unless a reset may have begun
+      if (fabric_may_reset(driven)) begin
+        read_held = 1'b0;
+        write_held = 1'b0;
+      end
       if (read_held && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== read_held_beat))
         fail("read response changed or withdrawn before s_axi_rready");
       if (write_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== write_held_response))
         fail("write response changed or withdrawn before s_axi_bready");
-      read_held = s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
+      read_held = !fabric_may_reset(driven) && s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1;
       read_held_beat = {s_axi_rresp, s_axi_rdata};
-      write_held = s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
+      write_held = !fabric_may_reset(driven) && s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1;
       write_held_response = s_axi_bresp;
 
       // Responses only follow requests
@@ -806,6 +973,9 @@ module kunene_rti_tb;
   // read the design's outputs after that edge in Verilator, and its drives would race the design.
   bit axi_lock = 1'b0;
   longint axi_ar_cycle = 0;
+  longint axi_ar_edge = 0;
+  longint step_write_edge = 0;
+  longint step_read_edge [0:3] = '{default: 0};
   int step_address_writes = 0;
   int step_data_writes = 0;
   int step_read_requests = 0;
@@ -819,10 +989,9 @@ module kunene_rti_tb;
     repeat (cycles) @(negedge s_axi_aclk);
   endtask
 
+  // A process stands on a falling edge only once the clock has fallen, never just before it
   function automatic bit at_fabric_fall();
-    real phase;
-    phase = ($realtime - FABRIC_PHASE_NS) / FABRIC_PERIOD_NS;
-    return phase > 0.5 && (phase - $floor(phase + 0.5) < 0.01) && (phase - $floor(phase + 0.5) > -0.01);
+    return fabric_fall_ps == now_ps();
   endfunction
 
   // Take the master and stand on a falling edge, so that a caller already there loses no cycle
@@ -845,6 +1014,8 @@ module kunene_rti_tb;
   endtask
 
   // Advance one fabric cycle, withdrawing every request and taking every response of the coming edge
+  // The edges kept here are the one that takes the read address (A) and the ones that raised s_axi_bvalid and
+  // s_axi_rvalid, as long as the sequence held the ready high.
   task automatic axi_step();
     bit address_taken;
     bit data_taken;
@@ -856,11 +1027,18 @@ module kunene_rti_tb;
     read_taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
     write_answered = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
     read_answered = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
-    if (read_taken) axi_ar_cycle = core_cycle;
-    if (write_answered) step_write_response = s_axi_bresp;
+    if (read_taken) begin
+      axi_ar_cycle = core_cycle;
+      axi_ar_edge = fabric_edge + 1;
+    end
+    if (write_answered) begin
+      step_write_response = s_axi_bresp;
+      step_write_edge = fabric_edge;
+    end
     if (read_answered) begin
       step_read_data[step_read_answers % 4] = s_axi_rdata;
       step_read_response[step_read_answers % 4] = s_axi_rresp;
+      step_read_edge[step_read_answers % 4] = fabric_edge;
     end
     @(negedge s_axi_aclk);
     if (address_taken) begin
@@ -888,6 +1066,9 @@ module kunene_rti_tb;
   logic [3:0] request_strobes = '0;
   logic [31:0] reply_data = '0;
   logic [1:0] reply_response = '0;
+  longint reply_write_edge = 0;
+  longint reply_address_edge = 0;
+  longint reply_data_edge = 0;
 
   initial begin : axi_server
     int waited;
@@ -918,6 +1099,7 @@ module kunene_rti_tb;
           fail($sformatf("AXI write of 0x%03h: no write response", request_address));
         else
           reply_response = step_write_response;
+        reply_write_edge = step_write_edge;
       end else begin
         s_axi_araddr = request_address;
         s_axi_arvalid = 1'b1;
@@ -935,6 +1117,8 @@ module kunene_rti_tb;
         end else begin
           reply_data = step_read_data[0];
           reply_response = step_read_response[0];
+          reply_address_edge = axi_ar_edge;
+          reply_data_edge = step_read_edge[0];
         end
       end
       axi_served++;
@@ -995,6 +1179,22 @@ module kunene_rti_tb;
 
   task automatic core_wait(input int cycles);
     repeat (cycles) @(negedge core_clk);
+  endtask
+
+  // Stand on a falling edge from which a read loads its data at a given fabric edge or later
+  task automatic wait_data_edge(input longint data_edge);
+    if (!at_fabric_fall()) @(negedge s_axi_aclk);
+    while (fabric_edge + 2 < data_edge) @(negedge s_axi_aclk);
+  endtask
+
+  // Fabric edge from which STATUS[0] surely shows the last change of core_rst_n
+  // The state changes at core edge 3 or 4 after the pin and reaches the read path at fabric edge 2 or 3 after that.
+  function automatic longint core_state_edge(input longint pin_ps);
+    return fabric_after_core(core_edge_from(pin_ps, 4), 3) + 1;
+  endfunction
+
+  task automatic wait_core_state();
+    wait_data_edge(core_state_edge(core_rise_ps > core_fall_ps ? core_rise_ps : core_fall_ps));
   endtask
 
   // Case loading
@@ -1282,7 +1482,7 @@ module kunene_rti_tb;
 
   task automatic release_fabric_reset_at_power_on();
     fabric_wait(FABRIC_RESET_CYCLES + 2);
-    s_axi_aresetn = 1'b1;
+    drive_fabric_reset(1'b1);
     fabric_released_once = 1'b1;
   endtask
 
@@ -1326,14 +1526,14 @@ module kunene_rti_tb;
   task automatic fabric_reset_then_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
     @(negedge s_axi_aclk);
-    s_axi_aresetn = 1'b0;
+    drive_fabric_reset(1'b0);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     fabric_wait(FABRIC_RESET_CYCLES);
-    s_axi_aresetn = 1'b1;
+    drive_fabric_reset(1'b1);
     axi_read(address, data, response);
     if (response !== RESP_OKAY) fail($sformatf("first read after the fabric reset answered %b", response));
   endtask
@@ -1545,14 +1745,14 @@ module kunene_rti_tb;
       end
       begin
         @(negedge core_rst_n);
-        s_axi_aresetn = 1'b0;
+        drive_fabric_reset(1'b0);
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_arvalid = 1'b0;
         s_axi_bready = 1'b0;
         s_axi_rready = 1'b0;
         fabric_wait(FABRIC_RESET_CYCLES);
-        s_axi_aresetn = 1'b1;
+        drive_fabric_reset(1'b1);
         fabric_released_once = 1'b1;
         axi_read(ADDR_TEST_COUNT, data, response);
         if (data !== 32'h0 || response !== RESP_OKAY)
@@ -1572,6 +1772,214 @@ module kunene_rti_tb;
     write_ctrl(1'b1, 1'b1, case_cull);
     start_streams();
     wait_case_done();
+  endtask
+
+  // Crossing windows
+
+  // Launches in the log taken at core edge `number` or earlier
+  function automatic int launches_through(input longint number);
+    int count;
+    count = 0;
+    foreach (launch_log[i]) if (launch_log[i] <= number) count++;
+    return count;
+  endfunction
+
+  function automatic bit launch_at(input longint number);
+    foreach (launch_log[i]) if (launch_log[i] == number) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Offer every lane of some warps, one launch a cycle, and log the edges that take them
+  task automatic stream_launches(input int first_warp, input int warps);
+    @(negedge core_clk);
+    launch_enable = 1'b0;
+    for (int i = 0; i < 32 * warps; i++) begin
+      launch_mem[i] = '0;
+      launch_mem[i][232:230] = 3'(first_warp + i / 32);
+      launch_mem[i][237:233] = 5'(i % 32);
+    end
+    launch_next = 0;
+    launch_count = 32 * warps;
+    launch_log.delete();
+    launch_log_on = 1'b1;
+    last_progress = core_cycle;
+    launch_enable = 1'b1;
+  endtask
+
+  task automatic wait_launches();
+    while (launch_next < launch_count) begin
+      @(negedge core_clk);
+      if (core_cycle - last_progress > 2000) begin
+        fail("launches not accepted");
+        finish_run();
+      end
+    end
+    launch_enable = 1'b0;
+    launch_log_on = 1'b0;
+  endtask
+
+  // Change count_enable with a CTRL write while launches stream
+  // With W the fabric edge that completes the write, a launch taken at core edge 2 after W or later is counted by
+  // the new value, one taken at edge 0 or earlier by the old, and one taken at edge 1 by either.
+  task automatic count_enable_window(input bit enable, input int first_warp);
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    logic [1:0] response;
+    longint edge_one;
+    int counted;
+    int old_side;
+    int either;
+    int lowest;
+    int highest;
+
+    write_ctrl(1'b1, !enable, 0);
+    read_counter(ADDR_RAY_COUNT, start_count);
+    stream_launches(first_warp, 2);
+    while (launch_log.size() < 8) @(negedge core_clk);
+    axi_write(ADDR_CTRL, {30'b0, enable, 1'b1}, 4'hF, response);
+    wait_launches();
+    read_counter(ADDR_RAY_COUNT, end_count);
+    if (response !== RESP_OKAY) fail($sformatf("CTRL write of count_enable %0d answered %b", enable, response));
+
+    // Count the launches on each side of the window
+    edge_one = core_after_fabric(reply_write_edge, 1);
+    old_side = launches_through(edge_one - 1);
+    either = launches_through(edge_one) - old_side;
+    counted = int'(end_count - start_count);
+    lowest = enable ? launch_log.size() - old_side - either : old_side;
+    highest = lowest + either;
+    if (!launch_at(edge_one - 1) || !launch_at(edge_one) || !launch_at(edge_one + 1))
+      fail($sformatf("count_enable window: no launch at one of core edges %0d to %0d around the write", edge_one - 1,
+                     edge_one + 1));
+    else if (counted < lowest || counted > highest)
+      fail($sformatf("count_enable to %0d at fabric edge %0d (core edge 1 is %0d): RAY_COUNT rose by %0d for %0d launches, expected %0d to %0d",
+                     enable, reply_write_edge, edge_one, counted, launch_log.size(), lowest, highest));
+    else
+      note($sformatf("count_enable to %0d: RAY_COUNT rose by %0d for %0d launches, window %0d to %0d", enable, counted,
+                     launch_log.size(), lowest, highest));
+  endtask
+
+  // Read RAY_COUNT while launches stream
+  // Each read waits until the acknowledge of the one before is surely seen low, so its request rises at the
+  // fabric edge after A. The snapshot is then taken at core edge S, 3 or 4 after the request, s_axi_rvalid rises
+  // at fabric edge 3 or 4 after S, and the word counts the launches taken at core edge S - 3 or earlier.
+  task automatic snapshot_window(input int first_warp);
+    logic [31:0] start_count;
+    logic [31:0] word;
+    longint quiet_edge;
+    longint request;
+    longint answer;
+    int reads;
+    bit timely;
+    bit matched;
+    string expected;
+
+    read_counter(ADDR_RAY_COUNT, start_count);
+    quiet_edge = fabric_after_core(core_after_fabric(reply_data_edge, 4), 3);
+    stream_launches(first_warp, 4);
+    reads = 0;
+    while (launch_next < launch_count) begin
+      axi_acquire();
+      while (fabric_edge + 1 < quiet_edge) @(negedge s_axi_aclk);
+      clear_steps();
+      s_axi_araddr = ADDR_RAY_COUNT;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      for (int i = 0; i < AXI_TIMEOUT && step_read_answers == 0; i++) axi_step();
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      axi_release();
+      if (step_read_answers == 0) begin
+        fail("RAY_COUNT read while launches stream never answered");
+        break;
+      end
+
+      // Find the snapshot edges that fit the answer, and the words they allow
+      word = step_read_data[0] - start_count;
+      request = axi_ar_edge + 1;
+      answer = step_read_edge[0];
+      timely = 1'b0;
+      matched = 1'b0;
+      expected = "";
+      for (longint snapshot = core_after_fabric(request, 3); snapshot <= core_after_fabric(request, 4); snapshot++) begin
+        if (answer == fabric_after_core(snapshot, 3) || answer == fabric_after_core(snapshot, 4)) begin
+          timely = 1'b1;
+          expected = {expected, $sformatf(" %0d", launches_through(snapshot - 3))};
+          if (int'(word) == launches_through(snapshot - 3)) matched = 1'b1;
+        end
+      end
+      if (!timely)
+        fail($sformatf("RAY_COUNT read with its request at fabric edge %0d answered at edge %0d, outside edges %0d to %0d",
+                       request, answer, fabric_after_core(core_after_fabric(request, 3), 3),
+                       fabric_after_core(core_after_fabric(request, 4), 4)));
+      else if (!matched)
+        fail($sformatf("RAY_COUNT read with its request at fabric edge %0d returned %0d launches, expected one of%s",
+                       request, word, expected));
+      reads++;
+      quiet_edge = fabric_after_core(core_after_fabric(answer, 4), 3);
+    end
+    wait_launches();
+    if (reads < 3) fail($sformatf("only %0d RAY_COUNT reads while %0d launches streamed", reads, launch_log.size()));
+    else note($sformatf("%0d RAY_COUNT reads while %0d launches streamed, each within its window", reads, launch_log.size()));
+  endtask
+
+  // STATUS[0] that a read loaded at a fabric edge returns, 0 or 1, or 2 for either
+  // A read loaded up to fabric edge 2 after the earliest change of the state, core edge 3 after the pin, shows
+  // the old state, and one loaded from core_state_edge() on the new. The pin was high long before it fell.
+  function automatic int core_state_read(input longint data_edge);
+    longint rise_old;
+    longint rise_new;
+    rise_old = core_rise_ps < core_fall_ps ? NEVER : fabric_after_core(core_edge_from(core_rise_ps, 3), 2);
+    rise_new = core_rise_ps < core_fall_ps ? NEVER : core_state_edge(core_rise_ps);
+    if (data_edge <= fabric_after_core(core_edge_from(core_fall_ps, 3), 2)) return 0;
+    if (data_edge < core_state_edge(core_fall_ps)) return 2;
+    if (data_edge <= rise_old) return 1;
+    if (data_edge < rise_new) return 2;
+    return 0;
+  endfunction
+
+  // Poll STATUS across a core reset, with a counter read after each STATUS read that shows the reset
+  // A counter read loaded while STATUS[0] surely reads 1 must be answered with 0 at the fabric edge after A. The
+  // bits of bounds record the reads seen at the last edge that must show the old state and the first that must
+  // show the new one, at the fall and at the rise.
+  task automatic status_reset_window(input int delay, inout bit [3:0] bounds);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint data_edge;
+    longint stop_edge;
+    int expected;
+    int reset_count;
+    bit counter;
+
+    wait_core_state();
+    reset_count = resets_done + 1;
+    request_core_reset(1'b0, delay, CORE_RESET_CYCLES);
+    counter = 1'b0;
+    stop_edge = NEVER;
+    while (fabric_edge < stop_edge) begin
+      axi_read(counter ? ADDR_RAY_COUNT : ADDR_STATUS, data, response);
+      data_edge = reply_address_edge + 1;
+      expected = core_state_read(data_edge);
+      if (response !== RESP_OKAY) begin
+        fail($sformatf("read of 0x%03h across a core reset answered %b", counter ? ADDR_RAY_COUNT : ADDR_STATUS, response));
+      end else if (counter) begin
+        if (expected == 1 && (data !== 32'h0 || reply_data_edge != data_edge))
+          fail($sformatf("RAY_COUNT read in the core reset loaded at fabric edge %0d returned %0d at edge %0d, expected 0 at edge %0d",
+                         data_edge, data, reply_data_edge, data_edge));
+      end else if (data[31:1] !== 31'h0 || (expected < 2 && data[0] !== 1'(expected))) begin
+        fail($sformatf("STATUS loaded at fabric edge %0d read %h, expected STATUS[0] %0d (pin fell at %.3f ns, rose at %.3f ns)",
+                       data_edge, data, expected, real'(core_fall_ps) / 1000.0, real'(core_rise_ps) / 1000.0));
+      end
+      if (!counter) begin
+        if (data_edge == fabric_after_core(core_edge_from(core_fall_ps, 3), 2)) bounds[0] = 1'b1;
+        if (data_edge == core_state_edge(core_fall_ps)) bounds[1] = 1'b1;
+        if (core_rise_ps > core_fall_ps && data_edge == fabric_after_core(core_edge_from(core_rise_ps, 3), 2)) bounds[2] = 1'b1;
+        if (core_rise_ps > core_fall_ps && data_edge == core_state_edge(core_rise_ps)) bounds[3] = 1'b1;
+      end
+      counter = !counter && data[0] === 1'b1 && !core_pin;
+      if (resets_done >= reset_count && stop_edge == NEVER)
+        stop_edge = core_state_edge(core_rise_ps) + 3;
+    end
   endtask
 
   // Counter reads cut by a reset at every point of the snapshot handshake
@@ -1612,9 +2020,26 @@ module kunene_rti_tb;
     int reset_count;
     int core_steps;
     int fabric_steps;
+    int passes;
+    bit [3:0] bounds;
 
     power_up();
-    reset_count = 1;
+
+    // STATUS[0] across core resets that fall at other points of the polls
+    // The polls load their data every third fabric edge, so each pass moves the reset by a core cycle and a
+    // third of a fabric cycle more than the one before.
+    bounds = '0;
+    passes = 0;
+    while (passes < STATUS_PASSES && bounds != 4'hF) begin
+      status_reset_window(passes + int'(passes * fabric_half_ps / (3 * core_half_ps)), bounds);
+      passes++;
+    end
+    if (bounds != 4'hF) fail($sformatf("STATUS polls across %0d core resets missed a bound of the windows (%b)", passes, bounds));
+    else note($sformatf("STATUS[0] polled across %0d core resets, with reads at both bounds of each window", passes));
+    wait_core_reset_done(resets_done);
+    check_credit_grant();
+
+    reset_count = resets_done;
     core_steps = 40;
     fabric_steps = 20;
 
@@ -1687,6 +2112,7 @@ module kunene_rti_tb;
     note("register reset values");
     expect_read(ADDR_ID, ID_VALUE, RESP_OKAY, "ID");
     expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL reset value");
+    wait_core_state();
     expect_read(ADDR_STATUS, 32'h0, RESP_OKAY, "STATUS");
     expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT reset value");
     expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT reset value");
@@ -1816,6 +2242,15 @@ module kunene_rti_tb;
       fail($sformatf("two reads with R held back returned %h and %h, expected %h and 00000011",
                      step_read_data[0], step_read_data[1], ID_VALUE));
 
+    // Crossing windows of count_enable and the counter snapshot, then a core reset to empty the warps
+    note("count_enable and RAY_COUNT against launches around their crossings");
+    count_enable_window(1'b0, 0);
+    count_enable_window(1'b1, 2);
+    snapshot_window(4);
+    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    wait_core_reset_done(resets_done + 1);
+    check_credit_grant();
+
     // Enables: launches uncounted, then tests held back by dispatch_enable
     note("count_enable and dispatch_enable with traffic");
     @(negedge core_clk);
@@ -1844,7 +2279,7 @@ module kunene_rti_tb;
   endtask
 
   // Run selection
-  longint limit_ns = 150_000;
+  longint limit_ns = 0;
 
   initial begin
     string seed_text;
@@ -1857,13 +2292,17 @@ module kunene_rti_tb;
     main_random = next_random(32'h0BAD_F00D ^ 32'(seed) * 32'hC2B2_AE35);
 
     // Start from the simulator's own state in the reset run that asks for it
+    wait (clocks_set);
     if (test_name == "both_resets") begin
       core_pin = 1'b1;
       core_rst_n = 1'b1;
-      s_axi_aresetn = 1'b1;
+      core_reset_changed(1'b1);
+      drive_fabric_reset(1'b1);
       reset_state = RESET_IDLE;
     end
-    note($sformatf("run %s, core clock %.3f ns, cases in %s", test_name, core_period_ns, case_root));
+    note($sformatf("run %s, core clock %.3f ns, fabric clock %.3f ns from %.3f ns, cases in %s", test_name,
+                   real'(2 * core_half_ps) / 1000.0, real'(2 * fabric_half_ps) / 1000.0,
+                   real'(fabric_phase_ps) / 1000.0, case_root));
 
     case (test_name)
       "workload": run_measured("workload", "cycles_per_test", 1'b1);
@@ -1883,12 +2322,17 @@ module kunene_rti_tb;
   end
 
   // Watchdog
+  // A run may take its time in either clock, so the default limit is the later of a number of edges of each.
   initial begin
-    void'($value$plusargs("limit_ns=%d", limit_ns));
+    longint limit_ps;
+    wait (clocks_set);
+    limit_ps = core_edge_time(WATCHDOG_CORE_CYCLES);
+    if (fabric_edge_time(WATCHDOG_FABRIC_CYCLES) > limit_ps) limit_ps = fabric_edge_time(WATCHDOG_FABRIC_CYCLES);
+    if ($value$plusargs("limit_ns=%d", limit_ns)) limit_ps = 1000 * limit_ns;
     /* verilator lint_off ZERODLY */
-    #(limit_ns * 1.0);
+    #(real'(limit_ps) / 1000.0);
     /* verilator lint_on ZERODLY */
-    fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+    fail($sformatf("watchdog: run %s still going after %.1f ns", test_name, real'(limit_ps) / 1000.0));
     finish_run();
   end
 
