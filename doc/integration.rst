@@ -679,15 +679,21 @@ are held low, so no port takes or offers a transfer.
      - What the length covers
    * - ``core_rst_n``
      - ``core_clk``
-     - 32 ``core_clk`` cycles
+     - 32 ``core_clk`` cycles, and at least 16 ``core_clk`` plus 8
+       ``s_axi_aclk`` cycles
      - the synchronizer, the fabric side seeing the core reset and dropping a
        pending counter request, and that request reaching the core side, with
        a margin of two for clock drift
    * - ``s_axi_aresetn``
      - ``s_axi_aclk``
-     - 8 ``s_axi_aclk`` cycles
-     - the synchronizer and the dropped counter request reaching the core
-       side
+     - 8 ``s_axi_aclk`` cycles, and at least 6 ``s_axi_aclk`` plus 4
+       ``core_clk`` cycles
+     - the synchronizer, the dropped counter request reaching the core side
+       and, from release 1.2, the idle flag following the reset value of
+       ``dispatch_enable``
+
+At 1.0 GHz and 500 MHz both terms of each minimum give the same length. With
+other clocks, take the longer of the two terms.
 
 A core reset alone clears the warp states, the queues, the retire table, the
 staging full bits, the lanes' valid bits and the counters. The stream stages
@@ -721,8 +727,8 @@ edge. The testbench checks the ports only once the third edge of each clock
 has passed.
 
 Hold both pins low from power-up, with both clocks running, for at least the
-lengths in the table above: 32 ``core_clk`` cycles and 8 ``s_axi_aclk``
-cycles, each counted from the first edge of the clock that starts later.
+lengths in the table above (32 ``core_clk`` cycles and 8 ``s_axi_aclk``
+cycles at the specified frequencies), each counted from the first edge of the clock that starts later.
 Cycles before a clock runs do not count, because a synchronizer moves only on
 the edges of its clock. Each domain also sees the other through synchronizers
 that power up unknown. The ``CTRL`` reset value is in the fabric registers

@@ -383,16 +383,25 @@ interface*, section Idle flag.
      - Minimum
      - What it must cover
    * - ``core_rst_n``
-     - 32 ``core_clk`` cycles
-     - 2 cycles of the synchronizer, then the fabric side seeing the core
-       reset through its own synchronizer and dropping a pending counter
-       request (3 ``s_axi_aclk`` cycles, 6 core cycles), and the dropped
-       request reaching the core side (2 cycles), with a margin of two
-       times for clock drift
+     - 32 ``core_clk`` cycles, and at least 16 ``core_clk`` cycles plus 8
+       ``s_axi_aclk`` cycles
+     - the synchronizer and the reset state register (4 core cycles at
+       most), the fabric side seeing the core reset through its own
+       synchronizer and dropping a pending counter request (4 fabric
+       cycles), and the dropped request reaching the core side and lowering
+       the acknowledge (4 core cycles), with a margin of two for clock drift
    * - ``s_axi_aresetn``
-     - 8 ``s_axi_aclk`` cycles
-     - 2 cycles of the synchronizer and the dropped counter request reaching
-       the core side, which then lowers its acknowledge
+     - 8 ``s_axi_aclk`` cycles, and at least 6 ``s_axi_aclk`` cycles plus 4
+       ``core_clk`` cycles
+     - the synchronizer (3 fabric cycles at most), the dropped counter
+       request reaching the core side, which then lowers its acknowledge (4
+       core cycles), and from release 1.2 the reset value of
+       ``dispatch_enable`` reaching the core and the idle flag returning to
+       the fabric (4 core cycles and 3 fabric cycles)
+
+At the design's clocks both terms of each minimum give the same length. The
+second term is longer only when the clocks are far from a ratio of 2:1, for
+example 36 core cycles at 0.85 ns against 2.1 ns.
 
 Both resets may be asserted together or apart, in any phase of the other
 clock. The credit pulses that the block can send in the two cycles before its

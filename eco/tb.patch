@@ -31,7 +31,7 @@
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
    localparam logic [63:0] NO_HIT_RECORD = 64'hFFFF_FFFF_7F80_0000;
-@@ -400,6 +414,7 @@
+@@ -410,6 +424,7 @@
    int row_delay = 0;
    int slot_offset = 0;
    int ring_position = 0;
@@ -39,7 +39,7 @@
  
    // Core-side producer state
    longint core_cycle = 0;
-@@ -437,6 +452,7 @@
+@@ -447,6 +462,7 @@
    bit core_pin = 1'b0;
    longint save_start = 0;
    longint pin_low_cycle = -1000;
@@ -47,7 +47,7 @@
    int tri_credits_saved = 0;
    int node_credits_saved = 0;
    int filler_slots = 0;
-@@ -495,6 +511,7 @@
+@@ -512,6 +528,7 @@
        reset_countdown--;
        if (reset_countdown <= 0) begin
          core_pin = 1'b1;
@@ -55,7 +55,7 @@
          releasing = 1'b1;
          core_released_once = 1'b1;
          reset_state = RESET_IDLE;
-@@ -596,7 +613,8 @@
+@@ -613,7 +630,8 @@
          end
        end
      end
@@ -65,7 +65,7 @@
        node_beat = node_mem[node_next];
        warp = node_beat[8:6];
        if (launch_accepted[warp] >= 32 * (eow_sent[warp] + 1) && !driver_chance(node_gap_percent)) begin
-@@ -661,9 +679,18 @@
+@@ -678,9 +696,18 @@
    int stall_percent = 0;
    int stall_left = 0;
  
@@ -84,7 +84,7 @@
      bit ready;
  
      // Check a completed beat
-@@ -674,7 +701,23 @@
+@@ -691,7 +718,23 @@
          fail($sformatf("unexpected result beat: warp %0d last %0b", result_warp, result_last));
        end else begin
          expected = result_mem[result_received];
@@ -109,7 +109,7 @@
            fail($sformatf("%s result beat %0d differs: expected warp %0d last %0b, got warp %0d last %0b",
                           case_name, result_received, expected[258:256], expected[259], result_warp, result_last));
            for (int k = 0; k < 4; k++) begin
-@@ -2271,6 +2314,7 @@
+@@ -2288,6 +2331,7 @@
      core_wait(1500);
      expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT with dispatch_enable low");
      expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT with dispatch_enable low");
@@ -117,7 +117,7 @@
      base_rays = -launches_before;
      last_progress = core_cycle;
      write_ctrl(1'b1, 1'b1, case_cull);
-@@ -2278,6 +2322,582 @@
+@@ -2295,6 +2339,582 @@
      wait_case_done();
    endtask
  
@@ -549,7 +549,7 @@
 +    while (rounds < HIT_ROUNDS && ($countones(rise_exact[0]) != 1 || $countones(rise_exact[1]) != 1)) begin
 +      @(negedge s_axi_aclk);
 +      @(negedge core_clk);
-+      request_core_reset(1'b0, 0, CORE_RESET_CYCLES + rounds);
++      request_core_reset(1'b0, 0, core_reset_cycles + rounds);
 +      reset_count++;
 +      wait_core_reset_done(reset_count);
 +      check_credit_grant();
@@ -605,7 +605,7 @@
 +    reset_count = resets_done;
 +    expect_write(ADDR_CTRL, 32'h0000_0002, 4'hF, RESP_OKAY, "CTRL stop before the core reset");
 +    wait_flag(1'b1, "flag before the core reset", reads);
-+    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
++    request_core_reset(1'b0, 0, core_reset_cycles);
 +    while (core_pin) @(negedge core_clk);
 +    status = '0;
 +    for (int i = 0; i < 8 && status[0] !== 1'b1; i++) axi_read(ADDR_STATUS, status, response);
@@ -623,15 +623,15 @@
 +
 +    // Both together, the fabric released first
 +    // The core reset lasts at least as long as the fabric reset and the read after it.
-+    long_reset = core_edge_from(fabric_edge_time(fabric_edge + FABRIC_RESET_CYCLES + 8), 0) - core_edge;
-+    if (long_reset < CORE_RESET_CYCLES) long_reset = CORE_RESET_CYCLES;
++    long_reset = core_edge_from(fabric_edge_time(fabric_edge + fabric_reset_cycles + 8), 0) - core_edge;
++    if (long_reset < core_reset_cycles) long_reset = core_reset_cycles;
 +    expect_write(ADDR_CTRL, 32'h0000_0002, 4'hF, RESP_OKAY, "CTRL stop before both resets");
 +    wait_flag(1'b1, "flag before both resets", reads);
 +    request_core_reset(1'b0, 0, int'(long_reset));
 +    @(negedge core_rst_n);
 +    @(negedge s_axi_aclk);
 +    drive_fabric_reset(1'b0);
-+    fabric_wait(FABRIC_RESET_CYCLES);
++    fabric_wait(fabric_reset_cycles);
 +    drive_fabric_reset(1'b1);
 +    axi_read(ADDR_STATUS, status, response);
 +    if (status !== 32'h0000_0001)
@@ -700,7 +700,7 @@
    // Run selection
    longint limit_ns = 0;
  
-@@ -2313,6 +2933,7 @@
+@@ -2330,6 +2950,7 @@
        "both_resets": run_both_resets();
        "reset_phase": run_reset_phase();
        "axi": run_axi();

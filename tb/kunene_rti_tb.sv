@@ -12,8 +12,8 @@ module kunene_rti_tb;
   localparam int MAX_RESULT = 4096;
   localparam int TRI_CREDITS = 64;
   localparam int NODE_CREDITS = 8;
-  localparam int CORE_RESET_CYCLES = 32;
-  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int CORE_RESET_MIN = 32;
+  localparam int FABRIC_RESET_MIN = 8;
   localparam int BURST_LENGTH = 16;
   localparam int LINE_DEPTH = 8;
   localparam int MAX_ERRORS = 20;
@@ -148,6 +148,8 @@ module kunene_rti_tb;
   longint core_half_ps = 500;
   longint fabric_half_ps = 1000;
   longint fabric_phase_ps = 318;
+  int core_reset_cycles = CORE_RESET_MIN;
+  int fabric_reset_cycles = FABRIC_RESET_MIN;
   bit clocks_set = 1'b0;
 
   // Rising edges so far, and the time of the last falling edge of the fabric clock
@@ -181,6 +183,14 @@ module kunene_rti_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Size both resets for the clocks in use
+    // The core reset lasts 32 core cycles, and at least 16 core cycles plus 8 fabric cycles. The fabric reset lasts
+    // 8 fabric cycles, and at least 6 fabric cycles plus 4 core cycles. Both give the design's minimums at 2:1.
+    core_reset_cycles = 16 + int'((8 * fabric_half_ps + core_half_ps - 1) / core_half_ps);
+    if (core_reset_cycles < CORE_RESET_MIN) core_reset_cycles = CORE_RESET_MIN;
+    fabric_reset_cycles = 6 + int'((4 * core_half_ps + fabric_half_ps - 1) / fabric_half_ps);
+    if (fabric_reset_cycles < FABRIC_RESET_MIN) fabric_reset_cycles = FABRIC_RESET_MIN;
     clocks_set = 1'b1;
   end
 
@@ -427,13 +437,13 @@ module kunene_rti_tb;
   localparam int RESET_WAIT = 2;
   localparam int RESET_LOW = 3;
   int reset_state = RESET_LOW;
-  int reset_countdown = CORE_RESET_CYCLES + 4;
+  int reset_countdown = 0;
   int reset_requests = 0;
   int reset_served = 0;
   int resets_done = 0;
   bit request_save = 1'b0;
   int request_delay = 0;
-  int request_length = CORE_RESET_CYCLES;
+  int request_length = 0;
   bit core_pin = 1'b0;
   longint save_start = 0;
   longint pin_low_cycle = -1000;
@@ -442,6 +452,13 @@ module kunene_rti_tb;
   int filler_slots = 0;
   bit launch_offered_at_release = 1'b0;
   bit releasing = 1'b0;
+
+  // Hold the core reset for its minimum length from power-up
+  initial begin : power_up_reset
+    wait (clocks_set);
+    reset_countdown = core_reset_cycles + 4;
+    request_length = core_reset_cycles;
+  end
 
   // Core edges of the launches taken since the log was cleared
   bit launch_log_on = 1'b0;
@@ -1481,7 +1498,7 @@ module kunene_rti_tb;
   endtask
 
   task automatic release_fabric_reset_at_power_on();
-    fabric_wait(FABRIC_RESET_CYCLES + 2);
+    fabric_wait(fabric_reset_cycles + 2);
     drive_fabric_reset(1'b1);
     fabric_released_once = 1'b1;
   endtask
@@ -1532,7 +1549,7 @@ module kunene_rti_tb;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-    fabric_wait(FABRIC_RESET_CYCLES);
+    fabric_wait(fabric_reset_cycles);
     drive_fabric_reset(1'b1);
     axi_read(address, data, response);
     if (response !== RESP_OKAY) fail($sformatf("first read after the fabric reset answered %b", response));
@@ -1619,7 +1636,7 @@ module kunene_rti_tb;
       @(negedge core_clk);
     note($sformatf("core reset requested after %0d/%0d node results and %0d/%0d result beats",
                    node_next, case_nodes, result_received, result_count));
-    request_core_reset(1'b1, 10, CORE_RESET_CYCLES);
+    request_core_reset(1'b1, 10, core_reset_cycles);
     while (core_pin) @(negedge core_clk);
     note($sformatf("core_rst_n low after %0d/%0d result beats and a burst on %0d triangle and %0d node credits",
                    result_received, result_count, tri_credits_saved, node_credits_saved));
@@ -1632,7 +1649,7 @@ module kunene_rti_tb;
         for (int i = 0; i < 8 && status[0] !== 1'b1; i++) axi_read(ADDR_STATUS, status, response);
         if (status[0] !== 1'b1) fail("STATUS never showed the core reset");
         axi_read(ADDR_TEST_COUNT, count, response);
-        if (axi_ar_cycle > pin_low_cycle + longint'(CORE_RESET_CYCLES))
+        if (axi_ar_cycle > pin_low_cycle + longint'(core_reset_cycles))
           fail("the counter read could not be issued while core_rst_n was low");
         else if (count !== 32'h0 || response !== RESP_OKAY)
           fail($sformatf("TEST_COUNT read during the core reset returned %h with response %b", count, response));
@@ -1650,7 +1667,7 @@ module kunene_rti_tb;
     join
     wait_core_reset_done(2);
     note($sformatf("core_rst_n released after %0d cycles; from 4 cycles before it fell to 8 after, %0d own triangle and %0d own node beats arrived",
-                   CORE_RESET_CYCLES, near_reset_tri, near_reset_node));
+                   core_reset_cycles, near_reset_tri, near_reset_node));
 
     // Launch offered in the first cycle, credits granted once
     if (!launch_offered_at_release) fail("no launch offered in the first cycle after the core reset");
@@ -1735,7 +1752,7 @@ module kunene_rti_tb;
 
     core_wait(6);
     note("asserting both resets together");
-    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    request_core_reset(1'b0, 0, core_reset_cycles);
     fork
       begin
         @(negedge core_rst_n);
@@ -1751,7 +1768,7 @@ module kunene_rti_tb;
         s_axi_arvalid = 1'b0;
         s_axi_bready = 1'b0;
         s_axi_rready = 1'b0;
-        fabric_wait(FABRIC_RESET_CYCLES);
+        fabric_wait(fabric_reset_cycles);
         drive_fabric_reset(1'b1);
         fabric_released_once = 1'b1;
         axi_read(ADDR_TEST_COUNT, data, response);
@@ -1953,7 +1970,7 @@ module kunene_rti_tb;
 
     wait_core_state();
     reset_count = resets_done + 1;
-    request_core_reset(1'b0, delay, CORE_RESET_CYCLES);
+    request_core_reset(1'b0, delay, core_reset_cycles);
     counter = 1'b0;
     stop_edge = NEVER;
     while (fabric_edge < stop_edge) begin
@@ -2053,7 +2070,7 @@ module kunene_rti_tb;
       s_axi_araddr = ADDR_RAY_COUNT;
       s_axi_arvalid = 1'b1;
       s_axi_rready = 1'b1;
-      request_core_reset(1'b0, k, CORE_RESET_CYCLES);
+      request_core_reset(1'b0, k, core_reset_cycles);
       for (int i = 0; i < AXI_TIMEOUT && step_read_answers == 0; i++) axi_step();
       s_axi_arvalid = 1'b0;
       s_axi_rready = 1'b0;
@@ -2090,7 +2107,7 @@ module kunene_rti_tb;
     end
 
     // Traffic afterwards
-    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    request_core_reset(1'b0, 0, core_reset_cycles);
     reset_count++;
     wait_core_reset_done(reset_count);
     begin_case("reset_after", 1'b1);
@@ -2247,7 +2264,7 @@ module kunene_rti_tb;
     count_enable_window(1'b0, 0);
     count_enable_window(1'b1, 2);
     snapshot_window(4);
-    request_core_reset(1'b0, 0, CORE_RESET_CYCLES);
+    request_core_reset(1'b0, 0, core_reset_cycles);
     wait_core_reset_done(resets_done + 1);
     check_credit_grant();
 
