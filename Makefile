@@ -80,6 +80,7 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb
 include flow/backend.mk
 include flow/release12.mk
 include flow/release12_layout.mk
+include flow/sweep.mk
 
 # Check the floorplan and the scan targets
 # The check must also fail, with its own verdict, on a floorplan that breaks
@@ -126,7 +127,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_R11 := finish views signoff-own
 SIGNOFF_R12 := eco-synth eco-layout views-r12 signoff-own-r12
 
-signoff: $(SIGNOFF_R11) $(SIGNOFF_R12)
+signoff: $(SIGNOFF_R11) $(SIGNOFF_R12) sweep
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
 

@@ -66,6 +66,13 @@ else
     echo "ci: bench_r12: FAILED, the patches did not apply"
 fi
 
+# Start the clock sweep of both releases and its bad case in the background
+# It takes about a minute on four workers, beside the flow's own threads.
+sweep_start=$SECONDS
+echo "ci: sweep: make sweep-ci SWEEP_JOBS=4 (in the background)"
+make sweep-ci SWEEP_JOBS=4 > build/ci/sweep.log 2>&1 &
+sweep_pid=$!
+
 step model python3 -m pytest -q model/
 if [ -d build/r12/src/model ]; then
     step model_r12 python3 -m pytest -q build/r12/src/model/
@@ -79,6 +86,18 @@ collect_bench bench
 if [ -n "${bench_pid[bench_r12]:-}" ]; then
     collect_bench bench_r12
 fi
+
+# Collect the clock sweep
+if wait "$sweep_pid"; then
+    passed=$((passed + 1))
+    echo "ci: sweep: passed in $((SECONDS - sweep_start)) s"
+else
+    failed=$((failed + 1))
+    failures+=("sweep")
+    echo "ci: sweep: FAILED in $((SECONDS - sweep_start)) s, last lines of build/ci/sweep.log:"
+    tail -n 30 build/ci/sweep.log
+fi
+grep -E "^clock_sweep: (PASS|FAIL)|^sweep-ci:" build/ci/sweep.log || true
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
