@@ -127,9 +127,26 @@ SIGNOFF_ARGS ?=
 SIGNOFF_R11 := finish views signoff-own
 SIGNOFF_R12 := eco-synth eco-layout views-r12 signoff-own-r12
 
-signoff: $(SIGNOFF_R11) $(SIGNOFF_R12) sweep
+signoff: $(SIGNOFF_R11) $(SIGNOFF_R12) sweep sweep-ci mutant-draws
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
+
+# Draw the mutants of both releases with other seeds
+# The sign-off runs the default draw. These draws must meet the same bars.
+MUTANT_SEEDS ?= 2 3
+MUTANT_JOBS ?= 8
+
+mutant-draws: $(R12_SRC)/.applied
+	status=0; \
+	for seed in $(MUTANT_SEEDS); do \
+	    for config in $(TOP) $(TOP)_r12; do \
+	        echo "mutant-draws: $$config, seed $$seed"; \
+	        signoff run signoff/$$config.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	            --out $(BUILD)/signoff/mutants_$${config}_seed$$seed | grep -E "survivor|^(PASS|FAIL) |^SIGNOFF"; \
+	        test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    done; \
+	done; \
+	exit $$status
 
 # Sign off one release alone
 signoff-r11: $(SIGNOFF_R11)
@@ -143,4 +160,4 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff signoff-r11 signoff-r12 clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff signoff-r11 signoff-r12 mutant-draws clean FORCE
