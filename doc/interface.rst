@@ -323,6 +323,12 @@ lead the records. The culling mode and the enables reach the core through
 synchronizers, so change ``cull_mode`` and ``count_enable`` only while the
 block is idle, which ``STATUS[1]`` shows from release 1.2 (section Idle flag).
 
+While ``dispatch_enable`` is 0, at most ten node results that carry tests
+leave the node queue, each returning its ``credit_node`` pulse as usual (the
+dispatcher holds two, and each of the compactor's two batches holds the lanes
+of at most four). The other node results stay in the queue until dispatch
+resumes, and the producer's credits run out.
+
 A write to an unmapped address is ignored and answered with SLVERR. A read of
 an unmapped address returns 0 with SLVERR. A write to a read-only register is
 ignored and answered with OKAY. Byte strobes select the bytes that are
@@ -331,6 +337,10 @@ written.
 A counter read takes a snapshot of all four counters in the core domain
 through a request and acknowledge handshake, so it takes several fabric
 cycles. A read of a counter while the core domain is in reset returns 0.
+
+``s_axi_rdata`` and ``s_axi_rresp`` change only at the fabric edge that raises
+``s_axi_rvalid``, and hold their values from one response to the next, also
+while ``s_axi_rvalid`` is low. A fabric reset returns ``s_axi_rresp`` to OKAY.
 
 Idle flag
 ~~~~~~~~~
@@ -575,7 +585,14 @@ Requests that meet
        order of completion does not change the record.
    * - A node result arrives before its triangles
      - Its tests wait for each slot's full bit. The records equal those of any
-       other order.
+       other order. A slot's full bit clears when the node result that used
+       it retires, so a test of the slot's next use waits for the new
+       triangle.
+   * - The 32nd launch of a load taken behind a launch held for a draining
+       warp
+     - The load becomes active only once that launch is written, after the
+       drain ends. Its node results, which the producer may send once the
+       launch is taken, wait in the queue until then.
    * - A launch into a warp that is active or draining
      - Held, with ``launch_ready`` low, until the warp's last result beat has
        been taken. Launches into other warps wait behind it.

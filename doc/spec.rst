@@ -23,6 +23,9 @@ Each ray carries an origin, the shear constants and axis permutation of the
 watertight test, and a maximum distance ``tmax``. A test of ray and triangle
 gives a hit or a miss. A hit carries the numerator ``T'`` and the denominator
 ``det'`` of the distance, and the distance is ``t = T' x (1/det')``.
+The shear constants and the axis permutation may take any values, and the
+test does not assume that ``kz`` names the largest component of the
+direction.
 
 A ray's record holds the closest hit seen since the ray was launched, as
 ``{triangle index, distance}``. A new hit replaces the record when

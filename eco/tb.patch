@@ -109,7 +109,7 @@
            fail($sformatf("%s result beat %0d differs: expected warp %0d last %0b, got warp %0d last %0b",
                           case_name, result_received, expected[258:256], expected[259], result_warp, result_last));
            for (int k = 0; k < 4; k++) begin
-@@ -2288,6 +2331,7 @@
+@@ -2374,6 +2417,7 @@
      core_wait(1500);
      expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT with dispatch_enable low");
      expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT with dispatch_enable low");
@@ -117,7 +117,7 @@
      base_rays = -launches_before;
      last_progress = core_cycle;
      write_ctrl(1'b1, 1'b1, case_cull);
-@@ -2295,6 +2339,582 @@
+@@ -2381,6 +2425,582 @@
      wait_case_done();
    endtask
  
@@ -700,7 +700,7 @@
    // Run selection
    longint limit_ns = 0;
  
-@@ -2330,6 +2950,7 @@
+@@ -2416,6 +3036,7 @@
        "both_resets": run_both_resets();
        "reset_phase": run_reset_phase();
        "axi": run_axi();

@@ -17,7 +17,7 @@ sweep: $(R12_SRC)/.applied
 # Sweep both releases on the reduced grid, then the bad case
 # The bad case must pass at the design's clocks and fail the reduced grid
 # with failing runs (exit 1), not with a sweep that could not run (exit 2).
-sweep-ci: $(R12_SRC)/.applied check-windows
+sweep-ci: $(R12_SRC)/.applied check-bench-faults
 	$(SWEEP) --grid ci --design design.json --out $(SWEEP_DIR)/ci_r11
 	$(SWEEP) --grid ci --design $(R12_SRC)/design.json --out $(SWEEP_DIR)/ci_r12
 	@echo "sweep-ci: the bad case must pass at the design's clocks"
@@ -28,26 +28,28 @@ sweep-ci: $(R12_SRC)/.applied check-windows
 
 .PHONY: sweep sweep-ci
 
-# Bad cases of the crossing windows
-# Each moves one crossing by a flop, to one side of its window, and must fail
-# the bench at a point where the clocks drift. The faults of the idle flag
-# apply to release 1.2's sources only.
-WINDOW_FAULTS_R11 := window_core_reset_late window_fabric_reset_early window_count_enable_late \
-	window_snapshot_early window_status_late
-WINDOW_FAULTS_R12 := window_idle_late window_hit_late
-WINDOW_POINT := --grid ci --core 0.909 --fabric 2.1 --phase 0.77
+# Bad cases of the testbench's checks
+# The window cases move one crossing by a flop, to one side of its window. The
+# other two break what the read response holds and how many node results the
+# block takes with dispatch stopped. Each must fail the bench at a point where
+# the clocks drift. The cases of the idle flag apply to release 1.2's sources
+# only.
+BENCH_FAULTS_R11 := window_core_reset_late window_fabric_reset_early window_count_enable_late \
+	window_snapshot_early window_status_late read_response_early batch_node_limit_off
+BENCH_FAULTS_R12 := window_idle_late window_hit_late
+FAULT_POINT := --grid ci --core 0.909 --fabric 2.1 --phase 0.77
 
-check-windows: $(R12_SRC)/.applied
-	@for fault in $(WINDOW_FAULTS_R11) $(WINDOW_FAULTS_R12); do \
+check-bench-faults: $(R12_SRC)/.applied
+	@for fault in $(BENCH_FAULTS_R11) $(BENCH_FAULTS_R12); do \
 	    design=design.json; \
-	    case " $(WINDOW_FAULTS_R12) " in *" $$fault "*) design=$(R12_SRC)/design.json;; esac; \
-	    echo "check-windows: $$fault must fail"; \
-	    $(SWEEP) $(WINDOW_POINT) --design $$design --fault tests/cases/$$fault/fault.patch \
-	        --out $(SWEEP_DIR)/window/$$fault > $(SWEEP_DIR)/window_$$fault.log 2>&1; \
+	    case " $(BENCH_FAULTS_R12) " in *" $$fault "*) design=$(R12_SRC)/design.json;; esac; \
+	    echo "check-bench-faults: $$fault must fail"; \
+	    $(SWEEP) $(FAULT_POINT) --design $$design --fault tests/cases/$$fault/fault.patch \
+	        --out $(SWEEP_DIR)/faults/$$fault > $(SWEEP_DIR)/fault_$$fault.log 2>&1; \
 	    status=$$?; \
-	    grep -E "ERROR" $(SWEEP_DIR)/window_$$fault.log | head -1; \
-	    if [ $$status -ne 1 ]; then echo "check-windows: $$fault gave exit $$status, expected 1"; exit 1; fi; \
+	    grep -E "ERROR" $(SWEEP_DIR)/fault_$$fault.log | head -1; \
+	    if [ $$status -ne 1 ]; then echo "check-bench-faults: $$fault gave exit $$status, expected 1"; exit 1; fi; \
 	done
-	@echo "check-windows: every bad case of the crossing windows failed"
+	@echo "check-bench-faults: every bad case failed the bench"
 
-.PHONY: check-windows
+.PHONY: check-bench-faults

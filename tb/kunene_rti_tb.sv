@@ -1602,6 +1602,9 @@ module kunene_rti_tb;
     if (nodes_first) note("node results sent before their triangles");
     else note("node results sent independently of their triangles");
     wait_case_done();
+    begin_case("held_launch", 1'b0);
+    wait_case_done();
+    run_triangles_behind("slot_reuse");
   endtask
 
   task automatic run_fp();
@@ -1615,6 +1618,8 @@ module kunene_rti_tb;
       expect_read(ADDR_CTRL, {26'b0, 2'(case_cull), 4'b0011}, RESP_OKAY, "CTRL cull mode");
       wait_case_done();
     end
+    begin_case("fp_limits", 1'b0);
+    wait_case_done();
   endtask
 
   // Core reset in mid-traffic, then the reset_after case
@@ -2114,6 +2119,85 @@ module kunene_rti_tb;
     wait_case_done();
   endtask
 
+  // Read responses hold between transfers
+  // Read data and response may change only at the edge that raises s_axi_rvalid, or in a fabric reset.
+  // A change is excused when the sample before it or its own sample falls where the domain may be in reset.
+  bit read_hold_armed = 1'b0;
+  logic read_valid_before = 1'b0;
+  logic [33:0] read_beat_before = '0;
+  bit read_reset_before = 1'b1;
+
+  always @(posedge s_axi_aclk) begin : read_hold_check
+    logic [33:0] beat;
+    bit in_reset;
+    longint driven;
+    beat = {s_axi_rresp, s_axi_rdata};
+    driven = fabric_edge - 1;
+    in_reset = fabric_may_reset(driven) || s_axi_aresetn !== 1'b1;
+    if (driven >= 3 && fabric_released_once) begin
+      if (read_hold_armed && !in_reset && !read_reset_before && beat !== read_beat_before
+          && !(read_valid_before === 1'b0 && s_axi_rvalid === 1'b1))
+        fail($sformatf("s_axi_rresp and s_axi_rdata changed from %b %h to %b %h while s_axi_rvalid went from %b to %b",
+                       read_beat_before[33:32], read_beat_before[31:0], beat[33:32], beat[31:0],
+                       read_valid_before, s_axi_rvalid));
+      read_hold_armed = 1'b1;
+    end
+    read_valid_before = s_axi_rvalid;
+    read_beat_before = beat;
+    read_reset_before = in_reset;
+  end
+
+  // Node results ahead of their triangles on slots used before
+  // Every slot has held a triangle of an earlier case. The node results go out first and each triangle
+  // follows TRICKLE_CYCLES after the one before, so each test reaches the dispatcher before its triangle.
+  localparam int TRICKLE_CYCLES = 24;
+
+  task automatic run_triangles_behind(input string name);
+    int sent;
+
+    @(negedge core_clk);
+    load_case(name);
+    write_ctrl(1'b1, 1'b1, case_cull);
+    read_baseline();
+    @(negedge core_clk);
+    arm_producers(1'b0);
+    launch_enable = 1'b1;
+    node_enable = 1'b1;
+    fork
+      wait_case_done();
+      begin
+        while (node_next < node_count && node_next < NODE_CREDITS) @(negedge core_clk);
+        note($sformatf("%s: %0d node results sent, triangles follow one every %0d cycles", case_name, node_next,
+                       TRICKLE_CYCLES));
+        while (tri_next < tri_count) begin
+          sent = tri_next;
+          tri_enable = 1'b1;
+          while (tri_next == sent) @(negedge core_clk);
+          tri_enable = 1'b0;
+          core_wait(TRICKLE_CYCLES);
+        end
+      end
+    join
+  endtask
+
+  // Node results taken while dispatch is stopped
+  // The dispatcher holds the slots of at most two node results, and the compactor holds a batch for the
+  // dispatcher and fills another, each with the lanes of at most four node results. The count assumes
+  // node results that carry tests and no node result in flight when the producers were armed.
+  localparam int STOPPED_NODE_LIMIT = 10;
+
+  task automatic check_taken_while_stopped(input int cycles);
+    int taken;
+    core_wait(cycles);
+    taken = node_credits + node_next - NODE_CREDITS;
+    note($sformatf("with dispatch stopped the block took %0d of the %0d node results sent", taken, node_next));
+    if (node_next >= node_count || node_credits != 0)
+      fail("with dispatch stopped the producer ran out of node results before the block stopped taking them");
+    else if (taken > STOPPED_NODE_LIMIT)
+      fail($sformatf("with dispatch stopped the block took %0d node results, at most %0d expected", taken,
+                     STOPPED_NODE_LIMIT));
+  endtask
+
   // Register file
   task automatic run_axi();
     logic [31:0] launches_before;
@@ -2144,6 +2228,7 @@ module kunene_rti_tb;
       expect_read(unmapped[i], 32'h0, RESP_SLVERR, "unmapped read");
       expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write");
     end
+    expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT after an unmapped read");
     expect_read(ADDR_CTRL, CTRL_RESET, RESP_OKAY, "CTRL after unmapped writes");
 
     // Read-only registers ignore writes
@@ -2285,6 +2370,7 @@ module kunene_rti_tb;
     write_ctrl(1'b0, 1'b1, case_cull);
     tri_enable = 1'b1;
     node_enable = 1'b1;
+    check_taken_while_stopped(300);
     core_wait(1500);
     expect_read(ADDR_TEST_COUNT, 32'h0, RESP_OKAY, "TEST_COUNT with dispatch_enable low");
     expect_read(ADDR_HIT_COUNT, 32'h0, RESP_OKAY, "HIT_COUNT with dispatch_enable low");
