@@ -710,7 +710,7 @@
        "random": run_random();
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -53,13 +53,18 @@
+@@ -54,13 +54,18 @@
     * - ``axi``
       - Every register, unmapped addresses, partial strobes, reads and writes
         together, response back-pressure, ``count_enable`` changed and
@@ -730,7 +730,7 @@
  
  The two figures are core cycles per test between two reads of
  ``TEST_COUNT``. At other clocks the reads land on other core cycles, so
-@@ -165,12 +170,133 @@
+@@ -166,12 +171,133 @@
         that fall at other points of the polls until reads have landed on
         each bound
       - Core reset state (``STATUS[0]``) to the fabric
