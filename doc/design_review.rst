@@ -20,6 +20,14 @@ operation, limits and mode changes, and budgets, which found DR-32 to DR-35.
 Later readings of release 1.1's records and documents found DR-37 to DR-39,
 and the sign-off's frozen check of the changed layout found DR-40.
 
+Before the testbench was locked for a faster grade, the plan's sections on
+the testbench at other clock ratios and on release 2.0 were read once more in
+the same way. That reading found DR-41 to DR-45, of which DR-43 (power and IR
+drop at 1,100 MHz) and the lane latency part of DR-42 belong to release 2.0
+and are not listed here yet. A run of both releases' testbenches with only
+the core period changed found DR-46, and a mutant draw with another seed
+found DR-47.
+
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. The runs of release 1.2 are added by the testbench patch in
 ``eco/``, and run on the patched copy of the sources. The state of each run
@@ -461,3 +469,90 @@ is kept in the README's results table.
      - The specification's list is M1 (via landings only), M2 to M7 and V1
        to V6, and the frozen check holds V0, V7 to V9, M8, M9 and Pad.
      - Sign-off ``frozen`` on the release 1.2 layout.
+   * - DR-41
+     - medium
+     - At 0.909 ns against 2.0 ns the core edge moves 182 ps against the
+       fabric edge every fabric cycle. A bench that expects a crossing at one
+       exact edge, derived from the two periods, fails whenever a bit lands
+       just before a destination edge, as it does on silicon and on a
+       netlist with delays.
+     - *Kunene-RTI interface*, section Crossing latencies, gives each
+       crossing as a window of destination edges, one edge wide for each
+       synchronizer, and the testbench checks the windows: both resets,
+       ``count_enable``, the counter snapshot, ``STATUS[0]`` and, in
+       release 1.2, ``STATUS[1]`` and the hit's extra cycles. Each check is
+       shown failing on a design one flop outside its window.
+     - The bench runs spread over ratios and phases, on the RTL and in
+       sign-off's gate-level runs; ``make sweep``; ``make check-bench-faults``
+       with seven bad cases.
+   * - DR-42
+     - medium
+     - A failing case that the sweep finds after the bench is locked for
+       the faster grade can never join the twelve runs.
+     - Every run of both releases runs at each point of the sweep's grid
+       before the lock, and a case that fails there joins the runs. The
+       sweep found no design fault on its grid.
+     - ``make sweep`` (660 runs of release 1.1 and 720 of release 1.2), run
+       by ``make signoff``; ``runs/bench_ratios.rst``.
+   * - DR-44
+     - low
+     - A half period of 454.5 ps rounds to 455 ps at 1 ps precision, so the
+       clock runs at 0.910 ns, and times derived from 0.909 ns drift by a
+       cycle after about 900 cycles.
+     - The bench generates both clocks from whole picoseconds, prints the
+       periods it generates and derives every expected time from the edges
+       it generated.
+     - Bench runs at 0.909 ns in ``design.json`` (``fabric_reset``,
+       ``reset_phase``, ``review`` and, in release 1.2, ``idle`` at 0.909 ns
+       against 2.1 ns) and in the sweep.
+   * - DR-45
+     - low
+     - A design fault found by the sweep and fixed in a later layout leaves
+       ``ID`` at the value of the release before, so a driver cannot tell a
+       faulty part from a fixed one.
+     - A fix that changes what the ports or registers show raises the
+       function revision in ``ID``, and the bench checks the value that the
+       interface's register table gives. No design fault was found, so
+       ``ID`` stays 0x4B520100 for releases 1.0 and 1.1 and 0x4B520101 for
+       release 1.2.
+     - ``axi`` and the reset runs read ``ID``.
+   * - DR-46
+     - medium
+     - With only the core period changed (0.99, 0.95 or 0.909 ns), both
+       releases' benches failed ``reset_phase``, ``sparse`` and ``idle`` with
+       "no read response". The bench's AXI master took a time within 1% of
+       a fabric period of a falling edge for the edge itself, so a process
+       woken by the core clock just before a falling edge offered a read and
+       withdrew it at that edge before any rising edge had sampled it. Every
+       run used one ratio and one phase, so no run had shown it.
+     - The fabric clock generator records each falling edge before it
+       falls, and the master moves only on that recorded edge. The bench
+       takes both periods and the phase as plusargs. Off the sweep's grid,
+       at 0.4 ns against 3.0 ns and at 4.0 ns against 1.0 ns, the minimum
+       reset lengths, derived at 2:1, were short. The specification now
+       gives each minimum with a second term in the other clock, which is
+       equal at the design's clocks.
+     - ``make sweep`` and ``make sweep-ci``, with the bad case
+       ``snapshot_ack_pulse`` (an acknowledge held for two core cycles,
+       which passes at 1.0 and 2.0 ns and fails where the fabric period
+       exceeds two core periods).
+   * - DR-47
+     - medium
+     - The mutant draw with seed 2 caught 25 of 30 mutants on both
+       releases, under the bar of 26, and the draw with seed 3 left eight
+       survivors. Every survivor lay in release 1.1 logic: staging full bits
+       and the free ring, the batch limit and ``warp_ok`` in the compactor,
+       rounding and special values in the reciprocal, adders and
+       multipliers, one ray bank bit, and ``s_axi_rresp`` changing before
+       ``s_axi_rvalid``.
+     - New cases (``fp_limits``, ``slot_reuse``, ``held_launch``, written by
+       ``tests/cases/gen_edge_cases.py``) and checks (the read response
+       holds between responses, at most ten node results leave the queue
+       with dispatch stopped), each rule now stated in the interface
+       description. The survivors left (93, 97, 99, 100 and 104) are
+       reasoned equivalent at the ports, not proved.
+     - ``make mutant-draws`` (seeds 2 and 3 on both releases, run by ``make
+       signoff``) and the sign-off's default draw: 30 of 30 in every draw,
+       and 19, 19 and 17 of 20 in control logic; ``make
+       check-bench-faults`` with ``read_response_early`` and
+       ``batch_node_limit_off``.
