@@ -776,7 +776,7 @@
 +clocks, and 3 or 4 with the core period from 0.85 to 1.05 ns and the fabric
 +period from 1.9 to 2.1 ns, because the core edges after W move against the
 +fabric edges. The ``idle`` run of ``design.json``, at 0.909 ns against 2.1 ns,
-+prints 3 for the set and 4 for the clear.
++prints 4 for both.
 +
 +Three warps of ``idle_cull1`` then queue their node results with dispatch
 +stopped, where ``STATUS`` must read 0x2, and receive a set followed by a clear
