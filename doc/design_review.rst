@@ -481,10 +481,10 @@ is kept in the README's results table.
        synchronizer, and the testbench checks the windows: both resets,
        ``count_enable``, the counter snapshot, ``STATUS[0]`` and, in
        release 1.2, ``STATUS[1]`` and the hit's extra cycles. Each check is
-       shown failing on a design one flop outside its window.
+       shown failing on a design whose crossing lies outside its window.
      - The bench runs spread over ratios and phases, on the RTL and in
        sign-off's gate-level runs; ``make sweep``; ``make check-bench-faults``
-       with seven bad cases.
+       with its seven window cases.
    * - DR-42
      - medium
      - A failing case that the sweep finds after the bench is locked for

@@ -952,6 +952,14 @@ cycle. Change ``cull_mode`` only while the block is idle, with no test
 running, as the next section describes. A counter read takes a snapshot of
 all four counters through the handshake, so it takes several fabric cycles.
 
+The clocks may run at any ratio and phase. Each crossing follows within a
+window of destination edges, which *Kunene-RTI interface*, section Crossing
+latencies, gives for any pair of periods, and your logic must accept every
+edge of a window. The testbench checks the windows in runs at several ratios
+and phases, and ``make sweep`` runs every run of both releases at core
+periods of 0.85 to 1.05 ns against fabric periods of 1.9 to 2.1 ns. The
+sweep found no fault of the design, so no release carries an erratum.
+
 Changing the culling mode
 -------------------------
 
@@ -1183,6 +1191,9 @@ and each failed on its bad case. The following limits apply to the result:
 * The kit has no antenna rules, so no antenna check ran.
 * The three flops of release 1.2's idle flag are off the scan chains. A
   functional pattern tests them (section Scan chains).
+* The clock sweep ran on the RTL. The netlists ran the testbench's twelve
+  runs, each at its own ratio and phase, from random and all-ones starts.
+  Clock pairs beyond the sweep's grid were tried only in single runs.
 * One set of RC rules serves all corners.
 * The power comes from activity without cell delays, so glitch power is left
   out.
