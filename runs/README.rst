@@ -93,3 +93,15 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``signoff_release12.rst``, ``layout_r12.png``
+   * - bench_ratios
+     - 0564c58 (sign-off on 13f0efc)
+     - clean build of both releases to GDS and views with their own checks,
+       the clock sweeps and bad cases, the mutant draws with seeds 2 and 3,
+       whole sign-off of both configurations with ``--release``
+     - +25.9 (SS, sign-off)
+     - 0
+     - +9.0 SS, +4.2 FF (release 1.2)
+     - as release 1.2
+     - 0
+     - 34,227
+     - ``bench_ratios.rst``
