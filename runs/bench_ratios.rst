@@ -306,6 +306,6 @@ Not run or not shown
   window. The other side was shown once while the bench was written, on
   copies of the RTL that are not kept.
 * The control survivors of the draws are reasoned equivalent, not proved.
-* A run takes 0.99 ns only in the sweep's neighbours (0.95 and 1.0 ns); the
-  0.99 ns point of the first reading was reproduced while the fault was
-  found, not in the sweep's grid.
+* The core period of 0.99 ns, at which the fault was first reproduced with
+  the old bench, is not on the sweep's grid. The grid's points of 0.95 and
+  1.0 ns lie on either side of it.
