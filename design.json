@@ -71,7 +71,8 @@
       "+core_ns=0.95 +fabric_ns=2.1 +fabric_phase_ns=0.25 +test=axi",
       "+core_ns=1.05 +fabric_ns=1.9 +fabric_phase_ns=0.6 +test=fp",
       "+core_ns=0.909 +fabric_phase_ns=0.0 +test=review",
-      "+core_ns=0.85 +fabric_ns=1.9 +fabric_phase_ns=1.4 +test=random +seed=3"
+      "+core_ns=0.85 +fabric_ns=1.9 +fabric_phase_ns=1.4 +test=random +seed=3",
+      "+core_ns=0.909 +fabric_ns=2.1 +fabric_phase_ns=0.4 +test=idle"
     ]
   },
   "spec": "doc/spec.rst",

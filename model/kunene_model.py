@@ -2,9 +2,11 @@
 # Kunene-RTI reference model
 
 import argparse
+import math
 import os
 import sys
 from dataclasses import dataclass
+from fractions import Fraction
 
 CORE_ID = 5
 LANES_PER_WARP = 32
@@ -568,6 +570,81 @@ def run(launches, triangles, nodes, cull_mode, table, core_id=CORE_ID, events=No
             del records[key]
 
     return Outcome(results, tests, hits, records_hit, events or {})
+
+
+# Register view
+
+ID_BLOCK = 0x4B52
+
+# Function revision of each release
+# Release 1.2 adds STATUS[1] and is the first to change the function.
+FUNCTION_REVISION = {"1.0": (1, 0), "1.1": (1, 0), "1.2": (1, 1)}
+RELEASE = "1.2"
+
+
+def id_value(revision):
+    major, minor = revision
+    return (ID_BLOCK << 16) | (major << 8) | minor
+
+
+@dataclass
+class IdleLatency:
+    core_period_ns: Fraction
+    fabric_period_ns: Fraction
+    core_edges: int
+    core_earliest_ns: Fraction
+    core_latest_ns: Fraction
+    first_load_edge: int
+    settled_load_edge: int
+    response_gap_edges: int
+    write_gap_edges: int
+
+    @property
+    def first_load_ns(self):
+        return self.first_load_edge * self.fabric_period_ns
+
+    @property
+    def settled_load_ns(self):
+        return self.settled_load_edge * self.fabric_period_ns
+
+    @property
+    def response_gap_ns(self):
+        return self.response_gap_edges * self.fabric_period_ns
+
+    @property
+    def extra_wait_ns(self):
+        return max(0, self.response_gap_edges - self.write_gap_edges) * self.fabric_period_ns
+
+
+def idle_latency(core_period_ns, fabric_period_ns):
+    # Time STATUS[1] from the fabric edge at which a CTRL write changes dispatch_enable.
+    # The chain is the same for a clear, which lets the flag rise once nothing is in flight,
+    # and for a set, which lowers it. A sample that lands on the edge of its input may take
+    # either value, so it counts as taken for the earliest figures and as missed for the latest.
+    core = Fraction(str(core_period_ns))
+    fabric = Fraction(str(fabric_period_ns))
+
+    # Count the enable synchronizer and idle_state on core_clk
+    core_edges = 3
+    core_earliest = (core_edges - 1) * core
+    core_latest = core_edges * core
+
+    # Count u_idle_sync and the read data register on s_axi_aclk
+    # Both ends are fabric edges, so the first sample is the first fabric edge at or after
+    # the core edge (earliest) or strictly after it (latest).
+    first_load = math.ceil(core_earliest / fabric) + 2
+    settled_load = math.floor(core_latest / fabric) + 3
+
+    # Relate the set's write edge to the write responses
+    # The set's response is taken no sooner than one fabric edge after its write edge, and a poll
+    # read accepted with or after the clear's response loads its data one fabric edge later.
+    # The register file takes its next write only after a response, so two write responses are
+    # at least three fabric edges apart.
+    response_gap = settled_load - 2
+    write_gap = 3
+
+    return IdleLatency(core, fabric, core_edges, core_earliest, core_latest, first_load,
+                       settled_load, response_gap, write_gap)
 
 
 # Case files

@@ -2,10 +2,12 @@
 
 import os
 import random
+import re
 import shutil
 import struct
 import subprocess
 import sys
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -450,6 +452,90 @@ def test_producer_faults_are_rejected(table):
                model.NodeResult(0, 0, 1, 0, True)]
     with pytest.raises(model.ProducerError, match="stall"):
         model.run(rays + relaunch + other, tris, stalled, 0, table)
+
+
+# Register view
+
+def test_id_by_function_revision():
+    assert model.id_value(model.FUNCTION_REVISION["1.0"]) == 0x4B520100
+    assert model.id_value(model.FUNCTION_REVISION["1.1"]) == 0x4B520100
+    assert model.id_value(model.FUNCTION_REVISION["1.2"]) == 0x4B520101
+
+
+def test_id_matches_rtl():
+    with open(os.path.join(ROOT, "rtl", "axi_regs.sv")) as handle:
+        found = re.search(r"ID_VALUE = 32'h([0-9A-Fa-f_]+);", handle.read())
+    assert found, "no ID_VALUE in rtl/axi_regs.sv"
+    rtl_id = int(found.group(1).replace("_", ""), 16)
+    assert rtl_id == model.id_value(model.FUNCTION_REVISION[model.RELEASE])
+
+
+def test_idle_latency_at_design_clocks():
+    latency = model.idle_latency(1.0, 2.0)
+    assert latency.core_edges == 3
+    assert (latency.core_earliest_ns, latency.core_latest_ns) == (2, 3)
+    assert (latency.first_load_edge, latency.first_load_ns) == (3, 6)
+    assert (latency.settled_load_edge, latency.settled_load_ns) == (4, 8)
+    assert (latency.response_gap_edges, latency.response_gap_ns) == (2, 4)
+    assert latency.extra_wait_ns == 0
+
+
+def test_idle_latency_with_slow_core():
+    latency = model.idle_latency(2.5, 2.0)
+    assert (latency.core_earliest_ns, latency.core_latest_ns) == (5, Fraction(15, 2))
+    assert (latency.first_load_edge, latency.first_load_ns) == (5, 10)
+    assert (latency.settled_load_edge, latency.settled_load_ns) == (6, 12)
+    assert latency.response_gap_edges == 4
+    assert latency.extra_wait_ns == 2
+
+
+def simulate_idle_flag(core, fabric, offset, on_edge_taken):
+    # Step the flops from CTRL to the read data register through the edges of both clocks,
+    # after a write that changes dispatch_enable at time 0. Return the time at which
+    # idle_state changes and the fabric edges whose read loads show the new value.
+    horizon = 8 * (core + fabric)
+    core_edges = {offset + k * core for k in range(int(horizon / core) + 1)}
+    fabric_edges = {k * fabric for k in range(int(horizon / fabric) + 1)}
+    enable_sync = [0, 0]
+    idle_state = 0
+    idle_sync = [0, 0]
+    idle_time = None
+    shown = []
+    for time in sorted(core_edges | fabric_edges):
+        new_idle_state = idle_state
+        if time in core_edges:
+            taken = time > 0 or on_edge_taken
+            new_idle_state = enable_sync[1]
+            enable_sync = [1 if taken else 0, enable_sync[0]]
+            if new_idle_state and idle_time is None:
+                idle_time = time
+        if time in fabric_edges and time > 0:
+            landed = new_idle_state != idle_state
+            sample = new_idle_state if landed and on_edge_taken else idle_state
+            if idle_sync[1]:
+                shown.append(int(time / fabric))
+            idle_sync = [sample, idle_sync[0]]
+        idle_state = new_idle_state
+    return idle_time, shown
+
+
+@pytest.mark.parametrize("core, fabric", [(1, 2), (Fraction(5, 2), 2), (Fraction(4, 3), 2),
+                                          (1, 4), (Fraction(3, 4), 2)])
+def test_idle_latency_matches_edge_simulation(core, fabric):
+    core, fabric = Fraction(core), Fraction(fabric)
+    offsets = {core * k / 64 for k in range(64)}
+    offsets |= {(m * fabric - j * core) % core for m in range(8) for j in (2, 3)}
+    times = []
+    first = []
+    for offset in sorted(offsets):
+        for on_edge_taken in (False, True):
+            idle_time, shown = simulate_idle_flag(core, fabric, offset, on_edge_taken)
+            times.append(idle_time)
+            first.append(shown[0])
+            assert shown == list(range(shown[0], shown[0] + len(shown)))
+    latency = model.idle_latency(core, fabric)
+    assert (min(times), max(times)) == (latency.core_earliest_ns, latency.core_latest_ns)
+    assert (min(first), max(first)) == (latency.first_load_edge, latency.settled_load_edge)
 
 
 # Generated cases

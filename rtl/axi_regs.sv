@@ -32,10 +32,11 @@ module axi_regs #(
   input  logic [LANES-1:0] ev_test,
   input  logic [LANES-1:0] ev_hit,
   input  logic             ev_node,
-  input  logic             ev_launch
+  input  logic             ev_launch,
+  input  logic             tests_in_flight
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B52_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0101;
   localparam logic [9:0]  ID_WORD = 10'h000;
   localparam logic [9:0]  CTRL_WORD = 10'h001;
   localparam logic [9:0]  STATUS_WORD = 10'h002;
@@ -70,6 +71,8 @@ module axi_regs #(
   logic [1:0]       cull_mode_q;
   logic             core_reset_state;
   logic             core_in_reset;
+  logic             idle_state;
+  logic             idle_seen;
   logic             snapshot_req;
   logic             snapshot_ack;
   logic             snapshot_ready;
@@ -191,6 +194,19 @@ module axi_regs #(
     .q   (core_in_reset)
   );
 
+  // Cross idle state to fabric
+  // The core side needs no reset, because tests_in_flight is low in a core reset and dispatch_enable
+  // comes from its own synchronizer.
+  always_ff @(posedge core_clk) begin
+    idle_state <= ~dispatch_enable & ~tests_in_flight;
+  end
+
+  sync_2ff u_idle_sync (
+    .clk (s_axi_aclk),
+    .d   (idle_state),
+    .q   (idle_seen)
+  );
+
   // Count events in core domain
   event_counters #(
     .LANES (LANES)
@@ -227,7 +243,7 @@ module axi_regs #(
     case (read_word)
       ID_WORD: register_value = ID_VALUE;
       CTRL_WORD: register_value = {26'd0, cull_mode_q, 2'd0, count_enable_q, dispatch_enable_q};
-      STATUS_WORD: register_value = {31'd0, core_in_reset};
+      STATUS_WORD: register_value = {30'd0, idle_seen, core_in_reset};
       default: register_value = 32'd0;
     endcase
   end

@@ -41,7 +41,10 @@ module dispatcher #(
   output logic [LANES-1:0][229:0] op_ray,
   output logic [LANES-1:0][319:0] op_tri,
   output logic [LANES-1:0][7:0]   op_id,
-  output logic [LANES-1:0][3:0]   op_tag
+  output logic [LANES-1:0][3:0]   op_tag,
+
+  // operand buffers holding an issued test
+  output logic [LANES-1:0]        busy
 );
 
   // batch slot pointer
@@ -68,7 +71,6 @@ module dispatcher #(
   logic [2:0][1:0] tri_lane_pipe;
 
   // operand buffers
-  logic [LANES-1:0] busy;
   logic [LANES-1:0] ray_loaded;
   logic [LANES-1:0] tri_loaded;
 

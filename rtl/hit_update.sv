@@ -17,7 +17,8 @@ module hit_update (
   input  logic [2:0]   drain_rd_warp,
   output logic         drain_rd_grant,
   output logic         drain_rd_valid,
-  output logic [127:0] drain_rd_data
+  output logic [127:0] drain_rd_data,
+  output logic         active
 );
 
   localparam logic [63:0] NO_HIT = 64'hffffffff_7f800000;
@@ -156,6 +157,9 @@ module hit_update (
   always_ff @(posedge clk) begin
     hit_done_tag <= cmp_tag;
   end
+
+  // Show a hit before its record write
+  assign active = req_valid | cmp_valid;
 
   // Drain read, registered next to the macros
   logic       drain_pending;

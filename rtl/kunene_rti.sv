@@ -159,6 +159,13 @@ module kunene_rti #(
   logic         ev_launch;
   logic         ev_node_retired;
 
+  // Tests in flight
+  logic [LANES-1:0] operand_busy;
+  logic [LANES-1:0] lane_gate_enable;
+  logic             recip_active;
+  logic             update_active;
+  logic             tests_in_flight;
+
   // Synchronize resets
   sync_2ff u_core_rst_sync (
     .clk (core_clk),
@@ -311,73 +318,77 @@ module kunene_rti #(
     .op_ray           (op_ray),
     .op_tri           (op_tri),
     .op_id            (op_id),
-    .op_tag           (op_tag)
+    .op_tag           (op_tag),
+    .busy             (operand_busy)
   );
 
   // Test lanes
   // Lane 0 always exists. The others sit in named generate blocks, so their flat names are lane1.u_lane1
   // and lane2.u_lane2.
   test_lane u_lane0 (
-    .clk        (core_clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .cull_mode  (op_cull_mode),
-    .op_valid   (op_valid[0]),
-    .op_ready   (op_ready[0]),
-    .op_ray     (op_ray[0]),
-    .op_tri     (op_tri[0]),
-    .op_id      (op_id[0]),
-    .op_tag     (op_tag[0]),
-    .exit_valid (exit_valid[0]),
-    .exit_hit   (exit_hit[0]),
-    .exit_t     (exit_t[0]),
-    .exit_det   (exit_det[0]),
-    .exit_index (exit_index[0]),
-    .exit_id    (exit_id[0]),
-    .exit_tag   (exit_tag[0])
+    .clk         (core_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .cull_mode   (op_cull_mode),
+    .op_valid    (op_valid[0]),
+    .op_ready    (op_ready[0]),
+    .op_ray      (op_ray[0]),
+    .op_tri      (op_tri[0]),
+    .op_id       (op_id[0]),
+    .op_tag      (op_tag[0]),
+    .exit_valid  (exit_valid[0]),
+    .exit_hit    (exit_hit[0]),
+    .exit_t      (exit_t[0]),
+    .exit_det    (exit_det[0]),
+    .exit_index  (exit_index[0]),
+    .exit_id     (exit_id[0]),
+    .exit_tag    (exit_tag[0]),
+    .gate_enable (lane_gate_enable[0])
   );
 
   if (LANES > 1) begin : lane1
     test_lane u_lane1 (
-      .clk        (core_clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .cull_mode  (op_cull_mode),
-      .op_valid   (op_valid[1]),
-      .op_ready   (op_ready[1]),
-      .op_ray     (op_ray[1]),
-      .op_tri     (op_tri[1]),
-      .op_id      (op_id[1]),
-      .op_tag     (op_tag[1]),
-      .exit_valid (exit_valid[1]),
-      .exit_hit   (exit_hit[1]),
-      .exit_t     (exit_t[1]),
-      .exit_det   (exit_det[1]),
-      .exit_index (exit_index[1]),
-      .exit_id    (exit_id[1]),
-      .exit_tag   (exit_tag[1])
+      .clk         (core_clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .cull_mode   (op_cull_mode),
+      .op_valid    (op_valid[1]),
+      .op_ready    (op_ready[1]),
+      .op_ray      (op_ray[1]),
+      .op_tri      (op_tri[1]),
+      .op_id       (op_id[1]),
+      .op_tag      (op_tag[1]),
+      .exit_valid  (exit_valid[1]),
+      .exit_hit    (exit_hit[1]),
+      .exit_t      (exit_t[1]),
+      .exit_det    (exit_det[1]),
+      .exit_index  (exit_index[1]),
+      .exit_id     (exit_id[1]),
+      .exit_tag    (exit_tag[1]),
+      .gate_enable (lane_gate_enable[1])
     );
   end
 
   if (LANES > 2) begin : lane2
     test_lane u_lane2 (
-      .clk        (core_clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .cull_mode  (op_cull_mode),
-      .op_valid   (op_valid[2]),
-      .op_ready   (op_ready[2]),
-      .op_ray     (op_ray[2]),
-      .op_tri     (op_tri[2]),
-      .op_id      (op_id[2]),
-      .op_tag     (op_tag[2]),
-      .exit_valid (exit_valid[2]),
-      .exit_hit   (exit_hit[2]),
-      .exit_t     (exit_t[2]),
-      .exit_det   (exit_det[2]),
-      .exit_index (exit_index[2]),
-      .exit_id    (exit_id[2]),
-      .exit_tag   (exit_tag[2])
+      .clk         (core_clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .cull_mode   (op_cull_mode),
+      .op_valid    (op_valid[2]),
+      .op_ready    (op_ready[2]),
+      .op_ray      (op_ray[2]),
+      .op_tri      (op_tri[2]),
+      .op_id       (op_id[2]),
+      .op_tag      (op_tag[2]),
+      .exit_valid  (exit_valid[2]),
+      .exit_hit    (exit_hit[2]),
+      .exit_t      (exit_t[2]),
+      .exit_det    (exit_det[2]),
+      .exit_index  (exit_index[2]),
+      .exit_id     (exit_id[2]),
+      .exit_tag    (exit_tag[2]),
+      .gate_enable (lane_gate_enable[2])
     );
   end
 
@@ -399,7 +410,8 @@ module kunene_rti #(
     .upd_distance (upd_distance),
     .upd_index    (upd_index),
     .upd_id       (upd_id),
-    .upd_tag      (upd_tag)
+    .upd_tag      (upd_tag),
+    .active       (recip_active)
   );
 
   // Hit records
@@ -420,8 +432,12 @@ module kunene_rti #(
     .drain_rd_warp      (drain_rd_warp),
     .drain_rd_grant     (drain_rd_grant),
     .drain_rd_valid     (drain_rd_valid),
-    .drain_rd_data      (drain_rd_data)
+    .drain_rd_data      (drain_rd_data),
+    .active             (update_active)
   );
+
+  // Count a test from its issue to its lane exit or record write
+  assign tests_in_flight = |operand_busy | |lane_gate_enable | recip_active | update_active;
 
   // Retire
   retire #(
@@ -502,7 +518,8 @@ module kunene_rti #(
     .ev_test         (exit_valid),
     .ev_hit          (hit_valid),
     .ev_node         (ev_node_retired),
-    .ev_launch       (ev_launch)
+    .ev_launch       (ev_launch),
+    .tests_in_flight (tests_in_flight)
   );
 
 endmodule

@@ -18,7 +18,8 @@ module recip_unit #(
   output logic [31:0]            upd_distance,
   output logic [31:0]            upd_index,
   output logic [7:0]             upd_id,
-  output logic [3:0]             upd_tag
+  output logic [3:0]             upd_tag,
+  output logic                   active
 );
 
   // A hit stays in its hold register until its result leaves. With three
@@ -338,5 +339,8 @@ module recip_unit #(
     upd_distance <= distance;
     {upd_index, upd_id, upd_tag} <= meta_late;
   end
+
+  // Show hits held or in the pipeline
+  assign active = |hold_valid | |valid_pipe | upd_valid;
 
 endmodule

@@ -17,7 +17,8 @@ module test_lane (
   output logic [31:0]  exit_det,
   output logic [31:0]  exit_index,
   output logic [7:0]   exit_id,
-  output logic [3:0]   exit_tag
+  output logic [3:0]   exit_tag,
+  output logic         gate_enable
 );
 
   localparam int LANE_LATENCY = 39;
@@ -93,9 +94,11 @@ module test_lane (
 
   logic gated_clock;
 
+  assign gate_enable = start || busy != 4'd0;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start || busy != 4'd0),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gclk        (gated_clock)
   );
