@@ -15,6 +15,13 @@ SHELL := bash
 
 include tools/tools.mk
 
+# Core period of the layout
+# The layout is synthesized, placed and repaired at the 1,100 MHz grade's
+# period, the tighter of the two; the 1,000 MHz grade signs off the same
+# layout. The functional constraints read the period from the environment.
+FLOW_PERIOD_PS ?= 909
+export CORE_PERIOD_PS := $(FLOW_PERIOD_PS)
+
 export BUILD_DIR := $(abspath $(BUILD))
 export PLATFORM_DIR LANES
 
@@ -51,13 +58,13 @@ place: $(BUILD)/place/$(TOP).odb
 $(BUILD)/stamps/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_LIST) $(RTL_FILES) \
 	flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SYNTH_VERSION) LANES=$(LANES) UNITS=$(UNITS) EFFORT=$(SYNTH_EFFORT)"; \
+	@{ echo "$(SYNTH_VERSION) LANES=$(LANES) UNITS=$(UNITS) EFFORT=$(SYNTH_EFFORT) PERIOD=$(CORE_PERIOD_PS)"; \
 	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) LANES=$(LANES)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(PNR_VERSION) LANES=$(LANES) PERIOD=$(CORE_PERIOD_PS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesize

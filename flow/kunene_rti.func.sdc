@@ -1,7 +1,20 @@
 # Kunene-RTI functional mode
 
+# Core period
+# One layout serves two grades, 1,100 MHz (909 ps) and 1,000 MHz (1000 ps).
+# The period comes from the environment variable CORE_PERIOD_PS, which each
+# sign-off configuration sets for its modes and the flow sets for its stages,
+# and every core port budget and core bound below is a share of it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "kunene_rti.func.sdc: CORE_PERIOD_PS is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+if {![string is double -strict $core_period] || $core_period < 500 || $core_period > 2000} {
+    error "kunene_rti.func.sdc: CORE_PERIOD_PS '$core_period' is not a core period in ps"
+}
+
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -48,17 +61,21 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival s_axi_aclk]
 
 # Triangle and node streams
+# Half a core period outside the block on each side.
+set stream_budget [expr {0.5 * $core_period}]
 set stream_inputs [get_ports {tri_in_* node_in_*}]
-set_input_delay {*}$core -max 500 $stream_inputs
+set_input_delay {*}$core -max $stream_budget $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 500 $stream_outputs
+set_output_delay {*}$core -max $stream_budget $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # Shader core ports
+# 40% of a core period outside the block.
+set south_budget [expr {0.4 * $core_period}]
 set south_inputs [get_ports {launch_valid launch_data* result_ready core_id*}]
-set_input_delay {*}$core -max 400 $south_inputs
+set_input_delay {*}$core -max $south_budget $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
-set_output_delay {*}$core -max 400 $south_outputs
+set_output_delay {*}$core -max $south_budget $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
 # AXI4-Lite slave
@@ -74,9 +91,9 @@ set_output_delay {*}$fabric -min 0 $axi_outputs
 # idle here and get half a period, so that the chain ends stay constrained.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 500 $core_scan
+set_input_delay {*}$core -max $stream_budget $core_scan
 set_input_delay {*}$core -min 0 $core_scan
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max $stream_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
@@ -91,7 +108,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports s_axi_aresetn]
 # Keep the reset wires within one core period of their synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n s_axi_aresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n s_axi_aresetn}]
 # A synchronizer needs no hold margin on its asynchronous input.
 set_false_path -hold -from [get_ports {core_rst_n s_axi_aresetn}]
 
@@ -101,9 +118,9 @@ set_false_path -hold -from [get_ports {core_rst_n s_axi_aresetn}]
 # each direction is bounded by one core period, which lets held data settle
 # before the handshake can sample it, and hold is not checked.
 # Bound the core to fabric crossings.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks s_axi_aclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks s_axi_aclk]
 # Bound the fabric to core crossings.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks core_clk]
 # Drop hold on the core to fabric crossings.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks s_axi_aclk]
 # Drop hold on the fabric to core crossings.
