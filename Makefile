@@ -85,8 +85,6 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb
 
 # Stages from the scan chains to the hand-off views
 include flow/backend.mk
-include flow/release12.mk
-include flow/release12_layout.mk
 include flow/sweep.mk
 
 # Check the floorplan and the scan targets
@@ -121,6 +119,23 @@ check-gating:
 	    --fault tests/cases/gating_enable_on/enable_on.sed
 	@echo "check-gating: the bench passed and failed with the gates held open"
 
+# Hold the two grades' design descriptions to the core period alone
+# The bad case changes one bench run of the 1,100 MHz description and must
+# fail with its own line.
+GRADES := $(BUILD)/grades
+GRADE_CASE := tests/cases/grade_plusargs_differ
+
+check-grades:
+	@mkdir -p $(GRADES)
+	python3 scripts/check_grades.py design.json design_1100.json
+	@echo "check-grades: a description whose bench runs differ must fail"
+	sed -f $(GRADE_CASE)/plusargs.sed design_1100.json > $(GRADES)/plusargs_differ.json
+	! cmp -s design_1100.json $(GRADES)/plusargs_differ.json
+	python3 scripts/check_grades.py design.json $(GRADES)/plusargs_differ.json > $(GRADES)/plusargs_differ.log 2>&1; \
+	    status=$$?; cat $(GRADES)/plusargs_differ.log; test $$status -eq 1
+	grep -q "^check_grades: FAIL bench.plusargs\[[0-9]*\] differs" $(GRADES)/plusargs_differ.log
+	@echo "check-grades: passed, and the bad case failed"
+
 # Checks of every landing
 # The README names this target as the test command.
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
@@ -128,25 +143,36 @@ ci:
 	SIGNOFF_CHECKS=$(SIGNOFF_CHECKS) scripts/ci.sh
 
 # Whole sign-off from the layout
-# Both layouts and their own checks come first, then release 1.1's sign-off
-# and release 1.2's. SIGNOFF_ARGS can add --record or --release.
+# The layout and its own checks come first, then the sign-off at 1,100 MHz
+# and at 1,000 MHz, each in its own folder. The second runs even when the
+# first fails, so that both reports are kept. SIGNOFF_ARGS can add --record
+# or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_R11 := finish views signoff-own
-SIGNOFF_R12 := eco-synth eco-layout views-r12 signoff-own-r12
+SIGNOFF_LAYOUT := finish views signoff-own
+GRADE_CONFIGS := $(TOP)_1100 $(TOP)
 
-signoff: $(SIGNOFF_R11) $(SIGNOFF_R12) sweep sweep-ci mutant-draws
+signoff: $(SIGNOFF_LAYOUT) sweep sweep-ci mutant-draws
+	status=0; \
+	signoff run signoff/$(TOP)_1100.toml --out $(BUILD)/signoff/$(TOP)_1100 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Sign off one grade alone
+signoff-1100: $(SIGNOFF_LAYOUT)
+	signoff run signoff/$(TOP)_1100.toml --out $(BUILD)/signoff/$(TOP)_1100 $(SIGNOFF_ARGS)
+
+signoff-1000: $(SIGNOFF_LAYOUT)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
 
-# Draw the mutants of both releases with other seeds
+# Draw the mutants of both grades with other seeds
 # The sign-off runs the default draw. These draws must meet the same bars.
 MUTANT_SEEDS ?= 2 3
 MUTANT_JOBS ?= 8
 
-mutant-draws: $(R12_SRC)/.applied
+mutant-draws:
 	status=0; \
 	for seed in $(MUTANT_SEEDS); do \
-	    for config in $(TOP) $(TOP)_r12; do \
+	    for config in $(GRADE_CONFIGS); do \
 	        echo "mutant-draws: $$config, seed $$seed"; \
 	        signoff run signoff/$$config.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
 	            --out $(BUILD)/signoff/mutants_$${config}_seed$$seed | grep -E "survivor|^(PASS|FAIL) |^SIGNOFF"; \
@@ -155,16 +181,10 @@ mutant-draws: $(R12_SRC)/.applied
 	done; \
 	exit $$status
 
-# Sign off one release alone
-signoff-r11: $(SIGNOFF_R11)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
-
-signoff-r12: $(SIGNOFF_R12)
-	signoff run signoff/$(TOP)_r12.toml --out $(BUILD)/signoff/$(TOP)_r12 $(SIGNOFF_ARGS)
-
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating congestion ci-flow ci signoff signoff-r11 signoff-r12 mutant-draws clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan check-gating check-grades congestion ci-flow ci \
+	signoff signoff-1100 signoff-1000 mutant-draws clean FORCE

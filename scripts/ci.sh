@@ -9,6 +9,16 @@ passed=0
 failed=0
 failures=()
 
+# Thread counts
+# PNR_THREADS, SYNTH_THREADS and EQUIV_THREADS reach make from the
+# environment. SIGNOFF_JOBS sets the cores of each sign-off run, which
+# otherwise takes its own default.
+SWEEP_JOBS=${SWEEP_JOBS:-4}
+signoff_jobs=()
+if [ -n "${SIGNOFF_JOBS:-}" ]; then
+    signoff_jobs=(-j "$SIGNOFF_JOBS")
+fi
+
 # Run one step and keep its log
 step() {
     local name=$1
@@ -27,19 +37,19 @@ step() {
     fi
 }
 
-# Start the bench checks of one release in the background
+# Start the bench checks of one grade in the background
 # Sign-off runs the testbench and the mutants in its own folder, so both
-# releases can overlap the flow, which uses its own thread count.
+# grades can overlap the flow, which uses its own thread count.
 declare -A bench_pid bench_start
 start_bench() {
     local name=$1 config=$2 out=$3
-    echo "ci: $name: signoff run $config --only $SIGNOFF_CHECKS (in the background)"
+    echo "ci: $name: signoff run $config --only $SIGNOFF_CHECKS ${signoff_jobs[*]} (in the background)"
     bench_start[$name]=$SECONDS
-    signoff run "$config" --only "$SIGNOFF_CHECKS" --out "$out" > "build/ci/$name.log" 2>&1 &
+    signoff run "$config" --only "$SIGNOFF_CHECKS" "${signoff_jobs[@]}" --out "$out" > "build/ci/$name.log" 2>&1 &
     bench_pid[$name]=$!
 }
 
-# Collect the bench checks of one release
+# Collect the bench checks of one grade
 collect_bench() {
     local name=$1
     if wait "${bench_pid[$name]}"; then
@@ -54,38 +64,25 @@ collect_bench() {
     grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "build/ci/$name.log" || true
 }
 
-start_bench bench signoff/kunene_rti.toml build/signoff/ci_bench
+start_bench bench_1100 signoff/kunene_rti_1100.toml build/signoff/ci_bench_1100
+start_bench bench_1000 signoff/kunene_rti.toml build/signoff/ci_bench_1000
 
-# Start release 1.2's bench checks on the patched sources
-# Without the patched copy they cannot run, which counts as a failure.
-if step eco-src make eco-src; then
-    start_bench bench_r12 signoff/kunene_rti_r12.toml build/signoff/ci_bench_r12
-else
-    failed=$((failed + 1))
-    failures+=("bench_r12")
-    echo "ci: bench_r12: FAILED, the patches did not apply"
-fi
-
-# Start the clock sweep of both releases and its bad case in the background
-# It takes about a minute on four workers, beside the flow's own threads.
+# Start the clock sweep and the bench's bad cases in the background
 sweep_start=$SECONDS
-echo "ci: sweep: make sweep-ci SWEEP_JOBS=4 (in the background)"
-make sweep-ci SWEEP_JOBS=4 > build/ci/sweep.log 2>&1 &
+echo "ci: sweep: make sweep-ci SWEEP_JOBS=$SWEEP_JOBS (in the background)"
+make sweep-ci SWEEP_JOBS="$SWEEP_JOBS" > build/ci/sweep.log 2>&1 &
 sweep_pid=$!
 
 step model python3 -m pytest -q model/
-if [ -d build/r12/src/model ]; then
-    step model_r12 python3 -m pytest -q build/r12/src/model/
-fi
+step grades make check-grades
 step flow make ci-flow
 step gating make check-gating
-step early signoff run signoff/kunene_rti.toml --early build/place/kunene_rti.def --out build/signoff/ci_early
+step early signoff run signoff/kunene_rti_1100.toml --early build/place/kunene_rti.def "${signoff_jobs[@]}" \
+    --out build/signoff/ci_early
 
 # Collect the bench checks
-collect_bench bench
-if [ -n "${bench_pid[bench_r12]:-}" ]; then
-    collect_bench bench_r12
-fi
+collect_bench bench_1100
+collect_bench bench_1000
 
 # Collect the clock sweep
 if wait "$sweep_pid"; then
@@ -97,7 +94,7 @@ else
     echo "ci: sweep: FAILED in $((SECONDS - sweep_start)) s, last lines of build/ci/sweep.log:"
     tail -n 30 build/ci/sweep.log
 fi
-grep -E "^clock_sweep: (PASS|FAIL)|^sweep-ci:" build/ci/sweep.log || true
+grep -E "^check-bench-faults:|^  clock_sweep: (PASS|FAIL) fault|^clock_sweep: (PASS|FAIL)|^sweep-ci:" build/ci/sweep.log || true
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

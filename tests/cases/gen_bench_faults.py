@@ -6,6 +6,10 @@ import subprocess
 import sys
 import tempfile
 
+CASES_DIR = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(CASES_DIR))
+TABLE = os.path.join(CASES_DIR, "bench_faults.tsv")
+
 SYNC_MODULES = {
     1: "module window_sync_1ff (input logic clk, input logic d, output logic q);\n"
        "  always_ff @(posedge clk) q <= d;\n"
@@ -20,38 +24,65 @@ SYNC_MODULES = {
        "    q <= third;\n  end\nendmodule\n",
 }
 
-# Name, release, file, synchronizer instance, flops, description
+# Synchronizer cases
+# Name, file, synchronizer instance, flops, error line of the window check, description. The error line is
+# a Python regular expression that some ERROR line of the bench must match.
 SYNC_CASES = [
-    ("window_core_reset_late", "1.1", "rtl/kunene_rti.sv", "u_core_rst_sync", 3,
+    ("window_core_reset_late", "rtl/kunene_rti.sv", "u_core_rst_sync", 3,
+     r"not low while the core domain is in reset",
      "The core reset pin passes three flops, so the gated core outputs fall one core edge after the window."),
-    ("window_fabric_reset_early", "1.1", "rtl/kunene_rti.sv", "u_fabric_rst_sync", 1,
+    ("window_fabric_reset_early", "rtl/kunene_rti.sv", "u_fabric_rst_sync", 1,
+     r"AXI ready or valid output not low while the fabric domain is in reset",
      "The fabric reset pin passes one flop, so the AXI outputs rise one fabric edge before the window."),
-    ("window_count_enable_late", "1.1", "rtl/axi_regs.sv", "u_count_enable_sync", 4,
+    ("window_count_enable_late", "rtl/axi_regs.sv", "u_count_enable_sync", 4,
+     r"count_enable to \d at fabric edge \d+ \(core edge 1 is \d+\): RAY_COUNT rose by \d+ for \d+ launches, "
+     r"expected \d+ to \d+",
      "count_enable crosses through four flops, so launches after the window are counted by the old value."),
-    ("window_snapshot_early", "1.1", "rtl/event_counters.sv", "u_snapshot_req_sync", 1,
+    ("window_snapshot_early", "rtl/event_counters.sv", "u_snapshot_req_sync", 1,
+     r"RAY_COUNT read with its request at fabric edge \d+ returned \d+ launches, expected one of",
      "The snapshot request crosses through one flop, so the snapshot is taken one core edge before the window."),
-    ("window_status_late", "1.1", "rtl/axi_regs.sv", "u_core_reset_sync", 4,
+    ("window_status_late", "rtl/axi_regs.sv", "u_core_reset_sync", 4,
+     r"STATUS loaded at fabric edge \d+ read \w+, expected STATUS\[0\] [01]",
      "The core reset state crosses through four flops, so STATUS[0] changes one fabric edge after the window."),
-    ("window_idle_late", "1.2", "rtl/axi_regs.sv", "u_idle_sync", 4,
+    ("window_idle_late", "rtl/axi_regs.sv", "u_idle_sync", 4,
+     r"STATUS loaded at fabric edge \d+ after the (set|clear) at edge \d+ returned the old flag",
      "The idle flag crosses through four flops, so STATUS[1] changes one fabric edge after the window."),
 ]
 
-# Name, file, description; each folder holds the sed script of its file
+# Cases made by a sed script
+# Name, file, error line, description. Each folder holds the sed script of its file.
 SED_CASES = [
     ("read_response_early", "rtl/axi_regs.sv",
+     r"s_axi_rresp and s_axi_rdata changed from \w+ \w+ to \w+ \w+ while s_axi_rvalid went from 0 to 0",
      "A counter read that waits for its snapshot sets s_axi_rresp to OKAY before s_axi_rvalid rises."),
     ("batch_node_limit_off", "rtl/compactor.sv",
+     r"with dispatch stopped the block took \d+ node results, at most \d+ expected",
      "A batch takes the lanes of any number of node results, so the block takes more node results while "
      "dispatch is stopped."),
 ]
 
+# Idle flag held after a hit
+HIT_PATH = "rtl/hit_update.sv"
 HIT_OLD = "  assign active = req_valid | cmp_valid;\n"
 HIT_NEW = ("  logic cmp_valid_late;\n\n"
            "  always_ff @(posedge clk) begin\n    cmp_valid_late <= cmp_valid;\n  end\n\n"
            "  assign active = req_valid | cmp_valid | cmp_valid_late;\n")
+HIT_ERROR = r"STATUS\[1\] rose \d+ core cycles later after a hit than after a miss, expected 10"
+
+# Bad inputs of the check itself
+# The check must give each row the verdict named. A comment changes no run, and the status case
+# with the idle flag's error line fails the bench without printing that line.
+HARMLESS_PATH = "rtl/axi_regs.sv"
+HARMLESS_LINE = "\n// Register block of the host port\n"
+CHECK_BAD_ROWS = [
+    ("check_harmless_patch", "tests/cases/check_harmless_patch/fault.patch", "window_status_late",
+     "FAIL fault missed"),
+    ("check_wrong_error", "tests/cases/window_status_late/fault.patch", "window_idle_late",
+     "FAIL fault caught without its error"),
+]
 
 
-def write_case(out_root, name, release, path, original, changed, description):
+def write_case(name, path, original, changed, description):
     with tempfile.TemporaryDirectory() as folder:
         before = os.path.join(folder, "before")
         after = os.path.join(folder, "after")
@@ -63,46 +94,67 @@ def write_case(out_root, name, release, path, original, changed, description):
                                 capture_output=True, text=True)
     if result.returncode != 1:
         sys.exit(f"gen_bench_faults: {name} changes nothing in {path}")
-    os.makedirs(os.path.join(out_root, name), exist_ok=True)
-    with open(os.path.join(out_root, name, "fault.patch"), "w") as handle:
-        handle.write(f"{description}\nIt applies to the RTL of release {release}. "
-                     "Generated by tests/cases/gen_bench_faults.py.\n\n" + result.stdout)
-    print(f"gen_bench_faults: {name} ({path}, release {release})")
+    os.makedirs(os.path.join(CASES_DIR, name), exist_ok=True)
+    with open(os.path.join(CASES_DIR, name, "fault.patch"), "w") as handle:
+        handle.write(f"{description}\nGenerated by tests/cases/gen_bench_faults.py.\n\n" + result.stdout)
+    print(f"gen_bench_faults: {name} ({path})")
+    return f"tests/cases/{name}/fault.patch"
+
+
+def read_source(root, path):
+    with open(os.path.join(root, path)) as handle:
+        return handle.read()
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: gen_bench_faults.py RELEASE_1_1_ROOT RELEASE_1_2_ROOT")
-    roots = {"1.1": sys.argv[1], "1.2": sys.argv[2]}
-    out_root = os.path.dirname(os.path.abspath(__file__))
+    if len(sys.argv) > 2:
+        sys.exit("usage: gen_bench_faults.py [SOURCE_ROOT]")
+    root = sys.argv[1] if len(sys.argv) == 2 else ROOT
+    rows = []
 
     # Move one synchronizer to one side of its window
-    for name, release, path, instance, flops, description in SYNC_CASES:
-        with open(os.path.join(roots[release], path)) as handle:
-            original = handle.read()
+    for name, path, instance, flops, error, description in SYNC_CASES:
+        original = read_source(root, path)
         old = f"sync_2ff {instance}"
         if original.count(old) != 1:
             sys.exit(f"gen_bench_faults: {old} is not in {path} once")
         changed = original.replace(old, f"window_sync_{flops}ff {instance}") + "\n" + SYNC_MODULES[flops]
-        write_case(out_root, name, release, path, original, changed, description)
+        rows.append((name, write_case(name, path, original, changed, description), error, "PASS"))
 
     # Apply the sed scripts of the other bad cases
-    for name, path, description in SED_CASES:
-        script = os.path.join(out_root, name, os.path.basename(path).replace(".sv", ".sed"))
-        with open(os.path.join(roots["1.1"], path)) as handle:
-            original = handle.read()
-        changed = subprocess.run(["sed", "-f", script, os.path.join(roots["1.1"], path)], capture_output=True,
+    for name, path, error, description in SED_CASES:
+        script = os.path.join(CASES_DIR, name, os.path.basename(path).replace(".sv", ".sed"))
+        original = read_source(root, path)
+        changed = subprocess.run(["sed", "-f", script, os.path.join(root, path)], capture_output=True,
                                  text=True, check=True).stdout
-        write_case(out_root, name, "1.1", path, original, changed, description)
+        rows.append((name, write_case(name, path, original, changed, description), error, "PASS"))
 
     # Hold the idle flag one cycle longer after a hit
-    path = "rtl/hit_update.sv"
-    with open(os.path.join(roots["1.2"], path)) as handle:
-        original = handle.read()
+    original = read_source(root, HIT_PATH)
     if original.count(HIT_OLD) != 1:
-        sys.exit(f"gen_bench_faults: the active flag is not in {path} once")
-    write_case(out_root, "window_hit_late", "1.2", path, original, original.replace(HIT_OLD, HIT_NEW),
-               "A hit holds the idle flag one core cycle longer, 11 cycles beyond a miss instead of 10.")
+        sys.exit(f"gen_bench_faults: the active flag is not in {HIT_PATH} once")
+    rows.append(("window_hit_late",
+                 write_case("window_hit_late", HIT_PATH, original, original.replace(HIT_OLD, HIT_NEW),
+                            "A hit holds the idle flag one core cycle longer, 11 cycles beyond a miss instead of 10."),
+                 HIT_ERROR, "PASS"))
+
+    # Add a comment that no run can see
+    original = read_source(root, HARMLESS_PATH)
+    write_case("check_harmless_patch", HARMLESS_PATH, original, original + HARMLESS_LINE,
+               "A comment at the end of the register block. No run can fail, so the bench fault check must.")
+
+    # Give the check's bad rows the error line of another case
+    errors = {row[0]: row[2] for row in rows}
+    for name, patch, error_of, verdict in CHECK_BAD_ROWS:
+        rows.append((name, patch, errors[error_of], verdict))
+
+    # Write the table that make check-bench-faults reads
+    with open(TABLE, "w") as handle:
+        handle.write("# Generated by tests/cases/gen_bench_faults.py. Do not edit.\n")
+        handle.write("# case\tpatch\terror line (regular expression)\tverdict of the check\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    print(f"gen_bench_faults: {len(rows)} rows in {os.path.relpath(TABLE, ROOT)}")
 
 
 if __name__ == "__main__":
