@@ -69,6 +69,16 @@ module test_lane (
     phase <= next_phase;
   end
 
+  // Give each adder its own copy of the phase
+  // The adders' operand selects decode from these copies, which keeps their
+  // load off the phase register. Every copy takes the same next state.
+  logic [9:0] phase_add [3];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++)
+      phase_add[i] <= next_phase;
+  end
+
   assign op_ready = phase[0] && !rst;
   assign start    = op_valid && op_ready;
 
@@ -180,120 +190,131 @@ module test_lane (
 
   // Select multiply operands
   // Decode the selects a cycle early into one-hot registers, because the first multiplier stage leaves
-  // no time for the decode. Phase 3 reads |D| for the bound.
+  // no time for the decode. Each select has a copy for each half of its operand, with the same next
+  // state, so that no register drives all 32 bits. Phase 3 reads |D| for the bound.
 
-  logic [4:0] mul_a0_select, mul_b1_select;
-  logic [3:0] mul_b0_select, mul_a1_select;
+  logic [4:0] mul_a0_select [2];
+  logic [3:0] mul_b0_select [2];
+  logic [3:0] mul_a1_select [2];
+  logic [4:0] mul_b1_select [2];
   logic       mul_a1_absolute;
 
   always_ff @(posedge clk) begin
-    mul_a0_select   <= {next_phase[7] || next_phase[9],
-                        next_phase[4] || next_phase[5] || next_phase[6],
-                        next_phase[3],
-                        next_phase[1] || next_phase[2] || next_phase[8],
-                        next_phase[0]};
-    mul_b0_select   <= {next_phase[6] || next_phase[8] || next_phase[9],
-                        next_phase[5],
-                        next_phase[4] || next_phase[7],
-                        next_phase[0] || next_phase[1] || next_phase[2] || next_phase[3]};
-    mul_a1_select   <= {next_phase[3] || next_phase[4] || next_phase[5] || next_phase[6] || next_phase[9],
-                        next_phase[2] || next_phase[8],
-                        next_phase[1] || next_phase[7],
-                        next_phase[0]};
-    mul_b1_select   <= {next_phase[5] || next_phase[8] || next_phase[9],
-                        next_phase[4] || next_phase[6] || next_phase[7],
-                        next_phase[2],
-                        next_phase[1],
-                        next_phase[0] || next_phase[3]};
+    for (int h = 0; h < 2; h++) begin
+      mul_a0_select[h] <= {next_phase[7] || next_phase[9],
+                           next_phase[4] || next_phase[5] || next_phase[6],
+                           next_phase[3],
+                           next_phase[1] || next_phase[2] || next_phase[8],
+                           next_phase[0]};
+      mul_b0_select[h] <= {next_phase[6] || next_phase[8] || next_phase[9],
+                           next_phase[5],
+                           next_phase[4] || next_phase[7],
+                           next_phase[0] || next_phase[1] || next_phase[2] || next_phase[3]};
+      mul_a1_select[h] <= {next_phase[3] || next_phase[4] || next_phase[5] || next_phase[6] || next_phase[9],
+                           next_phase[2] || next_phase[8],
+                           next_phase[1] || next_phase[7],
+                           next_phase[0]};
+      mul_b1_select[h] <= {next_phase[5] || next_phase[8] || next_phase[9],
+                           next_phase[4] || next_phase[6] || next_phase[7],
+                           next_phase[2],
+                           next_phase[1],
+                           next_phase[0] || next_phase[3]};
+    end
     mul_a1_absolute <= next_phase[3];
   end
 
-  assign mul_a[0] = {32{mul_a0_select[0]}} & hold[3] |
-                    {32{mul_a0_select[1]}} & hold[20] |
-                    {32{mul_a0_select[2]}} & hold[24] |
-                    {32{mul_a0_select[3]}} & add_result[1] |
-                    {32{mul_a0_select[4]}} & add_result[0];
-  assign mul_b[0] = {32{mul_b0_select[0]}} & hold[4] |
-                    {32{mul_b0_select[1]}} & hold[22] |
-                    {32{mul_b0_select[2]}} & hold[2] |
-                    {32{mul_b0_select[3]}} & hold[9];
-  assign mul_a[1] = {32{mul_a1_select[0]}} & hold[14] |
-                    {32{mul_a1_select[1]}} & hold[19] |
-                    {32{mul_a1_select[2]}} & hold[10] |
-                    {32{mul_a1_select[3]}} & {!mul_a1_absolute, 31'h7fffffff} & add_result[0];
-  assign mul_b[1] = {32{mul_b1_select[0]}} & hold[17] |
-                    {32{mul_b1_select[1]}} & hold[15] |
-                    {32{mul_b1_select[2]}} & hold[4] |
-                    {32{mul_b1_select[3]}} & add_result[2] |
-                    {32{mul_b1_select[4]}} & hold[1];
+  logic [31:0] absolute_mask;
+
+  assign absolute_mask = {!mul_a1_absolute, 31'h7fffffff};
+
+  for (genvar h = 0; h < 2; h++) begin : g_mul_half
+    assign mul_a[0][16*h +: 16] = {16{mul_a0_select[h][0]}} & hold[3][16*h +: 16] |
+                                  {16{mul_a0_select[h][1]}} & hold[20][16*h +: 16] |
+                                  {16{mul_a0_select[h][2]}} & hold[24][16*h +: 16] |
+                                  {16{mul_a0_select[h][3]}} & add_result[1][16*h +: 16] |
+                                  {16{mul_a0_select[h][4]}} & add_result[0][16*h +: 16];
+    assign mul_b[0][16*h +: 16] = {16{mul_b0_select[h][0]}} & hold[4][16*h +: 16] |
+                                  {16{mul_b0_select[h][1]}} & hold[22][16*h +: 16] |
+                                  {16{mul_b0_select[h][2]}} & hold[2][16*h +: 16] |
+                                  {16{mul_b0_select[h][3]}} & hold[9][16*h +: 16];
+    assign mul_a[1][16*h +: 16] = {16{mul_a1_select[h][0]}} & hold[14][16*h +: 16] |
+                                  {16{mul_a1_select[h][1]}} & hold[19][16*h +: 16] |
+                                  {16{mul_a1_select[h][2]}} & hold[10][16*h +: 16] |
+                                  {16{mul_a1_select[h][3]}} & absolute_mask[16*h +: 16] & add_result[0][16*h +: 16];
+    assign mul_b[1][16*h +: 16] = {16{mul_b1_select[h][0]}} & hold[17][16*h +: 16] |
+                                  {16{mul_b1_select[h][1]}} & hold[15][16*h +: 16] |
+                                  {16{mul_b1_select[h][2]}} & hold[4][16*h +: 16] |
+                                  {16{mul_b1_select[h][3]}} & add_result[2][16*h +: 16] |
+                                  {16{mul_b1_select[h][4]}} & hold[1][16*h +: 16];
+  end
 
   // Select add operands
   // Idle phases repeat a selection that the port already has.
 
   always_comb begin
     case (1'b1)
-      phase[0]:    add_a[0] = add_result[1];
-      phase[1]:    add_a[0] = c_at_z;
-      phase[2]:    add_a[0] = hold[20];
-      phase[3]:    add_a[0] = hold[20];
-      phase[5]:    add_a[0] = b_at_z;
-      phase[6]:    add_a[0] = c_at_x;
-      phase[7]:    add_a[0] = c_at_y;
-      phase[8]:    add_a[0] = b_at_y;
-      default:     add_a[0] = add_result[1];
+      phase_add[0][0]: add_a[0] = add_result[1];
+      phase_add[0][1]: add_a[0] = c_at_z;
+      phase_add[0][2]: add_a[0] = hold[20];
+      phase_add[0][3]: add_a[0] = hold[20];
+      phase_add[0][5]: add_a[0] = b_at_z;
+      phase_add[0][6]: add_a[0] = c_at_x;
+      phase_add[0][7]: add_a[0] = c_at_y;
+      phase_add[0][8]: add_a[0] = b_at_y;
+      default:         add_a[0] = add_result[1];
     endcase
   end
 
   always_comb begin
     case (1'b1)
-      phase[0]:    add_b[0] = mul_result[0];
-      phase[1]:    add_b[0] = o_at_z;
-      phase[2]:    add_b[0] = mul_result[0];
-      phase[3]:    add_b[0] = mul_result[0];
-      phase[5]:    add_b[0] = o_at_z;
-      phase[6]:    add_b[0] = o_at_x;
-      phase[7]:    add_b[0] = o_at_y;
-      phase[8]:    add_b[0] = o_at_y;
-      phase[9]:    add_b[0] = add_result[2];
-      default:     add_b[0] = mul_result[0];
+      phase_add[0][0]: add_b[0] = mul_result[0];
+      phase_add[0][1]: add_b[0] = o_at_z;
+      phase_add[0][2]: add_b[0] = mul_result[0];
+      phase_add[0][3]: add_b[0] = mul_result[0];
+      phase_add[0][5]: add_b[0] = o_at_z;
+      phase_add[0][6]: add_b[0] = o_at_x;
+      phase_add[0][7]: add_b[0] = o_at_y;
+      phase_add[0][8]: add_b[0] = o_at_y;
+      phase_add[0][9]: add_b[0] = add_result[2];
+      default:         add_b[0] = mul_result[0];
     endcase
   end
 
   always_comb begin
     case (1'b1)
-      phase[0]:    add_a[1] = mul_result[1];
-      phase[1]:    add_a[1] = mul_result[0];
-      phase[2]:    add_a[1] = a_at_z;
-      phase[4]:    add_a[1] = mul_result[0];
-      phase[5]:    add_a[1] = add_result[1];
-      phase[6]:    add_a[1] = a_at_y;
-      phase[7]:    add_a[1] = a_at_x;
-      phase[8]:    add_a[1] = b_at_x;
-      phase[9]:    add_a[1] = mul_result[0];
-      default:     add_a[1] = mul_result[0];
+      phase_add[1][0]: add_a[1] = mul_result[1];
+      phase_add[1][1]: add_a[1] = mul_result[0];
+      phase_add[1][2]: add_a[1] = a_at_z;
+      phase_add[1][4]: add_a[1] = mul_result[0];
+      phase_add[1][5]: add_a[1] = add_result[1];
+      phase_add[1][6]: add_a[1] = a_at_y;
+      phase_add[1][7]: add_a[1] = a_at_x;
+      phase_add[1][8]: add_a[1] = b_at_x;
+      phase_add[1][9]: add_a[1] = mul_result[0];
+      default:         add_a[1] = mul_result[0];
     endcase
   end
 
   always_comb begin
     case (1'b1)
-      phase[0]:    add_b[1] = hold[26];
-      phase[1]:    add_b[1] = mul_result[1];
-      phase[2]:    add_b[1] = o_at_z;
-      phase[4]:    add_b[1] = hold[10];
-      phase[5]:    add_b[1] = hold[10];
-      phase[6]:    add_b[1] = o_at_y;
-      phase[7]:    add_b[1] = o_at_x;
-      phase[8]:    add_b[1] = o_at_x;
-      phase[9]:    add_b[1] = hold[7];
-      default:     add_b[1] = hold[10];
+      phase_add[1][0]: add_b[1] = hold[26];
+      phase_add[1][1]: add_b[1] = mul_result[1];
+      phase_add[1][2]: add_b[1] = o_at_z;
+      phase_add[1][4]: add_b[1] = hold[10];
+      phase_add[1][5]: add_b[1] = hold[10];
+      phase_add[1][6]: add_b[1] = o_at_y;
+      phase_add[1][7]: add_b[1] = o_at_x;
+      phase_add[1][8]: add_b[1] = o_at_x;
+      phase_add[1][9]: add_b[1] = hold[7];
+      default:         add_b[1] = hold[10];
     endcase
   end
 
-  assign add_a[2] = phase[0] ? add_result[0] : hold[19];
-  assign add_b[2] = phase[0] ? hold[8] : mul_result[1];
+  assign add_a[2] = phase_add[2][0] ? add_result[0] : hold[19];
+  assign add_b[2] = phase_add[2][0] ? hold[8] : mul_result[1];
 
-  assign add_subtract[0] = !phase[9];
-  assign add_subtract[1] = !phase[4] && !phase[5] && !phase[9];
+  assign add_subtract[0] = !phase_add[0][9];
+  assign add_subtract[1] = !phase_add[1][4] && !phase_add[1][5] && !phase_add[1][9];
   assign add_subtract[2] = 1'b1;
 
   // Sign tests and comparisons
