@@ -37,21 +37,37 @@ module fp_mul (
 
   // Stage 2: sum the partial products, normalize by one bit, decide rounding
 
+  // The bits below the guard are tested for zero on the partial products instead
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [22:0] normal_fraction;
   logic        guard, sticky;
 
   assign product = {s1_high, 12'd0} + {12'd0, s1_low};
 
+  // Test the bits below the guard for zero beside the sum
+  // The low sum s1_high + s1_low[35:12] is zero modulo 2^n exactly when each bit of the two
+  // addends' XOR equals the OR of the bits below it, so the sticky bits need no carry chain.
+  logic [10:0] low_xor;
+  logic [9:0]  low_or;
+  logic        low_zero, sticky_low22, sticky_low23;
+
+  assign low_xor      = s1_high[10:0] ^ s1_low[22:12];
+  assign low_or       = s1_high[9:0] | s1_low[21:12];
+  assign low_zero     = s1_low[11:0] == 12'd0;
+  assign sticky_low22 = !low_zero || low_xor[9:0] != {low_or[8:0], 1'b0};
+  assign sticky_low23 = !low_zero || low_xor != {low_or[9:0], 1'b0};
+
   always_comb begin
     if (product[47]) begin
       normal_fraction = product[46:24];
       guard           = product[23];
-      sticky          = product[22:0] != 23'd0;
+      sticky          = sticky_low23;
     end else begin
       normal_fraction = product[45:23];
       guard           = product[22];
-      sticky          = product[21:0] != 22'd0;
+      sticky          = sticky_low22;
     end
   end
 
