@@ -7,6 +7,7 @@ module compactor (
   // node queue head
   input  logic            nq_valid,
   input  logic [63:0]     nq_data,
+  input  logic [5:0]      nq_ones,
   output logic            nq_pop,
 
   input  logic [7:0]      warp_active,
@@ -71,7 +72,6 @@ module compactor (
   logic [7:0][5:0] fill_first;
   logic [7:0][4:0] fill_count;
 
-  logic [5:0]  mask_ones;
   logic [4:0]  lane;
   logic [31:0] rest;
   logic        last;
@@ -81,13 +81,6 @@ module compactor (
   logic        place;
   logic        more;
   logic        handover;
-
-  // count active lanes
-  always_comb begin
-    mask_ones = '0;
-    for (int i = 0; i < 32; i++)
-      mask_ones = mask_ones + 6'(head_mask[i]);
-  end
 
   // find lowest remaining lane
   always_comb begin
@@ -168,7 +161,7 @@ module compactor (
     if (!head_ready) begin
       remaining  <= head_mask;
       head_empty <= head_mask == '0 || head_count == '0;
-      head_tests <= 10'(mask_ones) * 10'(head_count);
+      head_tests <= 10'(nq_ones) * 10'(head_count);
     end else if (place) begin
       remaining <= rest;
     end

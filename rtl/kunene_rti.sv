@@ -97,6 +97,7 @@ module kunene_rti #(
   // Node queue
   logic         nq_valid;
   logic [63:0]  nq_data;
+  logic [5:0]   nq_ones;
   logic         nq_pop;
 
   // Retire allocation
@@ -235,6 +236,7 @@ module kunene_rti #(
     .capture_enable (capture_enable),
     .nq_valid       (nq_valid),
     .nq_data        (nq_data),
+    .nq_ones        (nq_ones),
     .nq_pop         (nq_pop),
     .credit_node    (credit_node)
   );
@@ -266,6 +268,7 @@ module kunene_rti #(
     .rst              (rst),
     .nq_valid         (nq_valid),
     .nq_data          (nq_data),
+    .nq_ones          (nq_ones),
     .nq_pop           (nq_pop),
     .warp_active      (warp_active),
     .alloc_valid      (alloc_valid),

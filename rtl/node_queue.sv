@@ -13,13 +13,14 @@ module node_queue (
 
   output logic        nq_valid,
   output logic [63:0] nq_data,
+  output logic [5:0]  nq_ones,
   input  logic        nq_pop,
 
   output logic        credit_node
 );
 
   localparam int DEPTH = 8;
-  localparam int WIDTH = 47;
+  localparam int WIDTH = 53;
 
   logic [WIDTH-1:0] entry_q [DEPTH];
   logic [DEPTH:0]   fill_q;
@@ -29,10 +30,22 @@ module node_queue (
   logic [DEPTH-1:0] push_at;
   logic [WIDTH-1:0] incoming;
 
+  // Count the active lanes on the way in
+  // The compactor multiplies the count by the triangle count as the node
+  // result reaches the head, and a count taken there left no time for it.
+  logic [5:0] incoming_ones;
+
+  always_comb begin
+    incoming_ones = '0;
+    for (int i = 9; i < 41; i++)
+      incoming_ones = incoming_ones + 6'(node_cap_data[i]);
+  end
+
   // Drop the core and reserved fields
-  // Entries hold bits [52:6] only. The core field always equals this copy's
-  // number and the reserved bits are unused, so both read back as zero.
-  assign incoming = node_cap_data[52:6];
+  // Entries hold bits [52:6] and the lane count. The core field always
+  // equals this copy's number and the reserved bits are unused, so both read
+  // back as zero.
+  assign incoming = {incoming_ones, node_cap_data[52:6]};
 
   // Track occupancy one-hot
   // Bit n of fill_q is set while n entries are taken. The one-hot form keeps
@@ -73,7 +86,8 @@ module node_queue (
   end
 
   assign nq_valid = ~fill_q[0];
-  assign nq_data  = {11'd0, entry_q[0], 6'd0};
+  assign nq_data  = {11'd0, entry_q[0][46:0], 6'd0};
+  assign nq_ones  = entry_q[0][52:47];
 
   // Flag overflow
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(node_cap_valid && full))
