@@ -33,7 +33,7 @@ module dispatcher #(
   input  logic                    tri_rd_grant,
   input  logic                    tri_rd_valid,
   input  logic [319:0]            tri_rd_data,
-  input  logic [63:0]             slot_full,
+  input  logic [63:0]             slot_full_next,
 
   // lane operands
   output logic [LANES-1:0]        op_valid,
@@ -104,8 +104,25 @@ module dispatcher #(
         pick = 2'(l);
   end
 
+  // Look up the current slot's full bit a cycle early
+  // The full bits lie across the die, so each slot that the pointer can move to is looked up in the
+  // full bits as they will be after the edge, and the registered move picks the right one.
+  logic full_if_stay, full_if_step, full_if_move;
+  logic stepped, moved;
+  logic current_full;
+
+  always_ff @(posedge clk) begin
+    full_if_stay <= slot_full_next[current_slot];
+    full_if_step <= slot_full_next[current_slot + 6'd1];
+    full_if_move <= slot_full_next[next_first];
+    stepped      <= !move && issue;
+    moved        <= move;
+  end
+
+  assign current_full = moved ? full_if_move : stepped ? full_if_step : full_if_stay;
+
   // A denied triangle read is held and retried, and no test issues until it is granted.
-  assign issue = current_valid && dispatch_enable && slot_full[current_slot] && (|free) &&
+  assign issue = current_valid && dispatch_enable && current_full && (|free) &&
                  (!tri_rd_req || tri_rd_grant);
 
   assign current_done = issue && current_left == 5'd1;

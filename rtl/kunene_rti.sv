@@ -77,6 +77,7 @@ module kunene_rti #(
   logic         tri_rd_valid;
   logic [319:0] tri_rd_data;
   logic [63:0]  slot_full;
+  logic [63:0]  slot_full_next;
   logic         free_valid;
   logic [5:0]   free_first;
   logic [4:0]   free_count;
@@ -221,6 +222,7 @@ module kunene_rti #(
     .tri_rd_valid   (tri_rd_valid),
     .tri_rd_data    (tri_rd_data),
     .slot_full      (slot_full),
+    .slot_full_next (slot_full_next),
     .free_valid     (free_valid),
     .free_first     (free_first),
     .free_count     (free_count),
@@ -315,7 +317,7 @@ module kunene_rti #(
     .tri_rd_grant     (tri_rd_grant),
     .tri_rd_valid     (tri_rd_valid),
     .tri_rd_data      (tri_rd_data),
-    .slot_full        (slot_full),
+    .slot_full_next   (slot_full_next),
     .op_valid         (op_valid),
     .op_ready         (op_ready),
     .op_ray           (op_ray),

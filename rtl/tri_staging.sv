@@ -16,6 +16,7 @@ module tri_staging (
   output logic [319:0] tri_rd_data,
 
   output logic [63:0]  slot_full,
+  output logic [63:0]  slot_full_next,
 
   input  logic         free_valid,
   input  logic [5:0]   free_first,
@@ -45,6 +46,7 @@ module tri_staging (
   logic [63:0]  before_end;
   logic [63:0]  free_mask;
   logic [63:0]  full_q;
+  logic [63:0]  full_next;
 
   // Stream writes take the banks
   assign tri_rd_grant = ~tri_cap_valid;
@@ -139,21 +141,26 @@ module tri_staging (
   // Update full bits
   // A write sets its bit once the bank has taken it. It wins over a free of
   // the same slot, since a slot is refilled only after it was freed.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      full_q <= '0;
-    end else begin
-      for (int slot = 0; slot < 64; slot++) begin
-        if (bank_we_q && bank_addr_q == 6'(slot)) begin
-          full_q[slot] <= 1'b1;
-        end else if (free_valid_q && free_mask[slot]) begin
-          full_q[slot] <= 1'b0;
-        end
-      end
+  always_comb begin
+    for (int slot = 0; slot < 64; slot++) begin
+      if (rst)
+        full_next[slot] = 1'b0;
+      else if (bank_we_q && bank_addr_q == 6'(slot))
+        full_next[slot] = 1'b1;
+      else if (free_valid_q && free_mask[slot])
+        full_next[slot] = 1'b0;
+      else
+        full_next[slot] = full_q[slot];
     end
   end
 
-  assign slot_full = full_q;
+  always_ff @(posedge clk) begin
+    full_q <= full_next;
+  end
+
+  // Show the full bits also as they will be after this edge
+  assign slot_full      = full_q;
+  assign slot_full_next = full_next;
 
   // Pace triangle credits
   credit_pacer u_credit_pacer (
