@@ -39,7 +39,9 @@ module retire #(
 
   logic allocate;
   logic retire_head;
-  logic [127:0] head_span;
+  logic [6:0]   head_end;
+  logic [63:0]  at_or_after_first;
+  logic [63:0]  before_end;
   logic [63:0]  head_range;
   logic         head_slots_full;
   logic         head_moved;
@@ -52,9 +54,19 @@ module retire #(
   // Hold the head until its triangles have arrived
   // A node result without tests could otherwise free slots that its late
   // triangles then mark full. The check is registered, so it is skipped for
-  // the cycle after the head moves or an empty table takes a new head.
-  assign head_span = {64'd0, (64'd1 << entry_count[head]) - 64'd1} << entry_first[head];
-  assign head_range = head_span[63:0] | head_span[127:64];
+  // the cycle after the head moves or an empty table takes a new head. The
+  // head's slots are marked by comparing every slot with both ends of its
+  // range, first..first+count-1, which may wrap past slot 63.
+  assign head_end = {1'b0, entry_first[head]} + {2'b0, entry_count[head]};
+
+  always_comb begin
+    for (int slot = 0; slot < 64; slot++) begin
+      at_or_after_first[slot] = 6'(slot) >= entry_first[head];
+      before_end[slot]        = 6'(slot) < head_end[5:0];
+    end
+  end
+
+  assign head_range = head_end[6] ? (at_or_after_first | before_end) : (at_or_after_first & before_end);
 
   always_ff @(posedge clk) begin
     head_slots_full <= (head_range & ~slot_full) == 64'd0;
