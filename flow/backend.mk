@@ -36,9 +36,33 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(BACKEND_STAGES))): $(BUILD)/%/$(
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR) $(script_$*) 2>&1 | tee $(BUILD)/$*/$*.log
 
+# Grades
+# Both grades sign off the one layout, each with a configuration of its own
+# whose functional mode sets CORE_PERIOD_PS. The checks take each grade's
+# period from there. The 1,000 MHz grade keeps the plain file names.
+GRADES := 1100 1000
+grade_config_1100 := signoff/$(TOP)_1100.toml
+grade_config_1000 := signoff/$(TOP).toml
+grade_stem_1100 := $(TOP)_1100
+grade_stem_1000 := $(TOP)
+grade_title_1100 := 1,100 MHz
+grade_title_1000 := 1,000 MHz
+CONFIG_PERIOD := python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+    print(*[mode.get("vars", {}).get("CORE_PERIOD_PS", "") for mode in config["mode"] if mode["name"] == "func"])'
+grade_period_1100 := $(shell $(CONFIG_PERIOD) $(grade_config_1100))
+grade_period_1000 := $(shell $(CONFIG_PERIOD) $(grade_config_1000))
+GRADE_PERIODS := $(foreach grade,$(GRADES),$(grade_stem_$(grade)):$(grade_period_$(grade)))
+
+# Stop a recipe where a configuration gives no period
+CHECK_GRADES = @for grade in $(GRADE_PERIODS); do \
+	    [[ $$grade =~ ^[a-z0-9_]+:[0-9.]+$$ ]] || { echo "$@: FAIL no core period for $${grade%%:*}"; exit 1; }; \
+	done
+
 # Write the abstract and the timing views
-# Every timing view comes from a session of its own.
+# Every timing view comes from a session of its own. One set of views serves
+# both grades, timed at the 1,100 MHz grade's period.
 VIEW_LIBS := $(foreach corner,ss tt ff,$(BUILD)/views/$(TOP)_$(corner).lib)
+VIEW_PERIOD := $(grade_period_1100)
 
 $(BUILD)/views/$(TOP).lef: $(BUILD)/stamps/views.sum
 	@echo "views: abstract"
@@ -46,30 +70,50 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/stamps/views.sum
 	VIEW=lef $(LAYOUT_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views/lef.log
 
 $(VIEW_LIBS): $(BUILD)/views/$(TOP)_%.lib: $(BUILD)/stamps/views.sum
-	@echo "views: $* corner"
+	$(CHECK_GRADES)
+	@echo "views: $* corner at $(VIEW_PERIOD) ps"
 	@mkdir -p $(@D)
-	VIEW=$* $(LAYOUT_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views/$*.log
+	VIEW=$* CORE_PERIOD_PS=$(VIEW_PERIOD) $(LAYOUT_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(BUILD)/views/$*.log
 
 # Write the hand-off constraints
 # The port budgets count from the clock arrival inside the block, which the
-# flow resolves at each corner, so every mode and corner gets a file of its
-# own, each from a session of its own.
+# flow resolves at each corner, so every grade, mode and corner gets a file of
+# its own, each from a session of its own. The shift constraints read no core
+# period, so one set serves both grades.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(HANDOFF)/$(TOP).$(mode).$(corner).sdc))
+handoff_func_sdcs = $(foreach corner,ss tt ff,$(HANDOFF)/$(grade_stem_$(1)).func.$(corner).sdc)
+HANDOFF_SHIFT_SDCS := $(foreach corner,ss tt ff,$(HANDOFF)/$(TOP).shift.$(corner).sdc)
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(call handoff_func_sdcs,$(grade))) $(HANDOFF_SHIFT_SDCS)
 input_handoff := $(BUILD)/finish/$(TOP).odb
-script_handoff := flow/handoff_sdc.tcl flow/$(TOP).shift.sdc
+script_handoff := flow/handoff_sdc.tcl flow/$(TOP).shift.sdc $(grade_config_1100) $(grade_config_1000)
+HANDOFF_SESSION = HANDOFF_CORNER=$* $(LAYOUT_ENV) $(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/views/handoff.$(@F:.sdc=.log)
 
-$(HANDOFF_SDCS): $(HANDOFF)/$(TOP).%.sdc: $(BUILD)/stamps/handoff.sum
-	@echo "views: hand-off constraints $*"
+$(call handoff_func_sdcs,1100): $(HANDOFF)/$(grade_stem_1100).func.%.sdc: $(BUILD)/stamps/handoff.sum
+	$(CHECK_GRADES)
+	@echo "views: hand-off constraints func.$* of the $(grade_title_1100) grade"
 	@mkdir -p $(@D) $(BUILD)/views
-	HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) $(LAYOUT_ENV) \
-	    $(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/views/handoff.$*.log
+	HANDOFF_MODE=func HANDOFF_STEM=$(grade_stem_1100) HANDOFF_GRADE='$(grade_title_1100)' \
+	    CORE_PERIOD_PS=$(grade_period_1100) $(HANDOFF_SESSION)
+
+$(call handoff_func_sdcs,1000): $(HANDOFF)/$(grade_stem_1000).func.%.sdc: $(BUILD)/stamps/handoff.sum
+	$(CHECK_GRADES)
+	@echo "views: hand-off constraints func.$* of the $(grade_title_1000) grade"
+	@mkdir -p $(@D) $(BUILD)/views
+	HANDOFF_MODE=func HANDOFF_STEM=$(grade_stem_1000) HANDOFF_GRADE='$(grade_title_1000)' \
+	    CORE_PERIOD_PS=$(grade_period_1000) $(HANDOFF_SESSION)
+
+$(HANDOFF_SHIFT_SDCS): $(HANDOFF)/$(TOP).shift.%.sdc: $(BUILD)/stamps/handoff.sum
+	@echo "views: hand-off constraints shift.$* of both grades"
+	@mkdir -p $(@D) $(BUILD)/views
+	HANDOFF_MODE=shift HANDOFF_STEM=$(TOP) $(HANDOFF_SESSION)
 
 # Collect the hand-off views
 # The abstract and the timing views get a first line that names their
 # target in place of the router's, so that the committed copies under views/
 # equal a fresh build.
 VIEW_HEADER := Generated by make views (flow/views.tcl) from the routed layout. Do not edit.
+LIB_HEADER := Generated by make views (flow/views.tcl) from the routed layout, timed with core_clk at \
+    $(VIEW_PERIOD) ps, which serves both grades. Do not edit.
 COMMITTED_VIEWS := $(HANDOFF)/$(TOP).lef $(foreach corner,ss tt ff,$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF_SDCS)
 
 $(HANDOFF)/$(TOP).lef: $(BUILD)/views/$(TOP).lef
@@ -78,7 +122,7 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/views/$(TOP).lef
 
 $(HANDOFF)/$(TOP)_%.lib: $(BUILD)/views/$(TOP)_%.lib
 	@mkdir -p $(@D)
-	{ echo "/* $(VIEW_HEADER) */"; sed '1{/^\/\* generated-by/d}' $<; } > $@
+	{ echo "/* $(LIB_HEADER) */"; sed '1{/^\/\* generated-by/d}' $<; } > $@
 
 views: $(COMMITTED_VIEWS)
 	cp $(BUILD)/finish/$(TOP).gds $(BUILD)/finish/$(TOP).v $(BUILD)/finish/$(TOP).spef $(HANDOFF)/
@@ -123,18 +167,29 @@ own-abstract: $(BUILD)/views/$(TOP).lef $(BUILD)/finish/$(TOP).odb
 	python3 scripts/check_abstract.py --lef $(BUILD)/views/$(TOP).lef $(ABSTRACT_LAYOUT)
 
 # Compare the Liberty views with the extracted block
+# The one set of views must match the block at the period of each grade.
 own-liberty: $(BUILD)/finish/$(TOP).odb $(VIEW_LIBS)
-	@echo "own-liberty: SS, TT and FF views against the extracted block"
-	python3 scripts/check_liberty.py --router '$(PNR)' --build $(BUILD) --out $(OWN)/liberty
+	$(CHECK_GRADES)
+	status=0; \
+	for grade in $(GRADE_PERIODS); do \
+	    echo "own-liberty: SS, TT and FF views against the extracted block, $${grade%%:*} at $${grade#*:} ps"; \
+	    python3 scripts/check_liberty.py --router '$(PNR)' --build $(BUILD) --period $${grade#*:} \
+	        --out $(OWN)/liberty/$${grade%%:*} || status=1; \
+	done; \
+	exit $$status
 
 # Compare the port slacks under the hand-off and the flow constraints
 own-handoff-sdc: views
 	@echo "own-handoff-sdc: port slacks of the hand-off constraints against the flow's"
 	@mkdir -p $(OWN)
-	CHECK_TIMER='$(PNR)' $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl 2>&1 | tee $(OWN)/check_handoff_sdc.log
+	$(CHECK_GRADES)
+	CHECK_GRADES='$(GRADE_PERIODS)' CHECK_TIMER='$(PNR)' $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl 2>&1 \
+	    | tee $(OWN)/check_handoff_sdc.log
 
 # Check the stream output load against the stream inputs of the views
-STREAM_LOAD_SOURCES = --sdc flow/$(TOP).func.sdc flow/$(TOP).shift.sdc $(HANDOFF_SDCS) --config signoff/$(TOP).toml
+# Each grade's configuration adds its loads and its modes' constraints, read
+# with the mode's variables.
+STREAM_LOAD_SOURCES = --sdc $(HANDOFF_SDCS) --config $(grade_config_1100) --config $(grade_config_1000)
 
 own-stream-load: $(VIEW_LIBS) views
 	@echo "own-stream-load: stream output load against the stream input capacitance of the views"
@@ -142,8 +197,9 @@ own-stream-load: $(VIEW_LIBS) views
 
 # Time the stream seam between two abutted copies
 own-seam: $(VIEW_LIBS)
-	@echo "own-seam: stream crossing between abutted copies on the timing views, and the clock skew it tolerates"
-	tclsh scripts/seam_timing.tcl --build $(BUILD) --out $(OWN)/seam --timer '$(PNR)'
+	$(CHECK_GRADES)
+	@echo "own-seam: stream crossing between abutted copies on the timing views at each grade, and the clock skew it tolerates"
+	tclsh scripts/seam_timing.tcl --build $(BUILD) --out $(OWN)/seam --timer '$(PNR)' --grades '$(GRADE_PERIODS)'
 
 # Build a row of four copies from the hand-off views and check its seams
 ROW_ARGS = --lef $(HANDOFF)/$(TOP).lef --settings flow/settings.tcl --platform $(PLATFORM_DIR) --copies 4 --jobs 4
@@ -258,9 +314,11 @@ own-x-reset: $(BUILD)/finish/$(TOP).odb
 # Show that each check fails on its bad input
 own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS) views
 	@mkdir -p $(OWN)/bad
+	$(CHECK_GRADES)
 	@echo "own-bad-cases: a clock source 400 ps late must fail"
 	! CHECK_CLOCK_SDC=tests/cases/clock_late_source/late_source.sdc $(LAYOUT_ENV) \
 	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock.log 2>&1
+	grep -q "^check_clock: FAIL insertion delay over the limit" $(OWN)/bad/check_clock.log
 	@echo "own-bad-cases: two SLVT cells of three must fail"
 	! python3 scripts/check_vt.py tests/cases/vt_over/cells.def
 	@echo "own-bad-cases: a moved east pin and a wire on a reserved track must fail"
@@ -290,17 +348,31 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	grep -q "^check_abstract: reserved tracks: FAIL" $(OWN)/bad/reserved_track.log
 	@echo "own-bad-cases: a view with one setup arc moved by 15 ps must fail"
 	python3 tests/cases/liberty_arc_moved/move_arc.py $(BUILD)/views/$(TOP)_ss.lib $(OWN)/bad/liberty_moved_ss.lib
-	! python3 scripts/check_liberty.py --router '$(PNR)' --build $(BUILD) --corners ss \
+	! python3 scripts/check_liberty.py --router '$(PNR)' --build $(BUILD) --corners ss --period $(VIEW_PERIOD) \
 	    --view ss=$(OWN)/bad/liberty_moved_ss.lib --out $(OWN)/bad/liberty | tee $(OWN)/bad/check_liberty.log
 	grep -q "FAIL ss constraints: launch_valid setup_" $(OWN)/bad/check_liberty.log
-	@echo "own-bad-cases: a hand-off constraint with one input delay changed must fail"
+	@echo "own-bad-cases: a hand-off constraint of each grade with one input delay changed must fail"
 	@mkdir -p $(OWN)/bad/handoff_sdc
-	sed -f tests/cases/handoff_sdc_changed/drop_arrival.sed $(HANDOFF)/$(TOP).func.ss.sdc \
-	    > $(OWN)/bad/handoff_sdc/$(TOP).func.ss.sdc
-	! cmp -s $(HANDOFF)/$(TOP).func.ss.sdc $(OWN)/bad/handoff_sdc/$(TOP).func.ss.sdc
-	CHECK_MODES=func CHECK_CORNERS=ss HANDOFF_SDC_DIR=$(OWN)/bad/handoff_sdc CHECK_OUT=$(OWN)/bad/handoff_sdc \
-	    CHECK_TIMER='$(PNR)' $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl > $(OWN)/bad/check_handoff_sdc.log 2>&1; \
+	for stem in $(grade_stem_1100) $(grade_stem_1000); do \
+	    sed -f tests/cases/handoff_sdc_changed/drop_arrival.sed $(HANDOFF)/$$stem.func.ss.sdc \
+	        > $(OWN)/bad/handoff_sdc/$$stem.func.ss.sdc || exit 1; \
+	    ! cmp -s $(HANDOFF)/$$stem.func.ss.sdc $(OWN)/bad/handoff_sdc/$$stem.func.ss.sdc || exit 1; \
+	done
+	CHECK_MODES=func CHECK_CORNERS=ss CHECK_GRADES='$(GRADE_PERIODS)' HANDOFF_SDC_DIR=$(OWN)/bad/handoff_sdc \
+	    CHECK_OUT=$(OWN)/bad/handoff_sdc CHECK_TIMER='$(PNR)' $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl \
+	    > $(OWN)/bad/check_handoff_sdc.log 2>&1; \
 	    test $$? -eq 2
+	grep -q "^check_handoff_sdc: FAIL $(grade_stem_1100).func.ss .* setup differs by" $(OWN)/bad/check_handoff_sdc.log
+	grep -q "^check_handoff_sdc: FAIL $(grade_stem_1000).func.ss .* setup differs by" $(OWN)/bad/check_handoff_sdc.log
+	@echo "own-bad-cases: a hand-off constraint that reads the core period from the environment must fail"
+	@mkdir -p $(OWN)/bad/handoff_sdc_period
+	sed -f tests/cases/handoff_sdc_changed/read_period.sed $(HANDOFF)/$(grade_stem_1100).func.ss.sdc \
+	    > $(OWN)/bad/handoff_sdc_period/$(grade_stem_1100).func.ss.sdc
+	! cmp -s $(HANDOFF)/$(grade_stem_1100).func.ss.sdc $(OWN)/bad/handoff_sdc_period/$(grade_stem_1100).func.ss.sdc
+	! CHECK_MODES=func CHECK_CORNERS=ss CHECK_GRADES='$(grade_stem_1100):$(grade_period_1100)' \
+	    HANDOFF_SDC_DIR=$(OWN)/bad/handoff_sdc_period CHECK_OUT=$(OWN)/bad/handoff_sdc_period CHECK_TIMER='$(PNR)' \
+	    $(LAYOUT_ENV) $(PNR) scripts/check_handoff_sdc.tcl > $(OWN)/bad/check_handoff_sdc_period.log 2>&1
+	grep -q "does not stand alone" $(OWN)/bad/check_handoff_sdc_period.log
 	@echo "own-bad-cases: a row with one copy a site out of place must fail"
 	python3 scripts/build_row.py --gds $(HANDOFF)/$(TOP).gds --lef $(HANDOFF)/$(TOP).lef \
 	    --tech-lef $(TECH_LEF) $$(grep -v '^#' tests/cases/row_shifted/build_row.args) --out $(OWN)/bad/row
@@ -317,8 +389,10 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	@echo "own-bad-cases: a node stream output 700 ps late must fail setup at the seam"
 	tclsh tests/cases/seam_late_output/late_output.tcl $(BUILD)/views/$(TOP)_ss.lib $(OWN)/bad/seam_late_ss.lib
 	tclsh scripts/seam_timing.tcl --build $(BUILD) --corners ss --view ss=$(OWN)/bad/seam_late_ss.lib \
-	    --out $(OWN)/bad/seam --timer '$(PNR)' > $(OWN)/bad/seam.log 2>&1; test $$? -eq 1
-	grep "^seam_timing: FAIL SS node setup -" $(OWN)/bad/seam.log
+	    --out $(OWN)/bad/seam --timer '$(PNR)' --grades '$(GRADE_PERIODS)' > $(OWN)/bad/seam.log 2>&1; test $$? -eq 1
+	grep "^seam_timing: FAIL $(grade_period_1100) ps SS node setup -" $(OWN)/bad/seam.log
+	grep "^seam_timing: FAIL $(grade_period_1100) ps SS node output side takes" $(OWN)/bad/seam.log
+	grep "^seam_timing: FAIL $(grade_period_1000) ps SS node setup -" $(OWN)/bad/seam.log
 	@echo "own-bad-cases: a view with one stream input 1 fF above the stream output load must fail"
 	python3 tests/cases/stream_load_over/raise_stream_pin.py --sdc flow/$(TOP).func.sdc --pin 'tri_in_data[200]' \
 	    --below $(OWN)/bad/stream_load_below_ss.lib --over $(OWN)/bad/stream_load_over_ss.lib $(BUILD)/views/$(TOP)_ss.lib
@@ -328,8 +402,8 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	grep -q "1 of 418 stream inputs above" $(OWN)/bad/stream_load_over.log
 	@echo "own-bad-cases: a shift constraint that loads tri_out_valid apart must fail"
 	cat flow/$(TOP).shift.sdc tests/cases/stream_load_over/heavy_valid.sdc > $(OWN)/bad/stream_load_shift.sdc
-	python3 scripts/check_stream_load.py --sdc flow/$(TOP).func.sdc $(OWN)/bad/stream_load_shift.sdc \
-	    --config signoff/$(TOP).toml $(OWN)/bad/stream_load_below_ss.lib | tee $(OWN)/bad/stream_load_disagree.log; \
+	python3 scripts/check_stream_load.py --sdc $(OWN)/bad/stream_load_shift.sdc \
+	    --config $(grade_config_1100) $(OWN)/bad/stream_load_below_ss.lib | tee $(OWN)/bad/stream_load_disagree.log; \
 	    test $${PIPESTATUS[0]} -eq 1
 	grep -q "sources disagree: tri_out_valid" $(OWN)/bad/stream_load_disagree.log
 	@echo "own-bad-cases: every check failed on its bad input"

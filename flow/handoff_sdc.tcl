@@ -6,16 +6,21 @@ set corner $::env(HANDOFF_CORNER)
 set source_sdc flow/$top.$mode.sdc
 if {![file exists $source_sdc]} { error "handoff_sdc: no constraints $source_sdc for mode $mode" }
 
-# Name the output by mode and corner
+# Name the output by grade, mode and corner
 # The flow counts port budgets from the clock arrival inside the block, which
 # moves by about 100 ps between SS and FF. The numbers that replace it hold at
-# one corner only, so each corner gets a file of its own.
+# one corner only, so each corner gets a file of its own. HANDOFF_STEM names
+# the grade's files and HANDOFF_GRADE titles them.
 set corner_tags {ss _SS_ tt _TT_ ff _FF_}
 if {![dict exists $corner_tags $corner]} { error "handoff_sdc: unknown corner $corner" }
 set corner_name [string toupper $corner]
 set out_dir $build/handoff
 if {[info exists ::env(HANDOFF_DIR)]} { set out_dir $::env(HANDOFF_DIR) }
-set out_file $out_dir/$top.$mode.$corner.sdc
+set stem $top
+if {[info exists ::env(HANDOFF_STEM)]} { set stem $::env(HANDOFF_STEM) }
+set grade ""
+if {[info exists ::env(HANDOFF_GRADE)]} { set grade $::env(HANDOFF_GRADE) }
+set out_file $out_dir/$stem.$mode.$corner.sdc
 
 # Pick the layout and parasitics
 # HANDOFF_SPEF can name other parasitics, with {corner} standing for SS, TT or
@@ -61,12 +66,24 @@ foreach command {set_input_delay set_output_delay} {
     } $command]
 }
 
+# Give a number without trailing zeros
+proc handoff::number {value} {
+    set text [format %.6f $value]
+    if {[string first . $text] >= 0} { set text [string trimright [string trimright $text 0] .] }
+    if {$text eq "-0"} { set text 0 }
+    return $text
+}
+
 # Read the constraints one command at a time
 # Each command runs at global level as read_sdc runs it, while this loop keeps
 # its own variables apart from those of the constraints. The text of a command
 # is kept for the output unless it loaded the arrival helper, called it, or
 # set a port delay from a reference pin. Those are replaced by what they
 # resolved to.
+# A variable set from the environment, such as the core period, is derived,
+# and so is one set from a derived variable. Their settings and the checks
+# that guard them are left out, and every kept command that reads one gets
+# its value as a number, so the output reads no environment.
 proc handoff::read_constraints {file} {
     set channel [open $file]
     set lines [split [read -nonewline $channel] \n]
@@ -74,6 +91,7 @@ proc handoff::read_constraints {file} {
     set blocks {}
     set helper_procs {}
     set helper_results {}
+    set derived {}
     set pending ""
     set number 0
     foreach line $lines {
@@ -109,6 +127,30 @@ proc handoff::read_constraints {file} {
             continue
         }
 
+        # Resolve what the environment set
+        set reads_environment [regexp {\menv\(} $text]
+        set reads_derived $reads_environment
+        foreach name [dict keys $derived] {
+            if {[regexp [format {\$\{?%s\M} $name] $text]} { set reads_derived 1 }
+        }
+        set guard [regexp {^\s*if\s+\{.*\}\s+\{\s*error\s+"[^"]*"\s*\}$} $text]
+        if {$reads_derived && $guard} {
+            lappend blocks [list guard $text {} $reads_environment]
+            continue
+        }
+        if {$reads_derived && [regexp {^\s*set\s+(\w+)\s} $text -> name]} {
+            set value [set ::$name]
+            if {![string is double -strict $value]} {
+                error "handoff_sdc: $file:$first sets $name from the environment to '$value', which is no number"
+            }
+            dict set derived $name [handoff::number $value]
+            lappend blocks [list derived $text {} [list $reads_environment $name [handoff::number $value]]]
+            continue
+        }
+        if {$reads_environment} {
+            error "handoff_sdc: $file:$first reads the environment in a command that the hand-off can't carry"
+        }
+
         set referenced 0
         foreach call $::handoff::calls {
             if {"-reference_pin" in [lindex $call 1]} { set referenced 1 }
@@ -119,14 +161,21 @@ proc handoff::read_constraints {file} {
             lappend blocks [list resolved $text {} $::handoff::helper_clocks]
             if {[regexp {^\s*set\s+(\S+)\s} $text -> name]} { lappend helper_results $name }
         } else {
+            dict for {name value} $derived {
+                regsub -all [format {\$(%1$s|\{%1$s\})\M} $name] $text $value text
+            }
             lappend blocks [list copy $text {} {}]
         }
     }
     if {$pending ne ""} { error "handoff_sdc: $file ends inside a command" }
-    return [list $blocks $helper_procs $helper_results]
+    return [list $blocks $helper_procs $helper_results $derived]
 }
 set ::clock_tree_built 1
-lassign [handoff::read_constraints $source_sdc] blocks helper_procs helper_results
+lassign [handoff::read_constraints $source_sdc] blocks helper_procs helper_results derived
+if {[dict size $derived] && $grade eq ""} {
+    error "handoff_sdc: $source_sdc reads [join [dict keys $derived] {, }] from the environment, so HANDOFF_GRADE must name the grade"
+}
+dict for {name value} $derived { puts "handoff_sdc: $name resolved to $value" }
 
 # Refuse kept text that still needs the helper
 foreach block $blocks {
@@ -140,6 +189,10 @@ foreach block $blocks {
     foreach name $helper_procs {
         if {[string first $name $text] >= 0} { error "handoff_sdc: this command calls $name: $text" }
     }
+    foreach name [dict keys $derived] {
+        if {[regexp [format {\$\{?%s\M} $name] $text]} { error "handoff_sdc: this command still reads $name: $text" }
+    }
+    if {[regexp {\menv\(} $text]} { error "handoff_sdc: this command reads the environment: $text" }
 }
 
 # Time the block as sign-off does
@@ -353,13 +406,23 @@ proc handoff::resolve {delay} {
 }
 
 # Write the hand-off constraints
-# The title line of the source gains the corner.
+# The title line of the source gains the grade and the corner.
 set title "Kunene-RTI $mode mode"
 set first [lindex $parsed_blocks 0 1]
 if {[regexp {^#\s*(\S.*)$} $first -> title]} { set parsed_blocks [lrange $parsed_blocks 1 end] }
+if {[dict size $derived]} {
+    set periods [lmap clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+        format "%s %s %s" $clock [handoff::number [get_property [get_clocks $clock] period]] $time_unit
+    }]
+    set title "$title at the $grade grade ([join $periods {, }])"
+    set grade_note "# The core period of the grade is resolved into every number below."
+} else {
+    set grade_note "# These constraints read no core period, so they serve both grades."
+}
 set output [list \
     "# Generated by make views (flow/handoff_sdc.tcl) from $source_sdc. Do not edit." \
     "# $title, hand-off at $corner_name" \
+    $grade_note \
     "# Resolved on the routed layout of make finish (DEF SHA-256 $layout_sum)" \
     "# with the flow's extracted parasitics." \
     "#" \
@@ -384,6 +447,22 @@ foreach block $parsed_blocks {
     switch -- $kind {
         copy { lappend output $text }
         helper {}
+        guard - derived {
+            # Drop the comments on reading the environment
+            lassign $helper_clocks reads_environment name value
+            if {$reads_environment} {
+                while {[llength $output] && [string match #* [lindex $output end]]} {
+                    set output [lrange $output 0 end-1]
+                }
+            }
+            if {$kind eq "derived"} {
+                if {$reads_environment} {
+                    lappend output "# $name is $value at the $grade grade."
+                } else {
+                    lappend output $quoted "# $name is $value."
+                }
+            }
+        }
         resolved {
             lappend output $quoted
             foreach clock [lsort -unique $helper_clocks] {
@@ -405,9 +484,16 @@ foreach block $parsed_blocks {
         }
     }
 }
+
+# Drop doubled blank lines
+set lines {}
+foreach line [split [join $output \n] \n] {
+    if {$line eq "" && [lindex $lines end] eq ""} continue
+    lappend lines $line
+}
 file mkdir $out_dir
 set channel [open $out_file.new w]
-puts $channel [join $output \n]
+puts $channel [join $lines \n]
 close $channel
 file rename -force $out_file.new $out_file
 

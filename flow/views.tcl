@@ -5,6 +5,14 @@ set view $::env(VIEW)
 set out $build/views
 file mkdir $out
 
+# Take the core period
+# The functional constraints read it from CORE_PERIOD_PS. One set of timing
+# views serves both grades, and make times it at the faster grade's period.
+if {$view ne "lef"} {
+    if {![info exists ::env(CORE_PERIOD_PS)]} { error "views: CORE_PERIOD_PS must give the core period in ps" }
+    puts "views: core_clk period $::env(CORE_PERIOD_PS) ps"
+}
+
 # Read one corner
 # Each timing view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
@@ -107,5 +115,5 @@ if {$view eq "lef"} {
     read_spef $build/finish/$top.spef
 
     write_timing_model -library_name ${top}_$view -cell_name $top $out/${top}_$view.lib
-    puts "views: ${top}_$view.lib"
+    puts "views: ${top}_$view.lib at a core period of [format %g [get_property [get_clocks core_clk] period]] ps"
 }

@@ -5,7 +5,10 @@ set min_lead_fast 35.0
 set max_lead_slow 120.0
 
 # Open the final layout at SS and FF
-# The macros have one view, which serves both corners.
+# The macros have one view, which serves both corners. Neither figure
+# depends on the core period, but the functional constraints need one.
+if {![info exists ::env(CORE_PERIOD_PS)]} { error "check_clock: CORE_PERIOD_PS must give the core period in ps" }
+puts "check_clock: functional constraints at core_clk $::env(CORE_PERIOD_PS) ps"
 source flow/settings.tcl
 define_corners slow fast
 foreach lib $slow_libs {

@@ -138,7 +138,16 @@ def main():
                         help="one corner's view in place of the one in --views")
     parser.add_argument("--corners", default="ss,tt,ff")
     parser.add_argument("--out", required=True, help="folder for tables and logs")
+    parser.add_argument("--period", default=os.environ.get("CORE_PERIOD_PS"),
+                        help="core period in ps for the functional constraints (default CORE_PERIOD_PS)")
     args = parser.parse_args()
+    try:
+        if args.period is None or float(args.period) <= 0:
+            raise ValueError
+    except ValueError:
+        print(f"check_liberty: FAIL no core period: give --period or CORE_PERIOD_PS in ps, not {args.period}",
+              flush=True)
+        return 2
 
     build = os.path.abspath(args.build)
     views = os.path.abspath(args.views or os.path.join(build, "views"))
@@ -154,6 +163,7 @@ def main():
     failures = []
     worst = {}
     started = time.monotonic()
+    print(f"check_liberty: core period {args.period} ps", flush=True)
     for corner in corners:
         view_path = os.path.abspath(chosen.get(corner, os.path.join(views, f"{TOP}_{corner}.lib")))
         if not os.path.isfile(view_path):
@@ -167,7 +177,8 @@ def main():
                 table = os.path.join(out, f"{name}.tsv")
                 if os.path.exists(table):
                     os.remove(table)
-                environment = dict(os.environ, BUILD_DIR=build, LIBERTY_CORNER=corner, LIBERTY_SIDE=side,
+                environment = dict(os.environ, BUILD_DIR=build, CORE_PERIOD_PS=args.period,
+                                   LIBERTY_CORNER=corner, LIBERTY_SIDE=side,
                                    LIBERTY_SLEW=slew, LIBERTY_LOAD=load, LIBERTY_TABLE=table,
                                    LIBERTY_VIEW=view_path)
                 print(f"check_liberty: {corner} {side} at {point}", flush=True)
@@ -196,7 +207,8 @@ def main():
             print(f"{corner:6} {group:8} {difference:+8.1f}  {port:24} {arc:10} {clock:10} {point:15} "
                   f"{block_ps:8.1f} {view_ps:8.1f}")
     print()
-    print(f"check_liberty: limit {LIMIT_PS:.0f} ps, {time.monotonic() - started:.0f} s in all")
+    print(f"check_liberty: limit {LIMIT_PS:.0f} ps at a core period of {args.period} ps, "
+          f"{time.monotonic() - started:.0f} s in all")
 
     with open(os.path.join(out, "failures.txt"), "w") as listing:
         listing.writelines(f"{failure}\n" for failure in failures)
@@ -206,9 +218,9 @@ def main():
             print(f"check_liberty: FAIL {failure}")
         if len(failures) > len(shown):
             print(f"check_liberty: FAIL and {len(failures) - len(shown)} more in {out}/failures.txt")
-        print(f"check_liberty: FAIL ({len(failures)})")
+        print(f"check_liberty: FAIL ({len(failures)}) at {args.period} ps")
         return 1
-    print("check_liberty: PASS")
+    print(f"check_liberty: PASS at {args.period} ps")
     return 0
 
 

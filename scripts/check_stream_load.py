@@ -393,6 +393,40 @@ def read_toml(path):
         raise Unreadable(f"{path}: {error}")
 
 
+def config_modes(path):
+    """The constraints and variables of each mode of the configuration."""
+    modes = {}
+    for mode in read_toml(path).get("mode", []):
+        sdcs = mode.get("sdc", [])
+        sdcs = [sdcs] if isinstance(sdcs, str) else sdcs
+        if "name" not in mode or not sdcs:
+            raise Unreadable(f"{path}: a [[mode]] entry has no name or no sdc")
+        modes[mode["name"]] = (sdcs, {name: str(value) for name, value in mode.get("vars", {}).items()})
+    if not modes:
+        raise Unreadable(f"{path}: no [[mode]] entries")
+    return modes
+
+
+def config_sdc_loads(path, ports):
+    """The stream output loads that each mode's constraints give with the mode's variables."""
+    sources = {}
+    for mode, (sdcs, variables) in config_modes(path).items():
+        saved = {name: os.environ.get(name) for name in variables}
+        os.environ.update(variables)
+        try:
+            for sdc in sdcs:
+                reader = SdcLoads(sdc, ports)
+                setting = " ".join(f"{name}={value}" for name, value in variables.items())
+                sources[f"{sdc} in {path} mode {mode}" + (f" ({setting})" if setting else "")] = reader.read()
+        finally:
+            for name, value in saved.items():
+                if value is None:
+                    os.environ.pop(name, None)
+                else:
+                    os.environ[name] = value
+    return sources
+
+
 def config_loads(path):
     """The load_ff that binds each stream output in each mode of the configuration."""
     config = read_toml(path)
@@ -400,9 +434,7 @@ def config_loads(path):
     includes = config.get("include", [])
     for include in [includes] if isinstance(includes, str) else includes:
         entries += read_toml(include).get("timing", {}).get("port", [])
-    modes = [mode.get("name") for mode in config.get("mode", [])]
-    if not modes or None in modes:
-        raise Unreadable(f"{path}: no named [[mode]] entries")
+    modes = list(config_modes(path))
 
     # Take the first entry that matches and gives a load
     sources = {}
@@ -441,7 +473,8 @@ def compare_sources(sources):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints that set the stream output load")
-    parser.add_argument("--config", required=True, help="sign-off configuration with [[timing.port]] loads")
+    parser.add_argument("--config", action="append", required=True,
+                        help="sign-off configuration of a grade, with [[timing.port]] loads; once for each grade")
     parser.add_argument("--cell", default="kunene_rti")
     parser.add_argument("views", nargs="+", help="Liberty views of the block")
     args = parser.parse_args()
@@ -469,10 +502,14 @@ def main():
         for skipped in reader.skipped:
             say(f"{sdc}: skipped source {skipped}")
         say(f"{sdc}: stream output load {format_range(sources[sdc].values())}")
-    say(f"reading {args.config}")
-    for name, loads in config_loads(args.config).items():
-        sources[name] = loads
-        say(f"{name}: stream output load {format_range(loads.values())}")
+    for config in args.config:
+        say(f"reading {config}")
+        for name, loads in config_sdc_loads(config, ports).items():
+            sources[name] = loads
+            say(f"{name}: stream output load {format_range(loads.values())}")
+        for name, loads in config_loads(config).items():
+            sources[name] = loads
+            say(f"{name}: stream output load {format_range(loads.values())}")
 
     # Compare the sources
     failed = False

@@ -114,7 +114,7 @@ if {[info exists ::env(SEAM_SESSION)]} {
                     set slack [get_property $end slack]
                     set endpoint [get_full_name [get_property $end endpoint]]
                     lappend endpoints $endpoint
-                    if {$worst eq {} || $slack < [lindex $worst 0]} { set worst [list $slack $endpoint] }
+                    if {$worst eq {} || $slack < [lindex $worst 0]} { set worst [list $slack $endpoint $end] }
                 }
                 if {![llength $ends]} { error "seam_timing: no $check path crosses the $stream stream" }
                 set count [llength [lsort -unique $endpoints]]
@@ -122,7 +122,12 @@ if {[info exists ::env(SEAM_SESSION)]} {
                 if {$count != $pins} {
                     error "seam_timing: $check paths reach $count of the $pins $stream stream inputs of the east copy"
                 }
-                lappend rows [join [list slack $stream $check $latency {*}$worst $count] \t]
+                # Keep the arrival and required time at the seam
+                lassign $worst slack endpoint end
+                set seam_point [lindex [get_property $end points] end]
+                set arrival [get_property $seam_point arrival]
+                set required [get_property $seam_point required]
+                lappend rows [join [list slack $stream $check $latency $slack $endpoint $count $arrival $required] \t]
             }
         }
     }
@@ -135,13 +140,13 @@ if {[info exists ::env(SEAM_SESSION)]} {
 
 try {
     # Read the options
-    set usage "usage: tclsh scripts/seam_timing.tcl --build DIR --out DIR --timer COMMAND\
+    set usage "usage: tclsh scripts/seam_timing.tcl --build DIR --out DIR --timer COMMAND --grades 'NAME:PS ...'\
         \[--corners LIST\] \[--view CORNER=FILE\]..."
     set options [dict create --corners {ss tt ff}]
     set views {}
     foreach {name value} $argv {
         switch -- $name {
-            --build - --out - --timer - --corners { dict set options $name $value }
+            --build - --out - --timer - --corners - --grades { dict set options $name $value }
             --view {
                 if {![regexp {^(\w+)=(.+)$} $value -> corner file]} { error $usage }
                 dict set views $corner [file normalize $file]
@@ -150,9 +155,17 @@ try {
         }
     }
     if {[llength $argv] % 2 || ![dict exists $options --build] || ![dict exists $options --out]
-        || ![dict exists $options --timer]} {
+        || ![dict exists $options --timer] || ![dict exists $options --grades]} {
         error $usage
     }
+
+    # Pair each grade with its core period
+    set grades {}
+    foreach grade [dict get $options --grades] {
+        if {![regexp {^(\w+):(\d+(?:\.\d+)?)$} $grade -> name period]} { error "seam_timing: can't read the grade '$grade'\n$usage" }
+        dict set grades $name $period
+    }
+    if {![dict size $grades]} { error "seam_timing: no grade given\n$usage" }
     set build [file normalize [dict get $options --build]]
     set out [file normalize [dict get $options --out]]
     set timer [dict get $options --timer]
@@ -162,23 +175,81 @@ try {
         if {![dict exists $views $corner]} { dict set views $corner $build/views/${top}_$corner.lib }
     }
 
-    # Take the clock from the functional constraints
+    # Read a grade's clock and stream budgets
+    # The functional constraints run in an interpreter of their own with the
+    # grade's CORE_PERIOD_PS. Only the clock, its uncertainty and the port
+    # delays are recorded, and every other command does nothing.
     set sdc [file join [file dirname [file dirname $script]] flow $top.func.sdc]
-    set channel [open $sdc]
-    set constraints [read $channel]
-    close $channel
-    set clock_patterns {
-        period {create_clock\s+-name\s+core_clk\s+-period\s+([\d.]+)\s}
-        setup {set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\[get_clocks\s+core_clk\]}
-        hold {set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[get_clocks\s+core_clk\]}
+    proc grade_constraints {sdc period} {
+        set channel [open $sdc]
+        set constraints [read $channel]
+        close $channel
+        set reader [interp create]
+        $reader eval {
+            set ::recorded {}
+            proc unknown {args} { return {} }
+            proc source {args} { return {} }
+            proc get_ports {patterns} { list ports $patterns }
+            proc get_clocks {names} { list clocks $names }
+            foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay} {
+                proc $command {args} [format { lappend ::recorded [list %s $args] } $command]
+            }
+        }
+        set saved [expr {[info exists ::env(CORE_PERIOD_PS)] ? [list $::env(CORE_PERIOD_PS)] : {}}]
+        set ::env(CORE_PERIOD_PS) $period
+        set status [catch { $reader eval $constraints } message]
+        if {[llength $saved]} { set ::env(CORE_PERIOD_PS) [lindex $saved 0] } else { unset ::env(CORE_PERIOD_PS) }
+        if {$status} { error "seam_timing: $sdc stops at CORE_PERIOD_PS $period: $message" }
+        set recorded [$reader eval { set ::recorded }]
+        interp delete $reader
+
+        set clock [dict create]
+        foreach entry $recorded {
+            lassign $entry command arguments
+            set options [dict create]
+            set objects {}
+            for {set index 0} {$index < [llength $arguments]} {incr index} {
+                set word [lindex $arguments $index]
+                if {$word in {-max -min -setup -hold -name -period -clock -reference_pin}} {
+                    dict set options $word [lindex $arguments [incr index]]
+                } elseif {[string match -* $word]} {
+                    dict set options $word 1
+                } else {
+                    lappend objects $word
+                }
+            }
+            set targets [lindex $objects end]
+            switch -- $command {
+                create_clock {
+                    if {[dict exists $options -name] && [dict get $options -name] eq "core_clk"} {
+                        dict set clock period [dict get $options -period]
+                    }
+                }
+                set_clock_uncertainty {
+                    if {$targets ne {clocks core_clk}} continue
+                    foreach side {setup hold} {
+                        if {[dict exists $options -$side]} { dict set clock $side [dict get $options -$side] }
+                    }
+                }
+                set_input_delay - set_output_delay {
+                    set port [expr {$command eq "set_input_delay" ? "tri_in_*" : "tri_out_*"}]
+                    if {[lindex $targets 0] ne "ports" || $port ni [lindex $targets 1]} continue
+                    if {[dict exists $options -max]} {
+                        dict set clock [expr {$command eq "set_input_delay" ? "input" : "output"}] [dict get $options -max]
+                    }
+                }
+            }
+        }
+        foreach name {period setup hold input output} {
+            if {![dict exists $clock $name] || ![string is double -strict [dict get $clock $name]]} {
+                error "seam_timing: can't read the core_clk $name from $sdc at CORE_PERIOD_PS $period"
+            }
+        }
+        if {abs([dict get $clock period] - $period) > 0.001} {
+            error "seam_timing: $sdc gives core_clk [dict get $clock period] ps at CORE_PERIOD_PS $period"
+        }
+        return $clock
     }
-    foreach {name pattern} $clock_patterns {
-        if {![regexp -line $pattern $constraints -> clock($name)]} { error "seam_timing: can't read the core_clk $name from $sdc" }
-    }
-    set ::env(SEAM_PERIOD) $clock(period)
-    set ::env(SEAM_SETUP_UNCERTAINTY) $clock(setup)
-    set ::env(SEAM_HOLD_UNCERTAINTY) $clock(hold)
-    puts "seam_timing: core_clk $clock(period) ps, uncertainty $clock(setup) ps setup and $clock(hold) ps hold"
 
     # Run one session and read its slacks
     set session_limit 600
@@ -196,7 +267,7 @@ try {
             set channel [open $log]
             set tail [lrange [split [read -nonewline $channel] \n] end-5 end]
             close $channel
-            error "seam_timing: the session at [string toupper $corner] failed, see $log:\n[join $tail \n]"
+            error "seam_timing: the session at [string toupper $corner] and $::env(SEAM_PERIOD) ps failed, see $log:\n[join $tail \n]"
         }
         if {![file exists $folder/slacks.tsv]} { error "seam_timing: the session at [string toupper $corner] wrote no slacks" }
         set channel [open $folder/slacks.tsv]
@@ -211,10 +282,10 @@ try {
                     set numbers [lrange $fields 1 end]
                     dict set result latency $numbers
                 }
-                slack/7 {
-                    lassign $fields - stream check latency slack endpoint count
-                    set numbers [list $latency $slack $count]
-                    dict set result slack $latency $stream $check [list $slack $endpoint $count]
+                slack/9 {
+                    lassign $fields - stream check latency slack endpoint count arrival required
+                    set numbers [list $latency $slack $count $arrival $required]
+                    dict set result slack $latency $stream $check [list $slack $endpoint $count $arrival $required]
                 }
                 default { error "seam_timing: can't read this line of $folder/slacks.tsv: $line" }
             }
@@ -225,32 +296,65 @@ try {
         return $result
     }
 
-    # Time each corner
+    # Time each grade and corner
+    # A side of the crossing is counted from the clock arrival inside its own
+    # copy, taken as the midpoint of the view's clock tree arcs. Both copies
+    # share the view, so the two sides add up to the period less the slack.
     set failures {}
     set results {}
-    foreach corner $corners {
-        set name [string toupper $corner]
-        set view [dict get $views $corner]
-        puts "seam_timing: $name, timing two abutted copies of [file tail $view]"
-        set result [run_session $corner $view $out/$corner {}]
-        dict set results $corner $result
+    set side_rows [list [join {grade period_ps corner stream output_side_ps output_limit_ps input_side_ps input_limit_ps} \t]]
+    dict for {grade period} $grades {
+        set clock [grade_constraints $sdc $period]
+        set ::env(SEAM_PERIOD) [dict get $clock period]
+        set ::env(SEAM_SETUP_UNCERTAINTY) [dict get $clock setup]
+        set ::env(SEAM_HOLD_UNCERTAINTY) [dict get $clock hold]
+        set output_limit [expr {$period - [dict get $clock output]}]
+        set input_limit [expr {$period - [dict get $clock input]}]
+        set label "$period ps"
+        puts [format "seam_timing: %s at %s ps, uncertainty %s ps setup and %s ps hold, stream delays outside %s ps in and %s ps out" \
+            $grade $period [dict get $clock setup] [dict get $clock hold] [dict get $clock input] [dict get $clock output]]
 
-        lassign [dict get $result latency] reported_min reported_max tree_min tree_max
-        puts [format "seam_timing: %s core_clk latency %.3f to %.3f ps, clock tree path arcs of the view %.3f to %.3f ps" \
-            $name $reported_min $reported_max $tree_min $tree_max]
-        if {abs($reported_min - $tree_min) > 0.01 || abs($reported_max - $tree_max) > 0.01} {
-            error "seam_timing: the timer does not count the clock tree of the $name view"
-        }
-        foreach {stream prefix} $streams {
-            foreach check {setup hold} {
-                lassign [dict get $result slack 0 $stream $check] slack endpoint count
-                set verdict ok
-                if {$slack < 0} {
-                    set verdict FAIL
-                    lappend failures [format "%s %s %s %.1f ps at %s" $name $stream $check $slack $endpoint]
+        foreach corner $corners {
+            set name [string toupper $corner]
+            set view [dict get $views $corner]
+            puts "seam_timing: $label $name, timing two abutted copies of [file tail $view]"
+            set result [run_session $corner $view $out/$grade/$corner {}]
+            dict set results $grade $corner $result
+
+            lassign [dict get $result latency] reported_min reported_max tree_min tree_max
+            puts [format "seam_timing: %s %s core_clk latency %.3f to %.3f ps, clock tree path arcs of the view %.3f to %.3f ps" \
+                $label $name $reported_min $reported_max $tree_min $tree_max]
+            if {abs($reported_min - $tree_min) > 0.01 || abs($reported_max - $tree_max) > 0.01} {
+                error "seam_timing: the timer does not count the clock tree of the $name view"
+            }
+            set own_arrival [expr {($tree_min + $tree_max) / 2.0}]
+            foreach {stream prefix} $streams {
+                foreach check {setup hold} {
+                    lassign [dict get $result slack 0 $stream $check] slack endpoint count arrival required
+                    set verdict ok
+                    if {$slack < 0} {
+                        set verdict FAIL
+                        lappend failures [format "%s %s %s %s %.1f ps at %s" $label $name $stream $check $slack $endpoint]
+                    }
+                    puts [format "seam_timing: %s %s %-8s %-5s %8.1f ps at %s, %d endpoints %s" \
+                        $label $name $stream $check $slack $endpoint $count $verdict]
                 }
-                puts [format "seam_timing: %s %-8s %-5s %8.1f ps at %s, %d endpoints %s" \
-                    $name $stream $check $slack $endpoint $count $verdict]
+
+                # Split the setup path at the seam
+                lassign [dict get $result slack 0 $stream setup] slack endpoint count arrival required
+                set output_side [expr {$arrival - $own_arrival}]
+                set input_side [expr {$period - ($required - $own_arrival)}]
+                set verdict ok
+                foreach side {output input} used [list $output_side $input_side] limit [list $output_limit $input_limit] {
+                    if {$used > $limit} {
+                        set verdict FAIL
+                        lappend failures [format "%s %s %s %s side takes %.1f ps of %.1f ps" $label $name $stream $side $used $limit]
+                    }
+                }
+                puts [format "seam_timing: %s %s %-8s output side %.1f ps of %.1f ps, input side %.1f ps of %.1f ps %s" \
+                    $label $name $stream $output_side $output_limit $input_side $input_limit $verdict]
+                lappend side_rows [join [list $grade $period [string toupper $corner] $stream [format %.3f $output_side] \
+                    [format %.3f $output_limit] [format %.3f $input_side] [format %.3f $input_limit]] \t]
             }
         }
     }
@@ -259,78 +363,86 @@ try {
     # An east clock that comes late costs hold and gives setup, and one that
     # comes early does the opposite, so each direction is bounded by the
     # worst slack of one check over both streams and every corner.
-    set worst [dict create setup {} hold {}]
-    foreach corner $corners {
-        foreach {stream prefix} $streams {
-            foreach check {setup hold} {
-                set slack [lindex [dict get $results $corner slack 0 $stream $check] 0]
-                if {[dict get $worst $check] eq {} || $slack < [lindex [dict get $worst $check] 0]} {
-                    dict set worst $check [list $slack $corner]
-                }
-            }
-        }
-    }
-
-    # Write the slack table
-    set rows [list [join {corner stream setup_slack_ps hold_slack_ps late_skew_ps early_skew_ps} \t]]
-    foreach corner $corners {
-        foreach {stream prefix} $streams {
-            set setup [lindex [dict get $results $corner slack 0 $stream setup] 0]
-            set hold [lindex [dict get $results $corner slack 0 $stream hold] 0]
-            lappend rows [join [list [string toupper $corner] $stream {*}[lmap value [list $setup $hold $hold $setup] {
-                format %.3f $value
-            }]] \t]
-        }
-    }
-    lassign [dict get $worst setup] setup setup_corner
-    lassign [dict get $worst hold] hold hold_corner
-    lappend rows [join [list all both {*}[lmap value [list $setup $hold $hold $setup] { format %.3f $value }]] \t]
-    set channel [open $out/seam_timing.tsv w]
-    puts $channel [join $rows \n]
-    close $channel
-    puts [format "seam_timing: the crossing tolerates an east clock up to %.1f ps late (hold at %s) and %.1f ps early (setup at %s)" \
-        $hold [string toupper $hold_corner] $setup [string toupper $setup_corner]]
-
-    # Show the skew limits
-    # The east clock gets a latency 1 ps inside and 1 ps beyond each limit,
-    # at the corner that sets it. Inside must pass and beyond must fail.
-    set skew_rows [list [join {direction corner east_latency_ps setup_slack_ps hold_slack_ps expected result} \t]]
-    set limits [dict create late [list $hold_corner [expr {$hold - 1}] [expr {$hold + 1}]] \
-        early [list $setup_corner [expr {1 - $setup}] [expr {-1 - $setup}]]]
-    dict for {direction limit} $limits {
-        set corner [lindex $limit 0]
-        set name [string toupper $corner]
-        set latencies [lmap latency [lrange $limit 1 end] { format %.3f $latency }]
-        set result [run_session $corner [dict get $views $corner] $out/skew_$direction $latencies]
-        foreach latency $latencies expected {pass fail} {
-            set slacks {}
-            foreach check {setup hold} sign {1 -1} {
-                set values {}
-                foreach {stream prefix} $streams {
-                    set moved [lindex [dict get $result slack $latency $stream $check] 0]
-                    set base [lindex [dict get $result slack 0 $stream $check] 0]
-                    if {abs($moved - $base - $sign * $latency) > 0.01} {
-                        error "seam_timing: a latency of $latency ps moved the $stream $check slack at $name by [expr {$moved - $base}] ps"
+    set rows [list [join {grade period_ps corner stream setup_slack_ps hold_slack_ps late_skew_ps early_skew_ps} \t]]
+    set skew_rows [list [join {grade period_ps direction corner east_latency_ps setup_slack_ps hold_slack_ps expected result} \t]]
+    dict for {grade period} $grades {
+        set label "$period ps"
+        set worst [dict create setup {} hold {}]
+        foreach corner $corners {
+            foreach {stream prefix} $streams {
+                foreach check {setup hold} {
+                    set slack [lindex [dict get $results $grade $corner slack 0 $stream $check] 0]
+                    if {[dict get $worst $check] eq {} || $slack < [lindex [dict get $worst $check] 0]} {
+                        dict set worst $check [list $slack $corner]
                     }
-                    lappend values $moved
                 }
-                dict set slacks $check [tcl::mathfunc::min {*}$values]
             }
-            set outcome [expr {[dict get $slacks setup] >= 0 && [dict get $slacks hold] >= 0 ? "pass" : "fail"}]
-            set verdict [expr {$outcome eq $expected ? "ok" : "FAIL"}]
-            if {$verdict eq "FAIL"} {
-                lappend failures "east clock $direction, latency $latency ps at $name, should $expected but does $outcome"
+        }
+
+        # Add to the slack table
+        foreach corner $corners {
+            foreach {stream prefix} $streams {
+                set setup [lindex [dict get $results $grade $corner slack 0 $stream setup] 0]
+                set hold [lindex [dict get $results $grade $corner slack 0 $stream hold] 0]
+                lappend rows [join [list $grade $period [string toupper $corner] $stream {*}[lmap value [list $setup $hold $hold $setup] {
+                    format %.3f $value
+                }]] \t]
             }
-            puts [format "seam_timing: %s east clock latency %+.3f ps, setup %.1f ps, hold %.1f ps, %s (must %s) %s" \
-                $name $latency [dict get $slacks setup] [dict get $slacks hold] $outcome $expected $verdict]
-            lappend skew_rows [join [list $direction $name $latency [format %.3f [dict get $slacks setup]] \
-                [format %.3f [dict get $slacks hold]] $expected $outcome] \t]
+        }
+        lassign [dict get $worst setup] setup setup_corner
+        lassign [dict get $worst hold] hold hold_corner
+        lappend rows [join [list $grade $period all both {*}[lmap value [list $setup $hold $hold $setup] { format %.3f $value }]] \t]
+        puts [format "seam_timing: %s, the crossing tolerates an east clock up to %.1f ps late (hold at %s) and %.1f ps early (setup at %s)" \
+            $label $hold [string toupper $hold_corner] $setup [string toupper $setup_corner]]
+
+        # Show the skew limits
+        # The east clock gets a latency 1 ps inside and 1 ps beyond each limit,
+        # at the corner that sets it. Inside must pass and beyond must fail.
+        set clock [grade_constraints $sdc $period]
+        set ::env(SEAM_PERIOD) [dict get $clock period]
+        set ::env(SEAM_SETUP_UNCERTAINTY) [dict get $clock setup]
+        set ::env(SEAM_HOLD_UNCERTAINTY) [dict get $clock hold]
+        set limits [dict create late [list $hold_corner [expr {$hold - 1}] [expr {$hold + 1}]] \
+            early [list $setup_corner [expr {1 - $setup}] [expr {-1 - $setup}]]]
+        dict for {direction limit} $limits {
+            set corner [lindex $limit 0]
+            set name [string toupper $corner]
+            set latencies [lmap latency [lrange $limit 1 end] { format %.3f $latency }]
+            set result [run_session $corner [dict get $views $corner] $out/$grade/skew_$direction $latencies]
+            foreach latency $latencies expected {pass fail} {
+                set slacks {}
+                foreach check {setup hold} sign {1 -1} {
+                    set values {}
+                    foreach {stream prefix} $streams {
+                        set moved [lindex [dict get $result slack $latency $stream $check] 0]
+                        set base [lindex [dict get $result slack 0 $stream $check] 0]
+                        if {abs($moved - $base - $sign * $latency) > 0.01} {
+                            error "seam_timing: a latency of $latency ps moved the $stream $check slack at $label $name by [expr {$moved - $base}] ps"
+                        }
+                        lappend values $moved
+                    }
+                    dict set slacks $check [tcl::mathfunc::min {*}$values]
+                }
+                set outcome [expr {[dict get $slacks setup] >= 0 && [dict get $slacks hold] >= 0 ? "pass" : "fail"}]
+                set verdict [expr {$outcome eq $expected ? "ok" : "FAIL"}]
+                if {$verdict eq "FAIL"} {
+                    lappend failures "$label east clock $direction, latency $latency ps at $name, should $expected but does $outcome"
+                }
+                puts [format "seam_timing: %s %s east clock latency %+.3f ps, setup %.1f ps, hold %.1f ps, %s (must %s) %s" \
+                    $label $name $latency [dict get $slacks setup] [dict get $slacks hold] $outcome $expected $verdict]
+                lappend skew_rows [join [list $grade $period $direction $name $latency [format %.3f [dict get $slacks setup]] \
+                    [format %.3f [dict get $slacks hold]] $expected $outcome] \t]
+            }
         }
     }
-    set channel [open $out/seam_skew.tsv w]
-    puts $channel [join $skew_rows \n]
-    close $channel
-    puts "seam_timing: wrote $out/seam_timing.tsv and $out/seam_skew.tsv"
+
+    # Write the tables
+    foreach {file table} [list seam_timing.tsv $rows seam_sides.tsv $side_rows seam_skew.tsv $skew_rows] {
+        set channel [open $out/$file w]
+        puts $channel [join $table \n]
+        close $channel
+    }
+    puts "seam_timing: wrote $out/seam_timing.tsv, $out/seam_sides.tsv and $out/seam_skew.tsv"
 } on error message {
     puts $message
     puts "seam_timing: FAIL, the check could not run"
@@ -343,4 +455,5 @@ if {[llength $failures]} {
     puts "seam_timing: FAIL, [llength $failures] failing"
     exit 1
 }
-puts "seam_timing: PASS, every crossing slack is positive at [string toupper [join $corners {, }]]"
+puts "seam_timing: PASS, every crossing slack is positive and every side within its budget at\
+    [join [lmap period [dict values $grades] { string cat $period " ps" }] { and }], [string toupper [join $corners {, }]]"

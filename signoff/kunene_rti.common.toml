@@ -115,3 +115,8 @@ built = "build/handoff/kunene_rti_*.lib"
 [[rebuilt]]
 committed = "views/kunene_rti.*.sdc"
 built = "build/handoff/kunene_rti.*.sdc"
+
+# The 1,100 MHz grade's functional constraints
+[[rebuilt]]
+committed = "views/kunene_rti_1100.*.sdc"
+built = "build/handoff/kunene_rti_1100.*.sdc"
