@@ -192,8 +192,9 @@ set cluster_area [master_area [$db findMaster $spare_tie]]
 foreach {kind cell count} $spare_cluster {
     set cluster_area [expr {$cluster_area + $count * [master_area [$db findMaster $cell]]}]
 }
-set cluster_count [expr {round($spare_share * $cell_area / $cluster_area)}]
-puts [format "place: %d spare clusters of %.2f um2 for %.0f um2 of cells" $cluster_count $cluster_area $cell_area]
+set cluster_count $spare_clusters
+puts [format "place: %d spare clusters of %.2f um2, %.2f%% of %.0f um2 of cells" $cluster_count $cluster_area \
+    [expr {100.0 * $cluster_count * $cluster_area / $cell_area}] $cell_area]
 
 # Group the registers by unit
 # A register's unit is the first u_ level of its name. The reset

@@ -126,9 +126,10 @@ set max_routing_layer M7
 set place_density 0.60
 
 # Spare cells
-# Clusters of tied gates and flops for metal-only fixes, about 1.5% of the
-# cell area, shared among the units by their area.
-set spare_share 0.015
+# Clusters of tied gates and flops for metal-only fixes, shared among the
+# units by their registers. The count is release 1.1's, 1.5% of its cell area
+# at placement, so that every layout of this outline carries the same spares.
+set spare_clusters 54
 set spare_cluster {
     flop SDFHx1_ASAP7_75t_L 3
     nand2 NAND2x1_ASAP7_75t_L 2
