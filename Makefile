@@ -119,6 +119,18 @@ check-gating:
 	    --fault tests/cases/gating_enable_on/enable_on.sed
 	@echo "check-gating: the bench passed and failed with the gates held open"
 
+# Check the FP32 pipes on their own against the model
+# Each bad case must end in mismatches (exit 1), not in any other failure.
+FP_UNITS := $(BUILD)/fp_units
+
+check-fp-units:
+	scripts/fp_unit_bench --out $(FP_UNITS)/rtl --jobs $(PNR_THREADS)
+	scripts/fp_unit_bench --out $(FP_UNITS)/shift_clamp_off --jobs $(PNR_THREADS) \
+	    --fault tests/cases/fp_shift_clamp_off/clamp_off.sed; test $$? -eq 1
+	scripts/fp_unit_bench --out $(FP_UNITS)/mul_sticky_short --jobs $(PNR_THREADS) \
+	    --fault tests/cases/fp_mul_sticky_short/sticky_short.sed; test $$? -eq 1
+	@echo "check-fp-units: the pipes passed and both bad cases gave mismatches"
+
 # Hold the two grades' design descriptions to the core period alone
 # The bad case changes one bench run of the 1,100 MHz description and must
 # fail with its own line.
@@ -186,5 +198,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating check-grades congestion ci-flow ci \
+.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-grades congestion ci-flow ci \
 	signoff signoff-1100 signoff-1000 mutant-draws clean FORCE
