@@ -1,7 +1,7 @@
 # Axis read port of the test lane
 
-# Add the port after the last exit field
-s/^  output logic \[3:0\]   exit_tag$/  output logic [3:0]   exit_tag,\
+# Add the port after the clock gate enable, the last port
+s/^  output logic         gate_enable$/  output logic         gate_enable,\
   output logic [1:0]   axis_read/
 
 # Show axis_x whenever the test of the current frame reads it

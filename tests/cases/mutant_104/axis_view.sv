@@ -34,6 +34,7 @@ module axis_view (
     .exit_index (),
     .exit_id    (),
     .exit_tag   (),
+    .gate_enable(),
     .axis_read  (axis_read)
   );
 
