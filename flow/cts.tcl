@@ -276,7 +276,12 @@ dict for {name pins} $macros {
 # because the macro inputs had 170 ps of setup slack at SS at a 40 ps lead.
 # Each buffer is tried in eight sizes on the input nets of the leaf buffers
 # near its macro and on the nets above each, and keeps the net and size
-# that bring its macro's FF lead nearest the aim. The clock pin slew limit
+# that bring its macro's FF lead nearest the aim. A lead under the inner
+# window costs hold at the macro inputs, while one over it costs setup,
+# which the SS cap bounds, so a choice under the window is taken only where
+# no net and size reach the window or above it. The taps of the tree are
+# about 20 ps apart at FF, and a macro between two taps otherwise took the
+# lower one, 12 ps under the aim. The clock pin slew limit
 # is 60 ps at the typical corner, and cell slews at SS run about 1.5 times
 # those at TT, so sizes are held to 75 ps at SS. Each hookup loads the tree
 # that the others hang on, so later passes try again only the macros whose
@@ -350,6 +355,9 @@ for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
                 }
                 if {[dict get $lead slow] > $sram_lead_max_slow} continue
                 set miss [expr {abs([dict get $lead fast] - $sram_lead_aim)}]
+                if {[dict get $lead fast] < [lindex $sram_lead_window 0]} {
+                    set miss [expr {$miss + 1000.0}]
+                }
                 if {$best eq "" || $miss < $best_miss} {
                     set best $net
                     set best_size $size
