@@ -502,7 +502,7 @@ change or follows it by less than a setup time. A register clocked by the
 destination clock after the synchronizer adds one edge. In simulation without
 delays, edge 3 appears only where edge 1 coincides with the change.
 
-.. list-table:: Crossing windows, both releases unless marked
+.. list-table:: Crossing windows, every release unless marked
    :header-rows: 1
 
    * - Crossing

@@ -11,7 +11,8 @@ each hit into a distance, and the hit update keeps the closest hit of every
 ray. When a warp's last node result retires, its 32 hit records go back to the
 core in lane order.
 
-The block is an ASAP7 hard macro clocked at 1.0 GHz. The GPU places 48 copies
+The block is an ASAP7 hard macro. From release 2.0 one layout is signed off
+at two grades, 1.1 GHz and 1.0 GHz. The GPU places 48 copies
 in rows of four, and each copy passes both input streams on to its east
 neighbour. What you see at the ports and registers is given in
 :doc:`interface`. The review of the plan is kept in :doc:`design_review`.
@@ -299,7 +300,7 @@ Clocks, resets and modes
      - Frequency
      - Domain
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.1 GHz (0.909 ns), or 1.0 GHz in the 1,000 MHz grade
      - the whole datapath and every unit but the register file
    * - ``s_axi_aclk``
      - 500 MHz
@@ -371,6 +372,9 @@ on ``core_clk``, where ``dispatch_enable`` is the output of
 ``tests_in_flight`` is low in a core reset and ``dispatch_enable`` comes from
 its own synchronizer. ``sync_2ff u_idle_sync`` takes it to ``idle_seen`` on
 ``s_axi_aclk``, and ``STATUS`` reads ``{30'd0, idle_seen, core_in_reset}``.
+From release 2.0 these three flops are ordinary RTL registers, synthesized
+and placed with the rest, and they stand on the scan chains like every other
+register (release 1.2 built them from spare cells, off the chains).
 
 Queued node results, resident rays, staged triangles and draining warps do not
 count. The sequence of clearing ``dispatch_enable``, polling ``STATUS[1]``,
@@ -440,7 +444,8 @@ The stream pins stand in one band on the west and east edges at equal offsets
 on M6, over the middle macros, because the macros block M1 to M4. The input
 stage sits just inside the west column and the output stage just inside the
 east column, so the register-to-register crossing of the full width has a
-whole cycle and each side of the block keeps its 500 ps. Before global
+whole cycle and each side of the block keeps half a period (454.5 ps at
+1.1 GHz, 500 ps at 1.0 GHz). Before global
 placement the flow finds the stage registers by name and each pin's port
 buffer on the pin's net, and places them in a strip 10 um wide inside the
 column's halo, the buffer nearest the column and the register beside it, in
@@ -497,8 +502,8 @@ two launch entries near the south edge, both far from the clock pin, and each
 group gets a trunk of its own: a buffer in the middle of the group drives
 leaf buffers of 24 registers each, and trunk and leaves take the net and
 sizes that clock the group's latest register earliest at FF while every one
-stays within 24 ps of the mean at both corners, about half of the 50 ps (5%
-of the period) that sign-off allows port registers. The 24 ps bind at SS,
+stays within 24 ps of the mean at both corners, about half of the 45 ps (5%
+of the 0.909 ns period) that sign-off allows port registers. The 24 ps bind at SS,
 where a group leads by about three times its lead at FF, so both groups come
 out only a few picoseconds before the mean at FF.
 
@@ -571,113 +576,11 @@ to V6. Every spare pin is on M1, so each new connection lands a V1 via on the
 pin, and the via's M1 landing is the only M1 that a fix adds. No M1 wire is
 drawn. The base layers, V0, the cells' own layouts, the power grid and the
 layers above M7 (V7 to V9, M8, M9 and Pad) stay as they are. A fix may also
-move a spare flop's clock pin to another leaf net, as release 1.2 moves two
+move a spare flop's clock pin to another leaf net, as release 1.2 moved two
 of them to the ``s_axi_aclk`` tree. The list named M2 to M7 and V1 to V6
 alone until the sign-off's frozen check of release 1.2 found the M1 landings
 (review finding DR-40). ``runs/spare_cells.rst`` gives the distance from
 each unit's registers to the nearest cluster.
-
-Metal change of release 1.2
----------------------------
-
-Release 1.2 builds the idle flag and the new ``ID`` value into release 1.1's
-routed layout in metal and vias alone, with 37 of its 810 spare cells. No
-cell is added, removed, moved or resized. ``eco/status_flag.tcl`` finds each
-term and each spare by query and takes the free spare of the needed kind
-nearest to the logic it joins. It writes the list of used spares to
-``build/r12/finish/spares_used.tsv``, removes the wiring of the 73 nets whose
-pins changed and routes them again incrementally, leaving the other wires in
-place.
-
-.. list-table:: Spare cells used by release 1.2
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Clusters
-   * - AND tree of ``dispatch_enable``, the 14 registers of the in-flight
-       terms and the two lane enables
-     - 16: 8 NAND2, 6 NOR2, 2 OAI22 used as NAND2
-     - ``spare_06``, ``spare_08``, ``spare_15``, ``spare_28``, ``spare_41``,
-       ``spare_44``, ``spare_45``, each near the terms it joins
-   * - ``idle_state`` register and its inverter
-     - 2: a flop and a NOR2 with an input left tied low
-     - ``spare_06``, near the dispatcher
-   * - Synchronizer stages and the inverter after the first
-     - 3: two flops and an INV
-     - ``spare_01``, beside the register block
-   * - Read data of ``STATUS[1]`` and ``ID[0]``
-     - 4: two NOR2 and two AO22
-     - ``spare_01``
-   * - Hold delay on the new fabric hops
-     - 12: 2 BUF, 2 XOR2 and 2 AO22 as buffers, 3 INV, 2 NOR2 and an OAI22
-       in inverter pairs
-     - ``spare_00``, ``spare_01``
-
-The AND tree takes the QN outputs of the 14 registers of the in-flight terms,
-which are 1 while their stage is empty, and of the second stage of the
-``dispatch_enable`` synchronizer, which is 1 while dispatch is stopped. A
-NOR2 first joins the two lanes' clock-gate enables, which are 1 while busy.
-The tree then alternates NAND2 and NOR2 levels, pairing each signal with its
-nearest neighbour, and its output feeds the D pin of a spare flop near the
-dispatcher. That flop is ``idle_state``, and its QN net is
-``status_idle_state_n``.
-
-The two synchronizer stages are spare flops of ``spare_01``, beside the read
-data registers. Their clock pins move from a ``core_clk`` leaf net to the
-``s_axi_aclk`` leaf net that clocks ``rdata_q[1]``. They leave the core
-clock tree and join the fabric tree. Each new read data bit takes its old
-next state OR the new term, through one AO22, because the old next state is
-0 wherever the new term is 1. The terms are ``idle_seen`` and the pending
-read with the ``STATUS`` address for ``rdata_q[1]``, and the pending read
-with the ``ID`` address for ``rdata_q[0]``. Both address decodes are nets
-that the read path already has. ``eco/find_decode.py`` finds them by
-evaluating the nets of the read data cone over the read address registers:
-the ``STATUS`` decode is the output of an AND5, and the ``ID`` decode is the
-output of an OR4, inverted.
-
-The fabric clock carries 60 ps of hold uncertainty, and a spare flop's QN
-changes about 30 ps after its clock at FF, so each new fabric hop is about
-40 ps short of hold without delay. The change adds spare buffers (BUF, XOR2
-with an input left tied low, AO22 with its A inputs joined and its B inputs
-left tied low) or inverter pairs (INV, NOR2 with an input left tied low,
-OAI22 with A1 and B1 joined and the other inputs left tied low) to the worst
-hop until all hops clear 15 ps of hold on placement estimates. The hop
-between the synchronizer stages took seven cells beside the inverter of the
-first stage, the hops from the second stage, from the pending read and from
-the ``STATUS`` decode took five more, and the ``ID`` decode needed none. Only
-buffers and inverters, and gates with tied inputs, stand between the two
-stages. The crossing therefore keeps the structure of a two-flop
-synchronizer.
-
-The spare-cell checks of the changed layout take the list of used spares.
-``make own-r12`` runs the release 1.1 checks on the changed layout, where
-the floorplan check holds the unused spare flops to tied inputs and each
-listed one to a D pin that has left the tie net. ``make runs-spares-r12``
-compares the list with the layout, and fails on a list that leaves out a
-used spare flop, names an unused spare or names a cell that is not a spare.
-
-Scan test of the flag
-~~~~~~~~~~~~~~~~~~~~~
-
-The three new flops stay off the scan chains. Joining the fabric pair to
-chain 7 would need two more fabric hops, into the first stage's scan input
-and from the second stage to the next flop of the chain, each with about
-40 ps of delay, and ``scan_en`` brought to both scan enable pins. The two
-clusters beside the register block hold 22 gates, and the change uses 17 of
-them. The five left, four NAND2 and an OAI22, give at most two inverter
-pairs, while the hop between the stages alone took seven cells.
-
-A functional pattern tests the flag instead. The testbench's ``idle`` run
-reads ``STATUS[1]`` at 0 and at 1, and sign-off also runs it on the routed
-netlist. The pattern covers the stuck-at faults of the three flops and of
-the gates from the AND tree's output to the read data, and a term of the AND
-tree stuck at busy, which holds the flag at 0. A term stuck at idle shows
-only as an early 1. The run catches it where a test then starts or leaves
-its lane after the poll, because a counter moves. Such a fault in the
-reciprocal or the hit update can pass. The flop on ``core_clk`` stays off its
-chain as well, since the pattern covers it. Production test must include the
-pattern (*Kunene-RTI integration notes*, section Scan chains).
 
 Releases and function revisions
 -------------------------------
@@ -701,28 +604,26 @@ and registers. A release that changes only the layout keeps it.
      - A new layout of the same RTL: stream stages in strips inside the
        macro columns, delay cells as stream and launch port buffers, hold
        repaired where it fails, and the spare clusters.
-     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
-       ``make finish``.
+     - Its own commit, by ``make finish``.
    * - 1.2
      - 1.1, 0x4B520101
      - ``STATUS[1]`` and the new ``ID``, in metal on the routed layout of
-       release 1.1.
-     - The release 1.1 database and the patches in ``eco/``, by ``make
-       eco-src`` and ``make eco-layout``.
+       release 1.1, with 37 of its spare cells and no cell added, removed,
+       moved or resized.
+     - The release 1.1 database and patches of the sources, at its own
+       commit.
+   * - 2.0
+     - 1.1, 0x4B520101
+     - Release 1.2's function in the RTL, with the idle flag's flops on the
+       scan chains, timed for 1.1 GHz on a new layout in release 1.1's
+       outline, pins, macro places, power grid and M7 reservation. The same
+       layout is signed off at 1.0 GHz.
+     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
+       ``make finish``.
 
-The RTL, testbench, model and flow scripts of release 1.1 stay as they are,
-so that make rebuilds release 1.1's routed database, which is where the
-change starts. The change to the RTL, the model and the testbench is kept
-as ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``. ``make
-eco-src`` applies them to a copy of ``rtl/``, ``tb/``, ``model/`` and the
-design description in ``build/r12/src``, and stops on a patch that does not
-apply exactly. ``make eco-synth`` synthesizes the patched copy with release
-1.1's settings. ``make eco-layout`` runs ``eco/status_flag.tcl`` on
-``build/finish/kunene_rti.odb`` and writes ``build/r12/finish/kunene_rti``
-as ``.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``. The chains of release
-1.1 stand unchanged in release 1.2.
-
-Release 1.2 is signed off by ``signoff/kunene_rti_r12.toml`` (name
-``kunene_rti_r12``). It includes the same locked limits file, its
-``[frozen]`` table starts from release 1.1's routed DEF, and its goals allow
-no cell to be added, removed, resized or moved.
+Release 1.2 was built as a metal-only change, so that parts already made as
+release 1.1 could be mended without new base layers. Its patches, the script
+that chose and wired the spare cells, and its sign-off configuration stay at
+its commit, which the README's Releases table names. Release 2.0 folds the
+same function into the sources and builds a new layout, so its base layers
+differ from release 1.1's and 1.2's.
