@@ -131,6 +131,22 @@ check-fp-units:
 	    --fault tests/cases/fp_mul_sticky_short/sticky_short.sed; test $$? -eq 1
 	@echo "check-fp-units: the pipes passed and both bad cases gave mismatches"
 
+# Check the node queue and the dispatcher on their own
+# Each bad case must end in errors (exit 1), not in any other failure.
+CONTROL_UNITS := $(BUILD)/control_units
+
+check-control-units:
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/rtl --jobs $(PNR_THREADS)
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/nq_count_bit2 --jobs $(PNR_THREADS) \
+	    --fault tests/cases/nq_count_bit2/count_bit2.sed; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/nq_pop_empty --jobs $(PNR_THREADS) \
+	    --fault tests/cases/nq_pop_empty/pop_empty.sed; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_step_full --jobs $(PNR_THREADS) \
+	    --fault tests/cases/dispatch_step_full/step_full.sed; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_stepped_off --jobs $(PNR_THREADS) \
+	    --fault tests/cases/dispatch_stepped_off/stepped_off.sed; test $$? -eq 1
+	@echo "check-control-units: the units passed and all four bad cases gave errors"
+
 # Hold the two grades' design descriptions to the core period alone
 # The bad case changes one bench run of the 1,100 MHz description and must
 # fail with its own line.
@@ -198,5 +214,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-grades congestion ci-flow ci \
+.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-control-units check-grades congestion ci-flow ci \
 	signoff signoff-1100 signoff-1000 mutant-draws clean FORCE

@@ -78,6 +78,7 @@ step grades make check-grades
 step flow make ci-flow
 step gating make check-gating
 step fp_units make check-fp-units
+step control_units make check-control-units
 step early signoff run signoff/kunene_rti_1100.toml --early build/place/kunene_rti.def "${signoff_jobs[@]}" \
     --out build/signoff/ci_early
 
