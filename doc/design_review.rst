@@ -22,16 +22,18 @@ and the sign-off's frozen check of the changed layout found DR-40.
 
 Before the testbench was locked for a faster grade, the plan's sections on
 the testbench at other clock ratios and on release 2.0 were read once more in
-the same way. That reading found DR-41 to DR-45, of which DR-43 (power and IR
-drop at 1,100 MHz) and the lane latency part of DR-42 belong to release 2.0
-and are not listed here yet. A run of both releases' testbenches with only
-the core period changed found DR-46, and a mutant draw with another seed
-found DR-47.
+the same way. That reading found DR-41 to DR-45. A run of both releases'
+testbenches with only the core period changed found DR-46, and a mutant
+draw with another seed found DR-47. The lane latency part of DR-42 and
+DR-43 were covered by release 2.0's runs. Before release 2.0, what had
+landed for the clock-ratio work was read once more, and its bad-case check
+was run once from an empty build folder, which found DR-48.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
-that covers it. The runs of release 1.2 are added by the testbench patch in
-``eco/``, and run on the patched copy of the sources. The state of each run
-is kept in the README's results table.
+that covers it. Up to release 1.2 the runs of the idle flag were added by a
+testbench patch and ran on a patched copy of the sources, at that release's
+commit. From release 2.0 the sources hold them. The state of each run is
+kept in the README's results table.
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +496,32 @@ is kept in the README's results table.
        sweep found no design fault on its grid.
      - ``make sweep`` (660 runs of release 1.1 and 720 of release 1.2), run
        by ``make signoff``; ``runs/bench_ratios.rst``.
+   * - DR-42, release 2.0
+     - medium
+     - The bench is locked for the faster grade, but a lane stage added for
+       timing at 0.909 ns would move the ``STATUS[1]`` rise and the result
+       beats by a cycle, so the locked bench fails or the new latency goes
+       unchecked.
+     - Release 2.0 adds no stage. Its RTL changes for timing are register
+       copies, logic moved between the existing stages and parallel
+       compares (``runs/timing_1100.rst``), and every cycle at the ports,
+       the ``STATUS[1]`` latencies and the lanes' pipes stay.
+     - Release 2.0's sign-off of both configurations with the locked bench
+       (``bench`` 16 of 16, the ``idle`` run's set and clear at fabric edge
+       4 and the hit's 10 extra core cycles, on the RTL and both netlists);
+       ``make sweep`` (720 runs).
+   * - DR-43
+     - medium
+     - Both grades sign off one layout. With one workload at 1.0 ns the
+       1,100 MHz activity is 9% low, and with the 1.0 GHz macro power the
+       IR check reads a drop about 10% under the real one at 1,100 MHz.
+     - Each configuration has its own design description with its own core
+       period (``design_1100.json`` at 0.909 ns, ``design.json`` at 1.0 ns),
+       so its workload runs at its own clock, and ``make check-grades``
+       holds the two equal otherwise. The 1,100 MHz limits count 2.2 mW per
+       64x256 macro and 1.1 mW per 128x64.
+     - The ``power`` and ``ir`` checks of release 2.0's two sign-offs,
+       side by side in ``runs/signoff_release20.rst``.
    * - DR-44
      - low
      - A half period of 454.5 ps rounds to 455 ps at 1 ps precision, so the
@@ -556,3 +584,17 @@ is kept in the README's results table.
        and 19, 19 and 17 of 20 in control logic; ``make
        check-bench-faults`` with ``read_response_early`` and
        ``batch_node_limit_off``.
+   * - DR-48
+     - medium
+     - On an empty build folder ``make check-bench-faults`` wrote each
+       case's log into ``build/sweep/``, which did not exist. The
+       redirection failed with exit 1, the exit that a failing case gives,
+       so all nine cases "failed" without running and the check passed. CI
+       runs it first, so no bad case of the crossing windows had run there.
+     - The check makes its folder, reads each case's verdict from the sweep,
+       fails a case that did not run, and requires the error line of the
+       case's own check (``tests/cases/bench_faults.tsv``). It must also
+       reject a patch that changes nothing and a case given another case's
+       error line.
+     - ``make sweep-ci`` from an empty build folder, with each case's error
+       line (``runs/bench_faults.rst``); CI's log of every landing.

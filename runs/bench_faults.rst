@@ -126,6 +126,27 @@ after power-up``, which is not its window check. Its own line comes from the
 ``reset_phase`` run. ``window_snapshot_early`` prints two lines of the
 snapshot check, and the table holds the one of the counted value.
 
+In CI
+-----
+
+``.ci/run`` in a fresh clone of commit cff6388, with an empty build folder
+and an empty HOME, ran the check inside ``make sweep-ci`` beside the other
+steps: 10 steps passed, 0 failed, in 398 s. Its log gives each case's line
+as above (the retimed RTL moved no error line), and ends:
+
+.. code-block:: text
+
+   ci: sweep: passed in 397 s
+   ...
+   check-bench-faults: check_harmless_patch, verdict FAIL fault missed expected
+     clock_sweep: FAIL fault missed: all 12 runs passed, so the bench did not see the change
+   check-bench-faults: check_wrong_error, verdict FAIL fault caught without its error expected
+     clock_sweep: FAIL fault caught without its error: 2 of 12 runs failed, none with /STATUS loaded at fabric edge ...
+   check-bench-faults: PASS 9 bad cases failed the bench with their own error lines, and the check rejected 2 bad inputs
+   ...
+   sweep-ci: the design passed, and the bad case passed at the design's clocks and failed the grid
+   10 passed, 0 failed
+
 Not checked
 -----------
 
