@@ -2,7 +2,8 @@ Kunene-RTI integration notes
 ============================
 
 Kunene-RTI is the ray-triangle batch intersector of one shader core. It is
-delivered as an ASAP7 hard macro that runs at 1.0 GHz. The GPU carries 48
+delivered as an ASAP7 hard macro. Release 2.0 runs ``core_clk`` at 1.1 GHz,
+and the same layout is signed off at 1.0 GHz as well. The GPU carries 48
 copies in twelve rows of four. The copies of a row abut, and the triangle and
 node-result streams pass from each copy to its east neighbour through pins
 that meet at the shared edge. The cluster's north-south buses cross the rows
@@ -10,16 +11,33 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-The figures in the tables come from the release 1.1 run
-(``runs/signoff_release11.rst``), which is the whole sign-off of the release
-layout together with the project's own checks of the same build. Each table
-names the run. The pin positions, the scan chains and the crossings are
-those of release 1.0, whose floorplan and chains this layout keeps.
+The figures in the tables come from the release 2.0 run
+(``runs/signoff_release20.rst``), which is the whole sign-off of the release
+layout at both grades together with the project's own checks of the same
+build. Each table names the run. Release 2.0 keeps release 1.1's outline,
+pins and their order, supply pins, macro places, power grid and reserved M7
+tracks, so a cluster floorplan made for release 1.1 or 1.2 takes it
+unchanged. Its cells, clock trees, scan chains and timing views are new.
 
-Release 1.2 changes release 1.1's layout in metal alone, to add the idle flag
-``STATUS[1]`` (section Metal-only fixes). Its outline, pins, supply pins,
-reserved tracks and scan chains are those of release 1.1, and it adds one
-crossing. The README gives its timing, power and IR figures.
+.. list-table:: Grades of release 2.0
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Sign-off configuration
+     - Hand-off constraints
+   * - 1,100 MHz
+     - 0.909 ns
+     - ``signoff/kunene_rti_1100.toml``
+     - ``kunene_rti_1100.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
+   * - 1,000 MHz
+     - 1.0 ns
+     - ``signoff/kunene_rti.toml``
+     - ``kunene_rti.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
+
+Both grades were signed off on commit 7f0e9ee. Use the hand-off
+constraints of the grade that your cluster runs. The netlist, SPEF, GDS,
+abstract and Liberty views are the same for both.
 
 Outline
 -------
@@ -458,7 +476,7 @@ The block has two clocks, which are asynchronous to each other.
      - Frequency
      - Inside the block
    * - ``core_clk``
-     - 1.0 GHz (100 MHz in scan shift)
+     - 1.1 GHz, or 1.0 GHz in the 1,000 MHz grade (100 MHz in scan shift)
      - a tree of LVT buffers on M5 and M6 from the north edge. Each SRAM
        clock pin has a buffer of its own, hung higher in the tree than the
        register leaves so that it leads the registers. The lanes' clock gates
@@ -471,26 +489,27 @@ Each port budget in the constraints counts from the mean arrival of the port's
 clock at the block's register clock pins, not from the clock pin. The SRAM
 clock pins and the clock gates are left out of the mean. The constraints
 take the register whose arrival lies nearest the mean as the reference of
-each budget. A stream output is therefore valid 500 ps before the next clock
-edge as seen by a register of mean arrival, and an input may arrive up to 500
-ps after that edge.
+each budget. A stream output is therefore valid half a period (454.5 ps at
+1.1 GHz, 500 ps at 1.0 GHz) before the next clock edge as seen by a register
+of mean arrival, and an input may arrive up to half a period after that
+edge.
 
 .. list-table:: Port budgets
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay, max
-     - Output delay, max
+     - Input and output delay, max, at 1.1 GHz
+     - Input and output delay, max, at 1.0 GHz
      - Output load
    * - ``tri_in_*``, ``node_in_*``, ``tri_out_*``, ``node_out_*``
      - ``core_clk``
-     - 500 ps
+     - 454.5 ps (50% of the period)
      - 500 ps
      - 13 fF
    * - ``launch_*``, ``result_*``, ``credit_*``, ``core_id``
      - ``core_clk``
-     - 400 ps
+     - 363.6 ps (40%)
      - 400 ps
      - 10 fF
    * - AXI4-Lite channels
@@ -500,7 +519,7 @@ ps after that edge.
      - 10 fF
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
-     - 500 ps
+     - 454.5 ps (50%)
      - 500 ps
      - 10 fF
    * - ``scan_in[7]``, ``scan_out[7]``
@@ -519,7 +538,7 @@ inside the macro column, which also holds the stream stage registers, so a
 stream pin reaches its buffer on an M6 wire of about 38 um across the
 column. The stream output load of 13 fF stands for that wire and the buffer
 of the abutted neighbour: beside the other stream wires the run presents up
-to 11.3 fF in this release's views, and the seam adds 0.2 fF. The
+to 11.2 fF in this release's views, and the seam adds 0.2 fF. The
 10 fF loads stand for 50 um of wire and one buffer input, so a south or
 north output that is wired further away needs a buffer in the cluster.
 
@@ -530,7 +549,7 @@ and the delay cell covers the clock derates, the hold uncertainty and the
 flop's hold time, so these inputs need no hold cells behind them. Their
 setup slack at SS is given below.
 
-.. list-table:: Clock arrival at the register clock pins, release 1.1 run
+.. list-table:: Clock arrival at the register clock pins, release 2.0 run
    :header-rows: 1
 
    * - Figure
@@ -538,35 +557,38 @@ setup slack at SS is given below.
      - TT
      - FF
    * - ``core_clk`` mean arrival (insertion delay)
-     - 261.7 ps
-     - 192.1 ps
-     - 153.6 ps
+     - 258.0 ps
+     - 187.9 ps
+     - 148.7 ps
    * - ``s_axi_aclk`` mean arrival
-     - 59.2 ps
-     - 43.9 ps
-     - 35.2 ps
-   * - ``core_clk`` port registers, largest distance from the mean (2,065
+     - 60.3 ps
+     - 44.6 ps
+     - 35.7 ps
+   * - ``core_clk`` port registers, largest distance from the mean (2,116
        registers)
-     - 16.3 ps
-     - 12.3 ps
-     - 11.5 ps
-   * - ``s_axi_aclk`` port registers, largest distance from the mean (69
+     - 17.5 ps
+     - 16.4 ps
+     - 16.0 ps
+   * - ``s_axi_aclk`` port registers, largest distance from the mean (68
        registers)
-     - 0.5 ps
-     - 0.5 ps
-     - 0.5 ps
+     - 0.6 ps
+     - 0.6 ps
+     - 0.7 ps
    * - ``core_clk`` skew between register clock pins, worst corner
-     - 29.0 ps
+     - 38.8 ps
      -
      -
    * - SRAM clock lead over the mean (10 macro clock pins)
-     - 74.7 to 100.2 ps
+     - 70.5 to 108.3 ps
      -
-     - 44.7 to 56.3 ps
+     - 39.9 to 59.8 ps
    * - Worst clock pin slew
      -
-     - 23.7 ps
+     - 35.8 ps
      -
+
+Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
+1.1 GHz.
 
 The scan shift mode gives the same arrivals. The specification's limit on the
 ``core_clk`` insertion delay is 350 ps at SS. The SRAM clock lead is held to
@@ -598,64 +620,74 @@ interface, from the own hand-off constraint check of the release run, which
 times the extracted block under the flow's constraints, one corner a
 session.
 
-.. list-table:: Worst port slack by interface, functional mode, release run
+.. list-table:: Worst port slack by interface, functional mode, release 2.0 run
    :header-rows: 1
 
    * - Ports
-     - Setup at SS
+     - Setup at SS, 1.1 GHz
+     - Setup at SS, 1.0 GHz
      - Hold at FF
    * - Stream inputs
-     - +260.7 ps
-     - +5.7 ps
+     - +197.0 ps
+     - +242.5 ps
+     - +12.5 ps
    * - Stream outputs
-     - +270.0 ps
-     - +39.3 ps
+     - +220.6 ps
+     - +266.1 ps
+     - +41.4 ps
    * - South inputs
-     - +77.2 ps
-     - +16.7 ps
+     - +73.8 ps
+     - +128.4 ps
+     - +15.4 ps
    * - South outputs
-     - +193.5 ps
-     - +38.0 ps
+     - +152.9 ps
+     - +207.5 ps
+     - +46.3 ps
    * - AXI4-Lite inputs
-     - +508.1 ps
-     - +4.6 ps
+     - +513.5 ps
+     - +513.5 ps
+     - +8.2 ps
    * - AXI4-Lite outputs
-     - +564.4 ps
-     - +9.5 ps
+     - +606.0 ps
+     - +606.0 ps
+     - +13.0 ps
 
 The stream crossing between neighbours is timed directly by ``make
 own-seam``, on two abutted copies of the hand-off Liberty views with one
 ``core_clk`` at both pins, each corner in a session of its own, with
 propagated clocks and the uncertainties of the constraints.
 
-.. list-table:: Stream crossing between abutted copies, release run
+.. list-table:: Stream crossing between abutted copies, release 2.0 run
    :header-rows: 1
 
    * - Corner
-     - Setup, triangle stream
+     - Setup, triangle stream, 1.1 GHz and 1.0 GHz
      - Hold, triangle stream
-     - Setup, node stream
+     - Setup, node stream, 1.1 GHz and 1.0 GHz
      - Hold, node stream
    * - SS
-     - +641.8 ps
-     - +160.2 ps
-     - +653.2 ps
-     - +161.2 ps
+     - +529.7 ps, +620.7 ps
+     - +185.1 ps
+     - +548.5 ps, +639.5 ps
+     - +179.5 ps
    * - TT
-     - +737.4 ps
-     - +111.3 ps
-     - +745.7 ps
-     - +113.1 ps
+     - +624.0 ps, +715.0 ps
+     - +124.8 ps
+     - +650.6 ps, +741.6 ps
+     - +118.7 ps
    * - FF
-     - +790.0 ps
-     - +79.8 ps
-     - +796.7 ps
-     - +82.3 ps
+     - +678.3 ps, +769.3 ps
+     - +88.7 ps
+     - +706.2 ps, +797.2 ps
+     - +84.8 ps
 
-A copy's ``core_clk`` may therefore arrive up to 79.8 ps later than
-that of its west neighbour before hold fails at FF, and up to 641.8 ps
-earlier before setup fails at SS; the check shows both limits by timing the
-seam 1 ps inside and 1 ps outside each. Keep the skew between neighbours well
+A copy's ``core_clk`` may therefore arrive up to 84.8 ps later than
+that of its west neighbour before hold fails at FF, and up to 529.7 ps
+earlier at 1.1 GHz (620.7 ps at 1.0 GHz) before setup fails at SS; the check
+shows both limits by timing the seam 1 ps inside and 1 ps outside each. It
+also splits the worst setup path at the seam: at SS the output side takes
+at most 197.4 ps and the input side 193.6 ps, each well inside the 454.5 ps
+that the constraints give it at 1.1 GHz. Keep the skew between neighbours well
 inside the late figure. Time the views with propagated clocks: with ideal
 clocks the clock tree arcs drop out of both ends of the path and the seam
 reads more than 100 ps better than it is.
@@ -852,7 +884,7 @@ its input to its output unchanged. The final order of the flops in each chain
 is written to ``build/cts/chain_order.tsv`` and the summary to
 ``build/stitch/chains.tsv``.
 
-.. list-table:: Scan chains, release run
+.. list-table:: Scan chains, release 2.0 run
    :header-rows: 1
 
    * - Chain
@@ -861,22 +893,22 @@ is written to ``build/cts/chain_order.tsv`` and the summary to
      - Ports
    * - 0 to 6
      - ``core_clk``
-     - 1,595 or 1,596 (1,596 in chains 0, 2, 4 and 6)
+     - 1,614 or 1,615 (1,614 in chains 0 and 2)
      - ``scan_in[n]``, ``scan_out[n]``
    * - 7
      - ``s_axi_aclk``
-     - 78
+     - 80
      - ``scan_in[7]``, ``scan_out[7]``
    * - all
      -
-     - 11,247
+     - 11,383
      -
 
 In shift, ``scan_en`` is high and both clocks run at 100 MHz from the same
 tester edge. The tester drives the scan inputs and strobes the scan outputs
 half a shift cycle from the clock edge. It drives ``scan_en`` in the same
 way, and the shift constraints time ``scan_en`` on ``core_clk``. Its paths to
-the 78 flops of chain 7 are bounded to one shift period instead, because the
+the 80 flops of chain 7 are bounded to one shift period instead, because the
 tester starts both shift clocks together. ``scan_en`` also holds the lanes'
 clock gates open so that their registers shift with their chain. A full load
 takes as many shift cycles as the longest chain has flops, about 16 us at 100
@@ -884,14 +916,13 @@ MHz. Each two-flop synchronizer keeps its second stage right after its first
 in the chain, so no chain ends on a first stage. ``scan_en`` must be 0 in
 functional operation.
 
-Release 1.2 keeps these chains. The three flops of its idle flag are spare
-flops that the change connected in metal, and they stay off the chains.
-Joining the fabric pair to chain 7 would need two more fabric hops with about
-40 ps of delay each and ``scan_en`` brought to the spares, which the spare
-cells left beside the register block cannot give (*Kunene-RTI
-specification*, section Scan test of the flag). A functional pattern tests
-the flag instead, and your production test must include it. With both
-resets ended and both clocks running at their specified frequencies:
+In release 2.0 the three flops of the idle flag are ordinary registers on
+the chains: ``idle_state`` on chain 1, and the two stages of its
+synchronizer next to each other on chain 7. Scan therefore covers them, and
+the functional pattern that release 1.2 needed for them, with its flops off
+the chains, is no longer required. It still makes a quick check of the flag
+on a part. With both resets ended and both clocks running at their
+specified frequencies:
 
 1. Read ``STATUS``, which must return 0x00000000.
 2. Write ``CTRL`` with 0x00000002, then read ``STATUS`` until it returns
@@ -900,7 +931,7 @@ resets ended and both clocks running at their specified frequencies:
    after the write response. It must return 0x00000000.
 
 The testbench's ``idle`` run contains this pattern, and sign-off also runs it
-on the routed netlist of release 1.2.
+on the routed netlist.
 
 Clock-domain crossings
 ----------------------
@@ -926,25 +957,21 @@ AXI4-Lite slave:
      - a two-flop synchronizer
    * - Idle flag (``STATUS[1]``), release 1.2 onward
      - core to fabric
-     - registered once on ``core_clk``, then a two-flop synchronizer on
-       ``s_axi_aclk``, with only buffers and inverters, and gates with tied
-       inputs, between its stages
+     - registered once on ``core_clk`` (``idle_state``), then a two-flop
+       synchronizer on ``s_axi_aclk``
    * - Counter snapshot, four words of 32 bits
      - core to fabric
      - held still under the synchronized acknowledge, loaded only then
 
-The constraints bound each direction to one core period and check no hold. In
-the release run the sign-off crossing check searched both modes and found 137
-crossings, all of them listed with a reason. They are 2 on the resets, 7
-through synchronizers and 128 qualified by the acknowledge. It takes
-``scan_en`` as 0, so paths along the scan chains are not searched.
+The constraints bound each direction to one core period of the grade and
+check no hold. In the release 2.0 run the sign-off crossing check searched
+both modes and found 138 crossings, all of them listed with a
+reason. It takes ``scan_en`` as 0, so paths along the scan chains are not
+searched.
 
-In release 1.2 the idle flag is built from spare cells. Its core register is
-a spare flop near the dispatcher, and its synchronizer is two spare flops
-beside the register block whose clock pins were moved to the ``s_axi_aclk``
-tree. The sign-off crossing check names the core register by its output net
-``status_idle_state_n``. On the release 1.2 layout it found
-138 crossings, all of them listed with a reason.
+In release 1.2 the idle flag was built from spare cells in metal, and the
+sign-off named its core register by its output net. In release 2.0 it is an
+RTL register, ``u_axi_regs.idle_state``, listed by that name.
 
 Because each ``CTRL`` bit is synchronized alone, a write that changes both
 ``cull_mode`` bits can show an intermediate culling mode to the core for one
@@ -956,8 +983,9 @@ The clocks may run at any ratio and phase. Each crossing follows within a
 window of destination edges, which *Kunene-RTI interface*, section Crossing
 latencies, gives for any pair of periods, and your logic must accept every
 edge of a window. The testbench checks the windows in runs at several ratios
-and phases, and ``make sweep`` runs every run of both releases at core
-periods of 0.85 to 1.05 ns against fabric periods of 1.9 to 2.1 ns. The
+and phases, and ``make sweep`` runs every run at core periods of 0.85 to
+1.05 ns, both grades' periods among them, against fabric periods of 1.9 to
+2.1 ns. The
 sweep found no fault of the design, so no release carries an erratum.
 
 Changing the culling mode
@@ -1002,30 +1030,43 @@ Power and IR drop
 -----------------
 
 Power was measured at TT in the functional mode on the sustained workload run
-of the testbench. That run keeps both lanes busy at one test every 5 cycles.
-The static IR analysis took 2.0 mW for each 64x256 macro and 1.0 mW for each
-128x64 macro, with both supplies ideal at the M7 pins.
+of the testbench, at each grade's own period. That run keeps both lanes busy
+at one test every 5 cycles. The static IR analysis took 2.2 mW for each
+64x256 macro and 1.1 mW for each 128x64 macro at 1.1 GHz, and 2.0 and 1.0 mW
+at 1.0 GHz, with both supplies ideal at the M7 pins.
 
-.. list-table:: Power and IR drop, release 1.1 run
+.. list-table:: Power and IR drop, release 2.0 run
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.1 GHz
+     - 1.0 GHz
    * - Total power at TT, workload
-     - 76.27 mW
+     - 83.59 mW
+     - 76.16 mW
    * - of it in the SRAM macros (estimate)
-     - 42.0 mW
+     - 46.07 mW
+     - 42.01 mW
    * - of it in the clock network
-     - 6.97 mW
+     - 6.87 mW
+     - 6.26 mW
    * - of it leakage
-     - 1.14 mW
+     - 1.15 mW
+     - 1.15 mW
+   * - Energy per test (power x 5.0 cycles x period)
+     - 380 pJ
+     - 381 pJ
    * - 48 copies at that activity
+     - 4.01 W
      - 3.66 W
-   * - Static IR drop, ``VDD``
-     - 1.19% (8.36 mV), worst at ``u_hit_update.u_hit_bank0`` (100.7, 20.6)
-   * - Static IR drop, ``VSS``
-     - 0.75% (5.26 mV), worst at ``u_hit_update.u_hit_bank1`` (129.1, 20.2)
+   * - Static IR drop, ``VDD``, worst at ``u_hit_update.u_hit_bank0`` (100.7, 20.6)
+     - 1.31% (9.17 mV)
+     - 1.19% (8.36 mV)
+   * - Static IR drop, ``VSS``, worst at ``u_hit_update.u_hit_bank1`` (129.1, 20.2)
+     - 0.82% (5.77 mV)
+     - 0.75% (5.26 mV)
    * - Left for the cluster grid within 2% per rail
+     - 0.69% on ``VDD``, 1.18% on ``VSS``
      - 0.81% on ``VDD``, 1.25% on ``VSS``
 
 The drop in the cluster grid adds to the block's drop, so the cluster has
@@ -1040,9 +1081,12 @@ finish views`` in a clean checkout runs the whole flow. Each Liberty view is
 written in a separate session at its corner, from the routed database with the
 flow's SPEF and the functional constraints.
 
-The hand-off constraints are written for each mode at each corner, again in a
-session of its own. They are the flow's constraints with the reference
-arrival of the port budgets written out as numbers. The late arrival of the
+The hand-off constraints are written for each grade's functional mode and
+for the shift mode at each corner, again in a session of its own. They are
+the flow's constraints with the core period, the port budgets derived from
+it and the reference arrival of the port budgets written out as numbers.
+The shift constraints do not depend on the core period, so one set serves
+both grades. The late arrival of the
 reference register is added to each maximum input delay and the early one to
 each minimum input delay, and each output delay also keeps the clock
 pessimism credit that its register shares with the reference. The files
@@ -1050,7 +1094,7 @@ therefore need no sign-off installation, but they hold for this layout at
 their own corner only, and they time the clocks as propagated through the
 block's own tree in the hand-off netlist and SPEF.
 
-.. list-table:: Reference arrival in the hand-off constraints, release 1.1 run
+.. list-table:: Reference arrival in the hand-off constraints, release 2.0 run
    :header-rows: 1
 
    * - Clock
@@ -1058,18 +1102,23 @@ block's own tree in the hand-off netlist and SPEF.
      - TT, early and late
      - FF, early and late
    * - ``core_clk``
-     - 243.5 and 280.1 ps
-     - 178.8 and 205.1 ps
-     - 142.5 and 164.5 ps
+     - 239.7 and 276.2 ps
+     - 174.5 and 201.3 ps
+     - 138.5 and 158.8 ps
    * - ``s_axi_aclk``
-     - 54.6 and 63.8 ps
-     - 40.6 and 47.2 ps
-     - 32.7 and 37.7 ps
+     - 55.6 and 65.0 ps
+     - 41.2 and 48.0 ps
+     - 33.1 and 38.3 ps
 
-The LEF, the three Liberty views and the six hand-off SDCs are also kept in
+The arrivals are the same at both grades, and only the budgets added to
+them differ.
+
+The LEF, the three Liberty views and the nine hand-off SDCs are also kept in
 the repository under ``views/``. ``make update-views`` copies them there from
 ``build/handoff``, and sign-off compares the committed copies with a fresh
-build. In the release 1.1 run every committed view equalled the build.
+build. In the release 2.0 run every committed view equalled the build, 13 of
+13 in each configuration. The Liberty views are timed at 0.909 ns; written
+at 1.0 ns they come out the same, so they serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -1104,21 +1153,27 @@ build. In the release 1.1 run every committed view equalled the build.
      - no
      - ``make finish``
      -
-   * - Constraints, ``func`` and ``shift`` at SS, TT and FF
+   * - Constraints, ``func`` at 1.1 GHz at SS, TT and FF
+     - ``kunene_rti_1100.func.ss.sdc`` to ``kunene_rti_1100.func.ff.sdc``
+     - yes
+     - ``make build/handoff/kunene_rti_1100.func.ss.sdc`` (likewise each
+       corner)
+     - ``make own-handoff-sdc``
+   * - Constraints, ``func`` at 1.0 GHz and ``shift``, at SS, TT and FF
      - ``kunene_rti.func.ss.sdc`` to ``kunene_rti.shift.ff.sdc``
      - yes
      - ``make build/handoff/kunene_rti.func.ss.sdc`` (likewise each mode and
        corner)
      - ``make own-handoff-sdc``
 
-The netlist holds the scan chains, the clock trees, the 836 hold cells and
+The netlist holds the scan chains, the clock trees, the 1,108 hold cells and
 the 810 spare cells of the release layout. The SPEF is the flow's own extraction with the kit's
 one set of RC rules and the platform's via resistances, the same rules that
 sign-off extracts with at every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. list-table:: Checks of the views, release 1.1 run
+.. list-table:: Checks of the views, release 2.0 run
    :header-rows: 1
 
    * - Check
@@ -1135,13 +1190,14 @@ The project's own checks compare each view with the routed block.
      - Every port arc of the SS, TT and FF views against the extracted
        block, at the driver and load of the constraints and at two more
        table points, within the specification's 10 ps
-     - pass, 5,736 arcs at each corner and point, largest difference 5.4 ps
+     - pass, 5,736 arcs at each corner and point, at 0.909 ns and at
+       1.0 ns, largest difference 5.0 ps
    * - ``make own-handoff-sdc``
      - Port slacks of a fresh session on the hand-off netlist, SPEF,
        libraries and constraints against those of the flow's constraints,
        within 1 ps
-     - pass, 1,491 ports in both modes at each corner, largest difference
-       0.001 ps
+     - pass, 1,491 ports in each grade's functional mode and in shift at
+       each corner, largest difference 0.001 ps
    * - ``make own-row``
      - Four copies abutted from the hand-off GDS and LEF: stream pins,
        rails, straps and reserved tracks at each seam, and the kit's DRC
@@ -1165,19 +1221,16 @@ the supply straps, the obstructions of the abstract and the reserved M7
 tracks stay as they are, so the cluster needs no change for it, though the
 block's timing views and netlist are issued again with the fix.
 
-Release 1.2 is such a fix. It uses 37 of the 810 spare cells for the idle
-flag and the new ``ID`` value, adds, removes, moves or resizes no cell, and
-routes the 73 nets whose pins changed again (specification, section Metal
-change of release 1.2). Two of its spare flops moved from the ``core_clk``
-tree to the ``s_axi_aclk`` tree. ``make views-r12`` builds its hand-off set
-in ``build/r12/handoff``, and the committed part is kept in ``views/r12/``.
-Integrate release 1.2 with these views and its netlist and SPEF.
+Release 1.2 was such a fix of release 1.1. It used 37 of the 810 spare cells
+for the idle flag and the new ``ID`` value and added, removed, moved or
+resized no cell. Its views stay at its commit (README, section Releases).
+Release 2.0 is a new layout with the same 54 clusters, all unused.
 
 What was checked and what was not
 ---------------------------------
 
-The block passed the whole sign-off (release 1.1 run) in both modes at SS, TT and
-FF, with SIGNOFF PASS. The project's own checks of the same build passed,
+The block passed the whole sign-off of both grades (release 2.0 run) in both
+modes at SS, TT and FF, with SIGNOFF PASS for each. The project's own checks of the same build passed,
 and each failed on its bad case. The following limits apply to the result:
 
 * The SRAM macros have typical-only timing views. The constraints derate them
@@ -1186,26 +1239,31 @@ and each failed on its bad case. The following limits apply to the result:
 * The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices. The SRAMs entered DRC and LVS as
   black boxes given by their LEF pins.
-* The DRC deck ran on 74 of the die's 368 windows. Its 39,007 markers in 11
+* The DRC deck ran on 74 of the die's 368 windows. Its 35,212 markers in 11
   rules that stock blocks also break were not judged.
 * The kit has no antenna rules, so no antenna check ran.
-* The three flops of release 1.2's idle flag are off the scan chains. A
-  functional pattern tests them (section Scan chains).
+* The locked testbench does not reach the adder's shift clamp for an
+  exponent difference above 31 with the second operand the larger, so a
+  mutant there survives the sign-off's draw. The FP unit bench (``make
+  check-fp-units``) catches it, outside sign-off, whose mutant check runs
+  only the block's own bench.
 * The clock sweep ran on the RTL. The netlists ran the testbench's twelve
   runs, each at its own ratio and phase, from random and all-ones starts.
   Clock pairs beyond the sweep's grid were tried only in single runs.
 * One set of RC rules serves all corners.
 * The power comes from activity without cell delays, so glitch power is left
   out.
-* Equivalence with the RTL was checked with ``scan_en`` held at 0, and 435 of
-  36,346 compare points rest on 20,000 random cycles rather than a proof.
-* Hold at FF has +4.5 ps at its worst, from ``scan_in[2]`` to the first flop
-  of its chain in the functional mode, and +4.7 ps at the worst port register
-  (``s_axi_rready``). The flow repairs hold where it
+* Equivalence with the RTL was checked with ``scan_en`` held at 0, and
+  462 of 36,754 compare points rest on 20,000 random cycles rather than a
+  proof.
+* Hold at FF has +5.7 ps at its worst, at a scan input of the AXI read
+  address register (``u_axi_regs.read_word[9]``) in the functional mode. The
+  hold cells are sorted by class in ``runs/signoff_release20.rst``. The flow
+  repairs hold where it
   fails on global routes and under 1 ps on the extracted layout, and keeps
   no margin for flat timing, which can read hold inside a block 4 to 6 ps
   worse than the block alone. Time hold at FF again on the flat cluster.
-* One mutant survives in the sign-off's mutant check. A lane's start held at
+* Mutant 104 survives in the sign-off's mutant check. A lane's start held at
   1 in the load of the axis registers changes no result, because those
   registers are read only in the frame that a start opens and every start
   loads them. ``make mutant-104`` proves from reset that the mutated lane's

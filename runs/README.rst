@@ -105,3 +105,39 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``bench_ratios.rst``
+   * - timing_1100_base
+     - a9e67e7 (sign-off of the 1,100 MHz configuration on 528e862)
+     - the sources with release 1.2's function at 0.909 ns, no other RTL
+       change: GDS and a whole sign-off without views (28 passed,
+       ``rebuilt`` and ``record`` not yet possible)
+     - +34.1 (SS, sign-off, 0.909 ns)
+     - 0
+     - +26.2 SS, +1.3 FF
+     - 0 (13 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``timing_1100.rst``
+   * - timing_1100_rtl
+     - RTL of 0eed7a4
+     - the retimed RTL at 0.909 ns to GDS; the own clock check then failed an
+       SRAM clock lead at FF
+     - +32.4 (SS, flow, 0.909 ns)
+     - 0
+     - +2.0 FF (flow)
+     - 0 (13 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``timing_1100.rst``
+   * - signoff_release20
+     - 9526943 (layout), ceca260 (views, recording runs), 7f0e9ee (release
+       run)
+     - clean build to GDS and views, own checks, sweeps, mutant draws, whole
+       sign-off of both grades with ``--record`` and ``--release``
+     - +26.0 (SS, sign-off, 0.909 ns); +117.0 at 1.0 ns
+     - 0
+     - +24.9 SS, +5.7 FF
+     - 0 (9 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release20.rst``, ``timing_1100.rst``, ``bench_faults.rst``,
+       ``layout.png``
