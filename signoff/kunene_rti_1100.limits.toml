@@ -14,6 +14,11 @@ ir_drop_pct = 2
 [routing]
 top_layer = "M7"
 
+# Power on the functional workload at the typical corner
+[power]
+mode = "func"
+corner = "TT"
+
 # SRAM power for static IR analysis, scaled from 1.0 GHz
 [power.macro_mw]
 fakeram7_64x256 = 2.2
@@ -75,3 +80,8 @@ max = 5.0
 [[goal]]
 figure = "die_area_um2"
 max = 35500
+
+# Power at TT on the workload, within the 1,000 MHz part's 76.27 mW
+[[goal]]
+figure = "power_mw"
+max = 76.0
