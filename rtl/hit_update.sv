@@ -3,6 +3,7 @@
 module hit_update (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         upd_valid,
   input  logic [31:0]  upd_distance,
   input  logic [31:0]  upd_index,
@@ -112,23 +113,25 @@ module hit_update (
 
   // Hit banks, bank = lane[0], row = {warp, lane[4:1]}
   regfile_128x64 u_hit_bank0 (
-    .clk   (clk),
-    .ren   (bank_ren[0]),
-    .raddr (bank_raddr),
-    .rdata (bank_rdata[0]),
-    .wen   (cmp_valid && !cmp_id[0]),
-    .waddr (cmp_id[7:1]),
-    .wdata (write_record)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (bank_ren[0]),
+    .raddr       (bank_raddr),
+    .rdata       (bank_rdata[0]),
+    .wen         (cmp_valid && !cmp_id[0]),
+    .waddr       (cmp_id[7:1]),
+    .wdata       (write_record)
   );
 
   regfile_128x64 u_hit_bank1 (
-    .clk   (clk),
-    .ren   (bank_ren[1]),
-    .raddr (bank_raddr),
-    .rdata (bank_rdata[1]),
-    .wen   (cmp_valid && cmp_id[0]),
-    .waddr (cmp_id[7:1]),
-    .wdata (write_record)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ren         (bank_ren[1]),
+    .raddr       (bank_raddr),
+    .rdata       (bank_rdata[1]),
+    .wen         (cmp_valid && cmp_id[0]),
+    .waddr       (cmp_id[7:1]),
+    .wdata       (write_record)
   );
 
   // Set on a record write, clear at launch

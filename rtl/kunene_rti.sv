@@ -212,6 +212,7 @@ module kunene_rti #(
   tri_staging u_tri_staging (
     .clk            (core_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .capture_enable (capture_enable),
     .tri_cap_valid  (tri_cap_valid),
     .tri_cap_data   (tri_cap_data),
@@ -247,6 +248,7 @@ module kunene_rti #(
   ray_store u_ray_store (
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_data        (launch_data),
@@ -423,6 +425,7 @@ module kunene_rti #(
   hit_update u_hit_update (
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .upd_valid          (upd_valid),
     .upd_distance       (upd_distance),
     .upd_index          (upd_index),

@@ -3,6 +3,7 @@
 module ray_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         launch_valid,
   output logic         launch_ready,
@@ -146,39 +147,43 @@ module ray_store (
 
   // Ray banks
   sram_64x256 u_ray_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (write_select[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (write_select[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[0])
   );
 
   sram_64x256 u_ray_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (write_select[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (write_select[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[1])
   );
 
   sram_64x256 u_ray_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (write_select[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[2]),
+    .we          (write_select[2]),
+    .addr        (bank_addr[2]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[2])
   );
 
   sram_64x256 u_ray_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (write_select[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[3]),
+    .we          (write_select[3]),
+    .addr        (bank_addr[3]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[3])
   );
 
   // Register read request

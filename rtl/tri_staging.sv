@@ -3,6 +3,7 @@
 module tri_staging (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         capture_enable,
 
   input  logic         tri_cap_valid,
@@ -70,21 +71,23 @@ module tri_staging (
 
   // Staging banks
   sram_64x256 u_tri_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce_q),
-    .we    (bank_we_q),
-    .addr  (bank_addr_q),
-    .wdata (bank_wdata_q[255:0]),
-    .rdata (bank0_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce_q),
+    .we          (bank_we_q),
+    .addr        (bank_addr_q),
+    .wdata       (bank_wdata_q[255:0]),
+    .rdata       (bank0_rdata)
   );
 
   sram_64x256 u_tri_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce_q),
-    .we    (bank_we_q),
-    .addr  (bank_addr_q),
-    .wdata ({192'd0, bank_wdata_q[319:256]}),
-    .rdata (bank1_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce_q),
+    .we          (bank_we_q),
+    .addr        (bank_addr_q),
+    .wdata       ({192'd0, bank_wdata_q[319:256]}),
+    .rdata       (bank1_rdata)
   );
 
   // Track reads in flight
