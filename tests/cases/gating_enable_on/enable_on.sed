@@ -1,2 +1,2 @@
 # Hold each lane's clock gate open
-s/\.enable *(start || busy != 4'd0)/.enable      (1'b1)/
+s/\.enable *(gate_enable)/.enable      (1'b1)/

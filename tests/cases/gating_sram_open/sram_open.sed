@@ -1,0 +1,2 @@
+# Hold every SRAM clock gate open
+s/\.enable *(ce)/.enable      (1'b1)/
