@@ -154,3 +154,99 @@ Every case runs at the one point above. A time-out, a bench that did not
 build and a run without a BENCH line were each tried once by hand with a
 table of one row, and each made the check fail with ``fault check not run``
 or ``did not build``. These are not in the table that CI runs.
+
+Patches against their generator
+-------------------------------
+
+Nothing compared the committed patches with what the generator writes from
+the current RTL. The clock gates in the SRAM wrappers added a ``scan_en``
+port to ``hit_update``, ``ray_store`` and ``tri_staging`` and three port
+connections to ``rtl/kunene_rti.sv``, which moved the lines that three
+patches touch. The patches still applied, because ``patch`` takes a hunk at
+an offset, but they no longer matched the RTL.
+
+``make check-bench-patches`` runs ``tests/cases/gen_bench_faults.py --out``
+into ``build/sweep/patches/generated`` and compares every file that it
+writes with the one in ``tests/cases``. It fails with one line for each file
+that differs, is missing or is extra, and also when the generator stops or
+writes nothing. A committed file counts as the generator's when it is the
+table or a ``fault.patch`` that carries the generator's line. Files in a
+folder given as ``BENCH_PATCHES_REPLACE`` take the place of the committed
+files of the same name. After the real comparison the target compares again
+with ``tests/cases/check_stale_patch``, a copy of ``window_hit_late``'s patch
+with one context line changed (``drain_pending`` renamed ``drain_busy``),
+and passes only when that comparison fails on that file alone. CI runs the
+check as its first step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Hunk in the committed patch
+     - Hunk from the current RTL
+   * - ``window_core_reset_late``
+     - ``@@ -528,3 +528,13 @@``
+     - ``@@ -531,3 +531,13 @@``
+   * - ``window_fabric_reset_early``
+     - ``@@ -528,3 +528,7 @@``
+     - ``@@ -531,3 +531,7 @@``
+   * - ``window_hit_late``
+     - ``@@ -159,7 +159,13 @@``
+     - ``@@ -162,7 +162,13 @@``
+
+Only these hunk headers changed. The table and the seven other patches were
+written again equal byte for byte, and no case, error line or verdict moved.
+
+You can run the check with:
+
+.. code-block:: shell
+
+   make check-bench-patches
+
+On the committed patches, before they were written again, it failed with
+these lines (the diff under each is cut here):
+
+.. code-block:: text
+
+   check-bench-patches: writing the table and the patches into build/sweep/patches/generated
+   check-bench-patches: FAIL tests/cases/window_core_reset_late/fault.patch differs from the generator's output
+   check-bench-patches: FAIL tests/cases/window_fabric_reset_early/fault.patch differs from the generator's output
+   check-bench-patches: FAIL tests/cases/window_hit_late/fault.patch differs from the generator's output
+   check-bench-patches: FAIL tests/cases does not match the generator's 11 files, mismatches: 3
+
+After ``python3 tests/cases/gen_bench_faults.py`` it passed, with the stale
+copy failing as it must:
+
+.. code-block:: text
+
+   check-bench-patches: writing the table and the patches into build/sweep/patches/generated
+   check-bench-patches: PASS 11 files of the generator equal the committed ones
+   check-bench-patches: the copies in tests/cases/check_stale_patch must fail the comparison
+     check-bench-patches: writing the table and the patches into build/sweep/patches_stale/generated
+     check-bench-patches: the files of tests/cases/check_stale_patch replace the committed ones
+     check-bench-patches: FAIL tests/cases/check_stale_patch/window_hit_late/fault.patch differs from the generator's output
+     check-bench-patches: FAIL tests/cases does not match the generator's 11 files, mismatches: 1
+   check-bench-patches: PASS the committed files equal the generator's output, and the copies in tests/cases/check_stale_patch failed
+
+The same run from an empty build folder (``BUILD=build/trial/emptybuild``)
+gave the same lines. A missing patch, an extra file in the replacing folder,
+a generator stopped by a missing sed script and a generator that wrote
+nothing were each tried once by hand, and each failed the comparison with
+its own line. These are not cases that CI runs.
+
+The bench fault check was then run on the written patches with four
+workers:
+
+.. code-block:: shell
+
+   make check-bench-faults PNR_THREADS=4 SWEEP_JOBS=4
+
+It passed in 36 s. Every case gave the error line recorded above, at the
+same time, and both bad inputs were rejected:
+
+.. code-block:: text
+
+   check-bench-faults: PASS 9 bad cases failed the bench with their own error lines, and the check rejected 2 bad inputs
+
+The whole of ``scripts/ci.sh`` was not run with the new step. Only the step
+command itself, ``make check-bench-patches``, was run.

@@ -73,6 +73,7 @@ echo "ci: sweep: make sweep-ci SWEEP_JOBS=$SWEEP_JOBS (in the background)"
 make sweep-ci SWEEP_JOBS="$SWEEP_JOBS" > build/ci/sweep.log 2>&1 &
 sweep_pid=$!
 
+step bench_patches make check-bench-patches
 step model python3 -m pytest -q model/
 step grades make check-grades
 step flow make ci-flow
