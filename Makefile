@@ -86,6 +86,7 @@ $(addprefix $(BUILD)/,$(addsuffix /$(TOP).odb,$(STAGES))): $(BUILD)/%/$(TOP).odb
 # Stages from the scan chains to the hand-off views
 include flow/backend.mk
 include flow/sweep.mk
+include flow/power.mk
 
 # Check the floorplan and the scan targets
 # The check must also fail, with its own verdict, on a floorplan that breaks
