@@ -136,7 +136,7 @@ update-views: views
 
 # Run the own post-layout checks
 own-clock: $(BUILD)/finish/$(TOP).odb
-	@echo "own-clock: insertion delay and SRAM clock lead"
+	@echo "own-clock: insertion delay, macro clock lead and slew, register file port skew"
 	@mkdir -p $(OWN)
 	$(LAYOUT_ENV) $(PNR) scripts/check_clock.tcl 2>&1 | tee $(OWN)/check_clock.log
 
@@ -319,6 +319,19 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	! CHECK_CLOCK_SDC=tests/cases/clock_late_source/late_source.sdc $(LAYOUT_ENV) \
 	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock.log 2>&1
 	grep -q "^check_clock: FAIL insertion delay over the limit" $(OWN)/bad/check_clock.log
+	@echo "own-bad-cases: a macro clock gate 80 ps late must fail the lead"
+	! CHECK_CLOCK_SDC=tests/cases/clock_gate_late/gate_late.sdc $(LAYOUT_ENV) \
+	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock_gate_late.log 2>&1
+	grep -q "^check_clock: FAIL lead at u_ray_store.u_ray_bank0.u_macro/clk$$" $(OWN)/bad/check_clock_gate_late.log
+	@echo "own-bad-cases: a 100 ps transition at a macro clock pin must fail the slew"
+	! CHECK_CLOCK_SDC=tests/cases/clock_pin_slow_slew/pin_slew.sdc $(LAYOUT_ENV) \
+	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock_slew.log 2>&1
+	grep -q "^check_clock: FAIL slew at u_tri_staging.u_tri_bank1.u_macro/clk$$" $(OWN)/bad/check_clock_slew.log
+	@echo "own-bad-cases: a register file write gate 10 ps late must fail the port skew"
+	! CHECK_CLOCK_SDC=tests/cases/clock_file_skew/write_gate_late.sdc $(LAYOUT_ENV) \
+	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock_skew.log 2>&1
+	grep -q "^check_clock: FAIL skew between the ports of u_hit_update.u_hit_bank0.u_macro$$" \
+	    $(OWN)/bad/check_clock_skew.log
 	@echo "own-bad-cases: two SLVT cells of three must fail"
 	! python3 scripts/check_vt.py tests/cases/vt_over/cells.def
 	@echo "own-bad-cases: a moved east pin and a wire on a reserved track must fail"

@@ -22,20 +22,45 @@ set_dont_use $dont_use_cells
 # The platform's clock estimate is 51 ohm/um, where M5 has about 19.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree
-# Left on, they would be balanced against the registers on a tree of their
-# own. They are hung on the register tree once it stands.
-set macro_clock_pins {}
+# Take the macro clock gates off the tree
+# Every macro clock pin hangs behind a clock gate of its wrapper. Left on,
+# the gates would be balanced against the registers as sinks; they are hung
+# on the register tree once it stands. The nets from the gates to the macro
+# pins stay as synthesized, so the netlist keeps the RTL's gates.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads [lmap load [$gated getITerms] {
+        if {![[[$load getInst] getMaster] isBlock]} continue
+        set load
+    }]
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1 || [llength [$gated getITerms]] != 2} {
+        error "cts: [$inst getName] drives more than one macro clock pin"
+    }
+    set load [lindex $loads 0]
+    dict lappend macro_gates [[$load getInst] getName] [list $inst [[$load getMTerm] getName]]
+    $gated setSigType CLOCK
+    [$inst findITerm CLK] disconnect
+}
+
+# Check that no macro clock pin is left on the tree
+set gate_count 0
+dict for {name gates} $macro_gates { incr gate_count [llength $gates] }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} continue
-        if {![get_property [sta::db_to_sta_pin $iterm] is_clock]} continue
-        lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-        $iterm disconnect
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
+        }
     }
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [dict size $macro_gates] macros with $gate_count clock gates taken off the tree"
+if {[dict size $macro_gates] != 8 || $gate_count != 10} { error "cts: expected 8 macros with 10 clock gates" }
 
 # Build both trees
 # Skew is bounded because the registers on port paths must stay within
@@ -99,6 +124,10 @@ set ::clock_tree_built 1
 # consecutive registers, and trunk and leaves take the net and sizes that
 # clock the latest register of the group earliest at FF. Every register must
 # stay within the bound on port registers at both corners, less a margin.
+# The group leads by about three times as much at SS as at FF, so the SS
+# bound sets the FF lead, and fine steps of size bring it near the bound:
+# with three trunk and two leaf sizes the stream input stage took 3.5 ps,
+# and each picosecond of lead saves hold delay on every stream input.
 # The candidate nets are those above the group's old leaves, which are
 # removed once empty.
 proc hang_port_trunk {name registers bound} {
@@ -173,9 +202,11 @@ proc hang_port_trunk {name registers bound} {
     set best ""
     foreach candidate $candidates {
         [$trunk findITerm A] connect $candidate
-        foreach leaf_master {BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+        foreach leaf_size {4 5 6f 8 10 12} {
+            set leaf_master BUFx${leaf_size}_ASAP7_75t_L
             foreach leaf $leaves { $leaf swapMaster [$db findMaster $leaf_master] }
-            foreach size {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+            foreach trunk_size {4 5 6f 8 10 12 16f} {
+                set size BUFx${trunk_size}_ASAP7_75t_L
                 $trunk swapMaster [$db findMaster $size]
                 estimate_parasitics -placement
                 set fits 1
@@ -240,58 +271,116 @@ while {$removed} {
 estimate_parasitics -placement
 set_dont_touch [get_cells $port_buffers]
 
-# Give each SRAM a clock buffer of its own
-# A macro clock pin loads 25 fF, as much as a whole leaf cluster, so it gets
-# a strong buffer beside its pin instead of a long branch of a tree net.
-set sram_buffers {}
-set macros {}
-foreach entry $macro_clock_pins {
-    dict lappend macros [lindex $entry 0] [lindex $entry 1]
-}
-dict for {name pins} $macros {
-    set inst [$block findInst $name]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] ${name}_clock_buffer]
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins { [$inst findITerm $pin] connect $net }
-    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+# Place the macro clock gates beside their pins
+# A macro clock pin loads 25 fF, as much as a whole leaf cluster, so its
+# gate stands beside the pin, and a buffer behind the gate, where one is
+# taken, between the two. The two gates of a register file stand in adjacent
+# rows at the same distance from their pins, which lie 0.14 um apart.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc place_gate {entry} {
+    global block dbu row_height gate_macro
+    lassign $entry gate pin_name buffer offset
+    set inst [$block findInst [dict get $gate_macro [$gate getName]]]
+    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
     set box [$inst getBBox]
-    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
-        set x [expr {[$box xMax] + $dbu}]
-    } else {
-        set x [expr {[$box xMin] - $dbu - [[$buffer getMaster] getWidth]}]
+    set y [expr {$y + $offset * $row_height}]
+    set cells [list $gate]
+    if {$buffer ne ""} { set cells [list $buffer $gate] }
+    set east [expr {abs($x - [$box xMax]) < abs($x - [$box xMin])}]
+    set edge [expr {$east ? [$box xMax] + $dbu : [$box xMin] - $dbu}]
+    foreach cell $cells {
+        set width [[$cell getMaster] getWidth]
+        if {$east} {
+            $cell setLocation $edge $y
+            set edge [expr {$edge + $width}]
+        } else {
+            set edge [expr {$edge - $width}]
+            $cell setLocation $edge $y
+        }
+        $cell setPlacementStatus PLACED
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set sram_buffers $name $buffer
 }
 
-# Hang the SRAM buffers above the leaves
-# The lead of a macro's clock over the registers' mean arrival is hold margin
-# at the macro's inputs, which need 50 ps of hold at every corner, and costs
-# setup on the same inputs. Its aim is set at FF, where hold binds: 45 ps
-# covers the hold less the clock-to-output and wire of the short register to
-# macro paths. At SS the lead is about twice that, and is held to 120 ps,
-# because the macro inputs had 170 ps of setup slack at SS at a 40 ps lead.
-# Each buffer is tried in eight sizes on the input nets of the leaf buffers
-# near its macro and on the nets above each, and keeps the net and size
-# that bring its macro's FF lead nearest the aim. A lead under the inner
-# window costs hold at the macro inputs, while one over it costs setup,
-# which the SS cap bounds, so a choice under the window is taken only where
-# no net and size reach the window or above it. The taps of the tree are
-# about 20 ps apart at FF, and a macro between two taps otherwise took the
-# lower one, 12 ps under the aim. The clock pin slew limit
-# is 60 ps at the typical corner, and cell slews at SS run about 1.5 times
-# those at TT, so sizes are held to 75 ps at SS. Each hookup loads the tree
-# that the others hang on, so later passes try again only the macros whose
-# lead has left the inner window.
+# Give a gate its size and its buffer
+# A buffer behind the gate drives the macro pin on a net of its own; the
+# gate's net then loads only the buffer.
+proc size_gate {entry gate_master buffer_master} {
+    global block db gate_macro
+    lassign $entry gate pin_name buffer offset
+    set macro [$block findInst [dict get $gate_macro [$gate getName]]]
+    set pin [$macro findITerm $pin_name]
+    set gated [[$gate findITerm GCLK] getNet]
+    $gate swapMaster [$db findMaster $gate_master]
+    if {$buffer_master eq "" && $buffer ne ""} {
+        set net [[$buffer findITerm Y] getNet]
+        $pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        $pin connect $gated
+        set buffer ""
+    } elseif {$buffer_master ne "" && $buffer eq ""} {
+        set stem "[$macro getName]_${pin_name}"
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] ${stem}_clock_buffer]
+        set net [odb::dbNet_create $block ${stem}_clock]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+    } elseif {$buffer ne ""} {
+        $buffer swapMaster [$db findMaster $buffer_master]
+    }
+    set entry [list $gate $pin_name $buffer $offset]
+    place_gate $entry
+    return $entry
+}
+
+set gate_macro {}
+set gate_groups {}
+dict for {name gates} $macro_gates {
+    set entries {}
+    set offset 0
+    foreach gate [lsort -index 1 $gates] {
+        lassign $gate inst pin_name
+        dict set gate_macro [$inst getName] $name
+        lappend entries [list $inst $pin_name "" $offset]
+        incr offset -1
+    }
+    dict set gate_groups $name $entries
+}
+
+# Hang the macro clock gates above the leaves
+# The lead of a macro's clock pin over the registers' mean arrival is hold
+# margin at the macro's inputs, which need 50 ps of hold at every corner, and
+# costs setup on the same inputs. Its aim is set at FF, where hold binds:
+# 45 ps covers the hold less the clock-to-output and wire of the short
+# register to macro paths. At SS the lead is about twice that, and is held to
+# 120 ps, because the macro inputs had 170 ps of setup slack at SS at a 40 ps
+# lead. The lead counts the gate's own delay, 15 to 140 ps for the smallest
+# gate, so a gate hangs well above the leaf nets. Each macro's gates are
+# tried on the input nets of the leaf buffers near the macro and on the nets
+# above each, in every size and buffer pair that keeps the pin's slew within
+# limit, and keep the net and pair that bring the FF lead nearest the aim. A
+# lead under the inner window costs hold at the macro inputs, while one over
+# it costs setup, which the SS cap bounds, so a choice under the window is
+# taken only where no net and pair reach the window or above it. The two
+# gates of a register file always take one net and one pair, so that read and
+# write pins stay together. The clock pin slew limit is 60 ps at the typical
+# corner, and cell slews at SS run about 1.5 times those at TT, so pairs are
+# held to 75 ps at SS. Each hookup loads the tree that the others hang on, so
+# later passes try again only the macros whose lead has left the inner
+# window.
 set sram_lead_aim 45.0
 set sram_lead_window {40.0 50.0}
 set sram_lead_max_slow 120.0
-set sram_buffer_sizes {}
-foreach size {4 4f 5 6f 8 10 12 16f} { lappend sram_buffer_sizes BUFx${size}_ASAP7_75t_L }
 set sram_max_slew 75.0
+set gate_pairs {}
+foreach gate_size {1 2 3 4 5} {
+    lappend gate_pairs [list ICGx${gate_size}_ASAP7_75t_L ""]
+}
+foreach buffer_size {4 4f 5 6f 8 10 12 16f} {
+    lappend gate_pairs [list ICGx1_ASAP7_75t_L BUFx${buffer_size}_ASAP7_75t_L]
+}
 set candidate_leaves 4
 set candidate_levels 10
 set leaves [ungated_leaf_buffers core_clk]
@@ -312,11 +401,52 @@ proc sample_mean {pins corner} {
     expr {$sum / [llength $pins]}
 }
 
-set probes {}
-dict for {name pins} $macros {
-    dict set probes $name [sta::db_to_sta_pin [[$block findInst $name] findITerm [lindex $pins 0]]]
+# Measure a macro's pins
+# The lead is the mean over the macro's clock pins.
+proc macro_pins {name} {
+    global block gate_groups
+    set inst [$block findInst $name]
+    lmap entry [dict get $gate_groups $name] {
+        sta::db_to_sta_pin [$inst findITerm [lindex $entry 1]]
+    }
 }
-set pending [dict keys $sram_buffers]
+proc pin_lead {pins corner reference} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + $reference - [clock_pin_arrival $pin $corner]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# Find the candidate nets of a macro
+proc candidate_nets {name} {
+    global block leaves candidate_leaves candidate_levels gate_groups
+    lassign [[lindex [lindex [dict get $gate_groups $name] 0] 0] getLocation] x y
+    set ranked [lsort -integer -index 0 [lmap leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
+    }]]
+    set candidates {}
+    foreach pair [lrange $ranked 0 [expr {$candidate_leaves - 1}]] {
+        set net [[[lindex $pair 1] findITerm A] getNet]
+        for {set level 0} {$level < $candidate_levels && $net ne "NULL"} {incr level} {
+            if {$net ni $candidates} { lappend candidates $net }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return $candidates
+}
+
+# Start every gate unbuffered on its nearest leaf net
+dict for {name entries} $gate_groups {
+    set entries [lmap entry $entries { size_gate $entry ICGx1_ASAP7_75t_L "" }]
+    dict set gate_groups $name $entries
+    set net [lindex [candidate_nets $name] 0]
+    foreach entry $entries { [[lindex $entry 0] findITerm CLK] connect $net }
+}
+
+set pending [dict keys $gate_groups]
+set hookup_lead {}
 for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
     estimate_parasitics -placement
     set offset {}
@@ -324,34 +454,33 @@ for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
         dict set offset $corner [expr {[mean_clock_arrival core_clk $corner] - [sample_mean $sample $corner]}]
     }
     foreach name $pending {
-        set buffer [dict get $sram_buffers $name]
-        set probe [dict get $probes $name]
-        lassign [$buffer getLocation] x y
-        set ranked [lsort -integer -index 0 [lmap leaf $leaves {
-            lassign [$leaf getLocation] leaf_x leaf_y
-            list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf
-        }]]
-        set candidates {}
-        foreach pair [lrange $ranked 0 [expr {$candidate_leaves - 1}]] {
-            set net [[[lindex $pair 1] findITerm A] getNet]
-            for {set level 0} {$level < $candidate_levels && $net ne "NULL"} {incr level} {
-                if {$net ni $candidates} { lappend candidates $net }
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-                set net [[[$driver getInst] findITerm A] getNet]
-            }
+        set pins [macro_pins $name]
+        set candidates [candidate_nets $name]
+
+        # Keep the pairs that hold the slew on the nearest net
+        set entries [dict get $gate_groups $name]
+        foreach entry $entries { [[lindex $entry 0] findITerm CLK] connect [lindex $candidates 0] }
+        set pairs {}
+        foreach pair $gate_pairs {
+            set entries [lmap entry $entries { size_gate $entry {*}$pair }]
+            estimate_parasitics -placement
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]
+            if {$slew <= $sram_max_slew} { lappend pairs $pair }
         }
+        if {![llength $pairs]} { error "cts: no gate and buffer pair holds the clock slew at $name" }
+
         set best ""
         foreach net $candidates {
-            [$buffer findITerm A] connect $net
-            foreach size $sram_buffer_sizes {
-                $buffer swapMaster [$db findMaster $size]
+            foreach entry $entries { [[lindex $entry 0] findITerm CLK] connect $net }
+            foreach pair $pairs {
+                set entries [lmap entry $entries { size_gate $entry {*}$pair }]
                 estimate_parasitics -placement
-                if {[get_property $probe slew_max_rise] > $sram_max_slew} continue
+                set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]
+                if {$slew > $sram_max_slew} continue
                 set lead {}
                 foreach corner {slow fast} {
-                    dict set lead $corner [expr {[sample_mean $sample $corner] + [dict get $offset $corner] \
-                        - [clock_pin_arrival $probe $corner]}]
+                    dict set lead $corner [pin_lead $pins $corner \
+                        [expr {[sample_mean $sample $corner] + [dict get $offset $corner]}]]
                 }
                 if {[dict get $lead slow] > $sram_lead_max_slow} continue
                 set miss [expr {abs([dict get $lead fast] - $sram_lead_aim)}]
@@ -360,33 +489,47 @@ for {set pass 1} {$pass <= 4 && [llength $pending]} {incr pass} {
                 }
                 if {$best eq "" || $miss < $best_miss} {
                     set best $net
-                    set best_size $size
+                    set best_pair $pair
                     set best_lead $lead
                     set best_miss $miss
+                    set best_slew $slew
                 }
             }
         }
-        if {$best eq ""} { error "cts: no net and size for $name within the slew and SS lead limits" }
-        [$buffer findITerm A] connect $best
-        $buffer swapMaster [$db findMaster $best_size]
-        puts [format "cts: pass %d hangs %s on %s through %s, lead %.1f ps at FF, %.1f ps at SS" $pass $name \
-            [$best getName] $best_size [dict get $best_lead fast] [dict get $best_lead slow]]
+        if {$best eq ""} { error "cts: no net and pair for $name within the slew and SS lead limits" }
+        foreach entry $entries { [[lindex $entry 0] findITerm CLK] connect $best }
+        set entries [lmap entry $entries { size_gate $entry {*}$best_pair }]
+        dict set gate_groups $name $entries
+        dict set hookup_lead $name [dict get $best_lead fast]
+        puts [format "cts: pass %d hangs %s on %s through %s%s, lead %.1f ps at FF, %.1f ps at SS, slew %.1f ps at SS" \
+            $pass $name [$best getName] [lindex $best_pair 0] \
+            [expr {[lindex $best_pair 1] eq "" ? "" : " and [lindex $best_pair 1]"}] \
+            [dict get $best_lead fast] [dict get $best_lead slow] $best_slew]
     }
 
-    # Find the macros that left the inner window
+    # Find the macros that the later hookups moved out of the inner window
+    # A macro whose best choice already lay outside the window is tried
+    # again only if its lead has moved since.
     estimate_parasitics -placement
     set mean [mean_clock_arrival core_clk fast]
     set pending {}
-    dict for {name probe} $probes {
-        set lead [expr {$mean - [clock_pin_arrival $probe fast]}]
-        if {$lead < [lindex $sram_lead_window 0] || $lead > [lindex $sram_lead_window 1]} {
-            lappend pending $name
-        }
+    dict for {name entries} $gate_groups {
+        set lead [pin_lead [macro_pins $name] fast $mean]
+        if {$lead >= [lindex $sram_lead_window 0] && $lead <= [lindex $sram_lead_window 1]} continue
+        if {abs($lead - [dict get $hookup_lead $name]) > 2.0} { lappend pending $name }
     }
     puts "cts: after pass $pass, [llength $pending] macros outside the inner window at FF"
 }
 estimate_parasitics -placement
-set_dont_touch [get_cells [lmap buffer [dict values $sram_buffers] { $buffer getName }]]
+set macro_clock_cells {}
+dict for {name entries} $gate_groups {
+    foreach entry $entries {
+        lassign $entry gate pin_name buffer
+        lappend macro_clock_cells [$gate getName]
+        if {$buffer ne ""} { lappend macro_clock_cells [$buffer getName] }
+    }
+}
+set_dont_touch [get_cells $macro_clock_cells]
 
 
 # Read the chains as stitched
@@ -540,11 +683,11 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     set mean [mean_clock_arrival core_clk $corner]
     puts [format "cts: core_clk insertion at %s %.1f ps" $corner $mean]
-    foreach entry $macro_clock_pins {
-        lassign $entry name pin_name
-        set arrival [clock_pin_arrival [get_pins $name/$pin_name] $corner]
-        puts [format "cts: %s/%s at %s leads the registers by %.1f ps" $name $pin_name $corner \
-            [expr {$mean - $arrival}]]
+    dict for {name entries} $gate_groups {
+        foreach pin [macro_pins $name] {
+            puts [format "cts: %s at %s leads the registers by %.1f ps" [get_full_name $pin] $corner \
+                [expr {$mean - [clock_pin_arrival $pin $corner]}]]
+        }
     }
 }
 report_clock_skew
