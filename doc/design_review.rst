@@ -577,13 +577,19 @@ kept in the README's results table.
        ``tests/cases/gen_edge_cases.py``) and checks (the read response
        holds between responses, at most ten node results leave the queue
        with dispatch stopped), each rule now stated in the interface
-       description. The survivors left (93, 97, 99, 100 and 104) are
-       reasoned equivalent at the ports, not proved.
+       description. Of the survivors left, 97, 99 and 100 are reasoned
+       equivalent at the ports, not proved. Mutants 93 and 104 hold a
+       lane's start at 1 in the load of one axis register (``axis_y`` of
+       lane 1 and ``axis_x`` of lane 0). The equivalence checker proves on a
+       view of the lane that the mutated register equals the design's
+       whenever a started test reads it. The comparison of the whole block
+       stays undecided for both, so they stay listed survivors.
      - ``make mutant-draws`` (seeds 2 and 3 on both releases, run by ``make
        signoff``) and the sign-off's default draw: 30 of 30 in every draw,
        and 19, 19 and 17 of 20 in control logic; ``make
        check-bench-faults`` with ``read_response_early`` and
-       ``batch_node_limit_off``.
+       ``batch_node_limit_off``. ``make mutant-93`` and ``make
+       mutant-104``, each with a stuck-at-0 case that must fail.
    * - DR-48
      - medium
      - On an empty build folder ``make check-bench-faults`` wrote each
