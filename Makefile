@@ -27,7 +27,7 @@ export PLATFORM_DIR LANES
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell grep -v -E '^\s*(//|\#|$$)' $(RTL_LIST) 2>/dev/null))
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/extract.tcl flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/extract.tcl flow/kunene_rti.func.sdc $(SIGNOFF_DIR)/sdc.tcl
 
 # Stage order
 # Each layout stage opens the database of the one before and saves its own.

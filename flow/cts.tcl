@@ -1,6 +1,7 @@
 # Kunene-RTI clock trees
 
 source flow/settings.tcl
+source flow/port_buffers.tcl
 
 # Read both corners
 # The macros have one view, which serves both corners.
@@ -693,8 +694,11 @@ foreach corner {slow fast} {
 report_clock_skew
 
 # Repair slew, load and setup
+# Setup repair took the port buffer off core_id[5] and drove two gates from
+# the port, so bare inputs are buffered again after it.
 repair_design
 repair_timing -setup
+buffer_bare_inputs
 
 # Leave hold to the routed stages
 # On placement estimates the stream inputs read 10 to 20 ps short of hold

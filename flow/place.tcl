@@ -2,6 +2,7 @@
 
 set previous scan
 source flow/load.tcl
+source flow/port_buffers.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -11,25 +12,7 @@ buffer_ports
 
 # Buffer the inputs that buffer_ports passed over
 # It left two bits of the static core_id strap driving gates directly.
-set clock_ports {core_clk s_axi_aclk}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
-        continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
-    }
-    if {$bare} {
-        set port [$bterm getName]
-        puts "place: buffer input $port"
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
-            -buffer_name port_buffer -net_name port_net
-    }
-}
+buffer_bare_inputs
 
 # Make the input port buffers delay cells
 set db [ord::get_db]
