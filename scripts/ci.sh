@@ -76,6 +76,7 @@ sweep_pid=$!
 step bench_patches make check-bench-patches
 step model python3 -m pytest -q model/
 step grades make check-grades
+step power_split make check-power-split
 step flow make ci-flow
 step gating make check-gating
 step fp_units make check-fp-units
