@@ -1,6 +1,7 @@
 # Kunene-RTI layout after placement
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_128x64.sv
 OWN := $(BUILD)/own
