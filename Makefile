@@ -40,6 +40,7 @@ input_scan := $(BUILD)/reserve/$(TOP).odb
 input_place := $(BUILD)/scan/$(TOP).odb
 script_floorplan := flow/floorplan.tcl
 script_pins := flow/pins.tcl
+table_pins := flow/edge_pins.tsv
 script_pdn := flow/pdn.tcl
 script_reserve := flow/m7_reserve.tcl
 script_scan := flow/scan_swap.tcl
@@ -62,7 +63,7 @@ $(BUILD)/stamps/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_LIST) $(RTL_FILE
 	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
+$(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $$(table_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(PNR_VERSION) LANES=$(LANES) PERIOD=$(CORE_PERIOD_PS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -151,9 +151,9 @@ own-vt: $(BUILD)/finish/$(TOP).odb
 	python3 scripts/check_vt.py $(BUILD)/finish/$(TOP).def
 
 own-pins: $(BUILD)/finish/$(TOP).odb
-	@echo "own-pins: stream pins and reserved M7 tracks"
+	@echo "own-pins: stream pins, north and south pin places and reserved M7 tracks"
 	python3 scripts/check_pins_m7.py --def $(BUILD)/finish/$(TOP).def --tech-lef $(TECH_LEF) \
-	    --settings flow/settings.tcl
+	    --settings flow/settings.tcl --edge-pins flow/edge_pins.tsv
 
 own-scan: $(BUILD)/finish/$(TOP).odb
 	@echo "own-scan: shift through every chain"
@@ -231,6 +231,10 @@ runs-picture: $(BUILD)/finish/$(TOP).odb
 	@echo "runs-picture: five worst hold paths at FF"
 	WORST_CORNER=FF WORST_CHECK=hold WORST_COUNT=5 WORST_OUT=$(PICTURE)/hold_FF.tsv $(WORST_ENV) \
 	    $(LAYOUT_ENV) openroad -threads $(PNR_THREADS) -no_splash -exit scripts/worst_paths.tcl 2>&1 | tee $(PICTURE)/hold_FF.log
+	@echo "runs-picture: the enables of the ten macro clock gates, setup at SS"
+	WORST_CORNER=SS WORST_CHECK=setup WORST_COUNT=10 WORST_OUT=$(PICTURE)/gate_enables_SS.tsv \
+	    WORST_TO='*_bank*_gate.u_icg/ENA' $(WORST_ENV) \
+	    $(LAYOUT_ENV) openroad -threads $(PNR_THREADS) -no_splash -exit scripts/worst_paths.tcl 2>&1 | tee $(PICTURE)/gate_enables_SS.log
 
 # Measure the SRAM read buses and the hit bank ports
 # The activity comes from the sign-off run of the build. Macro pin names
@@ -320,7 +324,7 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	! CHECK_CLOCK_SDC=tests/cases/clock_late_source/late_source.sdc $(LAYOUT_ENV) \
 	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock.log 2>&1
 	grep -q "^check_clock: FAIL insertion delay over the limit" $(OWN)/bad/check_clock.log
-	@echo "own-bad-cases: a macro clock gate 80 ps late must fail the lead"
+	@echo "own-bad-cases: a macro clock gate of 150 ps must fail the lead"
 	! CHECK_CLOCK_SDC=tests/cases/clock_gate_late/gate_late.sdc $(LAYOUT_ENV) \
 	    $(PNR) scripts/check_clock.tcl > $(OWN)/bad/check_clock_gate_late.log 2>&1
 	grep -q "^check_clock: FAIL lead at u_ray_store.u_ray_bank0.u_macro/clk$$" $(OWN)/bad/check_clock_gate_late.log
@@ -338,7 +342,12 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	@echo "own-bad-cases: a moved east pin and a wire on a reserved track must fail"
 	sed -f tests/cases/pins_m7_bad/break_layout.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/pins_m7.def
 	! python3 scripts/check_pins_m7.py --def $(OWN)/bad/pins_m7.def --tech-lef $(TECH_LEF) \
-	    --settings flow/settings.tcl
+	    --settings flow/settings.tcl --edge-pins flow/edge_pins.tsv
+	@echo "own-bad-cases: a south pin moved 60 um west must fail"
+	sed -f tests/cases/edge_pin_moved/move_pin.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/edge_pin.def
+	! python3 scripts/check_pins_m7.py --def $(OWN)/bad/edge_pin.def --tech-lef $(TECH_LEF) \
+	    --settings flow/settings.tcl --edge-pins flow/edge_pins.tsv > $(OWN)/bad/edge_pin.log
+	grep -q "^check_pins_m7: FAIL launch_valid at " $(OWN)/bad/edge_pin.log
 	@echo "own-bad-cases: a scan input taken off its chain in the routed layout must fail"
 	sed -f tests/cases/scan_chain_cut_def/cut_chain.sed $(BUILD)/finish/$(TOP).def > $(OWN)/bad/chain_cut.def
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \

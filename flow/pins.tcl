@@ -53,47 +53,30 @@ for {set index 0} {$index < $pin_count} {incr index} {
 }
 puts "pins: $pin_count stream pins on each side edge"
 
-# Keep edge pins between the macro columns
-set sram [[ord::get_db] findMaster $sram_master]
-set inner_left [expr {$core_llx + double([$sram getWidth]) / $dbu + $macro_halo}]
-set inner_right [expr {$core_urx - double([$sram getWidth]) / $dbu - $macro_halo}]
-set middle [expr {($inner_left + $inner_right) / 2}]
-
-# Place the clock root at the middle of the north edge
-set width [expr {double([[$tech findLayer $edge_pin_layer] getWidth]) / $dbu}]
-set tracks [[$block findTrackGrid [$tech findLayer $edge_pin_layer]] getGridX]
-foreach x $tracks {
-    if {$x >= $middle * $dbu} break
+# Place the north and south pins where release 2.0 put them
+# The edge pins once followed the netlist through automatic placement, so
+# every RTL change moved them. The table holds release 2.0's places, which
+# the cluster's routing meets, and every port that is not a stream pin must
+# have exactly one row.
+set stream_pins [concat $west_pins $east_pins]
+set table flow/edge_pins.tsv
+set channel [open $table]
+set placed {}
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    lassign [split $line \t] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { error "pins: $table names $name, which the block lacks" }
+    if {[dict exists $placed $name]} { error "pins: $table names $name twice" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set placed $name 1
 }
-place_pin -pin_name core_clk -layer $edge_pin_layer \
-    -location [list [expr {double($x) / $dbu}] [expr {$die_height - $pin_depth / 2}]] \
-    -pin_size [list $width $pin_depth]
-
-# Shader core ports on the south edge
-# The launch bus takes the west half of the edge, the credits and core_id the
-# next tenth, and the results the rest, east of the hit banks and the drain.
-set launch [concat launch_valid launch_ready [bus_bits launch_data 256]]
-set results [concat result_valid result_ready result_last [bus_bits result_warp 3] [bus_bits result_data 256]]
-set straps [concat credit_tri credit_node [bus_bits core_id 6]]
-set span [expr {$inner_right - $inner_left}]
-set launch_end [expr {$inner_left + 0.5 * $span}]
-set straps_end [expr {$inner_left + 0.6 * $span}]
-set_io_pin_constraint -pin_names $launch -region bottom:$inner_left-$launch_end
-set_io_pin_constraint -pin_names $straps -region bottom:$launch_end-$straps_end
-set_io_pin_constraint -pin_names $results -region bottom:$straps_end-$inner_right
-
-# Fabric, reset and scan ports on the north edge
-set north {}
+close $channel
 foreach port [$block getBTerms] {
     if {[$port getSigType] ne "SIGNAL"} continue
     set name [$port getName]
-    if {$name in [concat $west_pins $east_pins $launch $results $straps core_clk]} continue
-    lappend north $name
+    if {$name in $stream_pins || [dict exists $placed $name]} continue
+    error "pins: $name has no place in $table"
 }
-set_io_pin_constraint -pin_names $north -region top:$inner_left-$inner_right
-
-# Place the edge pins
-place_pins -hor_layers $stream_layer -ver_layers $edge_pin_layer \
-    -exclude left:* -exclude right:* -min_distance 2 -min_distance_in_tracks
+puts "pins: [dict size $placed] north and south pins from $table"
 
 save_stage pins

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Kunene-RTI stream pin and reserved M7 track check
+# Kunene-RTI pin and reserved M7 track check
 
 import argparse
 import re
@@ -240,6 +240,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--edge-pins", required=True, help="table of the north and south pin places")
     args = parser.parse_args()
 
     layer, period, phase = read_settings(args.settings)
@@ -278,6 +279,48 @@ def main():
                 print(f"check_pins_m7: FAIL {west} and {east}: {', '.join(problems)}")
                 failures += 1
     print(f"check_pins_m7: {pairs} stream pin pairs checked")
+
+    # Hold the north and south pins to their table
+    table = {}
+    with open(args.edge_pins) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                print(f"check_pins_m7: FAIL {args.edge_pins} line {number} does not parse")
+                return 1
+            name, pin_layer, *values = fields
+            x, y, width, height = (float(value) * units for value in values)
+            table[name] = (pin_layer, (round(x - width / 2), round(y - height / 2),
+                                       round(x + width / 2), round(y + height / 2)))
+    if not table:
+        print(f"check_pins_m7: FAIL {args.edge_pins} holds no pins")
+        return 1
+    stream_names = {name for west, east, width in STREAMS for name in
+                    ([west, east] if width == 1 else
+                     [f"{side}[{bit}]" for side in (west, east) for bit in range(width)])}
+    moved = 0
+    for name, shapes in sorted(pins.items()):
+        if name in stream_names or name in ("VDD", "VSS"):
+            continue
+        if name not in table:
+            print(f"check_pins_m7: FAIL {name} is not in {args.edge_pins}")
+            moved += 1
+            continue
+        want_layer, want = table[name]
+        if len(shapes) != 1 or shapes[0][0] != want_layer or \
+                any(abs(have - expected) > 1 for have, expected in zip(shapes[0][1], want)):
+            have = ", ".join(f"{pin_layer} {tuple(v / units for v in rect)}" for pin_layer, rect in shapes)
+            print(f"check_pins_m7: FAIL {name} at {have}, not at {want_layer} {tuple(v / units for v in want)}")
+            moved += 1
+    for name in sorted(set(table) - set(pins)):
+        print(f"check_pins_m7: FAIL {name} of {args.edge_pins} is not in the layout")
+        moved += 1
+    print(f"check_pins_m7: {len(table)} north and south pins checked against {args.edge_pins}")
+    if moved:
+        print(f"check_pins_m7: FAIL {moved} north and south pins off their places")
+        failures += 1
 
     # Find the reserved tracks
     track = re.search(rf"TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER {layer} ;", text)

@@ -96,7 +96,16 @@ proc unit_of {name} {
 # Collect one path per end point
 # A register can end paths of several groups, so the list keeps the worst one
 # of each end point across groups.
-set ends [find_timing_paths -path_delay $path_delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+# WORST_TO, where set, limits the end points to the pins that it matches.
+set to {}
+if {[info exists ::env(WORST_TO)]} {
+    set to_pins [get_pins -quiet $::env(WORST_TO)]
+    if {![llength $to_pins]} { error "worst_paths: no pin matches $::env(WORST_TO)" }
+    puts "worst_paths: [llength $to_pins] end points match $::env(WORST_TO)"
+    set to [list -to $to_pins]
+}
+set ends [find_timing_paths -path_delay $path_delay {*}$to -group_path_count $count -endpoint_path_count 1 \
+    -sort_by_slack]
 set rows {}
 set seen {}
 foreach end $ends {
