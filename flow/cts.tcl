@@ -695,7 +695,10 @@ report_clock_skew
 
 # Repair slew, load and setup
 # Setup repair took the port buffer off core_id[5] and drove two gates from
-# the port, so bare inputs are buffered again after it.
+# the port, so bare inputs are buffered again after it. Repair also moves
+# cells off sagging rails, which once took a stream stage register out of
+# its strip, so the stages hold still until they are legalized.
+set_stream_stage_status FIRM
 repair_design
 repair_timing -setup
 buffer_bare_inputs
@@ -705,8 +708,9 @@ buffer_bare_inputs
 # that the extracted layout meets, so repair here put a delay cell on most
 # of them for nothing. Global routes come close enough to extraction.
 
-# Legalize
+# Legalize around the stream stages
 detailed_placement
+set_stream_stage_status PLACED
 check_placement
 
 # Report timing at both corners

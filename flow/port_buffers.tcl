@@ -1,4 +1,4 @@
-# Input port buffers
+# Port buffers and stream stages
 
 set clock_ports {core_clk s_axi_aclk}
 
@@ -25,4 +25,17 @@ proc buffer_bare_inputs {} {
                 -buffer_name port_buffer -net_name port_net
         }
     }
+}
+
+# Hold or free the stream stage registers
+# Repair after the tree once moved a stage register 0.27 um out of its
+# strip, so the stages hold still while later stages repair and legalize.
+proc set_stream_stage_status {status} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_stream_pipe\.(tri|node)_(in|out)(_valid)?_q} [$inst getName]]} continue
+        $inst setPlacementStatus $status
+        incr count
+    }
+    if {$count != 836} { error "found $count stream stage registers, not 836" }
 }

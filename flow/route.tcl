@@ -1,6 +1,7 @@
 # Kunene-RTI routing
 
 source flow/settings.tcl
+source flow/port_buffers.tcl
 source flow/extract.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
@@ -67,6 +68,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 global_route -start_incremental
+set_stream_stage_status FIRM
 repair_design
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
@@ -77,6 +79,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
+set_stream_stage_status PLACED
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
