@@ -355,7 +355,9 @@ dict for {name gates} $macro_gates {
 # margin at the macro's inputs, which need 50 ps of hold at every corner, and
 # costs setup on the same inputs. Its aim is set at FF, where hold binds:
 # 45 ps covers the hold less the clock-to-output and wire of the short
-# register to macro paths. At SS the lead is about twice that, and is held to
+# register to macro paths. The routed leads came out up to 14 ps under
+# these placement estimates, once 28.8 ps against the own check's floor of
+# 35 ps, so the aim is 50 ps. At SS the lead is about twice that, and is held to
 # 120 ps, because the macro inputs had 170 ps of setup slack at SS at a 40 ps
 # lead. The lead counts the gate's own delay, 15 to 140 ps for the smallest
 # gate, so a gate hangs well above the leaf nets. Each macro's gates are
@@ -371,8 +373,8 @@ dict for {name gates} $macro_gates {
 # held to 75 ps at SS. Each hookup loads the tree that the others hang on, so
 # later passes try again only the macros whose lead has left the inner
 # window.
-set sram_lead_aim 45.0
-set sram_lead_window {40.0 50.0}
+set sram_lead_aim 50.0
+set sram_lead_window {45.0 55.0}
 set sram_lead_max_slow 120.0
 set sram_max_slew 75.0
 set gate_pairs {}
