@@ -27,7 +27,12 @@ testbenches with only the core period changed found DR-46, and a mutant
 draw with another seed found DR-47. The lane latency part of DR-42 and
 DR-43 were covered by release 2.0's runs. Before release 2.0, what had
 landed for the clock-ratio work was read once more, and its bad-case check
-was run once from an empty build folder, which found DR-48.
+was run once from an empty build folder, which found DR-48. The plan's
+section on release 2.1 was read in the same way before work on it, against
+the clock step and the macro views as they stood, and that reading found
+DR-49 to DR-52. During release 2.1 the abstracts of releases 1.1 and 2.0
+and of the first signed-off layout of release 2.1 (commit ecbf67a) were
+compared pin by pin, which found DR-53.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. Up to release 1.2 the runs of the idle flag were added by a
@@ -604,3 +609,87 @@ kept in the README's results table.
        error line.
      - ``make sweep-ci`` from an empty build folder, with each case's error
        line (``runs/bench_faults.rst``); CI's log of every landing.
+   * - DR-49
+     - high
+     - The clock step took every macro clock pin off the tree and gave it a
+       buffer of its own. With the gate in the wrapper, the pin that it
+       takes is the gate's output, so every macro would hang ungated, still
+       draw 2.96 mW, and the netlist would no longer match the RTL. Hung
+       behind the smallest gate instead, a 25 fF pin sees about 187 ps of
+       slew at TT and 66 ps more delay at FF, so leads of 40 to 60 ps at FF
+       become -26 to -6 ps and about 1,900 macro inputs miss hold.
+     - The clock step takes the gates off the tree, keeps their nets to the
+       macro pins, places each gate beside its pin and hangs the gate's
+       clock input on the tree. Each macro takes the net and the gate size,
+       or gate-and-buffer pair, that holds the pin slew and brings the
+       estimated lead nearest 50 ps at FF. The routed lead must be at least
+       35 ps at FF and at most 120 ps at SS. The aim was 45 ps until a
+       routed lead came out 13.8 ps under its estimate, at 28.8 ps. Each
+       enable is timed at its gate's own clock pin.
+     - ``own-clock`` on the release 2.1 layout (lead at SS and FF and slew
+       at TT of each of the ten pins behind its gate), with the bad cases
+       ``clock_gate_late`` and ``clock_pin_slow_slew``; the sign-off's
+       ``rtl`` and ``equiv`` checks of the final netlist, hold at FF and
+       setup at the gate enables in both grades
+       (``runs/signoff_release21.rst``); ``make check-gating``, which fails
+       on a macro hung on the ungated clock.
+   * - DR-50
+     - medium
+     - The clock step moves the 418 registers of the stream input stage and
+       the 476 launch entries by name onto trunks of their own, so a gate in
+       front of either group would be bypassed. With the hold multiplexer
+       replaced by the gate, ``entry_q`` would load ``launch_data`` in every
+       cycle and overwrite a waiting launch. Behind a gate, 15 to 20 ps of
+       gate delay at FF must fit in the 24 ps bound of the port registers,
+       and the launch gate would be open in more than 99% of cycles.
+     - Both port groups stay ungated.
+     - The port registers' spread from the mean in the ``clocks`` check of
+       both sign-offs; the sign-off's ``rtl`` and ``equiv`` checks; ``make
+       check-gating``, which must find exactly the twelve gates of the
+       lanes and the macros.
+   * - DR-51
+     - medium
+     - With ``tri_in_valid`` low and ``tri_in_data`` at D, release 2.0
+       drives D on ``tri_out_data`` two cycles later. Stream stages that
+       load only on valid would hold the last beat instead, so the east
+       ports would change in cycles without valid, and a mutant that holds
+       such an enable at 1 would change only those cycles, which the locked
+       testbench does not look at.
+     - The stream stages stay ungated, so every cycle at the ports stays as
+       it was.
+     - The locked testbench and the comparison of the RTL with the netlist
+       in both sign-offs; ``make check-gating`` (twelve gates exactly).
+   * - DR-52
+     - medium
+     - Both clock pins of each 128x64 shared one net, and the one-cycle hit
+       compare runs from read data at ``rclk`` to write data at ``wclk``.
+       With a gate for each port held only to the lead window, the two pins
+       could land on different taps. Release 2.0's leads spread 37.8 ps at
+       SS, and a write pin 38 ps ahead of the read pin leaves that path at
+       about -5 ps at 0.909 ns.
+     - The two gates of a register file hang on one net as equal cells or
+       equal gate-and-buffer pairs, in adjacent rows at the same distance
+       from their pins. ``own-clock`` holds the skew between the two pins
+       of each register file within 5 ps at SS and FF.
+     - ``own-clock`` with the bad case ``clock_file_skew``; setup at SS in
+       both sign-offs of release 2.1.
+   * - DR-53
+     - high
+     - The footprint holds every pin, but the pins stage left the north and
+       south pins to the pin placer, which follows the netlist, so they
+       moved with every change of the netlist. Release 2.0 moved 576 of the 655
+       from release 1.1's places while its documents said that it kept
+       release 1.1's pins, and the layout of ecbf67a, the first of release
+       2.1 to pass sign-off, moved 578 more.
+       ``own-pins`` held only the stream pins, and ``own-abstract`` compares
+       the abstract with its own layout, so no check saw it. A cluster
+       routed to the pins of an earlier release would have missed them.
+     - The pins stage places the 655 north and south pins from
+       ``flow/edge_pins.tsv``, written by ``scripts/edge_pin_table.py``
+       from release 2.0's abstract, and stops on a port without a row or a
+       row without a port. ``own-pins`` holds each of them in the routed
+       layout to its row within 1 nm, on its layer and with its one shape.
+     - ``own-pins`` on the release 2.1 layout, with the bad case
+       ``edge_pin_moved`` (``launch_valid`` 60 um west); the same check
+       passes release 2.0's layout and fails the layout of ecbf67a on 578
+       pins (``runs/signoff_release21.rst``).

@@ -2,7 +2,7 @@ Kunene-RTI integration notes
 ============================
 
 Kunene-RTI is the ray-triangle batch intersector of one shader core. It is
-delivered as an ASAP7 hard macro. Release 2.0 runs ``core_clk`` at 1.1 GHz,
+delivered as an ASAP7 hard macro. Release 2.1 runs ``core_clk`` at 1.1 GHz,
 and the same layout is signed off at 1.0 GHz as well. The GPU carries 48
 copies in twelve rows of four. The copies of a row abut, and the triangle and
 node-result streams pass from each copy to its east neighbour through pins
@@ -11,15 +11,24 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-The figures in the tables come from the release 2.0 run
-(``runs/signoff_release20.rst``), which is the whole sign-off of the release
-layout at both grades together with the project's own checks of the same
-build. Each table names the run. Release 2.0 keeps release 1.1's outline,
-pins and their order, supply pins, macro places, power grid and reserved M7
-tracks, so a cluster floorplan made for release 1.1 or 1.2 takes it
-unchanged. Its cells, clock trees, scan chains and timing views are new.
+The figures in the tables come from release 2.1's recording runs, the whole
+sign-off of the release layout at both grades on the working build, and from
+the project's own checks of a fresh clone whose layout equals that build byte
+for byte (``runs/signoff_release21.rst``). Each table names its source.
 
-.. list-table:: Grades of release 2.0
+Release 2.1 differs from release 2.0 only inside the block: each SRAM and
+each register file port now takes its clock through a clock gate of its
+wrapper, enabled by its own access, which cuts the power at 1.1 GHz by about
+a third (section Power and IR drop). Nothing changes in what the ports do.
+The function, ``ID``, the port budgets, every cycle at the ports, the outline,
+every pin, the macro places, the power grid and the reserved M7 tracks are
+those of release 2.0, so a cluster floorplan made for release 2.0 takes it
+unchanged. Release 2.0 itself had moved 576 of the north and south pins
+from release 1.1's places (section Pins). A cluster made for release 1.1 or
+1.2 must therefore take the abstract of release 2.0 or 2.1, whose pins are
+equal. The cells, clock trees, scan chains and timing views are new.
+
+.. list-table:: Grades of release 2.1
    :header-rows: 1
 
    * - Grade
@@ -35,7 +44,8 @@ unchanged. Its cells, clock trees, scan chains and timing views are new.
      - ``signoff/kunene_rti.toml``
      - ``kunene_rti.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
 
-Both grades were signed off on commit 7f0e9ee. Use the hand-off
+The recording runs signed off both grades on the layout of commit
+dd1bcd9, whose views commit 9425780 holds. Use the hand-off
 constraints of the grade that your cluster runs. The netlist, SPEF, GDS,
 abstract and Liberty views are the same for both.
 
@@ -103,11 +113,20 @@ west and east edges and as x on the north and south edges.
      - 0.084 um (0.5 um for ``core_clk``)
      - 0.024 um
 
-The stream pins are fixed by the pin script on every second M6 track and keep
-their offsets when the layout is rebuilt. The north and south pins are placed
-by the pin placer inside their edge regions, at least 0.096 um apart. Their
-bits are not in order, and they can move when the layout is rebuilt, so take
-their exact offsets from the LEF abstract of the release that you integrate.
+The stream pins are fixed by the pin script on every second M6 track. The
+655 north and south pins are placed from a table of release 2.0's places
+(``flow/edge_pins.tsv``), at least 0.096 um apart, with their bits not in
+order. Both keep their offsets when the layout is rebuilt, and ``make
+own-pins`` fails a routed layout in which any pin is off its place.
+
+Up to release 2.0 the north and south pins were placed by the pin placer
+inside their edge regions, which follows the netlist, so they moved with
+every change of the RTL. Release 2.0 moved 576 of them from release 1.1's
+places, and the first signed-off layout of release 2.1 moved 578 more
+before the table held them. The tables below are taken from the routed layout of release 2.1
+and equal release 2.0's abstract pin for pin. If your cluster was made for
+release 1.1 or 1.2, take the north and south offsets from these tables or
+from the abstract of release 2.0 or 2.1, not from release 1.1's.
 
 .. list-table:: West and east edges (M6), equal offsets on both edges
    :header-rows: 1
@@ -143,7 +162,7 @@ their exact offsets from the LEF abstract of the release that you integrate.
      - 103.952 (bit 63)
      - 0.128
 
-.. list-table:: South edge (M5), release run
+.. list-table:: South edge (M5), releases 2.0 and 2.1
    :header-rows: 1
 
    * - Port
@@ -161,13 +180,13 @@ their exact offsets from the LEF abstract of the release that you integrate.
    * - ``launch_valid``
      - in
      - 1
-     - 92.700
+     - 110.364
      -
      -
    * - ``launch_ready``
      - out
      - 1
-     - 92.796
+     - 110.556
      -
      -
    * - ``core_id``
@@ -192,34 +211,34 @@ their exact offsets from the LEF abstract of the release that you integrate.
      - out
      - 256
      - 130.524
-     - 162.780
+     - 162.396
      - mixed
    * - ``result_last``
      - out
      - 1
-     - 134.940
+     - 135.324
      -
      -
    * - ``result_ready``
      - in
      - 1
-     - 135.036
+     - 135.420
      -
      -
    * - ``result_valid``
      - out
      - 1
-     - 135.132
+     - 135.516
      -
      -
    * - ``result_warp``
      - out
      - 3
-     - 135.228 (bit 0)
-     - 135.420 (bit 2)
+     - 135.612 (bit 0)
+     - 135.804 (bit 2)
      - rising, 0.096 um step
 
-.. list-table:: North edge (M5), release run
+.. list-table:: North edge (M5), releases 2.0 and 2.1
    :header-rows: 1
 
    * - Port
@@ -237,100 +256,34 @@ their exact offsets from the LEF abstract of the release that you integrate.
    * - ``s_axi_wstrb``
      - in
      - 4
-     - 37.788
-     - 109.788
-     - mixed
+     - 37.788 (bit 3)
+     - 111.900 (bit 0)
+     - falling
    * - ``s_axi_wdata``
      - in
      - 32
      - 38.076
      - 192.444
      - mixed
-   * - ``s_axi_rdata``
+   * - ``scan_out``
      - out
-     - 32
-     - 89.532
-     - 104.892
+     - 8
+     - 106.812
+     - 131.676
      - mixed
-   * - ``s_axi_aclk``
-     - in
-     - 1
-     - 103.356
-     -
-     -
-   * - ``s_axi_araddr``
+   * - ``s_axi_awaddr``
      - in
      - 12
-     - 103.932
-     - 192.828
+     - 108.348
+     - 192.636
      - mixed
-   * - ``s_axi_arvalid``
-     - in
-     - 1
-     - 106.524
-     -
-     -
-   * - ``s_axi_arready``
-     - out
-     - 1
-     - 106.812
-     -
-     -
-   * - ``s_axi_rresp``
-     - out
-     - 2
-     - 106.908 (bit 0)
-     - 107.100 (bit 1)
-     - rising, 0.192 um step
-   * - ``s_axi_rready``
-     - in
-     - 1
-     - 107.196
-     -
-     -
-   * - ``s_axi_rvalid``
-     - out
-     - 1
-     - 107.292
-     -
-     -
    * - ``s_axi_aresetn``
      - in
      - 1
-     - 107.676
+     - 109.692
      -
      -
-   * - ``s_axi_wvalid``
-     - in
-     - 1
-     - 109.020
-     -
-     -
-   * - ``s_axi_bready``
-     - in
-     - 1
-     - 109.116
-     -
-     -
-   * - ``s_axi_wready``
-     - out
-     - 1
-     - 109.212
-     -
-     -
-   * - ``s_axi_bvalid``
-     - out
-     - 1
-     - 109.308
-     -
-     -
-   * - ``s_axi_bresp``
-     - out
-     - 2
-     - 110.172 (bit 0)
-     - 110.460 (bit 1)
-     - rising, 0.288 um step
-   * - ``core_rst_n``
+   * - ``s_axi_awvalid``
      - in
      - 1
      - 110.364
@@ -339,37 +292,103 @@ their exact offsets from the LEF abstract of the release that you integrate.
    * - ``s_axi_awready``
      - out
      - 1
-     - 110.844
+     - 110.940
      -
      -
-   * - ``s_axi_awvalid``
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - 111.516 (bit 1)
+     - 112.860 (bit 0)
+     - falling, 1.344 um step
+   * - ``s_axi_bready``
      - in
      - 1
-     - 111.132
+     - 111.804
      -
      -
-   * - ``s_axi_awaddr``
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - 111.996
+     -
+     -
+   * - ``s_axi_wvalid``
      - in
-     - 12
-     - 111.420
-     - 192.636
-     - mixed
-   * - ``scan_en``
+     - 1
+     - 112.380
+     -
+     -
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - 112.572
+     -
+     -
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - 114.204 (bit 0)
+     - 115.452 (bit 1)
+     - rising, 1.248 um step
+   * - ``s_axi_rready``
      - in
      - 1
      - 114.300
      -
      -
-   * - ``scan_out``
+   * - ``s_axi_rvalid``
      - out
-     - 8
+     - 1
+     - 114.396
+     -
+     -
+   * - ``s_axi_arvalid``
+     - in
+     - 1
      - 114.492
-     - 124.380
-     - mixed
+     -
+     -
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - 114.588
+     -
+     -
    * - ``core_clk``
      - in
      - 1
      - 114.924
+     -
+     -
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - 115.644
+     - 192.828
+     - mixed
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - 116.316
+     - 130.140
+     - mixed
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     - 116.604
+     -
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - 124.572
+     -
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 133.404
      -
      -
 
@@ -478,9 +497,10 @@ The block has two clocks, which are asynchronous to each other.
    * - ``core_clk``
      - 1.1 GHz, or 1.0 GHz in the 1,000 MHz grade (100 MHz in scan shift)
      - a tree of LVT buffers on M5 and M6 from the north edge. Each SRAM
-       clock pin has a buffer of its own, hung higher in the tree than the
-       register leaves so that it leads the registers. The lanes' clock gates
-       are LVT cells too.
+       clock pin hangs behind a clock gate of its wrapper, which stands
+       beside the pin and is hung higher in the tree than the register
+       leaves, so that the pin leads the registers. The macro and lane clock
+       gates are LVT cells too.
    * - ``s_axi_aclk``
      - 500 MHz (100 MHz in scan shift)
      - a small tree at the north edge
@@ -538,7 +558,7 @@ inside the macro column, which also holds the stream stage registers, so a
 stream pin reaches its buffer on an M6 wire of about 38 um across the
 column. The stream output load of 13 fF stands for that wire and the buffer
 of the abutted neighbour: beside the other stream wires the run presents up
-to 11.2 fF in this release's views, and the seam adds 0.2 fF. The
+to 11.3 fF in this release's views, and the seam adds 0.2 fF. The
 10 fF loads stand for 50 um of wire and one buffer input, so a south or
 north output that is wired further away needs a buffer in the cluster.
 
@@ -549,7 +569,7 @@ and the delay cell covers the clock derates, the hold uncertainty and the
 flop's hold time, so these inputs need no hold cells behind them. Their
 setup slack at SS is given below.
 
-.. list-table:: Clock arrival at the register clock pins, release 2.0 run
+.. list-table:: Clock arrival at the register clock pins, release 2.1 recording run at 1.1 GHz
    :header-rows: 1
 
    * - Figure
@@ -557,45 +577,63 @@ setup slack at SS is given below.
      - TT
      - FF
    * - ``core_clk`` mean arrival (insertion delay)
-     - 258.0 ps
-     - 187.9 ps
-     - 148.7 ps
+     - 286.1 ps
+     - 208.7 ps
+     - 165.4 ps
    * - ``s_axi_aclk`` mean arrival
-     - 60.3 ps
-     - 44.6 ps
-     - 35.7 ps
+     - 60.4 ps
+     - 44.9 ps
+     - 36.1 ps
    * - ``core_clk`` port registers, largest distance from the mean (2,116
        registers)
-     - 17.5 ps
-     - 16.4 ps
-     - 16.0 ps
-   * - ``s_axi_aclk`` port registers, largest distance from the mean (68
+     - 24.1 ps
+     - 20.0 ps
+     - 18.9 ps
+   * - ``s_axi_aclk`` port registers, largest distance from the mean (69
        registers)
-     - 0.6 ps
-     - 0.6 ps
-     - 0.7 ps
+     - 0.5 ps
+     - 0.4 ps
+     - 0.4 ps
    * - ``core_clk`` skew between register clock pins, worst corner
-     - 38.8 ps
+     - 44.1 ps
      -
      -
-   * - SRAM clock lead over the mean (10 macro clock pins)
-     - 70.5 to 108.3 ps
+   * - Macro clock lead over the mean, behind the clock gates (10 macro
+       clock pins)
+     - 68.7 to 106.3 ps
      -
-     - 39.9 to 59.8 ps
-   * - Worst clock pin slew
+     - 40.5 to 62.3 ps
+   * - ``wclk`` less ``rclk`` of each register file
+     - -0.1 and -0.2 ps
      -
-     - 35.8 ps
+     - 0.0 and -0.2 ps
+   * - Macro clock pin slew
+     -
+     - 29.0 to 43.9 ps
+     -
+   * - Worst register clock pin slew
+     -
+     - 30.5 ps
      -
 
 Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
 1.1 GHz.
 
 The scan shift mode gives the same arrivals. The specification's limit on the
-``core_clk`` insertion delay is 350 ps at SS. The SRAM clock lead is held to
+``core_clk`` insertion delay is 350 ps at SS. The macro clock lead is held to
 at least 35 ps at FF, where it covers most of the macros' 50 ps input hold,
 and to at most 120 ps at SS, where it costs setup on the macro input paths.
-The lead figures come from the project's own clock check on the flow's
-extraction, and all others from sign-off.
+It counts the delay of the clock gate and of the buffer behind it. The two
+clock pins of each register file hang on one net behind equal gates, so the
+one-cycle hit compare from read data at ``rclk`` to write data at ``wclk``
+sees at most 0.2 ps of skew between them. The macro figures come from the
+project's own clock check of the fresh clone on the flow's extraction, and
+all others from sign-off.
+
+The clock gates change nothing for you at the ports. Each gate's enable
+comes from registers inside the block, and sign-off times it at the gate's
+own clock pin. The worst, a ray bank's ``ce``, keeps +89.3 ps at SS at
+1.1 GHz. In shift ``scan_en`` holds every gate open (section Scan chains).
 
 Your clock tree must balance the following at each corner:
 
@@ -616,11 +654,11 @@ no further figure.
 
 The slack that the block leaves at its budgets is the margin for the
 cluster's skew and wiring. The table gives the worst port slack of each
-interface, from the own hand-off constraint check of the release run, which
+interface, from the own hand-off constraint check of the fresh clone, which
 times the extracted block under the flow's constraints, one corner a
 session.
 
-.. list-table:: Worst port slack by interface, functional mode, release 2.0 run
+.. list-table:: Worst port slack by interface, functional mode, own checks of the release 2.1 clone
    :header-rows: 1
 
    * - Ports
@@ -628,36 +666,36 @@ session.
      - Setup at SS, 1.0 GHz
      - Hold at FF
    * - Stream inputs
-     - +197.0 ps
-     - +242.5 ps
-     - +12.5 ps
-   * - Stream outputs
      - +220.6 ps
      - +266.1 ps
-     - +41.4 ps
-   * - South inputs
-     - +73.8 ps
-     - +128.4 ps
-     - +15.4 ps
-   * - South outputs
-     - +152.9 ps
-     - +207.5 ps
-     - +46.3 ps
-   * - AXI4-Lite inputs
-     - +513.5 ps
-     - +513.5 ps
      - +8.2 ps
+   * - Stream outputs
+     - +230.1 ps
+     - +275.6 ps
+     - +40.1 ps
+   * - South inputs
+     - +41.9 ps
+     - +96.5 ps
+     - +21.5 ps
+   * - South outputs
+     - +121.0 ps
+     - +175.6 ps
+     - +44.7 ps
+   * - AXI4-Lite inputs
+     - +496.2 ps
+     - +496.2 ps
+     - +4.8 ps
    * - AXI4-Lite outputs
-     - +606.0 ps
-     - +606.0 ps
-     - +13.0 ps
+     - +608.9 ps
+     - +608.9 ps
+     - +13.6 ps
 
 The stream crossing between neighbours is timed directly by ``make
 own-seam``, on two abutted copies of the hand-off Liberty views with one
 ``core_clk`` at both pins, each corner in a session of its own, with
 propagated clocks and the uncertainties of the constraints.
 
-.. list-table:: Stream crossing between abutted copies, release 2.0 run
+.. list-table:: Stream crossing between abutted copies, own checks of the release 2.1 clone
    :header-rows: 1
 
    * - Corner
@@ -666,27 +704,27 @@ propagated clocks and the uncertainties of the constraints.
      - Setup, node stream, 1.1 GHz and 1.0 GHz
      - Hold, node stream
    * - SS
-     - +529.7 ps, +620.7 ps
-     - +185.1 ps
-     - +548.5 ps, +639.5 ps
-     - +179.5 ps
+     - +563.5 ps, +654.5 ps
+     - +155.8 ps
+     - +557.8 ps, +648.8 ps
+     - +155.5 ps
    * - TT
-     - +624.0 ps, +715.0 ps
-     - +124.8 ps
-     - +650.6 ps, +741.6 ps
-     - +118.7 ps
+     - +652.5 ps, +743.5 ps
+     - +111.1 ps
+     - +652.8 ps, +743.8 ps
+     - +108.6 ps
    * - FF
-     - +678.3 ps, +769.3 ps
-     - +88.7 ps
-     - +706.2 ps, +797.2 ps
-     - +84.8 ps
+     - +701.7 ps, +792.7 ps
+     - +79.1 ps
+     - +705.2 ps, +796.2 ps
+     - +77.5 ps
 
-A copy's ``core_clk`` may therefore arrive up to 84.8 ps later than
-that of its west neighbour before hold fails at FF, and up to 529.7 ps
-earlier at 1.1 GHz (620.7 ps at 1.0 GHz) before setup fails at SS; the check
+A copy's ``core_clk`` may therefore arrive up to 77.5 ps later than
+that of its west neighbour before hold fails at FF, and up to 557.8 ps
+earlier at 1.1 GHz (648.8 ps at 1.0 GHz) before setup fails at SS; the check
 shows both limits by timing the seam 1 ps inside and 1 ps outside each. It
 also splits the worst setup path at the seam: at SS the output side takes
-at most 197.4 ps and the input side 193.6 ps, each well inside the 454.5 ps
+at most 198.9 ps and the input side 164.7 ps, each well inside the 454.5 ps
 that the constraints give it at 1.1 GHz. Keep the skew between neighbours well
 inside the late figure. Time the views with propagated clocks: with ideal
 clocks the clock tree arcs drop out of both ends of the path and the seam
@@ -884,7 +922,7 @@ its input to its output unchanged. The final order of the flops in each chain
 is written to ``build/cts/chain_order.tsv`` and the summary to
 ``build/stitch/chains.tsv``.
 
-.. list-table:: Scan chains, release 2.0 run
+.. list-table:: Scan chains, own checks of the release 2.1 clone
    :header-rows: 1
 
    * - Chain
@@ -909,14 +947,17 @@ tester edge. The tester drives the scan inputs and strobes the scan outputs
 half a shift cycle from the clock edge. It drives ``scan_en`` in the same
 way, and the shift constraints time ``scan_en`` on ``core_clk``. Its paths to
 the 80 flops of chain 7 are bounded to one shift period instead, because the
-tester starts both shift clocks together. ``scan_en`` also holds the lanes'
-clock gates open so that their registers shift with their chain. A full load
+tester starts both shift clocks together. ``scan_en`` is the test enable of
+every clock gate. It holds the lanes' gates open, so that their registers
+shift with their chain, and from release 2.1 also the ten macro clock
+gates, so that the macros are clocked in every shift cycle as in release
+2.0. A full load
 takes as many shift cycles as the longest chain has flops, about 16 us at 100
 MHz. Each two-flop synchronizer keeps its second stage right after its first
 in the chain, so no chain ends on a first stage. ``scan_en`` must be 0 in
 functional operation.
 
-In release 2.0 the three flops of the idle flag are ordinary registers on
+From release 2.0 the three flops of the idle flag are ordinary registers on
 the chains: ``idle_state`` on chain 1, and the two stages of its
 synchronizer next to each other on chain 7. Scan therefore covers them, and
 the functional pattern that release 1.2 needed for them, with its flops off
@@ -964,8 +1005,8 @@ AXI4-Lite slave:
      - held still under the synchronized acknowledge, loaded only then
 
 The constraints bound each direction to one core period of the grade and
-check no hold. In the release 2.0 run the sign-off crossing check searched
-both modes and found 138 crossings, all of them listed with a
+check no hold. In the release 2.1 recording runs the sign-off crossing check
+searched both modes and found 138 crossings, all of them listed with a
 reason. It takes ``scan_en`` as 0, so paths along the scan chains are not
 searched.
 
@@ -1031,43 +1072,54 @@ Power and IR drop
 
 Power was measured at TT in the functional mode on the sustained workload run
 of the testbench, at each grade's own period. That run keeps both lanes busy
-at one test every 5 cycles. The static IR analysis took 2.2 mW for each
-64x256 macro and 1.1 mW for each 128x64 macro at 1.1 GHz, and 2.0 and 1.0 mW
-at 1.0 GHz, with both supplies ideal at the M7 pins.
+at one test every 5 cycles. The static IR analysis took each cell's power
+from that run, with 2.2 mW for each 64x256 macro and 1.1 mW for each 128x64
+macro at 1.1 GHz (2.0 and 1.0 mW at 1.0 GHz) added to the power of its
+timing view, and both supplies ideal at the M7 pins.
 
-.. list-table:: Power and IR drop, release 2.0 run
+.. list-table:: Power and IR drop, release 2.1 recording runs
    :header-rows: 1
 
    * - Figure
      - 1.1 GHz
      - 1.0 GHz
    * - Total power at TT, workload
-     - 83.59 mW
-     - 76.16 mW
+     - 56.77 mW (release 2.0: 83.59 mW)
+     - 51.75 mW (release 2.0: 76.16 mW)
    * - of it in the SRAM macros (estimate)
-     - 46.07 mW
-     - 42.01 mW
+     - 18.53 mW
+     - 16.94 mW
    * - of it in the clock network
-     - 6.87 mW
-     - 6.26 mW
+     - 7.43 mW
+     - 6.76 mW
    * - of it leakage
      - 1.15 mW
      - 1.15 mW
    * - Energy per test (power x 5.0 cycles x period)
-     - 380 pJ
-     - 381 pJ
+     - 258 pJ
+     - 259 pJ
    * - 48 copies at that activity
-     - 4.01 W
-     - 3.66 W
-   * - Static IR drop, ``VDD``, worst at ``u_hit_update.u_hit_bank0`` (100.7, 20.6)
-     - 1.31% (9.17 mV)
-     - 1.19% (8.36 mV)
-   * - Static IR drop, ``VSS``, worst at ``u_hit_update.u_hit_bank1`` (129.1, 20.2)
-     - 0.82% (5.77 mV)
-     - 0.75% (5.26 mV)
+     - 2.72 W
+     - 2.48 W
+   * - Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)
+     - 0.58% (4.03 mV)
+     - 0.52% (3.67 mV)
+   * - Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)
+     - 0.52% (3.67 mV)
+     - 0.48% (3.35 mV)
    * - Left for the cluster grid within 2% per rail
-     - 0.69% on ``VDD``, 1.18% on ``VSS``
-     - 0.81% on ``VDD``, 1.25% on ``VSS``
+     - 1.42% on ``VDD``, 1.48% on ``VSS``
+     - 1.48% on ``VDD``, 1.52% on ``VSS``
+
+The macro figure is the fixed power above plus the power of the macros'
+timing views, which charge 1.345 pJ on every clock edge. Behind their clock
+gates the macros see an edge only in a cycle with an access, so their views
+draw 3.1 mW at 1.1 GHz instead of 30.7 mW in release 2.0. All of that
+saving rests on the views. A compiled SRAM that stops its own clock when it
+is not enabled would draw less than its view in release 2.0 and show less
+of the saving, so plan the cluster's power from the memory that you use.
+With the macros drawing less, the worst drop moved from the hit banks to the
+root buffer of the clock tree, and it rests on the same views.
 
 The drop in the cluster grid adds to the block's drop, so the cluster has
 only what the block leaves of the specification's 2% per rail.
@@ -1094,7 +1146,7 @@ therefore need no sign-off installation, but they hold for this layout at
 their own corner only, and they time the clocks as propagated through the
 block's own tree in the hand-off netlist and SPEF.
 
-.. list-table:: Reference arrival in the hand-off constraints, release 2.0 run
+.. list-table:: Reference arrival in the hand-off constraints, release 2.1 views
    :header-rows: 1
 
    * - Clock
@@ -1102,13 +1154,13 @@ block's own tree in the hand-off netlist and SPEF.
      - TT, early and late
      - FF, early and late
    * - ``core_clk``
-     - 239.7 and 276.2 ps
-     - 174.5 and 201.3 ps
-     - 138.5 and 158.8 ps
+     - 266.4 and 305.6 ps
+     - 194.4 and 222.9 ps
+     - 154.2 and 176.6 ps
    * - ``s_axi_aclk``
-     - 55.6 and 65.0 ps
-     - 41.2 and 48.0 ps
-     - 33.1 and 38.3 ps
+     - 55.6 and 65.2 ps
+     - 41.5 and 48.3 ps
+     - 33.4 and 38.7 ps
 
 The arrivals are the same at both grades, and only the budgets added to
 them differ.
@@ -1116,8 +1168,8 @@ them differ.
 The LEF, the three Liberty views and the nine hand-off SDCs are also kept in
 the repository under ``views/``. ``make update-views`` copies them there from
 ``build/handoff``, and sign-off compares the committed copies with a fresh
-build. In the release 2.0 run every committed view equalled the build, 13 of
-13 in each configuration. The Liberty views are timed at 0.909 ns; written
+build. In the release 2.1 recording runs every committed view equalled the
+build, 13 of 13 in each configuration. The Liberty views are timed at 0.909 ns; written
 at 1.0 ns they come out the same, so they serve both grades.
 
 .. list-table::
@@ -1166,14 +1218,14 @@ at 1.0 ns they come out the same, so they serve both grades.
        corner)
      - ``make own-handoff-sdc``
 
-The netlist holds the scan chains, the clock trees, the 1,108 hold cells and
-the 810 spare cells of the release layout. The SPEF is the flow's own extraction with the kit's
+The netlist holds the scan chains, the clock trees, the ten macro clock
+gates, the 799 hold cells and the 810 spare cells of the release layout. The SPEF is the flow's own extraction with the kit's
 one set of RC rules and the platform's via resistances, the same rules that
 sign-off extracts with at every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. list-table:: Checks of the views, release 2.0 run
+.. list-table:: Checks of the views, own checks of the release 2.1 clone
    :header-rows: 1
 
    * - Check
@@ -1191,7 +1243,7 @@ The project's own checks compare each view with the routed block.
        block, at the driver and load of the constraints and at two more
        table points, within the specification's 10 ps
      - pass, 5,736 arcs at each corner and point, at 0.909 ns and at
-       1.0 ns, largest difference 5.0 ps
+       1.0 ns, largest difference 4.7 ps
    * - ``make own-handoff-sdc``
      - Port slacks of a fresh session on the hand-off netlist, SPEF,
        libraries and constraints against those of the flow's constraints,
@@ -1224,22 +1276,29 @@ block's timing views and netlist are issued again with the fix.
 Release 1.2 was such a fix of release 1.1. It used 37 of the 810 spare cells
 for the idle flag and the new ``ID`` value and added, removed, moved or
 resized no cell. Its views stay at its commit (README, section Releases).
-Release 2.0 is a new layout with the same 54 clusters, all unused.
+Releases 2.0 and 2.1 are new layouts with the same 54 clusters, all
+unused.
 
 What was checked and what was not
 ---------------------------------
 
-The block passed the whole sign-off of both grades (release 2.0 run) in both
-modes at SS, TT and FF, with SIGNOFF PASS for each. The project's own checks of the same build passed,
-and each failed on its bad case. The following limits apply to the result:
+The block passed the whole sign-off of both grades (release 2.1 recording
+runs) in both modes at SS, TT and FF, with SIGNOFF PASS for each. The
+project's own checks of a fresh clone with the same layout passed, and each
+failed on its bad case. The release run, which signs off a fresh clone of
+the release commit with the release bars, is recorded in
+``runs/signoff_release21.rst`` once it has run. The following limits apply
+to the result:
 
 * The SRAM macros have typical-only timing views. The constraints derate them
   by 10%, twice the derate of the cells, at all corners. Slacks on paths
-  through the macros, the macro power and the IR drop are estimates.
+  through the macros, the macro power and the IR drop are estimates, and the
+  power saving of the macro clock gates rests on the views' clock pin
+  energy.
 * The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices. The SRAMs entered DRC and LVS as
   black boxes given by their LEF pins.
-* The DRC deck ran on 74 of the die's 368 windows. Its 35,212 markers in 11
+* The DRC deck ran on 74 of the die's 368 windows. Its 36,543 markers in 11
   rules that stock blocks also break were not judged.
 * The kit has no antenna rules, so no antenna check ran.
 * The locked testbench does not reach the adder's shift clamp for an
@@ -1253,23 +1312,25 @@ and each failed on its bad case. The following limits apply to the result:
 * One set of RC rules serves all corners.
 * The power comes from activity without cell delays, so glitch power is left
   out.
-* Equivalence with the RTL was checked with ``scan_en`` held at 0, and
-  462 of 36,754 compare points rest on 20,000 random cycles rather than a
-  proof.
-* Hold at FF has +5.7 ps at its worst, at a scan input of the AXI read
-  address register (``u_axi_regs.read_word[9]``) in the functional mode. The
-  hold cells are sorted by class in ``runs/signoff_release20.rst``. The flow
-  repairs hold where it
+* Equivalence with the RTL was checked with ``scan_en`` held at 0, so the
+  clock gates' test enable was not compared, and 476 of 36,764 compare
+  points rest on 20,000 random cycles rather than a proof.
+* Hold at FF has +3.1 ps at its worst, at the scan input of
+  ``u_axi_regs.read_word[6]`` from ``read_word[5]``, in both modes (release
+  2.0: +5.7 ps at ``read_word[9]``). The 799 hold cells are sorted
+  by class in ``runs/signoff_release21.rst``. The flow repairs hold where it
   fails on global routes and under 1 ps on the extracted layout, and keeps
   no margin for flat timing, which can read hold inside a block 4 to 6 ps
-  worse than the block alone. Time hold at FF again on the flat cluster.
-* Mutant 104 survives in the sign-off's mutant check. A lane's start held at
-  1 in the load of the axis registers changes no result, because those
-  registers are read only in the frame that a start opens and every start
-  loads them. ``make mutant-104`` proves from reset that the mutated lane's
-  axis register equals the design's whenever a started test reads it, but
-  the direct comparison of the whole block stays undecided, so the mutant
-  remains listed as a survivor. A lane's clock-gate enable held at
-  1 changes no output either. The mutant check did not draw it in the release
-  run. ``make check-gating`` catches it, but that bench reaches inside the
-  design and so runs outside sign-off.
+  worse than the block alone, more than this block keeps. Time hold at FF
+  again on the flat cluster.
+* Mutant 104 survives in the sign-off's mutant check, and 93 in the draw
+  with seed 3. A lane's start held at 1 in the load of the axis registers
+  changes no result, because those registers are read only in the frame
+  that a start opens and every start loads them. ``make mutant-104`` and
+  ``make mutant-93`` prove from reset that the mutated lane's axis register
+  equals the design's whenever a started test reads it, but the direct
+  comparison of the whole block stays undecided, so both remain listed as
+  survivors. A clock gate's enable held at 1 changes no output either. The
+  mutant check did not draw one in the recording runs. ``make check-gating``
+  catches it for the lane gates and the ten macro gates, but that bench
+  reaches inside the design and so runs outside sign-off.

@@ -272,6 +272,10 @@ Memories
      - bank ``lane[0]``, row ``{warp, lane[4:1]}``
 
 Every macro sits behind a wrapper (``sram_64x256`` and ``regfile_128x64``).
+From release 2.1 each wrapper passes the macro's clock through a clock gate
+that opens only in cycles with an access: ``ce`` for a 64x256, and ``ren``
+for ``rclk`` and ``wen`` for ``wclk`` of a 128x64. ``scan_en`` is every
+gate's test enable, so the macros are clocked in every shift cycle.
 The simulation models in ``rtl/models`` have the kit's pins, read one cycle
 after the address edge, and return the old data when one edge reads and writes
 the same row. The kit ships no model that fits.
@@ -483,9 +487,14 @@ height. If the derived height is less, the third macro of each column moves
 to the south edge.
 
 ``core_clk`` enters at the north edge, and its tree uses LVT buffers on M5 and
-M6. The SRAM clock pins are taken off the tree while it is built and each
-gets a buffer of its own, hung on the tree where the macro's clock leads the
-registers by about 45 ps at FF. The macros ask 50 ps of input hold at every
+M6. The macro clock gates are taken off the tree while it is built. Each
+gate is then placed beside its macro pin, with a buffer behind it where one
+is needed, and hung on the tree where the macro's clock is estimated to
+lead the registers by 50 ps at FF, the gate's own delay included. Routed
+leads have come out up to 14 ps under that estimate, and the own clock
+check holds the routed lead to at least 35 ps. The two gates of a
+register file take one net and equal cells, so that its read and write pins
+stay within 5 ps of each other. The macros ask 50 ps of input hold at every
 corner, and the lead covers most of it, less the clock-to-output and wire of
 the short register-to-macro paths. The same tap leads by about twice as much
 at SS, which costs setup on the macro inputs, so the lead is held under 120 ps
@@ -616,8 +625,17 @@ and registers. A release that changes only the layout keeps it.
      - 1.1, 0x4B520101
      - Release 1.2's function in the RTL, with the idle flag's flops on the
        scan chains, timed for 1.1 GHz on a new layout in release 1.1's
-       outline, pins, macro places, power grid and M7 reservation. The same
-       layout is signed off at 1.0 GHz.
+       outline, stream and supply pins, macro places, power grid and M7
+       reservation. The pin placer moved 576 of the north and south pins.
+       The same layout is signed off at 1.0 GHz.
+     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
+       ``make finish``.
+   * - 2.1
+     - 1.1, 0x4B520101
+     - Release 2.0's function with a clock gate in front of each SRAM and
+       each register file port, enabled by its access, on a new layout in
+       the same footprint with every pin at release 2.0's place. Both grades
+       are signed off on the one layout.
      - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
        ``make finish``.
 

@@ -141,3 +141,67 @@ this file give the reports behind each run that decided something.
      - 34,227
      - ``signoff_release20.rst``, ``timing_1100.rst``, ``bench_faults.rst``,
        ``layout.png``
+   * - release21_first
+     - layout of 48fd699
+     - macro clock gates hung on the tree, GDS and views, the own clock
+       check, a partial sign-off of the 1,100 MHz configuration (equiv,
+       power, slack, clocks, electrical); ``electrical`` failed on
+       ``core_id[5]``
+     - +27.0 (SS, sign-off, 0.909 ns)
+     - 0
+     - +17.4 SS, +2.3 FF
+     - 0 (11 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release21.rst``
+   * - release21_ecbf67a
+     - ecbf67a (layout), e75ec2d (views, recording runs), afed801
+       (their figures)
+     - rebuild from the floorplan to GDS and views, own checks of a fresh
+       clone, whole sign-off of both grades with ``--record``; the release
+       run was stopped when 578 north and south pins were found off release
+       2.0's places
+     - +27.2 (SS, sign-off, 0.909 ns); +117.4 at 1.0 ns
+     - 0
+     - +23.7 SS, +6.0 FF
+     - 0 (11 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release21.rst``
+   * - release21_pins
+     - e03360f
+     - north and south pins from release 2.0's table, rebuild from the
+       floorplan to GDS and views; ``own-floorplan`` then failed on a
+       stream stage register 0.27 um out of its strip
+     - +30.9 (SS, flow, 0.909 ns)
+     - 0
+     - +9.2 SS, +4.5 FF (flow)
+     - 0 (16 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release21.rst``
+   * - release21_stages
+     - fffd169 (layout), a2e8d4b (views)
+     - stream stages held still through repair, rebuild from the floorplan
+       to GDS and views; ``own-clock`` then failed a macro clock lead at
+       28.8 ps at FF in a fresh clone, and the recording runs were stopped
+     - +31.1 (SS, flow, 0.909 ns)
+     - 0
+     - +8.0 SS, +4.9 FF (flow)
+     - 0 (19 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release21.rst``
+   * - signoff_release21
+     - dd1bcd9 (layout), 9425780 (views, recording runs), 14ed343
+       (their figures)
+     - rebuild from the clock step to GDS and views, own checks of a fresh
+       clone with the same layout, sweeps, mutant draws, whole sign-off of
+       both grades with ``--record``; the release run is still to come
+     - +33.0 (SS, sign-off, 0.909 ns); +96.3 at 1.0 ns
+     - 0
+     - +22.3 SS, +3.1 FF
+     - 0 (16 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release21.rst``, ``power_1100.rst``, ``layout.png``

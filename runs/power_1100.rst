@@ -6,7 +6,8 @@ workload, where the 1,100 MHz limits set a goal of 76.0 mW. This record
 splits that figure for release 2.0's release run, commit 7f0e9ee, by the
 sign-off's groups, by unit and by macro, gives each macro's access rate on
 the workload, and derives what clock gates on the macro clock pins and on
-register groups can save. The figures come from the run's
+register groups can save. Release 2.1 gates the macro clocks, and its split
+follows at the end. The figures come from the run's
 ``kunene_rti_1100`` sign-off folder (0.909 ns, TT, functional mode), and
 the 1,000 MHz figures from its ``kunene_rti`` folder (1.0 ns) of the same
 layout. Powers are in mW.
@@ -294,9 +295,85 @@ What rests on estimates and what was not derived
 * The activity comes from a simulation without cell delays, so glitch power
   is left out, as the report notes.
 
-Release 2.1 layouts
--------------------
+Release 2.1
+-----------
 
-Each release 2.1 layout that is signed off gets the same split, by the same
-target on its sign-off folder, with the figures before and after beside
-release 2.0's.
+Release 2.1 takes each macro clock through a clock gate enabled by the
+macro's access and adds no register clock gate. Its recording runs on the
+working build of the layout of commit dd1bcd9 were split by ``make
+power-split`` on both sign-off folders. Every group and both totals matched
+their report. At 0.909 ns:
+
+=======================  ========  =========  =======  ======  ===========
+group                    internal  switching  leakage  total   report.json
+=======================  ========  =========  =======  ======  ===========
+clock                    2.803     4.621      0.002    7.425   7.425
+sequential               17.230    1.668      0.030    18.928  18.928
+combinational            4.201     7.597      0.091    11.888  11.888
+macro views              2.015     0.079      1.031    3.125
+fixed macro power                                      15.400
+macro (views and fixed)                                18.525  18.525
+total                    26.248    13.965     1.153    56.767  56.767
+=======================  ========  =========  =======  ======  ===========
+
+Each macro's clock pins now toggle only in the cycles with an access, at
+the rate of its enable:
+
+=========================  ======================  ====================  ==========  ==========
+macro                      clock toggles per ns    access rate           view power  clock pins
+=========================  ======================  ====================  ==========  ==========
+u_ray_store.u_ray_bank0    clk 0.109               ce 4.96%              0.278       0.147
+u_ray_store.u_ray_bank1    clk 0.112               ce 5.11%              0.281       0.151
+u_ray_store.u_ray_bank2    clk 0.109               ce 4.96%              0.277       0.147
+u_ray_store.u_ray_bank3    clk 0.118               ce 5.36%              0.288       0.158
+u_tri_staging.u_tri_bank0  clk 0.446               ce 20.29%             0.796       0.600
+u_tri_staging.u_tri_bank1  clk 0.446               ce 20.29%             0.743       0.600
+u_hit_update.u_hit_bank0   rclk 0.042, wclk 0.033  ren 1.89%, wen 1.50%  0.231       0.100
+u_hit_update.u_hit_bank1   rclk 0.042, wclk 0.033  ren 1.89%, wen 1.50%  0.231       0.100
+=========================  ======================  ====================  ==========  ==========
+
+The twelve clock gates take 0.018 mW together, and the 799 hold cells
+0.035 mW.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+==================  ==========  ==========  =======  ===========  ===========  =======
+group               2.0, 0.909  2.1, 0.909  change   2.0, 1.0 ns  2.1, 1.0 ns  change
+==================  ==========  ==========  =======  ===========  ===========  =======
+clock               6.870       7.425       +0.555   6.255        6.760        +0.505
+sequential          18.881      18.928      +0.047   17.188       17.230       +0.042
+combinational       11.765      11.888      +0.123   10.712       10.825       +0.113
+macro views         30.673      3.125       -27.548  28.005       2.937        -25.068
+of them clock pins  29.560      2.003       -27.557  26.900       1.823        -25.077
+fixed macro power   15.400      15.400               14.000       14.000
+total               83.589      56.767      -26.822  76.160       51.753       -24.407
+==================  ==========  ==========  =======  ===========  ===========  =======
+
+The macro gates saved 27.557 mW on the ten clock pins at 0.909 ns, against
+the 27.538 mW derived above, and the block is at 56.77 mW against the goal
+of 76.0 mW. The clock group grew by 0.555 mW. Its tree cells take
+7.400 mW in 555 cells, against 6.693 mW in 401 cells in release 2.0, and
+the tree now uses BUFx8 and BUFx12 cells where release 2.0's used mostly
+BUFx12. The cause was not traced. The register and combinational groups
+moved by 0.05 and 0.12 mW.
+
+All of the clock pin saving rests on the macro views, which charge
+1.345 pJ on every clock edge whether the macro is enabled or not. A
+compiled SRAM that stops its own clock when it is not enabled would have
+drawn less in release 2.0 and would show less of the saving. The saving is
+therefore an estimate of the views, as both releases' power figures are,
+and not a measurement of a memory.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+No register clock gate was added. The split of release 2.1 derives the
+same savings as the table above for release 2.0, 2.915 mW in all, the
+largest 0.675 mW for the reciprocal's stages. The macro gates alone brought
+the block to 56.77 mW, well under the goal. Each register gate would add a
+gated branch to the tree, which the tree builder balances against the
+ungated leaves only coarsely, and the stream and launch port trunks must
+stay within 24 ps of the mean for the port budgets. That interaction could
+not be tested within this release, so the register gates are listed as not
+done. The figures stay in this record for a later release.
