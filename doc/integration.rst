@@ -1285,10 +1285,10 @@ What was checked and what was not
 The block passed the whole sign-off of both grades (release 2.1 recording
 runs) in both modes at SS, TT and FF, with SIGNOFF PASS for each. The
 project's own checks of a fresh clone with the same layout passed, and each
-failed on its bad case. The release run, which signs off a fresh clone of
-the release commit with the release bars, is recorded in
-``runs/signoff_release21.rst`` once it has run. The following limits apply
-to the result:
+failed on its bad case. The release run signed off a fresh clone of the
+release commit with the release bars, with SIGNOFF PASS at both grades
+(``runs/signoff_release21.rst``). The following limits apply to the
+result:
 
 * The SRAM macros have typical-only timing views. The constraints derate them
   by 10%, twice the derate of the cells, at all corners. Slacks on paths

@@ -197,7 +197,9 @@ this file give the reports behind each run that decided something.
        (their figures)
      - rebuild from the clock step to GDS and views, own checks of a fresh
        clone with the same layout, sweeps, mutant draws, whole sign-off of
-       both grades with ``--record``; the release run is still to come
+       both grades with ``--record``, then ``make signoff
+       SIGNOFF_ARGS=--release`` on a fresh clone of 14ed343: SIGNOFF PASS at
+       both grades, 30 checks passed each
      - +33.0 (SS, sign-off, 0.909 ns); +96.3 at 1.0 ns
      - 0
      - +22.3 SS, +3.1 FF
