@@ -74,3 +74,9 @@ max = 5.0
 [[goal]]
 figure = "die_area_um2"
 max = 35500
+
+# Hold kept inside the block for flat timing of a row, which reads hold
+# inside a block 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

@@ -85,3 +85,9 @@ max = 35500
 [[goal]]
 figure = "power_mw"
 max = 76.0
+
+# Hold kept inside the block for flat timing of a row, which reads hold
+# inside a block 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
