@@ -14,6 +14,11 @@ SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 
+# Router commands of the layout scripts
+# The layout scripts source this file for the few steps that take the
+# router's own options.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Equivalence
 # The checker refuses inputs behind a symbolic link or in its own folder, so
 # it runs in the real build folder and reads the netlists one level down.
