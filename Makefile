@@ -63,7 +63,7 @@ $(BUILD)/stamps/synth.sum: tools/synth.tcl tools/tools.mk $(RTL_LIST) $(RTL_FILE
 	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $$(table_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
+$(BUILD)/stamps/%.sum: $$(input_$$*) $$(script_$$*) $$(table_$$*) $$(hooks_$$*) $(LAYOUT_COMMON) tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(PNR_VERSION) LANES=$(LANES) PERIOD=$(CORE_PERIOD_PS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -22,8 +22,10 @@ script_route := flow/route.tcl
 script_eco := flow/eco.tcl
 script_finish := flow/finish.tcl
 script_views := flow/views.tcl
+hooks_route := $(LAYOUT_HOOKS)
+hooks_eco := $(LAYOUT_HOOKS)
 
-LAYOUT_ENV = LAYOUT_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME)
+LAYOUT_ENV = LAYOUT_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 scan: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb

@@ -2,13 +2,17 @@
 
 source flow/settings.tcl
 source flow/extract.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 
-# Read both corners
-# The macros have one view, which serves both corners.
-define_corners slow fast
+# Read three corners
+# The macros have one view, which serves every corner. TT joins SS and FF
+# here, because the specification's hold margin holds at TT too.
+set corners {slow typical fast}
+define_corners {*}$corners
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
+    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
 }
 read_db $build/route/$top.odb
@@ -19,7 +23,7 @@ set ::clock_tree_built 1
 # which the constraints pick as they are read, so the parasitics come first,
 # as in sign-off. Picked on estimates, that register sat 2.6 ps (FF) to
 # 6.6 ps (SS) off the extracted mean.
-foreach corner {slow fast} { read_spef -corner $corner $build/route/$top.spef }
+foreach corner $corners { read_spef -corner $corner $build/route/$top.spef }
 read_sdc flow/kunene_rti.func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -38,14 +42,13 @@ set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 set_dont_use $dont_use_cells
 
-# Report the routed slack at both corners
-# Hold under 1 ps is repaired to 1 ps. The flow times the layout as sign-off
-# does, with the same extraction and the parasitics read before the
-# constraints, and on the layout of run signoff_eco its hold slack then stood
-# at most 0.9 ps above sign-off's, which the margin covers.
-set margins {max 0.0 min 1.0}
+# Report the routed slack at every corner
+# Hold under the margin is repaired to the margin. The flow times the layout
+# as sign-off does, with the same extraction and the parasitics read before
+# the constraints.
+set margins [list max 0.0 min $hold_margin]
 set misses 0
-foreach corner {slow fast} {
+foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
         set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
@@ -73,7 +76,7 @@ if {$misses == 0} {
     set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
     unset_dont_use $hold_cells
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 1
+    repair_hold_misses $hold_margin
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $dont_use_cells
     puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
@@ -125,14 +128,14 @@ if {$misses == 0} {
 
     # Report timing on extracted wires
     extract_routed $out/$top.def $out/$top.spef
-    foreach corner {slow fast} { read_spef -corner $corner $out/$top.spef }
+    foreach corner $corners { read_spef -corner $corner $out/$top.spef }
     read_sdc flow/kunene_rti.func.sdc
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
     set_input_delay -min 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
 }
 
-foreach corner {slow fast} {
+foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
         puts [format "eco: after, %s %s wns %.1f ps tns %.1f ps" $corner [dict get {max setup min hold} $side] \

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/port_buffers.tcl
 source flow/extract.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(LAYOUT_THREADS)
 
 # Read both corners
@@ -58,10 +59,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 # The repairs change the netlist, so the routes are updated afterwards. The
 # constraints are read again on the routed estimate, so that the port
 # budgets count from the register nearest its mean arrival. Hold is repaired
-# where it fails, with a margin just under 0, because at a margin of 0 or
-# more the repair also pads every endpoint that meets hold narrowly, about
-# 1,000 cells that sign-off's timing does not ask for. The ECO repairs hold
-# under 1 ps on the extracted layout.
+# at the endpoints under the margin alone. Left to itself the repair also
+# pads every endpoint that meets the margin narrowly: about 1,000 cells at a
+# margin of 0 here, and 822 cells for two endpoints under 1 ps in one ECO.
 estimate_parasitics -global_routing
 read_sdc flow/kunene_rti.func.sdc
 set_propagated_clock [all_clocks]
@@ -74,7 +74,7 @@ repair_timing -setup
 set cells_before [llength [$block getInsts]]
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin -0.01
+repair_hold_misses $hold_margin
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 puts "route: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

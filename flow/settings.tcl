@@ -33,6 +33,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # scan hop takes one cell instead of a chain of buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Hold margin
+# The specification keeps 6 ps of hold in every mode and corner, and a row of
+# copies timed flat reads hold inside a copy a few picoseconds worse. The
+# flow's hold has read up to 0.9 ps above sign-off's, so both repairs aim at
+# 7 ps, and the ECO repairs any endpoint under it.
+set hold_margin 7.0
+
 # Outline
 # The outline is fixed at RTL freeze: 3:2 at 52% starting utilization of the
 # frozen scan netlist gave this die. Later hold cells or ECOs move the

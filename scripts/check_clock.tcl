@@ -1,7 +1,12 @@
 # Kunene-RTI clock tree check
 
 set max_insertion 350.0
-set min_lead_fast 35.0
+
+# Floor of the macro clock lead
+# A macro input's hold slack at FF follows its pin's lead. On release 2.1's
+# layout the worst input (a triangle bank's write data) kept 28.1 ps less
+# than the lead, so 36 ps of lead keeps the flow's 7 ps hold margin there.
+set min_lead_fast 36.0
 set max_lead_slow 120.0
 set max_slew_typical 60.0
 set max_file_skew 5.0
