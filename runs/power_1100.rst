@@ -355,8 +355,8 @@ the 27.538 mW derived above, and the block is at 56.77 mW against the goal
 of 76.0 mW. The clock group grew by 0.555 mW. Its tree cells take
 7.400 mW in 555 cells, against 6.693 mW in 401 cells in release 2.0, and
 the tree now uses BUFx8 and BUFx12 cells where release 2.0's used mostly
-BUFx12. The cause was not traced. The register and combinational groups
-moved by 0.05 and 0.12 mW.
+BUFx12. The last section traces the rise. The register and combinational
+groups moved by 0.05 and 0.12 mW.
 
 All of the clock pin saving rests on the macro views, which charge
 1.345 pJ on every clock edge whether the macro is enabled or not. A
@@ -377,3 +377,102 @@ ungated leaves only coarsely, and the stream and launch port trunks must
 stay within 24 ps of the mean for the port budgets. That interaction could
 not be tested within this release, so the register gates are listed as not
 done. The figures stay in this record for a later release.
+
+Clock group from release 2.0 to 2.1
+-----------------------------------
+
+The clock group at 0.909 ns rose by 0.555 mW, from 6.870 mW in release
+2.0's release run (commit 7f0e9ee) to 7.425 mW in release 2.1's recording
+run on the working build of the layout of commit dd1bcd9. The register and
+lane trees take 0.658 mW more, because release 2.1 builds them with 146
+more leaf buffers for the same 10,571 register clock pins. The macro clock
+gates take 0.153 mW of it back, and the wire adds little.
+
+You compare the clock groups of two ``kunene_rti_1100`` folders with:
+
+.. code-block:: text
+
+   make power-clock POWER_RUN=<2.1 build>/signoff/kunene_rti_1100 POWER_BEFORE=<2.0 build>/signoff/kunene_rti_1100
+
+It writes ``build/power/clock_1100.rst``. The script sorts every cell of
+the sign-off's clock group into a kind by the names that the clock step and
+the tree builder give, and takes the wire's share of each cell's switching
+power from the capacitance of the net it drives in the run's TT parasitics
+(net capacitance without pins), at the library's 0.7 V and the toggle rate
+of the driving pin. It stops with exit 1 when a clock cell fits no kind, a
+tree behind a clock gate hangs on anything but a lane's gate, a driven net
+or its activity is missing, or the kinds miss the report's clock figure at
+the printed precision. ``make check-power-clock`` runs it on
+``tests/cases/power_clock_bad``, two cut-down runs whose later clock group
+holds a repair buffer, and requires exit 1 with this line:
+
+.. code-block:: text
+
+   power_split: FAIL build/power/clock_case/after: clock cell rebuffer1421 (BUFx4_ASAP7_75t_L) fits no kind
+
+=====================  =========  =========  =====  =====  ======
+kind                   cells 2.0  cells 2.1  2.0    2.1    change
+=====================  =========  =========  =====  =====  ======
+register tree levels   40         45         0.479  0.698  +0.218
+register tree leaves   194        302        3.448  3.577  +0.129
+lane tree levels       12         18         0.236  0.318  +0.082
+lane tree leaves       106        144        2.000  2.228  +0.228
+port trunks            2          2          0.048  0.040  -0.007
+port trunk leaves      38         38         0.449  0.508  +0.059
+fabric tree            9          6          0.033  0.032  -0.001
+macro clock gates      0          10         0.000  0.014  +0.014
+macro clock buffers    8          6          0.174  0.006  -0.167
+lane clock gates       2          2          0.004  0.004  +0.000
+clock group            411        573        6.870  7.425  +0.555
+=====================  =========  =========  =====  =====  ======
+
+Neither release has an inverter on a clock net. By part of the power:
+
+=================  =====  =====  ======
+part               2.0    2.1    change
+=================  =====  =====  ======
+internal           2.281  2.803  +0.522
+wire               1.167  1.260  +0.092
+pins               3.421  3.361  -0.060
+total              6.870  7.425  +0.555
+=================  =====  =====  ======
+
+The four tree kinds take 0.658 mW more in 157 more cells, 0.508 mW of it
+as the internal power of the buffers. The leaves of release 2.1 drive 23.7
+register clock pins on average against 35.2 in release 2.0, and 260 of its
+302 register leaves are BUFx8 where release 2.0 used BUFx12. The levels
+above drive the added leaves, and the register tree levels carry 0.127 pF
+more wire. The smaller leaves are found in every unit, from 26.5 to 38.4
+registers per leaf in release 2.0 against 15.7 to 28.3 in release 2.1, and
+the two lanes alone went from 111 to 154 leaves. The macro clock path
+saves 0.153 mW, since release 2.0's eight ungated buffers beside the macro
+pins took 0.174 mW and release 2.1's ten gates with the six buffers behind
+them take 0.020 mW. The port trunks take 0.051 mW more because the launch
+leaves went from BUFx6f to BUFx10 (0.257 to 0.317 mW), while the stage
+leaves and both trunks stayed within 0.01 mW.
+
+The tree build of the clock step was repeated outside the flow on the
+stitched databases of both releases, with the step's own options and the
+macro clock pins taken off as each release takes them. It gave 357 and 521
+buffers, exactly the counts that the two releases' clock steps reported.
+Release 2.1's database with its ten macro gates deleted gave 521 again, and
+a register moved by one site changed neither count. The 1,493 pins of the
+two databases are at the same places, because release 2.1 places them from
+release 2.0's table. The registers are not. A new placement of the gated
+netlist moved them by a median 16.5 um, though their spacing (3.6 um to the
+24th nearest register in both) and the cell density around them (0.55 and
+0.56 in 5.4 um bins) did not change. On release 2.0's placement the tree builder let the slew
+at a register reach 39.4 ps with most leaves at 36 to 40 registers, and on
+release 2.1's it held 32.8 ps with most at 21 to 25. The rise therefore
+comes from the tree builder's leaf sizing on the new placement, not from
+the macro gates, the pins, the trunk sizes or the wire. What in the
+placement sets that sizing was not found.
+
+Not checked:
+
+* A limit of 38 sinks per leaf cluster (``-sink_clustering_size 38``) on
+  release 2.1's stitched database built 360 buffers, with 43.4 ps at a
+  register and 13.8 ps of skew. Its power, timing and port budgets through
+  the flow were not run.
+* The same comparison on the ``kunene_rti`` folders (1.0 ns) gives
+  +0.505 mW with the same kinds in the same proportions.

@@ -77,6 +77,7 @@ step bench_patches make check-bench-patches
 step model python3 -m pytest -q model/
 step grades make check-grades
 step power_split make check-power-split
+step power_clock make check-power-clock
 step flow make ci-flow
 step gating make check-gating
 step fp_units make check-fp-units

@@ -385,25 +385,296 @@ def register_duty(name, flops_by_name, activity, source, core_hz):
     raise Failure(f"register {name} has no activity on its output")
 
 
+# Clock cells by kind
+# The tree builder names each cell after the net at the root of its tree:
+# the clock port, or the gated net of a clock gate for the trees behind the
+# lanes' gates. A leaf drives register clock pins.
+TREE_CELL = re.compile(r"^clkbuf_(leaf_)?[\d_f]*?(core_clk|s_axi_aclk|_\d+_)$")
+LANE_GATE = re.compile(r"^(lane\d+\.)?u_lane\d+\.u_clock_gate\.u_icg$")
+MACRO_GATE = re.compile(r"^u_\w+\.u_\w+_bank\d+\.u_(clock|read|write)_gate\.u_icg$")
+CLOCK_CELLS = [
+    ("port trunks", re.compile(r"^(stage|launch)_clock_trunk$")),
+    ("port trunk leaves", re.compile(r"^(stage|launch)_clock_leaf_\d+$")),
+    ("macro clock buffers", re.compile(r"^u_\w+\.u_\w+_bank\d+\.u_macro(_\w+)?_clock_buffer$")),
+]
+CLOCK_KINDS = ["register tree levels", "register tree leaves", "lane tree levels", "lane tree leaves",
+               "port trunks", "port trunk leaves", "fabric tree", "macro clock gates",
+               "macro clock buffers", "lane clock gates", "inverters"]
+LEAF_KINDS = ["register tree leaves", "lane tree leaves", "port trunk leaves"]
+SPEF_NAME = re.compile(r"^\*\d+$")
+
+
+def clock_kind(name, cell):
+    """Kind of a clock cell, and the gated net at the root of its tree if any."""
+    if cell.startswith("INV"):
+        return "inverters", None
+    tree = TREE_CELL.match(name)
+    if tree:
+        part = "leaves" if tree.group(1) else "levels"
+        root = tree.group(2)
+        if root == CORE_CLOCK:
+            return f"register tree {part}", None
+        if root == "s_axi_aclk":
+            return "fabric tree", None
+        return f"lane tree {part}", root
+    if CLOCK_GATE_CELL.match(cell):
+        if MACRO_GATE.match(name):
+            return "macro clock gates", None
+        if LANE_GATE.match(name):
+            return "lane clock gates", None
+        return None, None
+    for kind, pattern in CLOCK_CELLS:
+        if pattern.match(name):
+            return kind, None
+    return None, None
+
+
+def sort_clock_cells(run, paths):
+    say(f"reading {paths['report']}")
+    _, figures = read_report(need(paths["report"]))
+    say(f"reading {paths['instances']}")
+    instances = read_instances(need(paths["instances"]))
+    say(f"reading {paths['groups']}")
+    _, clock = read_groups(need(paths["groups"]))
+    kinds = {}
+    roots = {}
+    for name in sorted(clock):
+        if name not in instances:
+            raise Failure(f"{run}: clock cell {name} is not in instances.tsv")
+        cell = instances[name][0]
+        kind, root = clock_kind(name, cell)
+        if kind is None:
+            raise Failure(f"{run}: clock cell {name} ({cell}) fits no kind")
+        kinds[name] = kind
+        if root:
+            roots[name] = root
+    say(f"{run}: {len(kinds)} clock cells sorted into {len(set(kinds.values()))} kinds")
+    return {"figures": figures, "instances": instances, "kinds": kinds, "roots": roots}
+
+
+# Clock nets from the parasitics
+# The net capacitance excludes the pins, so it is the wire alone.
+
+def read_clock_nets(path, drivers):
+    names = {}
+    scale = None
+    wire_only = False
+    nets = {}
+    gate_nets = {}
+    net = None
+    in_map = False
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            if net is None and not line.startswith("*D_NET"):
+                if line.startswith("*DESIGN_FLOW"):
+                    wire_only = "PIN_CAP NONE" in line
+                if line.startswith("*C_UNIT"):
+                    words = line.split()
+                    unit = {"PF": 1.0, "FF": 1e-3}.get(words[-1].upper())
+                    if len(words) != 3 or unit is None:
+                        raise Failure(f"{path}:{line_number}: can't read {line.strip()}")
+                    scale = number(words[1], path) * unit
+                if line.startswith("*NAME_MAP"):
+                    in_map = True
+                elif in_map and line.startswith("*"):
+                    words = line.split(None, 1)
+                    if SPEF_NAME.match(words[0]) and len(words) == 2:
+                        names[words[0]] = re.sub(r"\\(.)", r"\1", words[1].strip())
+                    else:
+                        in_map = False
+                continue
+            words = line.split()
+            if line.startswith("*D_NET"):
+                if len(words) != 3:
+                    raise Failure(f"{path}:{line_number}: can't parse {line.strip()}")
+                net = {"name": names.get(words[1], words[1]), "cap": number(words[2], path),
+                       "driver": None, "loads": []}
+            elif line.startswith("*I ") and len(words) >= 3:
+                instance, _, pin = words[1].rpartition(":")
+                instance = names.get(instance, instance)
+                if words[2] == "O":
+                    net["driver"] = (instance, pin)
+                else:
+                    net["loads"].append((instance, pin, words[-1]))
+            elif line.startswith("*END"):
+                driver = net["driver"]
+                if driver and driver[0] in drivers:
+                    nets[driver[0]] = net
+                    if driver[1] == "GCLK":
+                        gate_nets[net["name"]] = driver[0]
+                net = None
+    if scale is None:
+        raise Failure(f"{path}: no capacitance unit")
+    if not wire_only:
+        raise Failure(f"{path}: the net capacitance may include pins, no PIN_CAP NONE")
+    for net in nets.values():
+        net["cap"] *= scale
+    return nets, gate_nets
+
+
+def read_voltage(path):
+    with open(path) as stream:
+        text = stream.read()
+    unit = re.search(r'^\s*voltage_unit\s*:\s*"?1V"?\s*;', text, re.M)
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)\s*;", text, re.M)
+    if not unit or not voltage:
+        raise Failure(f"{path}: no nominal voltage in V")
+    return float(voltage.group(1))
+
+
+def split_clock(run, paths, sorted_cells):
+    instances = sorted_cells["instances"]
+    kinds = sorted_cells["kinds"]
+    figures = sorted_cells["figures"]
+    voltage = read_voltage(need(paths["macro0"]))
+    say(f"reading {paths['activity']}")
+    activity = read_activity(need(paths["activity"]))
+    say(f"reading {paths['parasitics']}")
+    nets, gate_nets = read_clock_nets(need(paths["parasitics"]), set(kinds))
+
+    # Check the root of every gated tree
+    for name, root in sorted_cells["roots"].items():
+        gate = gate_nets.get(root)
+        if gate is None or not LANE_GATE.match(gate):
+            raise Failure(f"{run}: tree cell {name} hangs on {root}, which no lane clock gate drives")
+
+    # Sum each kind
+    # The wire's share of the switching power is half its capacitance times
+    # the square of the voltage, per toggle of the driving pin.
+    split = {kind: collections.Counter() for kind in CLOCK_KINDS}
+    leaves = collections.defaultdict(collections.Counter)
+    for name, kind in kinds.items():
+        net = nets.get(name)
+        if net is None:
+            raise Failure(f"{run}: no net driven by clock cell {name} in {paths['parasitics']}")
+        pin = f"{name}.{net['driver'][1]}"
+        if pin not in activity:
+            raise Failure(f"{run}: no activity on {pin}")
+        internal, switching, leakage, total = instances[name][1]
+        wire = 0.5 * net["cap"] * 1e-12 * voltage ** 2 * activity[pin][0] * 1e3
+        if wire > switching + PRINTED_TOLERANCE_MW:
+            raise Failure(f"{run}: wire power {mw(wire)} mW of {name} exceeds its switching power")
+        counts = split[kind]
+        counts["cells"] += 1
+        counts["internal"] += internal
+        counts["wire"] += wire
+        counts["pins"] += switching - wire
+        counts["leakage"] += leakage
+        counts["total"] += total
+        counts["wire pF"] += net["cap"]
+        if kind in LEAF_KINDS:
+            registers = collections.Counter(unit_of(load) for load, load_pin, cell in net["loads"]
+                                            if load_pin == "CLK" and not CLOCK_GATE_CELL.match(cell))
+            # A leaf that drives a lane's gate alone counts under the lane.
+            owners = registers or collections.Counter(unit_of(load) for load, _, _ in net["loads"])
+            if not owners:
+                raise Failure(f"{run}: leaf {name} drives nothing")
+            unit = owners.most_common(1)[0][0]
+            leaves[unit]["leaves"] += 1
+            leaves[unit]["registers"] += sum(registers.values())
+            leaves[unit]["power"] += total
+    clock_total = sum(counts["total"] for counts in split.values())
+    if abs(clock_total - figures["clock_power_mw"]) > PRINTED_TOLERANCE_MW:
+        raise Failure(f"{run}: clock kinds sum to {mw(clock_total)} mW, report.json gives "
+                      f"{mw(figures['clock_power_mw'])} mW")
+    say(f"{run}: clock group {mw(clock_total)} mW in {len(kinds)} cells, {voltage:g} V, "
+        f"{CORE_CLOCK} at {activity[CORE_CLOCK][0] / 2e6:.1f} MHz")
+    return split, leaves
+
+
+def change(before, after):
+    return f"{after - before:+.3f}"
+
+
+def compare_clock(before_run, after_run, before_paths, after_paths):
+    # Sort both runs' cells before the long reads
+    before_cells = sort_clock_cells(before_run, before_paths)
+    after_cells = sort_clock_cells(after_run, after_paths)
+    before, before_leaves = split_clock(before_run, before_paths, before_cells)
+    after, after_leaves = split_clock(after_run, after_paths, after_cells)
+
+    document = Document("Clock group by cell kind")
+    document.line(f"Before: {before_run}. After: {after_run}. Powers are in mW.")
+
+    # Power by kind
+    document.section("Power by kind")
+    rows = []
+    for kind in CLOCK_KINDS:
+        old, new = before[kind], after[kind]
+        rows.append([kind, old["cells"], new["cells"], mw(old["total"]), mw(new["total"]),
+                     change(old["total"], new["total"]), mw(old["wire"]), mw(new["wire"])])
+    old_total = sum(before[kind]["total"] for kind in CLOCK_KINDS)
+    new_total = sum(after[kind]["total"] for kind in CLOCK_KINDS)
+    rows.append(["clock group", sum(before[kind]["cells"] for kind in CLOCK_KINDS),
+                 sum(after[kind]["cells"] for kind in CLOCK_KINDS), mw(old_total), mw(new_total),
+                 change(old_total, new_total), mw(sum(before[kind]["wire"] for kind in CLOCK_KINDS)),
+                 mw(sum(after[kind]["wire"] for kind in CLOCK_KINDS))])
+    document.table(["kind", "cells before", "cells after", "before", "after", "change", "wire before",
+                    "wire after"], rows)
+    document.line("The wire columns are the switching power that the wire of each driven net takes.")
+
+    # Power by part
+    document.section("Power by part")
+    rows = []
+    for part in ("internal", "wire", "pins", "leakage", "total"):
+        old = sum(before[kind][part] for kind in CLOCK_KINDS)
+        new = sum(after[kind][part] for kind in CLOCK_KINDS)
+        rows.append([part, mw(old), mw(new), change(old, new)])
+    old = sum(before[kind]["wire pF"] for kind in CLOCK_KINDS)
+    new = sum(after[kind]["wire pF"] for kind in CLOCK_KINDS)
+    rows.append(["wire capacitance (pF)", mw(old), mw(new), change(old, new)])
+    document.table(["part", "before", "after", "change"], rows)
+    document.line("The pins part is the switching power left once the wire is taken out, the input "
+                  "pins that the clock cells drive.")
+
+    # Leaves by unit
+    document.section("Leaves by unit")
+    units = sorted(set(before_leaves) | set(after_leaves),
+                   key=lambda unit: -(after_leaves[unit]["power"] - before_leaves[unit]["power"]))
+    rows = []
+    for unit in units:
+        old, new = before_leaves[unit], after_leaves[unit]
+        rows.append([unit, old["leaves"], f"{old['registers'] / old['leaves']:.1f}" if old["leaves"] else "",
+                     new["leaves"], f"{new['registers'] / new['leaves']:.1f}" if new["leaves"] else "",
+                     mw(old["power"]), mw(new["power"]), change(old["power"], new["power"])])
+    document.table(["unit", "leaves before", "registers per leaf", "leaves after", "registers per leaf",
+                    "before", "after", "change"], rows)
+    document.line("Each leaf counts under the unit that holds most of the registers it drives.")
+    return document
+
+
+def run_paths(run):
+    return {
+        "report": os.path.join(run, "report.json"),
+        "instances": os.path.join(run, "power", "instances.tsv"),
+        "groups": os.path.join(run, "power", "clocks.log"),
+        "activity": os.path.join(run, "activity", "activity.tcl"),
+        "macro0": os.path.join(run, "power", "macro0.lib"),
+        "macro1": os.path.join(run, "power", "macro1.lib"),
+        "parasitics": os.path.join(run, "parasitics", "TT.spef"),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Split the power figure of one sign-off run.")
     parser.add_argument("run", help="sign-off run folder")
-    parser.add_argument("--limits", required=True, help="limits file with [power.macro_mw]")
+    parser.add_argument("--limits", help="limits file with [power.macro_mw]")
+    parser.add_argument("--clock-before", metavar="RUN",
+                        help="compare the clock group by cell kind with this earlier run, and split nothing else")
     parser.add_argument("--rst", help="write the tables to this reStructuredText file")
     options = parser.parse_args()
+    if not options.limits and not options.clock_before:
+        parser.error("give --limits, or --clock-before for the clock comparison")
 
     try:
         run = options.run.rstrip("/")
-        paths = {
-            "report": os.path.join(run, "report.json"),
-            "instances": os.path.join(run, "power", "instances.tsv"),
-            "groups": os.path.join(run, "power", "clocks.log"),
-            "activity": os.path.join(run, "activity", "activity.tcl"),
-            "macro0": os.path.join(run, "power", "macro0.lib"),
-            "macro1": os.path.join(run, "power", "macro1.lib"),
-            "limits": options.limits,
-        }
-        document = write_split(run, paths)
+        paths = run_paths(run)
+        if options.clock_before:
+            before = options.clock_before.rstrip("/")
+            document = compare_clock(before, run, run_paths(before), paths)
+        else:
+            paths["limits"] = options.limits
+            document = write_split(run, paths)
     except (Failure, OSError) as error:
         say(f"FAIL {error}")
         return 1
@@ -411,7 +682,8 @@ def main():
     if options.rst:
         os.makedirs(os.path.dirname(os.path.abspath(options.rst)), exist_ok=True)
         with open(options.rst, "w") as stream:
-            stream.write(f".. Generated by scripts/power_split.py from {run}\n\n")
+            sources = f"{options.clock_before.rstrip('/')} and {run}" if options.clock_before else run
+            stream.write(f".. Generated by scripts/power_split.py from {sources}\n\n")
             stream.write("\n".join(document.parts) + "\n")
         say(f"wrote {options.rst}")
     say("passed")
