@@ -11,43 +11,23 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-The figures in the tables come from release 2.1's recording runs, the whole
-sign-off of the release layout at both grades on the working build, and from
-the project's own checks of a fresh clone whose layout equals that build byte
-for byte (``runs/signoff_release21.rst``). Each table names its source.
+These notes describe release 2.1. Each table of measured figures names the
+run that gave it, by its name in the table of runs. Run
+``signoff_release21`` is the whole sign-off of the release layout at both
+grades, with the project's own checks of a fresh clone whose layout equals
+it byte for byte. What changed in earlier releases is given under Releases.
 
-Release 2.1 differs from release 2.0 only inside the block: each SRAM and
-each register file port now takes its clock through a clock gate of its
-wrapper, enabled by its own access, which cuts the power at 1.1 GHz by about
-a third (section Power and IR drop). Nothing changes in what the ports do.
-The function, ``ID``, the port budgets, every cycle at the ports, the outline,
-every pin, the macro places, the power grid and the reserved M7 tracks are
-those of release 2.0, so a cluster floorplan made for release 2.0 takes it
-unchanged. Release 2.0 itself had moved 576 of the north and south pins
-from release 1.1's places (section Pins). A cluster made for release 1.1 or
-1.2 must therefore take the abstract of release 2.0 or 2.1, whose pins are
-equal. The cells, clock trees, scan chains and timing views are new.
+.. table:: Grades of release 2.1
 
-.. list-table:: Grades of release 2.1
-   :header-rows: 1
+   =========  ============  ================================  =============================================================
+   Grade      ``core_clk``  Sign-off configuration            Hand-off constraints
+   =========  ============  ================================  =============================================================
+   1,100 MHz  0.909 ns      ``signoff/kunene_rti_1100.toml``  ``kunene_rti_1100.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
+   1,000 MHz  1.0 ns        ``signoff/kunene_rti.toml``       ``kunene_rti.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
+   =========  ============  ================================  =============================================================
 
-   * - Grade
-     - ``core_clk``
-     - Sign-off configuration
-     - Hand-off constraints
-   * - 1,100 MHz
-     - 0.909 ns
-     - ``signoff/kunene_rti_1100.toml``
-     - ``kunene_rti_1100.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
-   * - 1,000 MHz
-     - 1.0 ns
-     - ``signoff/kunene_rti.toml``
-     - ``kunene_rti.func.{ss,tt,ff}.sdc``, ``kunene_rti.shift.*.sdc``
-
-The recording runs signed off both grades on the layout of commit
-dd1bcd9, whose views commit 9425780 holds. Use the hand-off
-constraints of the grade that your cluster runs. The netlist, SPEF, GDS,
-abstract and Liberty views are the same for both.
+Use the hand-off constraints of the grade that your cluster runs. The
+netlist, SPEF, GDS, abstract and Liberty views are the same for both.
 
 Outline
 -------
@@ -64,23 +44,18 @@ of 0.27 um, so the rail order of the rows matches at the north and south
 edges. The outline is fixed in the flow's settings, so it stays the same when
 the layout is rebuilt.
 
-.. list-table:: Outline, release run
-   :header-rows: 1
+.. table:: Outline
 
-   * - Figure
-     - Value
-   * - Die
-     - 229.824 x 154.440 um (35,494 um2)
-   * - Core
-     - 226.368 x 151.200 um, lower-left corner at (1.728, 1.620)
-   * - Die width
-     - 133 steps of 1.728 um, 4,256 sites, 1,197 reserved M7 periods
-   * - Die height
-     - 286 steps of 0.54 um
-   * - Core rows
-     - 560 rows of 4,192 sites
-   * - Row of four copies
-     - 919.296 x 154.440 um
+   ==================  =============================================================
+   Figure              Value
+   ==================  =============================================================
+   Die                 229.824 x 154.440 um (35,494 um2)
+   Core                226.368 x 151.200 um, lower-left corner at (1.728, 1.620)
+   Die width           133 steps of 1.728 um, 4,256 sites, 1,197 reserved M7 periods
+   Die height          286 steps of 0.54 um
+   Core rows           560 rows of 4,192 sites
+   Row of four copies  919.296 x 154.440 um
+   ==================  =============================================================
 
 Place each copy unrotated and unmirrored (R0). The stream pins must face the
 neighbours, and the south edge must face the shader core. Give the copies of
@@ -97,319 +72,91 @@ edge and 127 on the north edge. Offsets in the tables below are pin centres
 measured from the south-west corner of the die along the edge, as y on the
 west and east edges and as x on the north and south edges.
 
-.. list-table:: Pin shapes
-   :header-rows: 1
+.. table:: Pin shapes
 
-   * - Edge
-     - Layer
-     - Depth into the die
-     - Width
-   * - West and east
-     - M6
-     - 0.5 um
-     - 0.032 um
-   * - North and south
-     - M5
-     - 0.084 um (0.5 um for ``core_clk``)
-     - 0.024 um
+   ===============  =====  ==================================  ========
+   Edge             Layer  Depth into the die                  Width
+   ===============  =====  ==================================  ========
+   West and east    M6     0.5 um                              0.032 um
+   North and south  M5     0.084 um (0.5 um for ``core_clk``)  0.024 um
+   ===============  =====  ==================================  ========
 
 The stream pins are fixed by the pin script on every second M6 track. The
 655 north and south pins are placed from a table of release 2.0's places
 (``flow/edge_pins.tsv``), at least 0.096 um apart, with their bits not in
 order. Both keep their offsets when the layout is rebuilt, and ``make
-own-pins`` fails a routed layout in which any pin is off its place.
+own-pins`` fails a routed layout in which any pin is off its place. The
+tables below are taken from the routed layout and equal release 2.0's
+abstract pin for pin.
 
-Up to release 2.0 the north and south pins were placed by the pin placer
-inside their edge regions, which follows the netlist, so they moved with
-every change of the RTL. Release 2.0 moved 576 of them from release 1.1's
-places, and the first signed-off layout of release 2.1 moved 578 more
-before the table held them. The tables below are taken from the routed layout of release 2.1
-and equal release 2.0's abstract pin for pin. If your cluster was made for
-release 1.1 or 1.2, take the north and south offsets from these tables or
-from the abstract of release 2.0 or 2.1, not from release 1.1's.
+.. table:: West and east edges (M6), equal offsets on both edges
 
-.. list-table:: West and east edges (M6), equal offsets on both edges
-   :header-rows: 1
+   =================  ==================  ====  ==============  ================  =========
+   West pins (in)     East pins (out)     Bits  First (um)      Last (um)         Step (um)
+   =================  ==================  ====  ==============  ================  =========
+   ``tri_in_valid``   ``tri_out_valid``   1     50.576
+   ``tri_in_data``    ``tri_out_data``    352   50.704 (bit 0)  95.632 (bit 351)  0.128
+   ``node_in_valid``  ``node_out_valid``  1     95.760
+   ``node_in_data``   ``node_out_data``   64    95.888 (bit 0)  103.952 (bit 63)  0.128
+   =================  ==================  ====  ==============  ================  =========
 
-   * - West pins (in)
-     - East pins (out)
-     - Bits
-     - First (um)
-     - Last (um)
-     - Step (um)
-   * - ``tri_in_valid``
-     - ``tri_out_valid``
-     - 1
-     - 50.576
-     -
-     -
-   * - ``tri_in_data``
-     - ``tri_out_data``
-     - 352
-     - 50.704 (bit 0)
-     - 95.632 (bit 351)
-     - 0.128
-   * - ``node_in_valid``
-     - ``node_out_valid``
-     - 1
-     - 95.760
-     -
-     -
-   * - ``node_in_data``
-     - ``node_out_data``
-     - 64
-     - 95.888 (bit 0)
-     - 103.952 (bit 63)
-     - 0.128
+.. table:: South edge (M5)
 
-.. list-table:: South edge (M5), releases 2.0 and 2.1
-   :header-rows: 1
+   ================  =========  ====  ===============  ===============  =====================
+   Port              Direction  Bits  First (um)       Last (um)        Order
+   ================  =========  ====  ===============  ===============  =====================
+   ``launch_data``   in         256   37.020           114.876          mixed
+   ``launch_valid``  in         1     110.364
+   ``launch_ready``  out        1     110.556
+   ``core_id``       in         6     114.972 (bit 0)  115.452 (bit 5)  rising, 0.096 um step
+   ``credit_node``   out        1     115.548
+   ``credit_tri``    out        1     115.644
+   ``result_data``   out        256   130.524          162.396          mixed
+   ``result_last``   out        1     135.324
+   ``result_ready``  in         1     135.420
+   ``result_valid``  out        1     135.516
+   ``result_warp``   out        3     135.612 (bit 0)  135.804 (bit 2)  rising, 0.096 um step
+   ================  =========  ====  ===============  ===============  =====================
 
-   * - Port
-     - Direction
-     - Bits
-     - First (um)
-     - Last (um)
-     - Order
-   * - ``launch_data``
-     - in
-     - 256
-     - 37.020
-     - 114.876
-     - mixed
-   * - ``launch_valid``
-     - in
-     - 1
-     - 110.364
-     -
-     -
-   * - ``launch_ready``
-     - out
-     - 1
-     - 110.556
-     -
-     -
-   * - ``core_id``
-     - in
-     - 6
-     - 114.972 (bit 0)
-     - 115.452 (bit 5)
-     - rising, 0.096 um step
-   * - ``credit_node``
-     - out
-     - 1
-     - 115.548
-     -
-     -
-   * - ``credit_tri``
-     - out
-     - 1
-     - 115.644
-     -
-     -
-   * - ``result_data``
-     - out
-     - 256
-     - 130.524
-     - 162.396
-     - mixed
-   * - ``result_last``
-     - out
-     - 1
-     - 135.324
-     -
-     -
-   * - ``result_ready``
-     - in
-     - 1
-     - 135.420
-     -
-     -
-   * - ``result_valid``
-     - out
-     - 1
-     - 135.516
-     -
-     -
-   * - ``result_warp``
-     - out
-     - 3
-     - 135.612 (bit 0)
-     - 135.804 (bit 2)
-     - rising, 0.096 um step
+.. table:: North edge (M5)
 
-.. list-table:: North edge (M5), releases 2.0 and 2.1
-   :header-rows: 1
+   =================  =========  ====  ===============  ===============  ======================
+   Port               Direction  Bits  First (um)       Last (um)        Order
+   =================  =========  ====  ===============  ===============  ======================
+   ``scan_in``        in         8     37.020 (bit 7)   37.692 (bit 0)   falling, 0.096 um step
+   ``s_axi_wstrb``    in         4     37.788 (bit 3)   111.900 (bit 0)  falling
+   ``s_axi_wdata``    in         32    38.076           192.444          mixed
+   ``scan_out``       out        8     106.812          131.676          mixed
+   ``s_axi_awaddr``   in         12    108.348          192.636          mixed
+   ``s_axi_aresetn``  in         1     109.692
+   ``s_axi_awvalid``  in         1     110.364
+   ``s_axi_awready``  out        1     110.940
+   ``s_axi_bresp``    out        2     111.516 (bit 1)  112.860 (bit 0)  falling, 1.344 um step
+   ``s_axi_bready``   in         1     111.804
+   ``s_axi_bvalid``   out        1     111.996
+   ``s_axi_wvalid``   in         1     112.380
+   ``s_axi_wready``   out        1     112.572
+   ``s_axi_rresp``    out        2     114.204 (bit 0)  115.452 (bit 1)  rising, 1.248 um step
+   ``s_axi_rready``   in         1     114.300
+   ``s_axi_rvalid``   out        1     114.396
+   ``s_axi_arvalid``  in         1     114.492
+   ``s_axi_arready``  out        1     114.588
+   ``core_clk``       in         1     114.924
+   ``s_axi_araddr``   in         12    115.644          192.828          mixed
+   ``s_axi_rdata``    out        32    116.316          130.140          mixed
+   ``s_axi_aclk``     in         1     116.604
+   ``scan_en``        in         1     124.572
+   ``core_rst_n``     in         1     133.404
+   =================  =========  ====  ===============  ===============  ======================
 
-   * - Port
-     - Direction
-     - Bits
-     - First (um)
-     - Last (um)
-     - Order
-   * - ``scan_in``
-     - in
-     - 8
-     - 37.020 (bit 7)
-     - 37.692 (bit 0)
-     - falling, 0.096 um step
-   * - ``s_axi_wstrb``
-     - in
-     - 4
-     - 37.788 (bit 3)
-     - 111.900 (bit 0)
-     - falling
-   * - ``s_axi_wdata``
-     - in
-     - 32
-     - 38.076
-     - 192.444
-     - mixed
-   * - ``scan_out``
-     - out
-     - 8
-     - 106.812
-     - 131.676
-     - mixed
-   * - ``s_axi_awaddr``
-     - in
-     - 12
-     - 108.348
-     - 192.636
-     - mixed
-   * - ``s_axi_aresetn``
-     - in
-     - 1
-     - 109.692
-     -
-     -
-   * - ``s_axi_awvalid``
-     - in
-     - 1
-     - 110.364
-     -
-     -
-   * - ``s_axi_awready``
-     - out
-     - 1
-     - 110.940
-     -
-     -
-   * - ``s_axi_bresp``
-     - out
-     - 2
-     - 111.516 (bit 1)
-     - 112.860 (bit 0)
-     - falling, 1.344 um step
-   * - ``s_axi_bready``
-     - in
-     - 1
-     - 111.804
-     -
-     -
-   * - ``s_axi_bvalid``
-     - out
-     - 1
-     - 111.996
-     -
-     -
-   * - ``s_axi_wvalid``
-     - in
-     - 1
-     - 112.380
-     -
-     -
-   * - ``s_axi_wready``
-     - out
-     - 1
-     - 112.572
-     -
-     -
-   * - ``s_axi_rresp``
-     - out
-     - 2
-     - 114.204 (bit 0)
-     - 115.452 (bit 1)
-     - rising, 1.248 um step
-   * - ``s_axi_rready``
-     - in
-     - 1
-     - 114.300
-     -
-     -
-   * - ``s_axi_rvalid``
-     - out
-     - 1
-     - 114.396
-     -
-     -
-   * - ``s_axi_arvalid``
-     - in
-     - 1
-     - 114.492
-     -
-     -
-   * - ``s_axi_arready``
-     - out
-     - 1
-     - 114.588
-     -
-     -
-   * - ``core_clk``
-     - in
-     - 1
-     - 114.924
-     -
-     -
-   * - ``s_axi_araddr``
-     - in
-     - 12
-     - 115.644
-     - 192.828
-     - mixed
-   * - ``s_axi_rdata``
-     - out
-     - 32
-     - 116.316
-     - 130.140
-     - mixed
-   * - ``s_axi_aclk``
-     - in
-     - 1
-     - 116.604
-     -
-     -
-   * - ``scan_en``
-     - in
-     - 1
-     - 124.572
-     -
-     -
-   * - ``core_rst_n``
-     - in
-     - 1
-     - 133.404
-     -
-     -
+.. table:: Supply pins (M7, 0.032 um wide, from y = 1.611 to 152.829 um)
 
-.. list-table:: Supply pins (M7, 0.032 um wide, from y = 1.611 to 152.829 um)
-   :header-rows: 1
-
-   * - Net
-     - Straps
-     - First x (um)
-     - Last x (um)
-     - Pitch (um)
-   * - ``VSS``
-     - 42
-     - 7.184
-     - 227.600
-     - 5.376
-   * - ``VDD``
-     - 42
-     - 7.248
-     - 227.664
-     - 5.376
+   =======  ======  ============  ===========  ==========
+   Net      Straps  First x (um)  Last x (um)  Pitch (um)
+   =======  ======  ============  ===========  ==========
+   ``VSS``  42      7.184         227.600      5.376
+   ``VDD``  42      7.248         227.664      5.376
+   =======  ======  ============  ===========  ==========
 
 Abutment and the row
 --------------------
@@ -470,11 +217,11 @@ M1 and M2 rails follow the rows, vertical M5 straps (0.12 um wide) and
 horizontal M6 straps (0.288 um wide) form the grid at a pitch of 5.4 um, and
 the straps cross the macros to reach their M4 supply bars.
 
-The vertical M7 straps are the block's supply pins (table above). They sit in
-pairs on the two free tracks between reserved tracks, ``VSS`` on the western
-one and ``VDD`` on the eastern one. They have the least width because the next
-allowed width would cover a reserved track. A pair repeats every 5.376 um,
-which is 28 reserved periods.
+The vertical M7 straps are the block's supply pins (table under Pins). They
+sit in pairs on the two free tracks between reserved tracks, ``VSS`` on the
+western one and ``VDD`` on the eastern one. They have the least width because
+the next allowed width would cover a reserved track. A pair repeats every
+5.376 um, which is 28 reserved periods.
 
 Connect the cluster grid with horizontal M8 straps that cross the block and
 drop vias onto each M7 strap pin they meet. The M7 straps span the core
@@ -486,24 +233,14 @@ M8 and above are free over the block.
 Clocks
 ------
 
-The block has two clocks, which are asynchronous to each other.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Frequency
-     - Inside the block
-   * - ``core_clk``
-     - 1.1 GHz, or 1.0 GHz in the 1,000 MHz grade (100 MHz in scan shift)
-     - a tree of LVT buffers on M5 and M6 from the north edge. Each SRAM
-       clock pin hangs behind a clock gate of its wrapper, which stands
-       beside the pin and is hung higher in the tree than the register
-       leaves, so that the pin leads the registers. The macro and lane clock
-       gates are LVT cells too.
-   * - ``s_axi_aclk``
-     - 500 MHz (100 MHz in scan shift)
-     - a small tree at the north edge
+The block has two clocks, which are asynchronous to each other:
+``core_clk`` at 1.1 GHz, or 1.0 GHz in the 1,000 MHz grade, and
+``s_axi_aclk`` at 500 MHz, both at 100 MHz in scan shift. ``core_clk``
+drives a tree of LVT buffers on M5 and M6 from the north edge. Each SRAM
+clock pin hangs behind a clock gate of its wrapper, which stands beside the
+pin and is hung higher in the tree than the register leaves, so that the pin
+leads the registers. The macro and lane clock gates are LVT cells too.
+``s_axi_aclk`` drives a small tree at the north edge.
 
 Each port budget in the constraints counts from the mean arrival of the port's
 clock at the block's register clock pins, not from the clock pin. The SRAM
@@ -514,51 +251,31 @@ each budget. A stream output is therefore valid half a period (454.5 ps at
 of mean arrival, and an input may arrive up to half a period after that
 edge.
 
-.. list-table:: Port budgets
-   :header-rows: 1
+.. table:: Port budgets
 
-   * - Ports
-     - Clock
-     - Input and output delay, max, at 1.1 GHz
-     - Input and output delay, max, at 1.0 GHz
-     - Output load
-   * - ``tri_in_*``, ``node_in_*``, ``tri_out_*``, ``node_out_*``
-     - ``core_clk``
-     - 454.5 ps (50% of the period)
-     - 500 ps
-     - 13 fF
-   * - ``launch_*``, ``result_*``, ``credit_*``, ``core_id``
-     - ``core_clk``
-     - 363.6 ps (40%)
-     - 400 ps
-     - 10 fF
-   * - AXI4-Lite channels
-     - ``s_axi_aclk``
-     - 1,100 ps
-     - 1,100 ps
-     - 10 fF
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``core_clk``
-     - 454.5 ps (50%)
-     - 500 ps
-     - 10 fF
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``s_axi_aclk``
-     - 1,000 ps
-     - 1,000 ps
-     - 10 fF
+   ==============================================================  ==============  ===============  ===============  ===========
+   Ports                                                           Clock           Max delay,       Max delay,       Output load
+                                                                                   1.1 GHz          1.0 GHz
+   ==============================================================  ==============  ===============  ===============  ===========
+   ``tri_in_*``, ``node_in_*``, ``tri_out_*``, ``node_out_*``      ``core_clk``    454.5 ps (50%)   500 ps           13 fF
+   ``launch_*``, ``result_*``, ``credit_*``, ``core_id``           ``core_clk``    363.6 ps (40%)   400 ps           10 fF
+   AXI4-Lite channels                                              ``s_axi_aclk``  1,100 ps         1,100 ps         10 fF
+   ``scan_in[6:0]``, ``scan_out[6:0]``                             ``core_clk``    454.5 ps (50%)   500 ps           10 fF
+   ``scan_in[7]``, ``scan_out[7]``                                 ``s_axi_aclk``  1,000 ps         1,000 ps         10 fF
+   ==============================================================  ==============  ===============  ===============  ===========
 
-The minimum input and output delays are 0, and each input is driven by an
-LVT ``BUFx4`` in the constraints. In the scan shift mode all ports get 5 ns
-on each side, ``scan_en`` included.
+The maximum delay is the input and output delay of the constraints. The
+minimum input and output delays are 0, and each input is driven by an LVT
+``BUFx4`` in the constraints. In the scan shift mode all ports get 5 ns on
+each side, ``scan_en`` included.
 
 Each port buffer of the block, the scan ports aside, stands beside its pin
 outside the macro halos. On the west and east edges that is a strip just
 inside the macro column, which also holds the stream stage registers, so a
 stream pin reaches its buffer on an M6 wire of about 38 um across the
 column. The stream output load of 13 fF stands for that wire and the buffer
-of the abutted neighbour: beside the other stream wires the run presents up
-to 11.3 fF in this release's views, and the seam adds 0.2 fF. The
+of the abutted neighbour, with room over the largest stream input of the
+block's views (README, section Targets), and the seam adds 0.2 fF. The
 10 fF loads stand for 50 um of wire and one buffer input, so a south or
 north output that is wired further away needs a buffer in the cluster.
 
@@ -569,71 +286,37 @@ and the delay cell covers the clock derates, the hold uncertainty and the
 flop's hold time, so these inputs need no hold cells behind them. Their
 setup slack at SS is given below.
 
-.. list-table:: Clock arrival at the register clock pins, release 2.1 recording run at 1.1 GHz
-   :header-rows: 1
+.. table:: Clock arrival at the register clock pins, run signoff_release21, 1.1 GHz
 
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - ``core_clk`` mean arrival (insertion delay)
-     - 286.1 ps
-     - 208.7 ps
-     - 165.4 ps
-   * - ``s_axi_aclk`` mean arrival
-     - 60.4 ps
-     - 44.9 ps
-     - 36.1 ps
-   * - ``core_clk`` port registers, largest distance from the mean (2,116
-       registers)
-     - 24.1 ps
-     - 20.0 ps
-     - 18.9 ps
-   * - ``s_axi_aclk`` port registers, largest distance from the mean (69
-       registers)
-     - 0.5 ps
-     - 0.4 ps
-     - 0.4 ps
-   * - ``core_clk`` skew between register clock pins, worst corner
-     - 44.1 ps
-     -
-     -
-   * - Macro clock lead over the mean, behind the clock gates (10 macro
-       clock pins)
-     - 68.7 to 106.3 ps
-     -
-     - 40.5 to 62.3 ps
-   * - ``wclk`` less ``rclk`` of each register file
-     - -0.1 and -0.2 ps
-     -
-     - 0.0 and -0.2 ps
-   * - Macro clock pin slew
-     -
-     - 29.0 to 43.9 ps
-     -
-   * - Worst register clock pin slew
-     -
-     - 30.5 ps
-     -
+   ========================================================================  ================  ========  ================
+   Figure                                                                    SS                TT        FF
+   ========================================================================  ================  ========  ================
+   ``core_clk`` mean arrival (insertion delay)                               286.1 ps          208.7 ps  165.4 ps
+   ``s_axi_aclk`` mean arrival                                               60.4 ps           44.9 ps   36.1 ps
+   ``core_clk`` port registers, largest distance from the mean (2,116)       24.1 ps           20.0 ps   18.9 ps
+   ``s_axi_aclk`` port registers, largest distance from the mean (69)        0.5 ps            0.4 ps    0.4 ps
+   ``core_clk`` skew between register clock pins, worst corner               44.1 ps
+   Macro clock lead over the mean, behind the clock gates (10 pins)          68.7 to 106.3 ps            40.5 to 62.3 ps
+   ``wclk`` less ``rclk`` of each register file                              -0.1 and -0.2 ps            0.0 and -0.2 ps
+   Macro clock pin slew                                                                        29.0 to
+                                                                                               43.9 ps
+   Worst register clock pin slew                                                               30.5 ps
+   Worst setup at a clock gate enable (a ray bank's ``ce``)                  +89.3 ps
+   ========================================================================  ================  ========  ================
 
 Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
 1.1 GHz.
 
 The scan shift mode gives the same arrivals. The specification's limit on the
-``core_clk`` insertion delay is 350 ps at SS. The macro clock lead is held to
-at least 35 ps at FF, where it covers most of the macros' 50 ps input hold,
-and to at most 120 ps at SS, where it costs setup on the macro input paths.
-It counts the delay of the clock gate and of the buffer behind it. The two
-clock pins of each register file hang on one net behind equal gates, so the
-one-cycle hit compare from read data at ``rclk`` to write data at ``wclk``
-sees at most 0.2 ps of skew between them. The macro figures come from the
-project's own clock check of the fresh clone on the flow's extraction, and
-all others from sign-off.
+``core_clk`` insertion delay is 350 ps at SS. The macro clock lead, which
+counts the gate and the buffer behind it, is held between 35 ps at FF and
+120 ps at SS (specification, section Floorplan and clocking). The macro
+figures come from the project's own clock check on the flow's extraction,
+and all others from sign-off.
 
 The clock gates change nothing for you at the ports. Each gate's enable
-comes from registers inside the block, and sign-off times it at the gate's
-own clock pin. The worst, a ray bank's ``ce``, keeps +89.3 ps at SS at
-1.1 GHz. In shift ``scan_en`` holds every gate open (section Scan chains).
+comes from registers inside the block and is timed at the gate's own clock
+pin. In shift ``scan_en`` holds every gate open (section Scan chains).
 
 Your clock tree must balance the following at each corner:
 
@@ -654,81 +337,60 @@ no further figure.
 
 The slack that the block leaves at its budgets is the margin for the
 cluster's skew and wiring. The table gives the worst port slack of each
-interface, from the own hand-off constraint check of the fresh clone, which
-times the extracted block under the flow's constraints, one corner a
-session.
+interface from the own hand-off constraint check, which times the extracted
+block under the flow's constraints, one corner a session.
 
-.. list-table:: Worst port slack by interface, functional mode, own checks of the release 2.1 clone
-   :header-rows: 1
+.. table:: Worst port slack by interface, functional mode, run signoff_release21
 
-   * - Ports
-     - Setup at SS, 1.1 GHz
-     - Setup at SS, 1.0 GHz
-     - Hold at FF
-   * - Stream inputs
-     - +220.6 ps
-     - +266.1 ps
-     - +8.2 ps
-   * - Stream outputs
-     - +230.1 ps
-     - +275.6 ps
-     - +40.1 ps
-   * - South inputs
-     - +41.9 ps
-     - +96.5 ps
-     - +21.5 ps
-   * - South outputs
-     - +121.0 ps
-     - +175.6 ps
-     - +44.7 ps
-   * - AXI4-Lite inputs
-     - +496.2 ps
-     - +496.2 ps
-     - +4.8 ps
-   * - AXI4-Lite outputs
-     - +608.9 ps
-     - +608.9 ps
-     - +13.6 ps
+   ==================  ====================  ====================  ==========
+   Ports               Setup at SS, 1.1 GHz  Setup at SS, 1.0 GHz  Hold at FF
+   ==================  ====================  ====================  ==========
+   Stream inputs       +220.6 ps             +266.1 ps             +8.2 ps
+   Stream outputs      +230.1 ps             +275.6 ps             +40.1 ps
+   South inputs        +41.9 ps              +96.5 ps              +21.5 ps
+   South outputs       +121.0 ps             +175.6 ps             +44.7 ps
+   AXI4-Lite inputs    +496.2 ps             +496.2 ps             +4.8 ps
+   AXI4-Lite outputs   +608.9 ps             +608.9 ps             +13.6 ps
+   ==================  ====================  ====================  ==========
 
 The stream crossing between neighbours is timed directly by ``make
 own-seam``, on two abutted copies of the hand-off Liberty views with one
 ``core_clk`` at both pins, each corner in a session of its own, with
 propagated clocks and the uncertainties of the constraints.
 
-.. list-table:: Stream crossing between abutted copies, own checks of the release 2.1 clone
-   :header-rows: 1
+.. table:: Stream crossing between abutted copies, run signoff_release21
 
-   * - Corner
-     - Setup, triangle stream, 1.1 GHz and 1.0 GHz
-     - Hold, triangle stream
-     - Setup, node stream, 1.1 GHz and 1.0 GHz
-     - Hold, node stream
-   * - SS
-     - +563.5 ps, +654.5 ps
-     - +155.8 ps
-     - +557.8 ps, +648.8 ps
-     - +155.5 ps
-   * - TT
-     - +652.5 ps, +743.5 ps
-     - +111.1 ps
-     - +652.8 ps, +743.8 ps
-     - +108.6 ps
-   * - FF
-     - +701.7 ps, +792.7 ps
-     - +79.1 ps
-     - +705.2 ps, +796.2 ps
-     - +77.5 ps
+   ======  =======================  ===========  =======================  ===========
+   Corner  Setup, triangle stream,  Hold,        Setup, node stream,      Hold,
+           1.1 and 1.0 GHz          triangle     1.1 and 1.0 GHz          node stream
+                                    stream
+   ======  =======================  ===========  =======================  ===========
+   SS      +563.5 ps, +654.5 ps     +155.8 ps    +557.8 ps, +648.8 ps     +155.5 ps
+   TT      +652.5 ps, +743.5 ps     +111.1 ps    +652.8 ps, +743.8 ps     +108.6 ps
+   FF      +701.7 ps, +792.7 ps     +79.1 ps     +705.2 ps, +796.2 ps     +77.5 ps
+   ======  =======================  ===========  =======================  ===========
 
-A copy's ``core_clk`` may therefore arrive up to 77.5 ps later than
-that of its west neighbour before hold fails at FF, and up to 557.8 ps
-earlier at 1.1 GHz (648.8 ps at 1.0 GHz) before setup fails at SS; the check
-shows both limits by timing the seam 1 ps inside and 1 ps outside each. It
-also splits the worst setup path at the seam: at SS the output side takes
-at most 198.9 ps and the input side 164.7 ps, each well inside the 454.5 ps
-that the constraints give it at 1.1 GHz. Keep the skew between neighbours well
-inside the late figure. Time the views with propagated clocks: with ideal
-clocks the clock tree arcs drop out of both ends of the path and the seam
-reads more than 100 ps better than it is.
+A copy's ``core_clk`` may therefore arrive later than that of its west
+neighbour by up to the worst hold slack at FF in this table before hold
+fails, and earlier by up to the worst setup slack at SS of its grade before
+setup fails. The check shows both limits by timing the seam 1 ps inside and
+1 ps outside each. Keep the skew between neighbours well inside the late
+figure. The check also splits the worst setup path at the seam at SS, and
+each side stays well inside the half period (454.5 ps at 1.1 GHz) that the
+constraints give it:
+
+.. table:: Worst setup path at the seam by side, SS, 1.1 GHz, run signoff_release21
+
+   ===================  ========
+   Side                 Takes
+   ===================  ========
+   Output side          198.9 ps
+   Input side           164.7 ps
+   ===================  ========
+
+Time the views with propagated clocks. With ideal clocks the clock tree arcs
+drop out of both ends of the path and the seam reads more than 100 ps better
+than it is.
 
 Resets
 ------
@@ -740,27 +402,18 @@ constraints bound each reset wire to 1 ns from the pin to its synchronizer
 and check no hold on it. While a domain is in reset, its handshake outputs
 are held low, so no port takes or offers a transfer.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Clock
-     - Minimum length
-     - What the length covers
-   * - ``core_rst_n``
-     - ``core_clk``
-     - 32 ``core_clk`` cycles, and at least 16 ``core_clk`` plus 8
-       ``s_axi_aclk`` cycles
-     - the synchronizer, the fabric side seeing the core reset and dropping a
-       pending counter request, and that request reaching the core side, with
-       a margin of two for clock drift
-   * - ``s_axi_aresetn``
-     - ``s_axi_aclk``
-     - 8 ``s_axi_aclk`` cycles, and at least 6 ``s_axi_aclk`` plus 4
-       ``core_clk`` cycles
-     - the synchronizer, the dropped counter request reaching the core side
-       and, from release 1.2, the idle flag following the reset value of
-       ``dispatch_enable``
+=================  ==============  ===============================  ===========================================
+Reset              Clock           Minimum length                   What the length covers
+=================  ==============  ===============================  ===========================================
+``core_rst_n``     ``core_clk``    32 ``core_clk`` cycles, and at   the synchronizer, the fabric side seeing the
+                                   least 16 ``core_clk`` plus 8     core reset and dropping a pending counter
+                                   ``s_axi_aclk`` cycles            request, and that request reaching the core
+                                                                    side, with a margin of two for clock drift
+``s_axi_aresetn``  ``s_axi_aclk``  8 ``s_axi_aclk`` cycles, and at  the synchronizer, the dropped counter request
+                                   least 6 ``s_axi_aclk`` plus 4    reaching the core side and the idle flag
+                                   ``core_clk`` cycles              following the reset value of
+                                                                    ``dispatch_enable``
+=================  ==============  ===============================  ===========================================
 
 At 1.0 GHz and 500 MHz both terms of each minimum give the same length. With
 other clocks, take the longer of the two terms.
@@ -773,8 +426,8 @@ with their warp, and a warp that was draining is cut short and must be
 launched again. For 16 core cycles after the reset ends the copy ignores beats
 addressed to it, and it then sends 64 ``credit_tri`` and 8 ``credit_node``
 pulses, one every second cycle on each. A counter read during a core reset
-returns 0, and ``STATUS[0]`` reads 1. From release 1.2, ``STATUS[1]``
-follows each reset as *Kunene-RTI interface*, section Idle flag, gives.
+returns 0, and ``STATUS[0]`` reads 1. ``STATUS[1]`` follows each reset as
+*Kunene-RTI interface*, section Idle flag, gives.
 
 A fabric reset alone returns ``CTRL`` to its reset value (``0x00000003``) and
 clears the fabric side of the counter handshake. An AXI transfer in progress
@@ -786,30 +439,29 @@ Power-up
 
 Every flop powers up in an unknown state, the flops of the synchronizers
 included, and the stream stages and the other datapath registers have no
-reset. The figures below follow from the RTL. A pin that is low from
-power-up reaches the output of its ``sync_2ff`` at the second rising edge of
-its clock, because the first stage takes it at the first edge. The control
-registers take the synchronous reset at the third edge. The handshake outputs
-are gated by the synchronizer's output itself, so they are low from the
-second edge and can show anything before it. A receiver samples a value at
-the edge after it appears, so it sees these outputs defined from its third
-edge. The testbench checks the ports only once the third edge of each clock
-has passed.
+reset. A pin that is low from power-up reaches the output of its
+``sync_2ff`` at the second rising edge of its clock, and the control
+registers take the synchronous reset at the third edge. The handshake
+outputs are gated by the synchronizer's output itself, so they are low from
+the second edge and can show anything before it, and a receiver, which
+samples a value at the edge after it appears, sees them defined from its
+third edge. The testbench checks the ports only once the third edge of each
+clock has passed.
 
 Hold both pins low from power-up, with both clocks running, for at least the
-lengths in the table above (32 ``core_clk`` cycles and 8 ``s_axi_aclk``
-cycles at the specified frequencies), each counted from the first edge of the clock that starts later.
-Cycles before a clock runs do not count, because a synchronizer moves only on
-the edges of its clock. Each domain also sees the other through synchronizers
-that power up unknown. The ``CTRL`` reset value is in the fabric registers
-from the third ``s_axi_aclk`` edge and reaches the core's copies of
-``dispatch_enable``, ``count_enable`` and ``cull_mode`` at most three
-``core_clk`` edges later. The core reset reaches ``STATUS[0]`` after three
-``core_clk`` edges and then at most three ``s_axi_aclk`` edges. At the
-specified frequencies each of these ends within 9 ns of the later clock's
-first edge, well inside both minimums. A core
-reset that ended sooner could leave ``count_enable`` at 0 for the first
-launches, which would then not be counted.
+lengths in the table above (32 ``core_clk`` cycles and 8 ``s_axi_aclk`` cycles
+at the specified frequencies), each counted from the first edge of the clock
+that starts later. Cycles before a clock runs do not count, because a
+synchronizer moves only on the edges of its clock. Each domain also sees the
+other through synchronizers that power up unknown. The ``CTRL`` reset value is
+in the fabric registers from the third ``s_axi_aclk`` edge and reaches the
+core's copies of ``dispatch_enable``, ``count_enable`` and ``cull_mode`` at
+most three ``core_clk`` edges later. The core reset reaches ``STATUS[0]``
+after three ``core_clk`` edges and then at most three ``s_axi_aclk`` edges. At
+the specified frequencies each of these ends within 9 ns of the later clock's
+first edge, well inside both minimums. A core reset that ended sooner could
+leave ``count_enable`` at 0 for the first launches, which would then not be
+counted.
 
 While both pins are low, the neighbours must ignore what they sample at the
 first two edges of each clock:
@@ -833,34 +485,22 @@ first two edges of each clock:
   passed long before its 32 cycles end. Hold the core reset of every copy
   in a row low from power-up.
 
-.. list-table:: Outputs after power-up with both pins low
-   :header-rows: 1
+.. table:: Outputs after power-up with both pins low
 
-   * - Outputs
-     - Defined from
-     - Value until the reset ends
-   * - ``launch_ready``, ``result_valid``, ``credit_tri``, ``credit_node``
-     - the second ``core_clk`` edge
-     - low
-   * - ``result_data``, ``result_last``, ``result_warp``
-     - the first beat with ``result_valid`` high
-     - unknown
-   * - ``tri_out_*``, ``node_out_*``
-     - the second ``core_clk`` edge after the west inputs are defined
-     - the west inputs, two cycles later
-   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
-       ``s_axi_arready``, ``s_axi_rvalid``
-     - the second ``s_axi_aclk`` edge
-     - low
-   * - ``s_axi_bresp``, ``s_axi_rresp``
-     - the third ``s_axi_aclk`` edge
-     - 0 (OKAY)
-   * - ``s_axi_rdata``
-     - the first read with ``s_axi_rvalid`` high
-     - unknown
-   * - ``scan_out``
-     - in the shift mode only
-     - the last flop of each chain, which the layout picks
+   ==============================================================  ==================================  ==============================
+   Defined from                                                    Value until the reset ends          Outputs
+   ==============================================================  ==================================  ==============================
+   the second ``core_clk`` edge                                    low                                 ``launch_ready``, ``result_valid``, ``credit_tri``,
+                                                                                                       ``credit_node``
+   the first beat with ``result_valid`` high                       unknown                             ``result_data``, ``result_last``, ``result_warp``
+   the second ``core_clk`` edge after the west inputs are defined  the west inputs, two cycles later   ``tri_out_*``, ``node_out_*``
+   the second ``s_axi_aclk`` edge                                  low                                 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+                                                                                                       ``s_axi_arready``, ``s_axi_rvalid``
+   the third ``s_axi_aclk`` edge                                   0 (OKAY)                            ``s_axi_bresp``, ``s_axi_rresp``
+   the first read with ``s_axi_rvalid`` high                       unknown                             ``s_axi_rdata``
+   in the shift mode only                                          the last flop of each chain, which  ``scan_out``
+                                                                   the layout picks
+   ==============================================================  ==================================  ==============================
 
 Producer rules
 --------------
@@ -902,15 +542,15 @@ because it ignores pulses for the whole reset. Registers that the cluster adds
 on a copy's ``core_rst_n`` and credit wires are harmless while together they
 delay a pulse by well under 30 core cycles.
 
-Launches and results use valid/ready handshakes on ``core_clk``. A transfer
-happens in a cycle in which valid and ready are both high, and the sender
-holds its data while valid is high and ready is low. ``launch_ready`` is low
-during a core reset and while a launch is held for a warp that is still
-active or draining. Launches into other warps wait behind it until the warp's
-last result beat has been taken. A warp returns as eight beats in order, four
-records per beat in lane order, with ``result_warp`` naming the warp and
-``result_last`` high on the eighth. Idle cycles may separate the beats. The
-bit fields of the beats are given in *Kunene-RTI interface*, section Beats.
+Launches and results use valid/ready handshakes on ``core_clk``. A
+transfer happens in a cycle in which valid and ready are both high, and the
+sender holds its data while valid is high and ready is low. ``launch_ready`` is
+low during a core reset and while a launch is held for a warp that is still
+active or draining, and launches into other warps wait behind it until the
+warp's last result beat has been taken. A warp returns as eight beats in
+order, four records per beat in lane order, with ``result_warp`` naming the
+warp and ``result_last`` high on the eighth. Idle cycles may separate the
+beats, whose bit fields *Kunene-RTI interface*, section Beats, gives.
 
 Scan chains
 -----------
@@ -922,48 +562,34 @@ its input to its output unchanged. The final order of the flops in each chain
 is written to ``build/cts/chain_order.tsv`` and the summary to
 ``build/stitch/chains.tsv``.
 
-.. list-table:: Scan chains, own checks of the release 2.1 clone
-   :header-rows: 1
+.. table:: Scan chains, run signoff_release21
 
-   * - Chain
-     - Clock
-     - Flops
-     - Ports
-   * - 0 to 6
-     - ``core_clk``
-     - 1,614 or 1,615 (1,614 in chains 0 and 2)
-     - ``scan_in[n]``, ``scan_out[n]``
-   * - 7
-     - ``s_axi_aclk``
-     - 80
-     - ``scan_in[7]``, ``scan_out[7]``
-   * - all
-     -
-     - 11,383
-     -
+   ======  ==============  ========================================  ===============================
+   Chain   Clock           Flops                                     Ports
+   ======  ==============  ========================================  ===============================
+   0 to 6  ``core_clk``    1,614 or 1,615 (1,614 in chains 0 and 2)  ``scan_in[n]``, ``scan_out[n]``
+   7       ``s_axi_aclk``  80                                        ``scan_in[7]``, ``scan_out[7]``
+   all                     11,383
+   ======  ==============  ========================================  ===============================
 
 In shift, ``scan_en`` is high and both clocks run at 100 MHz from the same
 tester edge. The tester drives the scan inputs and strobes the scan outputs
-half a shift cycle from the clock edge. It drives ``scan_en`` in the same
-way, and the shift constraints time ``scan_en`` on ``core_clk``. Its paths to
-the 80 flops of chain 7 are bounded to one shift period instead, because the
+half a shift cycle from the clock edge. It drives ``scan_en`` in the same way,
+and the shift constraints time ``scan_en`` on ``core_clk``. Its paths to the
+80 flops of chain 7 are bounded to one shift period instead, because the
 tester starts both shift clocks together. ``scan_en`` is the test enable of
 every clock gate. It holds the lanes' gates open, so that their registers
-shift with their chain, and from release 2.1 also the ten macro clock
-gates, so that the macros are clocked in every shift cycle as in release
-2.0. A full load
-takes as many shift cycles as the longest chain has flops, about 16 us at 100
-MHz. Each two-flop synchronizer keeps its second stage right after its first
-in the chain, so no chain ends on a first stage. ``scan_en`` must be 0 in
-functional operation.
+shift with their chain, and the ten macro clock gates, so that the macros are
+clocked in every shift cycle. A full load takes as many shift cycles as the
+longest chain has flops, about 16 us at 100 MHz. Each two-flop synchronizer
+keeps its second stage right after its first in the chain, so no chain ends on
+a first stage. ``scan_en`` must be 0 in functional operation.
 
-From release 2.0 the three flops of the idle flag are ordinary registers on
-the chains: ``idle_state`` on chain 1, and the two stages of its
-synchronizer next to each other on chain 7. Scan therefore covers them, and
-the functional pattern that release 1.2 needed for them, with its flops off
-the chains, is no longer required. It still makes a quick check of the flag
-on a part. With both resets ended and both clocks running at their
-specified frequencies:
+The three flops of the idle flag are ordinary registers on the chains:
+``idle_state`` on chain 1, and the two stages of its synchronizer next to
+each other on chain 7, so scan covers them. This functional pattern makes a
+quick check of the flag on a part, with both resets ended and both clocks
+running at their specified frequencies:
 
 1. Read ``STATUS``, which must return 0x00000000.
 2. Write ``CTRL`` with 0x00000002, then read ``STATUS`` until it returns
@@ -981,38 +607,21 @@ No port crosses between the clocks. Each port belongs to one clock, as listed
 in *Kunene-RTI interface*, section Ports. All crossings sit inside the
 AXI4-Lite slave:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Signals
-     - Direction
-     - Scheme
-   * - ``CTRL`` fields ``dispatch_enable``, ``count_enable`` and ``cull_mode``
-     - fabric to core
-     - a two-flop synchronizer for each bit
-   * - Counter snapshot request and acknowledge
-     - both ways
-     - a two-flop synchronizer in each direction
-   * - Core reset state (``STATUS[0]``)
-     - core to fabric
-     - a two-flop synchronizer
-   * - Idle flag (``STATUS[1]``), release 1.2 onward
-     - core to fabric
-     - registered once on ``core_clk`` (``idle_state``), then a two-flop
-       synchronizer on ``s_axi_aclk``
-   * - Counter snapshot, four words of 32 bits
-     - core to fabric
-     - held still under the synchronized acknowledge, loaded only then
+=======================================================================  ==============  ================================================================================================
+Signals                                                                  Direction       Scheme
+=======================================================================  ==============  ================================================================================================
+``CTRL`` fields ``dispatch_enable``, ``count_enable`` and ``cull_mode``  fabric to core  a two-flop synchronizer for each bit
+Counter snapshot request and acknowledge                                 both ways       a two-flop synchronizer in each direction
+Core reset state (``STATUS[0]``)                                         core to fabric  a two-flop synchronizer
+Idle flag (``STATUS[1]``)                                                core to fabric  registered once on ``core_clk`` (``idle_state``), then a two-flop synchronizer on ``s_axi_aclk``
+Counter snapshot, four words of 32 bits                                  core to fabric  held still under the synchronized acknowledge, loaded only then
+=======================================================================  ==============  ================================================================================================
 
 The constraints bound each direction to one core period of the grade and
-check no hold. In the release 2.1 recording runs the sign-off crossing check
-searched both modes and found 138 crossings, all of them listed with a
-reason. It takes ``scan_en`` as 0, so paths along the scan chains are not
-searched.
-
-In release 1.2 the idle flag was built from spare cells in metal, and the
-sign-off named its core register by its output net. In release 2.0 it is an
-RTL register, ``u_axi_regs.idle_state``, listed by that name.
+check no hold. The sign-off's crossing check searches both modes and lists
+every crossing with a reason (count under What was checked and what was
+not), the idle flag's core register by its name, ``u_axi_regs.idle_state``.
+It takes ``scan_en`` as 0, so paths along the scan chains are not searched.
 
 Because each ``CTRL`` bit is synchronized alone, a write that changes both
 ``cull_mode`` bits can show an intermediate culling mode to the core for one
@@ -1026,8 +635,8 @@ latencies, gives for any pair of periods, and your logic must accept every
 edge of a window. The testbench checks the windows in runs at several ratios
 and phases, and ``make sweep`` runs every run at core periods of 0.85 to
 1.05 ns, both grades' periods among them, against fabric periods of 1.9 to
-2.1 ns. The
-sweep found no fault of the design, so no release carries an erratum.
+2.1 ns. The sweep found no fault of the design, so no release carries an
+erratum.
 
 Changing the culling mode
 -------------------------
@@ -1042,16 +651,12 @@ block is idle. Change ``cull_mode`` or ``count_enable`` with this sequence:
 3. Write ``CTRL`` with the new fields and ``dispatch_enable`` still at 0.
 4. Write ``CTRL`` with the same fields and ``dispatch_enable`` at 1.
 
-The time-out follows from the flag's latency (*Kunene-RTI interface*,
-section Idle flag). After the clear's response, ``dispatch_enable`` falls in
-the core within 2 ns, the last test issued before then takes at most about
-65 core cycles to leave its lane or write its hit record, ``idle_state``
-follows one core cycle later, and the read data shows it within 6 ns. The
-flag therefore reads 1 at most about 75 ns after the response. No port can
-hold a test in flight for longer, because an operand read loses at most one
-cycle to each triangle beat and the hit update takes the hit banks ahead of
-the drain, whatever ``result_ready`` does. A time-out of 1 us (500
-fabric cycles) is more than ten times the bound and leaves room for the read
+The time-out follows from the flag's latency (*Kunene-RTI interface*, section
+Idle flag): the flag reads 1 at most about 75 ns after the clear's response.
+No port can hold a test in flight for longer, because an operand read loses at
+most one cycle to each triangle beat and the hit update takes the hit banks
+ahead of the drain, whatever ``result_ready`` does. A time-out of 1 us (500
+fabric cycles) is more than ten times that bound and leaves room for the read
 latency of your interconnect. Count it in time or in fabric cycles, not in
 reads.
 
@@ -1077,52 +682,57 @@ from that run, with 2.2 mW for each 64x256 macro and 1.1 mW for each 128x64
 macro at 1.1 GHz (2.0 and 1.0 mW at 1.0 GHz) added to the power of its
 timing view, and both supplies ideal at the M7 pins.
 
-.. list-table:: Power and IR drop, release 2.1 recording runs
-   :header-rows: 1
+.. table:: Power and IR drop, run signoff_release21
 
-   * - Figure
-     - 1.1 GHz
-     - 1.0 GHz
-   * - Total power at TT, workload
-     - 56.77 mW (release 2.0: 83.59 mW)
-     - 51.75 mW (release 2.0: 76.16 mW)
-   * - of it in the SRAM macros (estimate)
-     - 18.53 mW
-     - 16.94 mW
-   * - of it in the clock network
-     - 7.43 mW
-     - 6.76 mW
-   * - of it leakage
-     - 1.15 mW
-     - 1.15 mW
-   * - Energy per test (power x 5.0 cycles x period)
-     - 258 pJ
-     - 259 pJ
-   * - 48 copies at that activity
-     - 2.72 W
-     - 2.48 W
-   * - Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)
-     - 0.58% (4.03 mV)
-     - 0.52% (3.67 mV)
-   * - Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)
-     - 0.52% (3.67 mV)
-     - 0.48% (3.35 mV)
-   * - Left for the cluster grid within 2% per rail
-     - 1.42% on ``VDD``, 1.48% on ``VSS``
-     - 1.48% on ``VDD``, 1.52% on ``VSS``
+   =========================================================================  ==============================  ==============================
+   Figure                                                                     1.1 GHz                         1.0 GHz
+   =========================================================================  ==============================  ==============================
+   Total power at TT, workload                                                56.77 mW                        51.75 mW
+   of it in the SRAM macros (estimate)                                        18.53 mW                        16.94 mW
+   of it in the clock network                                                 7.43 mW                         6.76 mW
+   of it leakage                                                              1.15 mW                         1.15 mW
+   Energy per test (power x 5.0 cycles x period)                              258 pJ                          259 pJ
+   48 copies at that activity                                                 2.72 W                          2.48 W
+   Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)      0.58% (4.03 mV)                 0.52% (3.67 mV)
+   Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)      0.52% (3.67 mV)                 0.48% (3.35 mV)
+   Left for the cluster grid within 2% per rail                               1.42% on ``VDD``, 1.48% on      1.48% on ``VDD``, 1.52% on
+                                                                              ``VSS``                         ``VSS``
+   =========================================================================  ==============================  ==============================
 
 The macro figure is the fixed power above plus the power of the macros'
 timing views, which charge 1.345 pJ on every clock edge. Behind their clock
-gates the macros see an edge only in a cycle with an access, so their views
-draw 3.1 mW at 1.1 GHz instead of 30.7 mW in release 2.0. All of that
-saving rests on the views. A compiled SRAM that stops its own clock when it
-is not enabled would draw less than its view in release 2.0 and show less
-of the saving, so plan the cluster's power from the memory that you use.
-With the macros drawing less, the worst drop moved from the hit banks to the
-root buffer of the clock tree, and it rests on the same views.
+gates the macros see an edge only in a cycle with an access, and the views
+charge nothing in the other cycles. A compiled SRAM that stops its own clock
+when it is not enabled would draw less than its view when ungated and gain
+less from the gates, so plan the cluster's power from the memory that you
+use. The worst drop, at the root buffer of the clock tree, rests on the same
+views.
 
 The drop in the cluster grid adds to the block's drop, so the cluster has
 only what the block leaves of the specification's 2% per rail.
+
+Hold margin in a row of four
+----------------------------
+
+.. TODO release 2.2 row figures
+
+Hold inside a block can read 4 to 6 ps worse in flat timing of a row than in
+the block timed alone. The flow repairs hold where it fails on global routes
+and under 1 ps on the extracted layout and keeps no margin for flat timing,
+so the block's own hold at FF (table below) is less than that penalty. Time
+hold at FF again on the flat cluster. No flat timing of a row of four
+copies has been run for this release.
+
+.. table:: Hold in the block alone, run signoff_release21
+
+   =============================  =====================================================================
+   Figure                         Value
+   =============================  =====================================================================
+   Worst hold at FF, both modes   +3.1 ps, at the scan input of ``u_axi_regs.read_word[6]`` from
+                                  ``read_word[5]``
+   Worst hold at SS               +22.3 ps
+   Hold cells                     799, sorted by class in the run's record
+   =============================  =====================================================================
 
 Views
 -----
@@ -1138,29 +748,21 @@ for the shift mode at each corner, again in a session of its own. They are
 the flow's constraints with the core period, the port budgets derived from
 it and the reference arrival of the port budgets written out as numbers.
 The shift constraints do not depend on the core period, so one set serves
-both grades. The late arrival of the
-reference register is added to each maximum input delay and the early one to
-each minimum input delay, and each output delay also keeps the clock
-pessimism credit that its register shares with the reference. The files
-therefore need no sign-off installation, but they hold for this layout at
-their own corner only, and they time the clocks as propagated through the
-block's own tree in the hand-off netlist and SPEF.
+both grades. The late arrival of the reference register is added to each
+maximum input delay and the early one to each minimum input delay, and each
+output delay also keeps the clock pessimism credit that its register shares
+with the reference. The files therefore need no sign-off installation, but
+they hold for this layout at their own corner only, and they time the clocks
+as propagated through the block's own tree in the hand-off netlist and SPEF.
 
-.. list-table:: Reference arrival in the hand-off constraints, release 2.1 views
-   :header-rows: 1
+.. table:: Reference arrival in the hand-off constraints, run signoff_release21
 
-   * - Clock
-     - SS, early and late
-     - TT, early and late
-     - FF, early and late
-   * - ``core_clk``
-     - 266.4 and 305.6 ps
-     - 194.4 and 222.9 ps
-     - 154.2 and 176.6 ps
-   * - ``s_axi_aclk``
-     - 55.6 and 65.2 ps
-     - 41.5 and 48.3 ps
-     - 33.4 and 38.7 ps
+   ==============  ===================  ===================  ===================
+   Clock           SS, early and late   TT, early and late   FF, early and late
+   ==============  ===================  ===================  ===================
+   ``core_clk``    266.4 and 305.6 ps   194.4 and 222.9 ps   154.2 and 176.6 ps
+   ``s_axi_aclk``  55.6 and 65.2 ps     41.5 and 48.3 ps     33.4 and 38.7 ps
+   ==============  ===================  ===================  ===================
 
 The arrivals are the same at both grades, and only the budgets added to
 them differ.
@@ -1168,95 +770,60 @@ them differ.
 The LEF, the three Liberty views and the nine hand-off SDCs are also kept in
 the repository under ``views/``. ``make update-views`` copies them there from
 ``build/handoff``, and sign-off compares the committed copies with a fresh
-build. In the release 2.1 recording runs every committed view equalled the
-build, 13 of 13 in each configuration. The Liberty views are timed at 0.909 ns; written
-at 1.0 ns they come out the same, so they serve both grades.
+build. The Liberty views are timed at 0.909 ns; written at 1.0 ns they come
+out the same, so they serve both grades.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File in ``build/handoff``
-     - Kept in ``views/``
-     - Rebuilt by
-     - Check
-   * - GDS
-     - ``kunene_rti.gds``
-     - no
-     - ``make finish``
-     - sign-off DRC and LVS
-   * - LEF abstract
-     - ``kunene_rti.lef``
-     - yes
-     - ``make build/handoff/kunene_rti.lef``
-     - ``make own-abstract``
-   * - Liberty at SS, TT and FF
-     - ``kunene_rti_ss.lib``, ``kunene_rti_tt.lib``, ``kunene_rti_ff.lib``
-     - yes
-     - ``make build/handoff/kunene_rti_ss.lib`` (likewise ``_tt``, ``_ff``)
-     - ``make own-liberty``
-   * - Netlist
-     - ``kunene_rti.v``
-     - no
-     - ``make finish``
-     - sign-off equivalence and gate-level simulation
-   * - SPEF
-     - ``kunene_rti.spef``
-     - no
-     - ``make finish``
-     -
-   * - Constraints, ``func`` at 1.1 GHz at SS, TT and FF
-     - ``kunene_rti_1100.func.ss.sdc`` to ``kunene_rti_1100.func.ff.sdc``
-     - yes
-     - ``make build/handoff/kunene_rti_1100.func.ss.sdc`` (likewise each
-       corner)
-     - ``make own-handoff-sdc``
-   * - Constraints, ``func`` at 1.0 GHz and ``shift``, at SS, TT and FF
-     - ``kunene_rti.func.ss.sdc`` to ``kunene_rti.shift.ff.sdc``
-     - yes
-     - ``make build/handoff/kunene_rti.func.ss.sdc`` (likewise each mode and
-       corner)
-     - ``make own-handoff-sdc``
+======================================  ==================================  ==========  ==================================================  ========================
+View                                    File in ``build/handoff``           Kept in     Rebuilt by                                          Check
+                                                                            ``views/``
+======================================  ==================================  ==========  ==================================================  ========================
+GDS                                     ``kunene_rti.gds``                  no          ``make finish``                                     sign-off DRC and LVS
+LEF abstract                            ``kunene_rti.lef``                  yes         ``make build/handoff/kunene_rti.lef``               ``make own-abstract``
+Liberty at SS, TT and FF                ``kunene_rti_ss.lib``,              yes         ``make build/handoff/kunene_rti_ss.lib`` (likewise  ``make own-liberty``
+                                        ``kunene_rti_tt.lib``,                          ``_tt``, ``_ff``)
+                                        ``kunene_rti_ff.lib``
+Netlist                                 ``kunene_rti.v``                    no          ``make finish``                                     sign-off equivalence and
+                                                                                                                                            gate-level simulation
+SPEF                                    ``kunene_rti.spef``                 no          ``make finish``
+SDC, ``func`` at 1.1 GHz                ``kunene_rti_1100.func.ss.sdc`` to  yes         ``make build/handoff/kunene_rti_1100.func.ss.sdc``  ``make own-handoff-sdc``
+                                        ``kunene_rti_1100.func.ff.sdc``                 (likewise each corner)
+                                        (SS, TT and FF)
+SDC, ``func`` at 1.0 GHz and ``shift``  ``kunene_rti.func.ss.sdc`` to       yes         ``make build/handoff/kunene_rti.func.ss.sdc``       ``make own-handoff-sdc``
+                                        ``kunene_rti.shift.ff.sdc`` (SS,                (likewise each mode and corner)
+                                        TT and FF)
+======================================  ==================================  ==========  ==================================================  ========================
 
 The netlist holds the scan chains, the clock trees, the ten macro clock
-gates, the 799 hold cells and the 810 spare cells of the release layout. The SPEF is the flow's own extraction with the kit's
-one set of RC rules and the platform's via resistances, the same rules that
-sign-off extracts with at every corner.
+gates, the hold cells and the spare cells of the release layout. The SPEF is
+the flow's own extraction with the kit's one set of RC rules and the
+platform's via resistances, the same rules that sign-off extracts with at
+every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. list-table:: Checks of the views, own checks of the release 2.1 clone
-   :header-rows: 1
+.. table:: Checks of the views, run signoff_release21
 
-   * - Check
-     - What it compares
-     - Result
-   * - ``make own-abstract``
-     - The LEF against the routed DEF: every signal pin by edge, layer,
-       offset and size, the west and east stream pins at equal offsets, the
-       supply pins, and an M7 obstruction that leaves every reserved track
-       and its spacing open, the first track of the east neighbour included
-     - pass, 1,491 signal pins, 418 stream pin pairs, 1,197 of 1,197
-       reserved tracks open, 42 shapes each of ``VDD`` and ``VSS``
-   * - ``make own-liberty``
-     - Every port arc of the SS, TT and FF views against the extracted
-       block, at the driver and load of the constraints and at two more
-       table points, within the specification's 10 ps
-     - pass, 5,736 arcs at each corner and point, at 0.909 ns and at
-       1.0 ns, largest difference 4.7 ps
-   * - ``make own-handoff-sdc``
-     - Port slacks of a fresh session on the hand-off netlist, SPEF,
-       libraries and constraints against those of the flow's constraints,
-       within 1 ps
-     - pass, 1,491 ports in each grade's functional mode and in shift at
-       each corner, largest difference 0.001 ps
-   * - ``make own-row``
-     - Four copies abutted from the hand-off GDS and LEF: stream pins,
-       rails, straps and reserved tracks at each seam, and the kit's DRC
-       deck on a 10 um window around each seam
-     - pass, 418 of 418 stream pin pairs at each of the three seams, rails
-       and straps continuous, none of 4,788 reserved tracks used, no marker
-       of a judged rule at a seam (``runs/row_of_four.rst``)
+   ========================  ========================================================  ============================================================
+   Check                     What it compares                                          Result
+   ========================  ========================================================  ============================================================
+   ``make own-abstract``     The LEF against the routed DEF: every signal pin by       pass, 1,491 signal pins, 418 stream pin pairs, 1,197 of
+                             edge, layer, offset and size, the west and east stream    1,197 reserved tracks open, 42 shapes each of ``VDD`` and
+                             pins at equal offsets, the supply pins, and an M7         ``VSS``
+                             obstruction that leaves every reserved track and its
+                             spacing open, the first track of the east neighbour
+                             included
+   ``make own-liberty``      Every port arc of the SS, TT and FF views against the     pass, 5,736 arcs at each corner and point, at 0.909 ns and
+                             extracted block, at the driver and load of the            at 1.0 ns, largest difference 4.7 ps
+                             constraints and at two more table points, within the
+                             specification's 10 ps
+   ``make own-handoff-sdc``  Port slacks of a fresh session on the hand-off netlist,   pass, 1,491 ports in each grade's functional mode and in
+                             SPEF, libraries and constraints against those of the      shift at each corner, largest difference 0.001 ps
+                             flow's constraints, within 1 ps
+   ``make own-row``          Four copies abutted from the hand-off GDS and LEF:        pass, 418 of 418 stream pin pairs at each of the three
+                             stream pins, rails, straps and reserved tracks at each    seams, rails and straps continuous, none of 4,788 reserved
+                             seam, and the kit's DRC deck on a 10 um window around     tracks used, no marker of a judged rule at a seam
+                             each seam                                                 (``runs/row_of_four.rst``)
+   ========================  ========================================================  ============================================================
 
 The checks ``make own-stream-load`` and ``make own-seam``, which also read
 the views, are described under Clocks.
@@ -1271,24 +838,66 @@ only the signal routing inside its outline: M2 to M7 with the vias V1 to V6,
 and M1 only at the landing of each new V1 via on a spare's M1 pin. The pins,
 the supply straps, the obstructions of the abstract and the reserved M7
 tracks stay as they are, so the cluster needs no change for it, though the
-block's timing views and netlist are issued again with the fix.
+block's timing views and netlist are issued again with the fix. Every
+cluster of release 2.1 is unused.
 
-Release 1.2 was such a fix of release 1.1. It used 37 of the 810 spare cells
-for the idle flag and the new ``ID`` value and added, removed, moved or
-resized no cell. Its views stay at its commit (README, section Releases).
-Releases 2.0 and 2.1 are new layouts with the same 54 clusters, all
-unused.
+Releases
+--------
+
+``ID`` holds the function revision, which changes only with the ports and
+registers. Each release is named by the commit that its release run signed
+off (README, section Releases), and the views of a release stay at its
+commit.
+
+=======  ==========  =======================================================  ==================================================
+Release  ``ID``      What changed                                             Abstract
+=======  ==========  =======================================================  ==================================================
+1.0      0x4B520100  The first signed-off layout, at 1.0 GHz.                 the first
+1.1      0x4B520100  A new layout of the same RTL: stream stages in strips    new, with release 1.1's outline, stream pins and
+                     inside the macro columns, delay cells as stream and      M7 pattern, which every later release keeps; not
+                     launch port buffers, hold repaired where it fails, and   compared pin by pin with release 1.0's
+                     the 54 spare clusters.
+1.2      0x4B520101  ``STATUS[1]`` and the new ``ID``, a metal-only fix of    unchanged from release 1.1
+                     release 1.1 with 37 of its 810 spare cells and no cell
+                     added, removed, moved or resized.
+2.0      0x4B520101  Release 1.2's function in the RTL, with the idle flag's  changed: the pin placer moved 576 of the 655 north
+                     flops on the scan chains, timed for 1.1 GHz on a new     and south pins from release 1.1's places; stream
+                     layout, and signed off at 1.0 GHz as well.               and supply pins unchanged
+2.1      0x4B520101  A clock gate in front of each SRAM and each register     unchanged from release 2.0, pin for pin; the north
+                     file port, enabled by its access, which cuts the power   and south pins are now placed from a table of
+                     at 1.1 GHz by about a third, on a new layout. Cells,     release 2.0's places
+                     clock trees, scan chains and timing views are new.
+=======  ==========  =======================================================  ==================================================
+
+Nothing changes in what the ports do from release 2.0 to 2.1. The function,
+the port budgets, every cycle at the ports, the outline, every pin, the
+macro places, the power grid and the reserved M7 tracks are release 2.0's,
+so a cluster floorplan made for release 2.0 takes release 2.1 unchanged. If
+your cluster was made for release 1.1 or 1.2, take the north and south
+offsets from the tables under Pins or from the abstract of release 2.0 or
+2.1, not from release 1.1's.
 
 What was checked and what was not
 ---------------------------------
 
-The block passed the whole sign-off of both grades (release 2.1 recording
-runs) in both modes at SS, TT and FF, with SIGNOFF PASS for each. The
-project's own checks of a fresh clone with the same layout passed, and each
-failed on its bad case. The release run signed off a fresh clone of the
-release commit with the release bars, with SIGNOFF PASS at both grades
-(``runs/signoff_release21.rst``). The following limits apply to the
-result:
+The block passed the whole sign-off of both grades in both modes at SS, TT
+and FF, with SIGNOFF PASS for each, and the project's own checks of a fresh
+clone with the same layout passed, each also failing on its bad case. The
+release run signed off a fresh clone of the release commit with the release
+bars, with SIGNOFF PASS at both grades (run ``signoff_release21``).
+
+.. table:: Coverage of some checks, run signoff_release21
+
+   ===============================================  ====================================
+   Figure                                           Value
+   ===============================================  ====================================
+   Crossings found and listed with a reason         138
+   DRC windows run                                  74 of the die's 368
+   DRC markers not judged                           36,543, in 11 rules
+   Equivalence points resting on random cycles      476 of 36,764, on 20,000 cycles
+   ===============================================  ====================================
+
+The following limits apply to the result:
 
 * The SRAM macros have typical-only timing views. The constraints derate them
   by 10%, twice the derate of the cells, at all corners. Slacks on paths
@@ -1298,8 +907,8 @@ result:
 * The kit has no LVS deck. LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no devices. The SRAMs entered DRC and LVS as
   black boxes given by their LEF pins.
-* The DRC deck ran on 74 of the die's 368 windows. Its 36,543 markers in 11
-  rules that stock blocks also break were not judged.
+* The DRC deck ran on part of the die's windows, and its markers in the
+  rules that stock blocks also break were not judged (table above).
 * The kit has no antenna rules, so no antenna check ran.
 * The locked testbench does not reach the adder's shift clamp for an
   exponent difference above 31 with the second operand the larger, so a
@@ -1313,16 +922,10 @@ result:
 * The power comes from activity without cell delays, so glitch power is left
   out.
 * Equivalence with the RTL was checked with ``scan_en`` held at 0, so the
-  clock gates' test enable was not compared, and 476 of 36,764 compare
-  points rest on 20,000 random cycles rather than a proof.
-* Hold at FF has +3.1 ps at its worst, at the scan input of
-  ``u_axi_regs.read_word[6]`` from ``read_word[5]``, in both modes (release
-  2.0: +5.7 ps at ``read_word[9]``). The 799 hold cells are sorted
-  by class in ``runs/signoff_release21.rst``. The flow repairs hold where it
-  fails on global routes and under 1 ps on the extracted layout, and keeps
-  no margin for flat timing, which can read hold inside a block 4 to 6 ps
-  worse than the block alone, more than this block keeps. Time hold at FF
-  again on the flat cluster.
+  clock gates' test enable was not compared, and some compare points rest
+  on random cycles rather than a proof (table above).
+* Hold keeps less margin than flat timing of the cluster can take away
+  (section Hold margin in a row of four).
 * Mutant 104 survives in the sign-off's mutant check, and 93 in the draw
   with seed 3. A lane's start held at 1 in the load of the axis registers
   changes no result, because those registers are read only in the frame
@@ -1330,7 +933,8 @@ result:
   ``make mutant-93`` prove from reset that the mutated lane's axis register
   equals the design's whenever a started test reads it, but the direct
   comparison of the whole block stays undecided, so both remain listed as
-  survivors. A clock gate's enable held at 1 changes no output either. The
-  mutant check did not draw one in the recording runs. ``make check-gating``
-  catches it for the lane gates and the ten macro gates, but that bench
-  reaches inside the design and so runs outside sign-off.
+  survivors.
+* A clock gate's enable held at 1 changes no output either, and the mutant
+  check did not draw one. ``make check-gating`` catches it for the lane
+  gates and the ten macro gates, outside sign-off, because that bench
+  reaches inside the design.

@@ -645,3 +645,58 @@ that chose and wired the spare cells, and its sign-off configuration stay at
 its commit, which the README's Releases table names. Release 2.0 folds the
 same function into the sources and builds a new layout, so its base layers
 differ from release 1.1's and 1.2's.
+
+A release is rebuilt from a fresh clone of the commit that its release run
+signed off, with ``build/`` linked to an empty folder, by ``make signoff``,
+and ``SIGNOFF_ARGS=--release`` adds the release bars. The commits after a
+release add only its records, documents and report targets and, for release
+2.0, the node queue and dispatcher unit bench (``make check-control-units``),
+and change no stage of the flow. The repository carries no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit to check out
+     - What ``make signoff`` builds and signs off
+   * - 1.0
+     - 6fb733b
+     - release 1.0's layout, views and own checks, then
+       ``signoff/kunene_rti.toml``
+   * - 1.1
+     - 582f07f
+     - release 1.1's layout, views and own checks, then
+       ``signoff/kunene_rti.toml``
+   * - 1.1 and 1.2
+     - 13f0efc
+     - release 1.1's layout, then the patches and the metal change of
+       release 1.2 on it (``eco/``), the own checks of both, the sweeps and
+       mutant draws, then ``signoff/kunene_rti.toml`` and
+       ``signoff/kunene_rti_r12.toml``
+   * - 2.0
+     - 7f0e9ee
+     - release 2.0's layout, views and own checks, the sweeps and mutant
+       draws, then ``signoff/kunene_rti_1100.toml`` and
+       ``signoff/kunene_rti.toml``
+   * - 2.1
+     - 14ed343
+     - release 2.1's layout, views and own checks, the sweeps and mutant
+       draws, then ``signoff/kunene_rti_1100.toml`` and
+       ``signoff/kunene_rti.toml``
+
+Commit 13f0efc signed off releases 1.1 and 1.2 again, on their layouts,
+with the testbench of the clock-ratio work, and its rebuild gave DEFs equal
+byte for byte to those of the release 1.2 run. No earlier release was
+rebuilt for release 2.0 or 2.1.
+
+The sign-off's ``lock`` check compares a clone with the specification's
+locked files of today. Since release 2.0 these hold the release 1.2
+testbench in ``tb/`` and the 1,100 MHz limits, so at the commits of
+releases 1.0 to 1.2 ``lock`` fails on ``tb/kunene_rti_tb.sv`` and the
+missing ``signoff/kunene_rti_1100.limits.toml`` (seen with ``signoff lock``
+on a checkout of 77507b0). Since release 2.1 the locked 1,100 MHz limits
+also set the power goal of 76.0 mW, so at 7f0e9ee ``lock`` fails on
+``signoff/kunene_rti_1100.limits.toml`` alone, which lacks the goal there.
+That was found by comparing the files, and ``signoff lock`` was not run on
+that commit. The layouts, views and every other check are those of the
+release runs.

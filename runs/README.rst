@@ -207,3 +207,89 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``signoff_release21.rst``, ``power_1100.rst``, ``layout.png``
+
+Check and record targets
+------------------------
+
+Besides the layout and sign-off targets, these make targets give the figures
+of the records and the checks that CI runs. Each check named here must also
+fail on its bad cases.
+
+==================================  ==========================================================
+Command                             What it does
+==================================  ==========================================================
+``make signoff-own``                The own checks of the routed layout, each also shown
+                                    failing on a bad case: floorplan, utilization and scan
+                                    chains, insertion delay, the lead and slew of each macro
+                                    clock pin behind its gate and the skew between the two
+                                    ports of each register file, SLVT share, the places of
+                                    all pins and the reserved M7 tracks, scan shift
+                                    simulation, four-state reset simulation, the abstract
+                                    against the layout, the Liberty views against the
+                                    extracted block at both periods, each grade's hand-off
+                                    constraints against the flow's, the stream output load
+                                    against the views' stream inputs, the seam between two
+                                    abutted copies at both periods, and a row of four copies.
+``make own-pins``                   Checks the routed layout's pins and M7 wires: west and
+                                    east stream pins in matched pairs, each of the 655 north
+                                    and south pins at its row of ``flow/edge_pins.tsv``
+                                    (release 2.0's places), and no M7 wire on a reserved
+                                    track. ``make signoff-own`` runs it and shows it failing
+                                    on ``tests/cases/pins_m7_bad`` and on
+                                    ``tests/cases/edge_pin_moved`` (``launch_valid`` 60 um
+                                    west).
+``make check-gating``               The clock gating bench on the RTL: the two lane gates and
+                                    the ten macro clock gates, each macro pin clocked in
+                                    exactly the cycles with its enable high, then ten bad
+                                    cases, each of which must fail every run with its own
+                                    first error line. CI runs it.
+``make check-bench-patches``        Runs the generator of the bench's fault patches into the
+                                    build folder and fails on a committed patch or table that
+                                    differs from its output, is missing or is extra, then
+                                    must fail on ``tests/cases/check_stale_patch``. CI runs
+                                    it.
+``make check-fp-units``             The FP32 pipe unit bench on the RTL, and on two bad cases
+                                    that must end in mismatches. CI runs it.
+``make check-control-units``        The node queue and dispatcher unit bench on the RTL, and
+                                    on four bad cases that must end in errors. CI runs it.
+``make power-split``                Splits the power of one sign-off folder by group, unit
+                                    and macro, with each macro's access rate, into
+                                    ``build/power/split_1100.rst`` or ``split_1000.rst``.
+                                    ``POWER_RUN`` names the folder,
+                                    ``build/signoff/kunene_rti_1100`` by default.
+``make check-power-split``          The power split on ``tests/cases/power_split_bad``, a run
+                                    folder with a truncated instance table, which must stop
+                                    on its sum with exit 1. CI runs it.
+``make sweep``                      Every bench run on the RTL at 60 points of core period,
+                                    fabric period and phase (core 0.85 to 1.05 ns, fabric
+                                    1.9 to 2.1 ns, four phases), 720 runs. ``make signoff``
+                                    runs it.
+``make sweep-ci``                   The sweep at 12 points, ``make check-bench-faults`` and
+                                    the bad case ``snapshot_ack_pulse``, which must pass at
+                                    the design's clocks and fail the grid. CI and ``make
+                                    signoff`` run it.
+``make mutant-draws``               The sign-off's mutation check with seeds 2 and 3 on both
+                                    configurations. ``make signoff`` runs it.
+``make mutant-93``                  The proof that settles mutant 93 on a view of lane 1,
+                                    with a stuck-at-0 case that must fail. ``make
+                                    mutant-93-block`` compares the whole mutated block with
+                                    the design and ends undecided.
+``make mutant-104``                 The same for mutant 104 on a view of lane 0, and ``make
+                                    mutant-104-block`` for the whole block.
+``make runs-picture``               The placement picture by unit, the worst setup and hold
+                                    paths, and the setup at SS of the ten macro clock gate
+                                    enables.
+``make runs-buses``                 Wire length, switching power at TT and worst setup slack
+                                    of each SRAM read bus and the hit bank ports, on the
+                                    activity of the build's sign-off run.
+``make runs-trial-lanes``           The placement trial with the lanes held to the centre,
+                                    measured against the build's own placement.
+``make runs-spares``                The distance from each unit's registers to the nearest
+                                    spare cluster.
+``make runs-hold``                  The hold cells by class with area, power at TT and worst
+                                    hold at SS and FF, after ``make signoff``.
+``make runs-port-buffers``          The port buffers of the 656 stream and launch data
+                                    inputs with the hold cells behind them, after ``make
+                                    signoff``. ``PORT_BUFFER_BASE`` names the build folder of
+                                    another release to measure beside it.
+==================================  ==========================================================

@@ -2,8 +2,8 @@ Release run
 ===========
 
 The release layout was built once, from an empty build folder in a fresh
-clone, and signed off on that build. Every figure of the README comes from
-this run.
+clone, and signed off on that build. Every figure of release 1.0's README
+came from this run.
 
 Steps
 -----

@@ -2,8 +2,8 @@ Release 1.1 run
 ===============
 
 The release 1.1 layout was built once, from an empty build folder in a fresh
-clone, and signed off on that build. Every figure of the README comes from
-this run.
+clone, and signed off on that build. Every figure of release 1.1's README
+came from this run.
 
 Steps
 -----

@@ -3,12 +3,13 @@ Release 1.2 run
 
 Release 1.2 is release 1.1's routed layout changed in metal and vias alone:
 ``STATUS[1]`` (dispatch stopped and no test in flight) and function revision
-1.1 in ``ID``, built from 37 spare cells (specification, section Metal change
-of release 1.2). One build folder holds both releases: ``make signoff``
-rebuilds release 1.1 with its unchanged flow, applies ``eco/status_flag.tcl``
-to its routed database, and signs off both configurations. Every release 1.2
-figure of the README comes from this run. ``layout_r12.png`` is the changed
-layout as the metal change draws it (``build/r12/finish/kunene_rti.png``).
+1.1 in ``ID``, built from 37 spare cells (specification at commit 13f0efc,
+section Metal change of release 1.2). One build folder holds both releases:
+``make signoff`` rebuilds release 1.1 with its unchanged flow, applies
+``eco/status_flag.tcl`` to its routed database, and signs off both
+configurations. Every release 1.2 figure of that release's README came from
+this run. ``layout_r12.png`` is the changed layout as the metal change draws
+it (``build/r12/finish/kunene_rti.png``).
 At this scale it cannot be told from release 1.1's.
 
 Steps
@@ -314,6 +315,6 @@ What failed on the way
   counted cycle. The interface gives 10.
 
 Not done or not checked here: the three new flops stay off the scan chains
-(specification, section Scan test of the flag), so only the ``idle`` pattern
-tests them. DRC ran on 74 of 368 windows as for release 1.1. The SRAM views
-are typical only, and one set of RC rules serves both corners.
+(specification at commit 13f0efc, section Scan test of the flag), so only the
+``idle`` pattern tests them. DRC ran on 74 of 368 windows as for release 1.1.
+The SRAM views are typical only, and one set of RC rules serves both corners.
