@@ -214,6 +214,20 @@ own-row: views
 	python3 scripts/check_row.py --def $(OWN)/row/$(TOP)_row.def --gds $(OWN)/row/$(TOP)_row.gds \
 	    $(ROW_ARGS) --out $(OWN)/row/seams
 
+# Time a row of four copies flat
+# Each copy takes its clocks through a cluster branch of its own, so the
+# copies share no clock path below the row's clock ports. The block and row
+# sessions run four at a time on two threads each.
+ROW_THREADS := 2
+ROW_TIMER = $(subst -threads $(PNR_THREADS),-threads $(ROW_THREADS),$(PNR))
+ROW_TIMING_ARGS = --build $(BUILD) --seam $(OWN)/seam/seam_timing.tsv --platform $(PLATFORM_DIR) \
+    --timer '$(ROW_TIMER)' --grades '$(GRADE_PERIODS)' --jobs 4
+
+own-row-timing: $(BUILD)/finish/$(TOP).odb own-seam
+	$(CHECK_GRADES)
+	@echo "own-row-timing: four copies timed flat on cluster clock branches, inside each copy and at the seams"
+	tclsh scripts/row_timing.tcl $(ROW_TIMING_ARGS) --out $(OWN)/row_timing
+
 # Draw the units and list the worst paths
 # The router's timer reads some arcs up to 10 ps away from the open timer
 # that sign-off uses, which reorders the lists, so OpenROAD times them from
@@ -319,7 +333,7 @@ own-x-reset: $(BUILD)/finish/$(TOP).odb
 	    --models $(MACRO_MODELS) --simulator '$(SIM_GATE)' --out $(OWN)/x_reset
 
 # Show that each check fails on its bad input
-own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS) views
+own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS) views own-seam
 	@mkdir -p $(OWN)/bad
 	$(CHECK_GRADES)
 	@echo "own-bad-cases: a clock source 400 ps late must fail"
@@ -431,10 +445,16 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	    --config $(grade_config_1100) $(OWN)/bad/stream_load_below_ss.lib | tee $(OWN)/bad/stream_load_disagree.log; \
 	    test $${PIPESTATUS[0]} -eq 1
 	grep -q "sources disagree: tri_out_valid" $(OWN)/bad/stream_load_disagree.log
+	@echo "own-bad-cases: a copy whose clock branch comes 4 ps late must fail the row timing"
+	tclsh scripts/row_timing.tcl $(ROW_TIMING_ARGS) --corners FF --arguments tests/cases/row_branch_late/row_timing.args \
+	    --out $(OWN)/bad/row_timing > $(OWN)/bad/row_timing.log 2>&1; test $$? -eq 1
+	grep "^row_timing: FAIL func $(grade_period_1100) FF core_clk branch of copy 2 arrives +[0-9.]* ps late off the model" \
+	    $(OWN)/bad/row_timing.log
+	grep "^row_timing: FAIL $(grade_stem_1100) FF triangle hold: seam copy 1 to 2 is [0-9.]* ps under" $(OWN)/bad/row_timing.log
 	@echo "own-bad-cases: every check failed on its bad input"
 
 signoff-own: own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-abstract own-liberty \
-	own-handoff-sdc own-stream-load own-seam own-row own-bad-cases
+	own-handoff-sdc own-stream-load own-seam own-row own-row-timing own-bad-cases
 
-.PHONY: scan cts route eco finish views update-views runs-picture runs-buses runs-trial-lanes runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
+.PHONY: scan cts route eco finish views update-views runs-picture runs-buses runs-trial-lanes runs-spares runs-hold own-abstract own-liberty own-handoff-sdc own-stream-load own-seam own-row own-row-timing own-floorplan own-clock own-vt own-pins own-scan own-x-reset own-bad-cases \
 	signoff-own
