@@ -293,9 +293,11 @@ runs-spares: $(BUILD)/finish/$(TOP).odb
 # Sort the hold cells by class with area, power and worst hold
 # OpenROAD times the sessions on sign-off's parasitics and power, so this
 # runs after make signoff.
+HOLD_JOBS ?= 3
+
 runs-hold: $(BUILD)/finish/$(TOP).odb
 	@mkdir -p $(BUILD)/hold
-	HOLD_TIMER='openroad -threads $(PNR_THREADS) -no_splash -exit' $(LAYOUT_ENV) \
+	HOLD_JOBS=$(HOLD_JOBS) HOLD_TIMER='openroad -threads 2 -no_splash -exit' $(LAYOUT_ENV) \
 	    $(PNR) scripts/hold_cells.tcl 2>&1 | tee $(BUILD)/hold/hold_cells.log
 
 # Measure the port buffers of the delay-cell inputs with the hold cells
