@@ -32,7 +32,10 @@ section on release 2.1 was read in the same way before work on it, against
 the clock step and the macro views as they stood, and that reading found
 DR-49 to DR-52. During release 2.1 the abstracts of releases 1.1 and 2.0
 and of the first signed-off layout of release 2.1 (commit ecbf67a) were
-compared pin by pin, which found DR-53.
+compared pin by pin, which found DR-53. The plan's section on release 2.2
+was read in the same way before work on it, against the flow's hold repairs
+and the integration notes as they stood, and that reading found DR-54 to
+DR-58.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. Up to release 1.2 the runs of the idle flag were added by a
@@ -693,3 +696,67 @@ kept in the README's results table.
        ``edge_pin_moved`` (``launch_valid`` 60 um west); the same check
        passes release 2.0's layout and fails the layout of ecbf67a on 578
        pins (``runs/signoff_release21.rst``).
+   * - DR-54
+     - high
+     - Five of the six layouts of releases 2.0 and 2.1 ended under 6 ps of
+       hold at FF (+2.3 to +5.7 ps). The repairs padded far beyond need: on
+       an intermediate release 2.1 layout the ECO, asked for two endpoints
+       at +0.9 ps, inserted 822 buffers, and on global routes a margin of 0
+       padded about 1,000 cells. At 6 ps that padding would reach every
+       class and spend setup on the lanes.
+     - The cause is the repair's default, which also pads every endpoint
+       that meets the margin narrowly. Both repairs now work only on the
+       endpoints under the margin (the router hook
+       ``repair_hold_misses``). On the routed layout of release 2.1 a repair
+       at 7 ps then added 15 cells instead of 829, and on the intermediate
+       layout 2 instead of 822.
+     - ``make runs-hold`` (hold cells by class and unit, cells per repaired
+       endpoint, setup at SS through every hold cell); sign-off setup at SS
+       at both grades (``runs/signoff_release22.rst``).
+   * - DR-55
+     - medium
+     - The ECO's comment recorded the flow's hold up to 0.9 ps above
+       sign-off's, so a flow aimed at exactly 6.0 ps could read 5.1 ps in
+       sign-off. The goal also covers TT, which the flow did not time.
+     - Both repairs aim at the settings' hold margin of 7 ps, and the ECO
+       fires on the same figure and times SS, TT and FF. On the release 2.2
+       layout the flow read +7.1, +12.1 and +22.1 ps and sign-off +7.1,
+       +12.1 and +21.7 ps.
+     - Sign-off ``goals`` (``hold_slack_ns`` at least 0.006) at both grades.
+   * - DR-56
+     - medium
+     - The worst hold of release 2.1 is a fabric scan hop (``read_word[5]``
+       to ``read_word[6]``, +3.1 ps at FF). With 60 ps of hold uncertainty
+       on ``s_axi_aclk`` each fabric hop is about 40 ps short with no cell,
+       and chain order on chain 7's small north tree gives a few
+       picoseconds at most.
+     - Fabric hops are a class of their own in the hold record, and each
+       hop under 7 ps takes the delay cells that the repair sizes for it
+       (130 cells for 65 hops on the release 2.2 layout). Core hops take a
+       delay cell too (181 for 165), and the chains were not reordered
+       (``runs/signoff_release22.rst``).
+     - Sign-off hold at FF in both modes; ``own-scan`` (the shift
+       simulation of every chain).
+   * - DR-57
+     - medium
+     - A stream input under 6 ps at FF has no lever left at its cause: the
+       port trunk bound of 24 ps binds at SS, and 1.2 ps more lead at FF
+       needs about 3.6 ps more at SS.
+     - A stream input under the margin takes a delay cell from the repair
+       between its port buffer and stage register; the trunk bound is kept.
+       On the release 2.2 layout seven triangle inputs took one
+       ``HB1xp67`` each, all inside the west strip, with +236.2 ps or more
+       of setup at SS at 0.909 ns (``runs/signoff_release22.rst``).
+     - ``own-floorplan`` (strips), ``own-seam``, ``own-row-timing``, sign-off
+       ``clocks`` and port budgets.
+   * - DR-58
+     - medium
+     - A row script that drives all four copies' clocks from one port lets
+       common-path pessimism removal cancel the difference, so the in-copy
+       penalty reads about 0 whatever the block's margin.
+     - ``own-row-timing`` gives each copy's clocks a branch of its own (a
+       BUFx4 and 40 um of M5, 10 ps of declared spread), and its bad case,
+       copy 2's branch 4 ps late, fails on the branch and on the seams. The
+       6 ps goal stands whatever the row shows.
+     - ``own-row-timing`` and its bad case ``row_branch_late``
+       (``runs/row_timing.rst``).

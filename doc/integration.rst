@@ -2,7 +2,7 @@ Kunene-RTI integration notes
 ============================
 
 Kunene-RTI is the ray-triangle batch intersector of one shader core. It is
-delivered as an ASAP7 hard macro. Release 2.1 runs ``core_clk`` at 1.1 GHz,
+delivered as an ASAP7 hard macro. Release 2.2 runs ``core_clk`` at 1.1 GHz,
 and the same layout is signed off at 1.0 GHz as well. The GPU carries 48
 copies in twelve rows of four. The copies of a row abut, and the triangle and
 node-result streams pass from each copy to its east neighbour through pins
@@ -11,13 +11,13 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-These notes describe release 2.1. Each table of measured figures names the
+These notes describe release 2.2. Each table of measured figures names the
 run that gave it, by its name in the table of runs. Run
-``signoff_release21`` is the whole sign-off of the release layout at both
+``signoff_release22`` is the whole sign-off of the release layout at both
 grades, with the project's own checks of a fresh clone whose layout equals
 it byte for byte. What changed in earlier releases is given under Releases.
 
-.. table:: Grades of release 2.1
+.. table:: Grades of release 2.2
 
    =========  ============  ================================  =============================================================
    Grade      ``core_clk``  Sign-off configuration            Hand-off constraints
@@ -283,25 +283,26 @@ The port buffers of the stream and launch data inputs are delay cells
 (``HB4xp67``). The minimum input delay of 0 counts from the early arrival of
 the reference register, while a port register captures on its late arrival,
 and the delay cell covers the clock derates, the hold uncertainty and the
-flop's hold time, so these inputs need no hold cells behind them. Their
-setup slack at SS is given below.
+flop's hold time. Seven triangle stream inputs take one more small delay
+cell each to keep the 7 ps hold margin, between the port buffer and the
+stage register inside the strip. Their setup slack at SS is given below.
 
-.. table:: Clock arrival at the register clock pins, run signoff_release21, 1.1 GHz
+.. table:: Clock arrival at the register clock pins, run signoff_release22, 1.1 GHz
 
    ========================================================================  ================  ========  ================
    Figure                                                                    SS                TT        FF
    ========================================================================  ================  ========  ================
-   ``core_clk`` mean arrival (insertion delay)                               286.1 ps          208.7 ps  165.4 ps
+   ``core_clk`` mean arrival (insertion delay)                               287.5 ps          209.8 ps  166.4 ps
    ``s_axi_aclk`` mean arrival                                               60.4 ps           44.9 ps   36.1 ps
-   ``core_clk`` port registers, largest distance from the mean (2,116)       24.1 ps           20.0 ps   18.9 ps
-   ``s_axi_aclk`` port registers, largest distance from the mean (69)        0.5 ps            0.4 ps    0.4 ps
+   ``core_clk`` port registers, largest distance from the mean (2,116)       24.7 ps           20.4 ps   18.6 ps
+   ``s_axi_aclk`` port registers, largest distance from the mean (69)        0.7 ps            0.7 ps    0.7 ps
    ``core_clk`` skew between register clock pins, worst corner               44.1 ps
-   Macro clock lead over the mean, behind the clock gates (10 pins)          68.7 to 106.3 ps            40.5 to 62.3 ps
-   ``wclk`` less ``rclk`` of each register file                              -0.1 and -0.2 ps            0.0 and -0.2 ps
+   Macro clock lead over the mean, behind the clock gates (10 pins)          68.9 to 106.2 ps            40.3 to 62.3 ps
+   ``wclk`` less ``rclk`` of each register file                              0.0 and -0.1 ps             0.0 and -0.1 ps
    Macro clock pin slew                                                                        29.0 to
-                                                                                               43.9 ps
+                                                                                               44.0 ps
    Worst register clock pin slew                                                               30.5 ps
-   Worst setup at a clock gate enable (a ray bank's ``ce``)                  +89.3 ps
+   Worst setup at a clock gate enable (a ray bank's ``ce``)                  +89.0 ps
    ========================================================================  ================  ========  ================
 
 Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
@@ -309,7 +310,7 @@ Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
 
 The scan shift mode gives the same arrivals. The specification's limit on the
 ``core_clk`` insertion delay is 350 ps at SS. The macro clock lead, which
-counts the gate and the buffer behind it, is held between 35 ps at FF and
+counts the gate and the buffer behind it, is held between 36 ps at FF and
 120 ps at SS (specification, section Floorplan and clocking). The macro
 figures come from the project's own clock check on the flow's extraction,
 and all others from sign-off.
@@ -340,17 +341,17 @@ cluster's skew and wiring. The table gives the worst port slack of each
 interface from the own hand-off constraint check, which times the extracted
 block under the flow's constraints, one corner a session.
 
-.. table:: Worst port slack by interface, functional mode, run signoff_release21
+.. table:: Worst port slack by interface, functional mode, run signoff_release22
 
    ==================  ====================  ====================  ==========
    Ports               Setup at SS, 1.1 GHz  Setup at SS, 1.0 GHz  Hold at FF
    ==================  ====================  ====================  ==========
-   Stream inputs       +220.6 ps             +266.1 ps             +8.2 ps
-   Stream outputs      +230.1 ps             +275.6 ps             +40.1 ps
-   South inputs        +41.9 ps              +96.5 ps              +21.5 ps
-   South outputs       +121.0 ps             +175.6 ps             +44.7 ps
-   AXI4-Lite inputs    +496.2 ps             +496.2 ps             +4.8 ps
-   AXI4-Lite outputs   +608.9 ps             +608.9 ps             +13.6 ps
+   Stream inputs       +236.2 ps             +281.7 ps             +7.7 ps
+   Stream outputs      +229.4 ps             +274.9 ps             +39.8 ps
+   South inputs        +68.4 ps              +123.0 ps             +16.1 ps
+   South outputs       +120.9 ps             +175.5 ps             +44.6 ps
+   AXI4-Lite inputs    +456.2 ps             +456.2 ps             +7.2 ps
+   AXI4-Lite outputs   +538.7 ps             +538.7 ps             +12.3 ps
    ==================  ====================  ====================  ==========
 
 The stream crossing between neighbours is timed directly by ``make
@@ -358,34 +359,36 @@ own-seam``, on two abutted copies of the hand-off Liberty views with one
 ``core_clk`` at both pins, each corner in a session of its own, with
 propagated clocks and the uncertainties of the constraints.
 
-.. table:: Stream crossing between abutted copies, run signoff_release21
+.. table:: Stream crossing between abutted copies, run signoff_release22
 
    ======  =======================  ===========  =======================  ===========
    Corner  Setup, triangle stream,  Hold,        Setup, node stream,      Hold,
            1.1 and 1.0 GHz          triangle     1.1 and 1.0 GHz          node stream
                                     stream
    ======  =======================  ===========  =======================  ===========
-   SS      +563.5 ps, +654.5 ps     +155.8 ps    +557.8 ps, +648.8 ps     +155.5 ps
-   TT      +652.5 ps, +743.5 ps     +111.1 ps    +652.8 ps, +743.8 ps     +108.6 ps
-   FF      +701.7 ps, +792.7 ps     +79.1 ps     +705.2 ps, +796.2 ps     +77.5 ps
+   SS      +568.1 ps, +659.1 ps     +153.6 ps    +577.1 ps, +668.1 ps     +154.1 ps
+   TT      +656.3 ps, +747.3 ps     +110.8 ps    +669.3 ps, +760.3 ps     +107.6 ps
+   FF      +705.0 ps, +796.0 ps     +78.8 ps     +719.8 ps, +810.8 ps     +76.7 ps
    ======  =======================  ===========  =======================  ===========
 
-A copy's ``core_clk`` may therefore arrive later than that of its west
+On the views, a copy's ``core_clk`` may arrive later than that of its west
 neighbour by up to the worst hold slack at FF in this table before hold
 fails, and earlier by up to the worst setup slack at SS of its grade before
 setup fails. The check shows both limits by timing the seam 1 ps inside and
-1 ps outside each. Keep the skew between neighbours well inside the late
-figure. The check also splits the worst setup path at the seam at SS, and
+1 ps outside each. Flat timing of the extracted copies reads the seam 10 to
+21 ps worse than the views (section Hold margin in a row of four), so take
+the late limit as about 61 ps at FF, not 76.7 ps, and keep the skew between
+neighbours well inside it. The check also splits the worst setup path at the seam at SS, and
 each side stays well inside the half period (454.5 ps at 1.1 GHz) that the
 constraints give it:
 
-.. table:: Worst setup path at the seam by side, SS, 1.1 GHz, run signoff_release21
+.. table:: Worst setup path at the seam by side, SS, 1.1 GHz, run signoff_release22
 
    ===================  ========
    Side                 Takes
    ===================  ========
-   Output side          198.9 ps
-   Input side           164.7 ps
+   Output side          195.0 ps
+   Input side           145.9 ps
    ===================  ========
 
 Time the views with propagated clocks. With ideal clocks the clock tree arcs
@@ -562,7 +565,7 @@ its input to its output unchanged. The final order of the flops in each chain
 is written to ``build/cts/chain_order.tsv`` and the summary to
 ``build/stitch/chains.tsv``.
 
-.. table:: Scan chains, run signoff_release21
+.. table:: Scan chains, run signoff_release22
 
    ======  ==============  ========================================  ===============================
    Chain   Clock           Flops                                     Ports
@@ -682,20 +685,20 @@ from that run, with 2.2 mW for each 64x256 macro and 1.1 mW for each 128x64
 macro at 1.1 GHz (2.0 and 1.0 mW at 1.0 GHz) added to the power of its
 timing view, and both supplies ideal at the M7 pins.
 
-.. table:: Power and IR drop, run signoff_release21
+.. table:: Power and IR drop, run signoff_release22
 
    =========================================================================  ==============================  ==============================
    Figure                                                                     1.1 GHz                         1.0 GHz
    =========================================================================  ==============================  ==============================
-   Total power at TT, workload                                                56.77 mW                        51.75 mW
-   of it in the SRAM macros (estimate)                                        18.53 mW                        16.94 mW
-   of it in the clock network                                                 7.43 mW                         6.76 mW
+   Total power at TT, workload                                                56.75 mW                        51.74 mW
+   of it in the SRAM macros (estimate)                                        18.52 mW                        16.94 mW
+   of it in the clock network                                                 7.42 mW                         6.76 mW
    of it leakage                                                              1.15 mW                         1.15 mW
    Energy per test (power x 5.0 cycles x period)                              258 pJ                          259 pJ
    48 copies at that activity                                                 2.72 W                          2.48 W
-   Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)      0.58% (4.03 mV)                 0.52% (3.67 mV)
-   Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)      0.52% (3.67 mV)                 0.48% (3.35 mV)
-   Left for the cluster grid within 2% per rail                               1.42% on ``VDD``, 1.48% on      1.48% on ``VDD``, 1.52% on
+   Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)      0.58% (4.05 mV)                 0.53% (3.68 mV)
+   Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)      0.53% (3.69 mV)                 0.48% (3.36 mV)
+   Left for the cluster grid within 2% per rail                               1.42% on ``VDD``, 1.47% on      1.47% on ``VDD``, 1.52% on
                                                                               ``VSS``                         ``VSS``
    =========================================================================  ==============================  ==============================
 
@@ -714,25 +717,49 @@ only what the block leaves of the specification's 2% per rail.
 Hold margin in a row of four
 ----------------------------
 
-.. TODO release 2.2 row figures
+Hold inside a block can read worse in flat timing of a row than in the
+block timed alone, so the block keeps at least 6 ps of hold in every mode and
+corner at both grades. Its flow repairs hold to 7 ps, which covers the gap
+between the flow's timing and sign-off's, at the endpoints under it alone.
 
-Hold inside a block can read 4 to 6 ps worse in flat timing of a row than in
-the block timed alone. The flow repairs hold where it fails on global routes
-and under 1 ps on the extracted layout and keeps no margin for flat timing,
-so the block's own hold at FF (table below) is less than that penalty. Time
-hold at FF again on the flat cluster. No flat timing of a row of four
-copies has been run for this release.
-
-.. table:: Hold in the block alone, run signoff_release21
+.. table:: Hold in the block alone, run signoff_release22
 
    =============================  =====================================================================
    Figure                         Value
    =============================  =====================================================================
-   Worst hold at FF, both modes   +3.1 ps, at the scan input of ``u_axi_regs.read_word[6]`` from
-                                  ``read_word[5]``
-   Worst hold at SS               +22.3 ps
-   Hold cells                     799, sorted by class in the run's record
+   Worst hold at FF, both modes   +7.1 ps, at the scan input of ``lane1.u_lane1.hold[1][1]``
+   Worst hold at TT and SS        +12.1 ps and +21.7 ps
+   Hold cells                     613, sorted by class and unit in the run's record
    =============================  =====================================================================
+
+``make own-row-timing`` times four copies flat as you abut them: each
+copy's final netlist with its extracted SPEF under its instance path, the
+stream outputs of each copy driving the next copy's inputs, and every other
+port a row port under the block's constraints. Each copy takes ``core_clk``
+and ``s_axi_aclk`` through a cluster branch of its own, a ``BUFx4`` and
+40 um of M5, with 10 ps of latency spread between neighbours.
+
+.. table:: Row of four timed flat, run signoff_release22
+
+   ========================================  ===================================================
+   Figure                                    Value
+   ========================================  ===================================================
+   Hold inside each copy, FF, TT and SS      +7.06, +11.89 and +21.99 ps
+   Largest penalty against the block alone   0.19 ps of hold (TT), 0.02 ps of setup
+   Seam hold at FF, worst                    +50.8 ps with 10 ps of spread between neighbours
+   Seam setup at SS, 1.1 GHz, worst          +528.6 ps
+   Slew at a copy's clock root, SS to FF     86 to 64 ps in the row, 51 to 35 ps in the block
+                                             alone
+   ========================================  ===================================================
+
+A penalty inside a copy would come from its clock pin, and the row shows
+none: the branch is common to every path inside the copy, so common-path
+pessimism removal takes it off, and the slower slew at the clock root moves
+only delay that both ends share. Drive each copy's ``core_clk`` and
+``s_axi_aclk`` pins with at least a ``BUFx4`` through no more than about
+40 um of M5, and keep the latency spread between neighbours within 10 ps, as
+the row does. The seams keep wide margins but read 10 to 21 ps worse flat
+than on the views (section Clocks), a gap traced only in part.
 
 Views
 -----
@@ -755,13 +782,13 @@ with the reference. The files therefore need no sign-off installation, but
 they hold for this layout at their own corner only, and they time the clocks
 as propagated through the block's own tree in the hand-off netlist and SPEF.
 
-.. table:: Reference arrival in the hand-off constraints, run signoff_release21
+.. table:: Reference arrival in the hand-off constraints, run signoff_release22
 
    ==============  ===================  ===================  ===================
    Clock           SS, early and late   TT, early and late   FF, early and late
    ==============  ===================  ===================  ===================
-   ``core_clk``    266.4 and 305.6 ps   194.4 and 222.9 ps   154.2 and 176.6 ps
-   ``s_axi_aclk``  55.6 and 65.2 ps     41.5 and 48.3 ps     33.4 and 38.7 ps
+   ``core_clk``    267.9 and 307.2 ps   195.5 and 224.1 ps   155.2 and 177.5 ps
+   ``s_axi_aclk``  55.7 and 65.2 ps     41.5 and 48.4 ps     33.5 and 38.8 ps
    ==============  ===================  ===================  ===================
 
 The arrivals are the same at both grades, and only the budgets added to
@@ -801,7 +828,7 @@ every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. table:: Checks of the views, run signoff_release21
+.. table:: Checks of the views, run signoff_release22
 
    ========================  ========================================================  ============================================================
    Check                     What it compares                                          Result
@@ -813,7 +840,7 @@ The project's own checks compare each view with the routed block.
                              spacing open, the first track of the east neighbour
                              included
    ``make own-liberty``      Every port arc of the SS, TT and FF views against the     pass, 5,736 arcs at each corner and point, at 0.909 ns and
-                             extracted block, at the driver and load of the            at 1.0 ns, largest difference 4.7 ps
+                             extracted block, at the driver and load of the            at 1.0 ns, largest difference 4.8 ps
                              constraints and at two more table points, within the
                              specification's 10 ps
    ``make own-handoff-sdc``  Port slacks of a fresh session on the hand-off netlist,   pass, 1,491 ports in each grade's functional mode and in
@@ -839,7 +866,7 @@ and M1 only at the landing of each new V1 via on a spare's M1 pin. The pins,
 the supply straps, the obstructions of the abstract and the reserved M7
 tracks stay as they are, so the cluster needs no change for it, though the
 block's timing views and netlist are issued again with the fix. Every
-cluster of release 2.1 is unused.
+cluster of release 2.2 is unused.
 
 Releases
 --------
@@ -867,15 +894,18 @@ Release  ``ID``      What changed                                             Ab
                      file port, enabled by its access, which cuts the power   and south pins are now placed from a table of
                      at 1.1 GHz by about a third, on a new layout. Cells,     release 2.0's places
                      clock trees, scan chains and timing views are new.
+2.2      0x4B520101  At least 6 ps of hold in every mode and corner, on a     unchanged from release 2.1, pin for pin
+                     new layout of release 2.1's RTL. The hold cells, the
+                     routing and the timing views are new.
 =======  ==========  =======================================================  ==================================================
 
-Nothing changes in what the ports do from release 2.0 to 2.1. The function,
+Nothing changes in what the ports do from release 2.0 to 2.2. The function,
 the port budgets, every cycle at the ports, the outline, every pin, the
 macro places, the power grid and the reserved M7 tracks are release 2.0's,
-so a cluster floorplan made for release 2.0 takes release 2.1 unchanged. If
-your cluster was made for release 1.1 or 1.2, take the north and south
-offsets from the tables under Pins or from the abstract of release 2.0 or
-2.1, not from release 1.1's.
+so a cluster floorplan made for release 2.0 or 2.1 takes release 2.2
+unchanged. If your cluster was made for release 1.1 or 1.2, take the north
+and south offsets from the tables under Pins or from the abstract of a 2.x
+release, not from release 1.1's.
 
 What was checked and what was not
 ---------------------------------
@@ -884,16 +914,16 @@ The block passed the whole sign-off of both grades in both modes at SS, TT
 and FF, with SIGNOFF PASS for each, and the project's own checks of a fresh
 clone with the same layout passed, each also failing on its bad case. The
 release run signed off a fresh clone of the release commit with the release
-bars, with SIGNOFF PASS at both grades (run ``signoff_release21``).
+bars (run ``signoff_release22``).
 
-.. table:: Coverage of some checks, run signoff_release21
+.. table:: Coverage of some checks, run signoff_release22
 
    ===============================================  ====================================
    Figure                                           Value
    ===============================================  ====================================
    Crossings found and listed with a reason         138
    DRC windows run                                  74 of the die's 368
-   DRC markers not judged                           36,543, in 11 rules
+   DRC markers not judged                           36,519, in 11 rules
    Equivalence points resting on random cycles      476 of 36,764, on 20,000 cycles
    ===============================================  ====================================
 
@@ -924,8 +954,9 @@ The following limits apply to the result:
 * Equivalence with the RTL was checked with ``scan_en`` held at 0, so the
   clock gates' test enable was not compared, and some compare points rest
   on random cycles rather than a proof (table above).
-* Hold keeps less margin than flat timing of the cluster can take away
-  (section Hold margin in a row of four).
+* The row of four was timed flat on a modelled cluster branch, not on your
+  clock tree, and the seam's gap between the views and flat timing is traced
+  only in part (section Hold margin in a row of four).
 * Mutant 104 survives in the sign-off's mutant check, and 93 in the draw
   with seed 3. A lane's start held at 1 in the load of the axis registers
   changes no result, because those registers are read only in the frame

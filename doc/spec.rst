@@ -492,11 +492,13 @@ gate is then placed beside its macro pin, with a buffer behind it where one
 is needed, and hung on the tree where the macro's clock is estimated to
 lead the registers by 50 ps at FF, the gate's own delay included. Routed
 leads have come out up to 14 ps under that estimate, and the own clock
-check holds the routed lead to at least 35 ps. The two gates of a
+check holds the routed lead to at least 36 ps. The two gates of a
 register file take one net and equal cells, so that its read and write pins
 stay within 5 ps of each other. The macros ask 50 ps of input hold at every
 corner, and the lead covers most of it, less the clock-to-output and wire of
-the short register-to-macro paths. The same tap leads by about twice as much
+the short register-to-macro paths. On release 2.1's layout the worst macro
+input kept 28.1 ps less hold than its pin's lead at FF, so 36 ps of lead
+keeps it the 7 ps hold margin. The same tap leads by about twice as much
 at SS, which costs setup on the macro inputs, so the lead is held under 120 ps
 there; those inputs had 170 ps of setup slack at SS at a 40 ps lead. The lead
 also gives read time at the macro outputs, whose 218 ps clock-to-output
@@ -522,8 +524,15 @@ late arrival. At FF the 5% derates on the 150 ps tree put 15 ps between the
 two, and with the 10 ps uncertainty and the flop's 6 ps hold time an input
 needs about 31 ps from its pin to its register. The port buffer of every
 stream and launch data input is therefore a delay cell (``HB4xp67``, 30 to
-40 ps at FF) in place of a buffer (12 ps). Hold is repaired on global
-routes where it fails and on the extracted layout under 1 ps, and not on
+40 ps at FF) in place of a buffer (12 ps).
+
+Hold is kept at 6 ps or more in every mode and corner, because flat timing
+of a row of copies can read hold inside a copy a few picoseconds worse than
+the block alone. Both hold repairs, on global routes and on the extracted
+layout, aim at a margin of 7 ps, which covers the largest gap seen between
+the flow's hold and sign-off's (0.9 ps), and repair only the endpoints under
+it. By default the repair also pads the endpoints that meet the margin
+narrowly, which cost about 800 cells on each layout. Hold is not repaired on
 placement estimates, which read the stream inputs 10 to 20 ps short.
 
 Spare cells

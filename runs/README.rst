@@ -207,6 +207,22 @@ this file give the reports behind each run that decided something.
      - 0
      - 34,227
      - ``signoff_release21.rst``, ``power_1100.rst``, ``layout.png``
+   * - signoff_release22
+     - dfc1855 (layout), 3861e26 (views), 699af99 (figures of the
+       recording runs)
+     - hold repairs at 7 ps on the endpoints under it alone, rebuild from
+       the floorplan to GDS and views, own checks of a fresh clone with the
+       same layout (``own-row-timing`` included), sweeps, mutant draws,
+       whole sign-off of both grades with ``--record``: SIGNOFF PASS at both
+       grades, 29 checks passed each; release run in the record
+     - +32.8 (SS, sign-off, 0.909 ns); +123.1 at 1.0 ns
+     - 0
+     - +21.7 SS, +12.1 TT, +7.1 FF
+     - 0 (14 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release22.rst``, ``row_timing.rst``, ``hold_cells.rst``,
+       ``layout.png``
 
 Check and record targets
 ------------------------
@@ -229,7 +245,10 @@ Command                             What it does
                                     extracted block at both periods, each grade's hand-off
                                     constraints against the flow's, the stream output load
                                     against the views' stream inputs, the seam between two
-                                    abutted copies at both periods, and a row of four copies.
+                                    abutted copies at both periods, a row of four copies
+                                    from the GDS and LEF, and the same row timed flat
+                                    (``own-row-timing``, with the bad case
+                                    ``tests/cases/row_branch_late``).
 ``make own-pins``                   Checks the routed layout's pins and M7 wires: west and
                                     east stream pins in matched pairs, each of the 655 north
                                     and south pins at its row of ``flow/edge_pins.tsv``
@@ -260,6 +279,10 @@ Command                             What it does
 ``make check-power-split``          The power split on ``tests/cases/power_split_bad``, a run
                                     folder with a truncated instance table, which must stop
                                     on its sum with exit 1. CI runs it.
+``make power-clock``                Compares the clock group of ``POWER_RUN`` with that of
+                                    ``POWER_BEFORE`` by cell kind, part and unit, and
+                                    ``make check-power-clock`` must fail on
+                                    ``tests/cases/power_clock_bad``. CI runs the check.
 ``make sweep``                      Every bench run on the RTL at 60 points of core period,
                                     fabric period and phase (core 0.85 to 1.05 ns, fabric
                                     1.9 to 2.1 ns, four phases), 720 runs. ``make signoff``
@@ -286,8 +309,10 @@ Command                             What it does
                                     measured against the build's own placement.
 ``make runs-spares``                The distance from each unit's registers to the nearest
                                     spare cluster.
-``make runs-hold``                  The hold cells by class with area, power at TT and worst
-                                    hold at SS and FF, after ``make signoff``.
+``make runs-hold``                  The hold cells by class, unit and stage with area, power
+                                    at TT, endpoints, cells per endpoint, worst hold at SS and
+                                    FF and the setup at SS of the paths through them, after
+                                    ``make signoff``.
 ``make runs-port-buffers``          The port buffers of the 656 stream and launch data
                                     inputs with the hold cells behind them, after ``make
                                     signoff``. ``PORT_BUFFER_BASE`` names the build folder of
