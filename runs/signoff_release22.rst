@@ -101,10 +101,23 @@ Results
      - 287.5 ps
 
 Both configurations gave SIGNOFF PASS with 29 checks passed (frozen,
-antenna, levels, faults and record not applicable). The worst hold at FF in
-sign-off is a core scan hop in lane 1 (``hold[16][4]`` to the scan input of
-``hold[1][1]``, +7.1 ps), and the worst setup at SS the same lane 0 adder
-as in release 2.1 (``s1_steps[3]`` to ``s2_sum[27]``, +32.8 ps).
+antenna, levels, faults and record not applicable). From the recording runs'
+reports:
+
+.. code-block:: text
+
+   hold/func/FF pass 0.00706 ns (at least 0), lane1.u_lane1.hold[16][4]$_DFFE_PP_/QN to lane1.u_lane1.hold[1][1]$_DFFE_PP_/SI
+   setup/func/SS pass 0.032849 ns (at least 0), u_lane0.g_add[2].u_add.s1_steps[3]$_DFF_P_/QN to u_lane0.g_add[2].u_add.s2_sum[27]$_DFF_P_/D
+   hold_slack_ns pass 0.00706 (at least 0.006)
+   power_mw pass 56.751 (at most 76)
+   SIGNOFF PASS kunene_rti_1100: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup/func/SS pass 0.12305 ns (at least 0), core_id[5] to u_dispatcher.current_slot[0]$_DFFE_PP_/D
+   SIGNOFF PASS kunene_rti: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst hold at FF in sign-off is a core scan hop in lane 1
+(``hold[16][4]`` to the scan input of ``hold[1][1]``, +7.1 ps), and the worst
+setup at SS the same lane 0 adder as in release 2.1 (``s1_steps[3]`` to
+``s2_sum[27]``, +32.8 ps).
 
 Hold in the flow and in sign-off
 --------------------------------
