@@ -210,11 +210,60 @@ script on its build (``runs/hold_cells.rst``). Release 1.0's ECO had added
 
 By stage, the clock step added 3 cells, the global-route repair 591 (9 of
 them inside its setup repair) and the ECO 19, for 18 endpoints that had
-fallen under 7 ps in detailed routing. By unit, ``u_axi_regs`` holds 260
-cells (21.9 um2) for 155 endpoints, ``u_recip_unit`` 121, ``u_dispatcher``
-47, ``u_hit_update`` 38, ``lane1.u_lane1`` 34 and ``u_tri_staging`` 29;
-every other unit holds fewer than 20. The 613 cells take 48.6 um2 and
+fallen under 7 ps in detailed routing. The 613 cells take 48.6 um2 and
 16.0 uW at 0.909 ns.
+
+.. list-table:: Hold cells by unit of their endpoints
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1 cells (endpoints)
+     - Release 2.2 cells (endpoints)
+     - Worst hold at FF, 2.2
+   * - ``u_axi_regs``
+     - 261 (157)
+     - 260 (155)
+     - +7.2 ps
+   * - ``u_recip_unit``
+     - 146 (147)
+     - 121 (119)
+     - +12.7 ps
+   * - ``u_dispatcher``
+     - 62 (65)
+     - 47 (45)
+     - +12.1 ps
+   * - ``u_hit_update``
+     - 55 (50)
+     - 38 (34)
+     - +9.8 ps
+   * - ``lane1.u_lane1``
+     - 40 (40)
+     - 34 (33)
+     - +16.7 ps
+   * - ``u_tri_staging``
+     - 93 (100)
+     - 29 (31)
+     - +11.3 ps
+   * - ``u_stream_pipe``
+     - 60 (60)
+     - 17 (17)
+     - +14.9 ps
+   * - ``u_compactor``
+     - 21 (22)
+     - 16 (15)
+     - +15.5 ps
+   * - ``u_lane0``
+     - 19 (26)
+     - 16 (13)
+     - +7.8 ps
+   * - ``u_drain``
+     - 15 (272)
+     - 9 (8)
+     - +12.0 ps
+   * - the other units and the output ports
+     - 27 (24)
+     - 26 (26)
+     - +7.3 ps
 
 Every path through a hold cell keeps at least +231.6 ps of setup at SS at
 0.909 ns (+277.1 ps at 1.0 ns, lower bounds above 200 ps), so no hold cell
