@@ -914,7 +914,7 @@ The block passed the whole sign-off of both grades in both modes at SS, TT
 and FF, with SIGNOFF PASS for each, and the project's own checks of a fresh
 clone with the same layout passed, each also failing on its bad case. The
 release run signed off a fresh clone of the release commit with the release
-bars (run ``signoff_release22``).
+bars, with SIGNOFF PASS at both grades (run ``signoff_release22``).
 
 .. table:: Coverage of some checks, run signoff_release22
 

@@ -647,6 +647,12 @@ and registers. A release that changes only the layout keeps it.
        are signed off on the one layout.
      - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
        ``make finish``.
+   * - 2.2
+     - 1.1, 0x4B520101
+     - Release 2.1's RTL and pins on a new layout whose hold repairs keep at
+       least 6 ps of hold in every mode and corner at both grades.
+     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
+       ``make finish``.
 
 Release 1.2 was built as a metal-only change, so that parts already made as
 release 1.1 could be mended without new base layers. Its patches, the script
@@ -692,11 +698,16 @@ and change no stage of the flow. The repository carries no tags.
      - release 2.1's layout, views and own checks, the sweeps and mutant
        draws, then ``signoff/kunene_rti_1100.toml`` and
        ``signoff/kunene_rti.toml``
+   * - 2.2
+     - 699af99
+     - release 2.2's layout, views and own checks with the flat row, the
+       sweeps and mutant draws, then ``signoff/kunene_rti_1100.toml`` and
+       ``signoff/kunene_rti.toml``
 
 Commit 13f0efc signed off releases 1.1 and 1.2 again, on their layouts,
 with the testbench of the clock-ratio work, and its rebuild gave DEFs equal
 byte for byte to those of the release 1.2 run. No earlier release was
-rebuilt for release 2.0 or 2.1.
+rebuilt for release 2.0, 2.1 or 2.2.
 
 The sign-off's ``lock`` check compares a clone with the specification's
 locked files of today. Since release 2.0 these hold the release 1.2
@@ -706,6 +717,8 @@ missing ``signoff/kunene_rti_1100.limits.toml`` (seen with ``signoff lock``
 on a checkout of 77507b0). Since release 2.1 the locked 1,100 MHz limits
 also set the power goal of 76.0 mW, so at 7f0e9ee ``lock`` fails on
 ``signoff/kunene_rti_1100.limits.toml`` alone, which lacks the goal there.
-That was found by comparing the files, and ``signoff lock`` was not run on
-that commit. The layouts, views and every other check are those of the
+Since release 2.2 both limits files also set the hold goal of 6 ps, so at
+14ed343 and earlier ``lock`` also fails on ``signoff/kunene_rti.limits.toml``.
+Both were found by comparing the files, and ``signoff lock`` was not run on
+those commits. The layouts, views and every other check are those of the
 release runs.

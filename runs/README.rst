@@ -214,7 +214,9 @@ this file give the reports behind each run that decided something.
        the floorplan to GDS and views, own checks of a fresh clone with the
        same layout (``own-row-timing`` included), sweeps, mutant draws,
        whole sign-off of both grades with ``--record``: SIGNOFF PASS at both
-       grades, 29 checks passed each; release run in the record
+       grades, 29 checks passed each, then ``make signoff
+       SIGNOFF_ARGS=--release`` on a fresh clone of 699af99: SIGNOFF PASS
+       at both grades, 30 checks passed each
      - +32.8 (SS, sign-off, 0.909 ns); +123.1 at 1.0 ns
      - 0
      - +21.7 SS, +12.1 TT, +7.1 FF

@@ -407,4 +407,20 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ARGS=--release`` on the fresh clone, updated to
-699af99, started at 21:38 on the build of its first phase.
+699af99 (views and records) on the build of its first phase, ran from 21:38
+to 23:07 and ended with exit 0. Every own check passed and failed on each of
+its bad cases, ``own-row-timing`` and its bad case included. ``make sweep``
+passed 720 runs, ``make sweep-ci`` passed with every bench fault case failing
+on its own error line and the bad input rejected, and the mutant draws met
+both bars with the survivors of release 2.1 (100 with seed 2; 11, 93, 94,
+101 and 110 with seed 3). Then:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS kunene_rti_1100: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kunene_rti: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found every figure equal to the recording runs'. Commits
+after 699af99 add documents only.
