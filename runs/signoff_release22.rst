@@ -21,9 +21,9 @@ Steps
    intermediate layout of release 2.1 where the ECO had added 822 cells. Each
    repair was tried and taken back in one session (table below). The
    repair's default also pads every endpoint that meets the margin
-   narrowly, and ``-hold_missed_only`` keeps it to the endpoints under the
-   margin. The router hook ``repair_hold_misses`` (``tools/``) holds that
-   option.
+   narrowly, and an option of the router keeps it to the endpoints under
+   the margin. The router hook ``repair_hold_misses`` (``tools/``) holds
+   that option.
 #. Both repairs now aim at the settings' hold margin of 7 ps, the
    specification's 6 ps and the largest gap seen between the flow and
    sign-off (0.9 ps). The ECO fires on the same figure and times TT as
