@@ -51,6 +51,9 @@ module ray_store (
   logic [1:0]   head_bank;
   logic [5:0]   head_row;
   logic [7:0]   warp_open;
+  logic [7:0]   warp_holds_next;
+  logic [2:0]   entry_warp_next [2];
+  logic [1:0]   entry_held_next;
   logic         write;
   logic [3:0]   write_select;
   logic [3:0]   bank_ce;
@@ -110,6 +113,27 @@ module ray_store (
     end
   end
 
+  // Find the entries held at the next edge
+  // A launch into an active or draining warp is held, and no launch is taken
+  // behind it. A later launch could complete a load whose node results then
+  // block the queue ahead of the held warp's last node result. The write of a
+  // load's 32nd launch makes its warp active at the same edge, and the end of
+  // a drain frees the warp at that edge.
+  always_comb begin
+    for (int warp = 0; warp < 8; warp++) begin
+      warp_holds_next[warp] = (warp_state_q[warp] == WARP_ACTIVE)
+                            | ((warp_state_q[warp] == WARP_DRAINING)
+                               & ~(drain_done_valid & (drain_done_warp == 3'(warp))))
+                            | ((warp_state_q[warp] == WARP_LOADING) & write & (head_warp == 3'(warp))
+                               & (launch_count_q[warp] == 5'd31));
+    end
+
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_warp_next[entry] = entry_valid_q[entry] ? entry_q[entry][232:230] : launch_data[232:230];
+      entry_held_next[entry] = entry_valid_next[entry] & warp_holds_next[entry_warp_next[entry]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid_q  <= '0;
@@ -120,7 +144,7 @@ module ray_store (
       entry_valid_q  <= entry_valid_next;
       head_pointer_q <= head_pointer_q ^ write;
       tail_pointer_q <= tail_pointer_q ^ accept;
-      ready_q        <= ~&entry_valid_next;
+      ready_q        <= ~&entry_valid_next & ~|entry_held_next;
     end
   end
 
