@@ -1,6 +1,8 @@
 // Lane compactor
 
-module compactor (
+module compactor #(
+  parameter int TAG_BITS = 4
+) (
   input  logic            clk,
   input  logic            rst,
 
@@ -15,7 +17,7 @@ module compactor (
   // retire allocation
   output logic            alloc_valid,
   input  logic            alloc_ready,
-  input  logic [3:0]      alloc_tag,
+  input  logic [TAG_BITS-1:0] alloc_tag,
   output logic [2:0]      alloc_warp,
   output logic [5:0]      alloc_first,
   output logic [4:0]      alloc_count,
@@ -28,7 +30,7 @@ module compactor (
   output logic [7:0]      batch_slot_valid,
   output logic [7:0][2:0] batch_warp,
   output logic [7:0][4:0] batch_lane,
-  output logic [7:0][3:0] batch_tag,
+  output logic [7:0][TAG_BITS-1:0] batch_tag,
   output logic [7:0][5:0] batch_first,
   output logic [7:0][4:0] batch_count
 );
@@ -61,14 +63,14 @@ module compactor (
 
   // node being placed
   logic        node_open;
-  logic [3:0]  node_tag;
+  logic [TAG_BITS-1:0] node_tag;
 
   // batch being filled
   logic [3:0]      fill_used;
   logic [2:0]      fill_nodes;
   logic [7:0][2:0] fill_warp;
   logic [7:0][4:0] fill_lane;
-  logic [7:0][3:0] fill_tag;
+  logic [7:0][TAG_BITS-1:0] fill_tag;
   logic [7:0][5:0] fill_first;
   logic [7:0][4:0] fill_count;
 

@@ -1,7 +1,8 @@
 // Test dispatcher
 
 module dispatcher #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int TAG_BITS = 4
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -12,7 +13,7 @@ module dispatcher #(
   input  logic [7:0]              batch_slot_valid,
   input  logic [7:0][2:0]         batch_warp,
   input  logic [7:0][4:0]         batch_lane,
-  input  logic [7:0][3:0]         batch_tag,
+  input  logic [7:0][TAG_BITS-1:0] batch_tag,
   input  logic [7:0][5:0]         batch_first,
   input  logic [7:0][4:0]         batch_count,
 
@@ -41,7 +42,7 @@ module dispatcher #(
   output logic [LANES-1:0][229:0] op_ray,
   output logic [LANES-1:0][319:0] op_tri,
   output logic [LANES-1:0][7:0]   op_id,
-  output logic [LANES-1:0][3:0]   op_tag,
+  output logic [LANES-1:0][TAG_BITS-1:0] op_tag,
 
   // operand buffers holding an issued test
   output logic [LANES-1:0]        busy
@@ -53,14 +54,14 @@ module dispatcher #(
   // next slot, read from the batch
   logic       next_valid;
   logic [7:0] next_id;
-  logic [3:0] next_tag;
+  logic [TAG_BITS-1:0] next_tag;
   logic [5:0] next_first;
   logic [4:0] next_count;
 
   // slot being issued
   logic       current_valid;
   logic [7:0] current_id;
-  logic [3:0] current_tag;
+  logic [TAG_BITS-1:0] current_tag;
   logic [5:0] current_slot;
   logic [4:0] current_left;
 

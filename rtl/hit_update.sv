@@ -1,6 +1,8 @@
 // Closest hit update
 
-module hit_update (
+module hit_update #(
+  parameter int TAG_BITS = 4
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -8,11 +10,11 @@ module hit_update (
   input  logic [31:0]  upd_distance,
   input  logic [31:0]  upd_index,
   input  logic [7:0]   upd_id,
-  input  logic [3:0]   upd_tag,
+  input  logic [TAG_BITS-1:0] upd_tag,
   input  logic         launch_clear_valid,
   input  logic [7:0]   launch_clear_id,
   output logic         hit_done_valid,
-  output logic [3:0]   hit_done_tag,
+  output logic [TAG_BITS-1:0] hit_done_tag,
   input  logic         drain_rd_req,
   input  logic [3:0]   drain_rd_row,
   input  logic [2:0]   drain_rd_warp,
@@ -28,7 +30,7 @@ module hit_update (
   logic        req_valid;
   logic [63:0] req_record;
   logic [7:0]  req_id;
-  logic [3:0]  req_tag;
+  logic [TAG_BITS-1:0] req_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,7 +62,7 @@ module hit_update (
   logic        cmp_valid;
   logic [63:0] cmp_record;
   logic [7:0]  cmp_id;
-  logic [3:0]  cmp_tag;
+  logic [TAG_BITS-1:0] cmp_tag;
   logic        use_last;
   logic        use_bank0;
   logic        use_bank1;

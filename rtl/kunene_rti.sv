@@ -56,6 +56,11 @@ module kunene_rti #(
   output logic [7:0]   scan_out
 );
 
+  // Size the retire table for the lanes
+  // With one test per node result, three lanes keep more node results in
+  // flight than 16 entries hold.
+  localparam int TAG_BITS = (LANES > 2) ? 5 : 4;
+
   // Resets
   logic core_rst_n_sync;
   logic rst;
@@ -104,7 +109,7 @@ module kunene_rti #(
   // Retire allocation
   logic         alloc_valid;
   logic         alloc_ready;
-  logic [3:0]   alloc_tag;
+  logic [TAG_BITS-1:0] alloc_tag;
   logic [2:0]   alloc_warp;
   logic [5:0]   alloc_first;
   logic [4:0]   alloc_count;
@@ -117,7 +122,7 @@ module kunene_rti #(
   logic [7:0]     batch_slot_valid;
   logic [7:0][2:0] batch_warp;
   logic [7:0][4:0] batch_lane;
-  logic [7:0][3:0] batch_tag;
+  logic [7:0][TAG_BITS-1:0] batch_tag;
   logic [7:0][5:0] batch_first;
   logic [7:0][4:0] batch_count;
 
@@ -128,14 +133,14 @@ module kunene_rti #(
   logic [LANES-1:0][229:0] op_ray;
   logic [LANES-1:0][319:0] op_tri;
   logic [LANES-1:0][7:0]   op_id;
-  logic [LANES-1:0][3:0]   op_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] op_tag;
   logic [LANES-1:0]        exit_valid;
   logic [LANES-1:0]        exit_hit;
   logic [LANES-1:0][31:0]  exit_t;
   logic [LANES-1:0][31:0]  exit_det;
   logic [LANES-1:0][31:0]  exit_index;
   logic [LANES-1:0][7:0]   exit_id;
-  logic [LANES-1:0][3:0]   exit_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] exit_tag;
   logic [LANES-1:0]        hit_valid;
 
   // Hit updates
@@ -143,9 +148,9 @@ module kunene_rti #(
   logic [31:0]  upd_distance;
   logic [31:0]  upd_index;
   logic [7:0]   upd_id;
-  logic [3:0]   upd_tag;
+  logic [TAG_BITS-1:0] upd_tag;
   logic         hit_done_valid;
-  logic [3:0]   hit_done_tag;
+  logic [TAG_BITS-1:0] hit_done_tag;
 
   // Drain reads
   logic         drain_rd_req;
@@ -267,7 +272,9 @@ module kunene_rti #(
   );
 
   // Compactor
-  compactor u_compactor (
+  compactor #(
+    .TAG_BITS (TAG_BITS)
+  ) u_compactor (
     .clk              (core_clk),
     .rst              (rst),
     .nq_valid         (nq_valid),
@@ -295,7 +302,8 @@ module kunene_rti #(
 
   // Dispatcher
   dispatcher #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .TAG_BITS (TAG_BITS)
   ) u_dispatcher (
     .clk              (core_clk),
     .rst              (rst),
@@ -332,7 +340,9 @@ module kunene_rti #(
   // Test lanes
   // Lane 0 always exists. The others sit in named generate blocks, so their flat names are lane1.u_lane1
   // and lane2.u_lane2.
-  test_lane u_lane0 (
+  test_lane #(
+    .TAG_BITS (TAG_BITS)
+  ) u_lane0 (
     .clk         (core_clk),
     .rst         (rst),
     .scan_en     (scan_en),
@@ -354,7 +364,9 @@ module kunene_rti #(
   );
 
   if (LANES > 1) begin : lane1
-    test_lane u_lane1 (
+    test_lane #(
+      .TAG_BITS (TAG_BITS)
+    ) u_lane1 (
       .clk         (core_clk),
       .rst         (rst),
       .scan_en     (scan_en),
@@ -377,7 +389,9 @@ module kunene_rti #(
   end
 
   if (LANES > 2) begin : lane2
-    test_lane u_lane2 (
+    test_lane #(
+      .TAG_BITS (TAG_BITS)
+    ) u_lane2 (
       .clk         (core_clk),
       .rst         (rst),
       .scan_en     (scan_en),
@@ -403,7 +417,8 @@ module kunene_rti #(
 
   // Reciprocal and distance
   recip_unit #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .TAG_BITS (TAG_BITS)
   ) u_recip_unit (
     .clk          (core_clk),
     .rst          (rst),
@@ -422,7 +437,9 @@ module kunene_rti #(
   );
 
   // Hit records
-  hit_update u_hit_update (
+  hit_update #(
+    .TAG_BITS (TAG_BITS)
+  ) u_hit_update (
     .clk                (core_clk),
     .rst                (rst),
     .scan_en            (scan_en),
@@ -449,7 +466,8 @@ module kunene_rti #(
 
   // Retire
   retire #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .TAG_BITS (TAG_BITS)
   ) u_retire (
     .clk              (core_clk),
     .rst              (rst),

@@ -1,7 +1,8 @@
 // Reciprocal and hit distance
 
 module recip_unit #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int TAG_BITS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -13,12 +14,12 @@ module recip_unit #(
   // verilator lint_on UNUSEDSIGNAL
   input  logic [LANES-1:0][31:0] hit_index,
   input  logic [LANES-1:0][7:0]  hit_id,
-  input  logic [LANES-1:0][3:0]  hit_tag,
+  input  logic [LANES-1:0][TAG_BITS-1:0] hit_tag,
   output logic                   upd_valid,
   output logic [31:0]            upd_distance,
   output logic [31:0]            upd_index,
   output logic [7:0]             upd_id,
-  output logic [3:0]             upd_tag,
+  output logic [TAG_BITS-1:0]    upd_tag,
   output logic                   active
 );
 
@@ -27,7 +28,7 @@ module recip_unit #(
   // capture lands at the same edge. The segment and exponent of det', T' and
   // the meta fields are therefore read from the hold register late in the
   // pipeline instead of being carried along.
-  localparam int META = 44;
+  localparam int META = 40 + TAG_BITS;
   localparam int STAGES = 7;
 
   // Hold registers, one per lane

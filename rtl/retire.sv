@@ -1,13 +1,14 @@
 // Node result retire table
 
 module retire #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int TAG_BITS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  alloc_valid,
   output logic                  alloc_ready,
-  output logic [3:0]            alloc_tag,
+  output logic [TAG_BITS-1:0]   alloc_tag,
   input  logic [2:0]            alloc_warp,
   input  logic [5:0]            alloc_first,
   input  logic [4:0]            alloc_count,
@@ -15,9 +16,9 @@ module retire #(
   input  logic [9:0]            alloc_tests,
   input  logic [LANES-1:0]      exit_valid,
   input  logic [LANES-1:0]      exit_hit,
-  input  logic [LANES-1:0][3:0] exit_tag,
+  input  logic [LANES-1:0][TAG_BITS-1:0] exit_tag,
   input  logic                  hit_done_valid,
-  input  logic [3:0]            hit_done_tag,
+  input  logic [TAG_BITS-1:0]   hit_done_tag,
   input  logic [63:0]           slot_full,
   output logic                  free_valid,
   output logic [5:0]            free_first,
@@ -27,15 +28,17 @@ module retire #(
   output logic                  ev_node_retired
 );
 
+  localparam int ENTRIES = 1 << TAG_BITS;
+
   // Entries by tag
-  logic [15:0]      busy;
-  logic [15:0][9:0] left;
-  logic [15:0][2:0] entry_warp;
-  logic [15:0][5:0] entry_first;
-  logic [15:0][4:0] entry_count;
-  logic [15:0]      entry_eow;
-  logic [3:0]       head;
-  logic [3:0]       tail;
+  logic [ENTRIES-1:0]      busy;
+  logic [ENTRIES-1:0][9:0] left;
+  logic [ENTRIES-1:0][2:0] entry_warp;
+  logic [ENTRIES-1:0][5:0] entry_first;
+  logic [ENTRIES-1:0][4:0] entry_count;
+  logic [ENTRIES-1:0]      entry_eow;
+  logic [TAG_BITS-1:0]     head;
+  logic [TAG_BITS-1:0]     tail;
 
   logic allocate;
   logic retire_head;
@@ -81,13 +84,13 @@ module retire #(
   end
 
   // Count the tests finished per tag, misses at lane exit and hits once written
-  logic [15:0][2:0] finished;
+  logic [ENTRIES-1:0][2:0] finished;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      finished[i] = 3'(hit_done_valid && hit_done_tag == 4'(i));
+    for (int i = 0; i < ENTRIES; i++) begin
+      finished[i] = 3'(hit_done_valid && hit_done_tag == TAG_BITS'(i));
       for (int l = 0; l < LANES; l++) begin
-        finished[i] += 3'(exit_valid[l] && !exit_hit[l] && exit_tag[l] == 4'(i));
+        finished[i] += 3'(exit_valid[l] && !exit_hit[l] && exit_tag[l] == TAG_BITS'(i));
       end
     end
   end
@@ -99,17 +102,17 @@ module retire #(
       head <= '0;
       tail <= '0;
     end else begin
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         left[i] <= left[i] - 10'(finished[i]);
       end
       if (retire_head) begin
         busy[head] <= 1'b0;
-        head <= head + 4'd1;
+        head <= head + 1'b1;
       end
       if (allocate) begin
         busy[tail] <= 1'b1;
         left[tail] <= alloc_tests;
-        tail <= tail + 4'd1;
+        tail <= tail + 1'b1;
       end
     end
   end

@@ -1,6 +1,8 @@
 // Watertight ray-triangle test lane
 
-module test_lane (
+module test_lane #(
+  parameter int TAG_BITS = 4
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -10,14 +12,14 @@ module test_lane (
   input  logic [229:0] op_ray,
   input  logic [319:0] op_tri,
   input  logic [7:0]   op_id,
-  input  logic [3:0]   op_tag,
+  input  logic [TAG_BITS-1:0] op_tag,
   output logic         exit_valid,
   output logic         exit_hit,
   output logic [31:0]  exit_t,
   output logic [31:0]  exit_det,
   output logic [31:0]  exit_index,
   output logic [7:0]   exit_id,
-  output logic [3:0]   exit_tag,
+  output logic [TAG_BITS-1:0] exit_tag,
   output logic         gate_enable
 );
 
@@ -362,7 +364,7 @@ module test_lane (
 
   logic [31:0] index [4];
   logic [7:0]  id [4];
-  logic [3:0]  tag [4];
+  logic [TAG_BITS-1:0] tag [4];
 
   always_ff @(posedge gated_clock) begin
     case (1'b1)
