@@ -69,6 +69,8 @@ module axi_regs #(
   logic             dispatch_enable_q;
   logic             count_enable_q;
   logic [1:0]       cull_mode_q;
+  logic [1:0]       cull_mode_sync;
+  logic [1:0]       cull_mode_last;
   logic             core_reset_state;
   logic             core_in_reset;
   logic             idle_state;
@@ -157,8 +159,6 @@ module axi_regs #(
   end
 
   // Cross control bits to core
-  // Each bit is synchronized alone, so a change of both cull_mode bits can show an intermediate mode for
-  // one core cycle. Software changes the mode only while no tests run.
   sync_2ff u_dispatch_enable_sync (
     .clk (core_clk),
     .d   (dispatch_enable_q),
@@ -174,14 +174,25 @@ module axi_regs #(
   sync_2ff u_cull_mode0_sync (
     .clk (core_clk),
     .d   (cull_mode_q[0]),
-    .q   (cull_mode[0])
+    .q   (cull_mode_sync[0])
   );
 
   sync_2ff u_cull_mode1_sync (
     .clk (core_clk),
     .d   (cull_mode_q[1]),
-    .q   (cull_mode[1])
+    .q   (cull_mode_sync[1])
   );
+
+  // Take the culling mode once it has held for two core edges
+  // Both bits change at one fabric edge, but each synchronizer can take the
+  // change a core edge before the other, for example when a fabric reset turns
+  // mode 3 into mode 0. A value seen at one edge alone can be neither mode.
+  always_ff @(posedge core_clk) begin
+    cull_mode_last <= cull_mode_sync;
+    if (cull_mode_sync == cull_mode_last) begin
+      cull_mode <= cull_mode_sync;
+    end
+  end
 
   // Cross core reset state to fabric
   always_ff @(posedge core_clk) begin
