@@ -36,7 +36,7 @@ module axi_regs #(
   input  logic             tests_in_flight
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B52_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0102;
   localparam logic [9:0]  ID_WORD = 10'h000;
   localparam logic [9:0]  CTRL_WORD = 10'h001;
   localparam logic [9:0]  STATUS_WORD = 10'h002;
