@@ -191,6 +191,25 @@ check-control-units:
 	    --fault tests/cases/dispatch_stepped_off/stepped_off.sed; test $$? -eq 1
 	@echo "check-control-units: the units passed and all four bad cases gave errors"
 
+# Check the sustained rate at one, two and three lanes
+# Each lane count runs on a copy of the top with another LANES default. The
+# bad case gives the retire table 16 entries at every lane count and must fail
+# on the sparse figure of three lanes alone (exit 1).
+LANES_DIR := $(BUILD)/lanes
+LANES_JOBS ?= 4
+LANES_CASE := tests/cases/lanes_tag_short/tag_short.sed
+LANE_CHECK = scripts/lane_check --design $(BENCH_DESIGN) --jobs $(LANES_JOBS)
+
+check-lanes: bench-copy
+	$(LANE_CHECK) --out $(LANES_DIR)/rtl
+	@echo "check-lanes: the bad case must fail on the sparse figure of three lanes"
+	@mkdir -p $(LANES_DIR)
+	$(LANE_CHECK) --out $(LANES_DIR)/tag_short --fault $(LANES_CASE) 2>&1 | tee $(LANES_DIR)/tag_short.log; \
+	    test $${PIPESTATUS[0]} -eq 1
+	test "$$(grep -c '^lane_check: FAIL LANES=' $(LANES_DIR)/tag_short.log)" -eq 1
+	grep -q -E '^lane_check: FAIL LANES=3 sparse_cycles_per_test [0-9.]+ above 3\.40$$' $(LANES_DIR)/tag_short.log
+	@echo "check-lanes: passed, and the bad case failed on the sparse figure of three lanes"
+
 # Hold the two grades' design descriptions to the core period alone
 # The bad case changes one bench run of the 1,100 MHz description and must
 # fail with its own line.
@@ -258,5 +277,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-control-units check-grades congestion ci-flow ci \
+.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-control-units check-lanes check-grades congestion ci-flow ci \
 	signoff signoff-1100 signoff-1000 mutant-draws clean FORCE
