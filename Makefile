@@ -242,7 +242,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := finish views signoff-own
 GRADE_CONFIGS := $(TOP)_1100 $(TOP)
 
-signoff: $(SIGNOFF_LAYOUT) sweep sweep-ci mutant-draws
+signoff: $(SIGNOFF_LAYOUT) sweep sweep-ci mutant-draws check-lanes
 	status=0; \
 	signoff run signoff/$(TOP)_1100.toml --out $(BUILD)/signoff/$(TOP)_1100 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \

@@ -76,6 +76,7 @@ sweep_pid=$!
 step bench_patches make check-bench-patches
 step model python3 -m pytest -q model/
 step grades make check-grades
+step lanes make check-lanes
 step power_split make check-power-split
 step power_clock make check-power-clock
 step flow make ci-flow
