@@ -15,6 +15,7 @@ BENCH_DESIGN := $(BENCH_COPY_DIR)/design.json
 
 bench-copy:
 	python3 scripts/bench_copy.py --design design.json --out $(BENCH_COPY_DIR)
+	python3 scripts/bench_copy.py --design design_1100.json --out $(BENCH_COPY_DIR)
 
 # Sweep the full grid
 sweep: bench-copy
