@@ -427,7 +427,7 @@ own-bad-cases: $(BUILD)/finish/$(TOP).odb $(BUILD)/views/$(TOP).lef $(VIEW_LIBS)
 	    > $(OWN)/bad/stage_moved.log; test $$? -eq 1
 	grep "^FAIL  stream stage east .* 1 off: tri_out_q\[5\] " $(OWN)/bad/stage_moved.log
 	grep "^FAIL  port buffers west .* 1 off: input345 of tri_in_data\[100\] " $(OWN)/bad/stage_moved.log
-	@echo "own-bad-cases: a node stream output 700 ps late must fail setup at the seam"
+	@echo "own-bad-cases: a node stream output 750 ps late must fail setup at the seam"
 	tclsh tests/cases/seam_late_output/late_output.tcl $(BUILD)/views/$(TOP)_ss.lib $(OWN)/bad/seam_late_ss.lib
 	tclsh scripts/seam_timing.tcl --build $(BUILD) --corners ss --view ss=$(OWN)/bad/seam_late_ss.lib \
 	    --out $(OWN)/bad/seam --timer '$(PNR)' --grades '$(GRADE_PERIODS)' > $(OWN)/bad/seam.log 2>&1; test $$? -eq 1

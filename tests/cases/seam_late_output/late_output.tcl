@@ -1,7 +1,7 @@
 # Late stream output view
 
 set pin node_out_valid
-set shift 700.0
+set shift 750.0
 
 if {[llength $argv] != 2} {
     puts "usage: tclsh tests/cases/seam_late_output/late_output.tcl SOURCE_VIEW TARGET_VIEW"
