@@ -1,4 +1,4 @@
-// Node queue and dispatcher testbench
+// Node queue, dispatcher and ray store testbench
 
 `timescale 1ns / 1ps
 
@@ -624,6 +624,591 @@ module control_units_tb;
     end
   end
 
+  // Ray store under test
+  logic         store_rst = 1'b1;
+  logic         launch_valid = 1'b0;
+  logic         launch_ready;
+  logic [255:0] launch_data = '0;
+  logic         store_rd_req = 1'b0;
+  logic [7:0]   store_rd_id = '0;
+  logic         store_rd_valid;
+  logic [229:0] store_rd_data;
+  logic [7:0]   warp_active;
+  logic         eow_retire_valid = 1'b0;
+  logic [2:0]   eow_retire_warp = '0;
+  logic         drain_done_valid = 1'b0;
+  logic [2:0]   drain_done_warp = '0;
+  logic         launch_clear_valid;
+  logic [7:0]   launch_clear_id;
+  logic         ev_launch;
+
+  ray_store ray_store_unit (
+    .clk                (clk),
+    .rst                (store_rst),
+    .scan_en            (1'b0),
+    .launch_valid       (launch_valid),
+    .launch_ready       (launch_ready),
+    .launch_data        (launch_data),
+    .ray_rd_req         (store_rd_req),
+    .ray_rd_id          (store_rd_id),
+    .ray_rd_valid       (store_rd_valid),
+    .ray_rd_data        (store_rd_data),
+    .warp_active        (warp_active),
+    .eow_retire_valid   (eow_retire_valid),
+    .eow_retire_warp    (eow_retire_warp),
+    .drain_done_valid   (drain_done_valid),
+    .drain_done_warp    (drain_done_warp),
+    .launch_clear_valid (launch_clear_valid),
+    .launch_clear_id    (launch_clear_id),
+    .ev_launch          (ev_launch)
+  );
+
+  // Sample the ray store's inputs and launch_ready at each edge
+  longint       store_edge = 0;
+  logic         sampled_rst = 1'b1;
+  logic         sampled_valid = 1'b0;
+  logic         sampled_ready = 1'b0;
+  logic [255:0] sampled_data = '0;
+  logic         sampled_read = 1'b0;
+  logic [7:0]   sampled_read_id = '0;
+  logic         sampled_eow = 1'b0;
+  logic [2:0]   sampled_eow_warp = '0;
+  logic         sampled_drain = 1'b0;
+  logic [2:0]   sampled_drain_warp = '0;
+
+  always @(posedge clk) begin
+    store_edge++;
+    sampled_rst        = store_rst;
+    sampled_valid      = launch_valid;
+    sampled_ready      = launch_ready;
+    sampled_data       = launch_data;
+    sampled_read       = store_rd_req;
+    sampled_read_id    = store_rd_id;
+    sampled_eow        = eow_retire_valid;
+    sampled_eow_warp   = eow_retire_warp;
+    sampled_drain      = drain_done_valid;
+    sampled_drain_warp = drain_done_warp;
+  end
+
+  // Ray store model
+  // The model steps once for each edge at the falling edge after it, where
+  // launch_clear_valid shows whether the edge wrote a launch. A read occupies
+  // its bank at the edge after the one that samples the request.
+  typedef enum {EMPTY, LOADING, ACTIVE, DRAINING} warp_mode_t;
+
+  typedef struct packed {
+    logic [229:0] ray;
+    logic [2:0]   warp;
+    logic [4:0]   lane;
+    longint       taken;
+    bit           held;
+  } launch_t;
+
+  launch_t      pending [$];
+  warp_mode_t   warp_mode [8];
+  int           warp_written [8];
+  logic [229:0] row_ray [256];
+  bit           row_known [256];
+  bit           read_due [3];
+  logic [7:0]   read_due_id [3];
+  bit           read_due_known [3];
+  logic [229:0] read_due_ray [3];
+  longint       active_edge [8];
+  longint       eow_edge [8];
+
+  int           store_errors = 0;
+  int           store_check_errors [string];
+  longint       launches_checked = 0;
+  longint       launches_taken = 0;
+  longint       reads_checked = 0;
+  longint       held_at_take = 0;
+  longint       held_by_load_end = 0;
+  longint       held_after_take = 0;
+  longint       held_cycles = 0;
+  longint       taken_at_drain_end = 0;
+  longint       bank_waits = 0;
+  longint       pairs_pending = 0;
+  longint       eow_first_edge = 0;
+  longint       drain_first_edge = 0;
+  longint       loads_completed = 0;
+  longint       store_resets = 0;
+
+  task automatic store_error(input string check, input string message);
+    store_errors++;
+    store_check_errors[check]++;
+    if (store_errors <= SHOWN_ERRORS) $display("ERROR: ray_store edge %0d: %s", store_edge, message);
+  endtask
+
+  function automatic string launch_name(input launch_t launch);
+    return $sformatf("launch of warp %0d lane %0d", launch.warp, launch.lane);
+  endfunction
+
+  function automatic bit holds(input warp_mode_t mode);
+    return mode == ACTIVE || mode == DRAINING;
+  endfunction
+
+  // Directed order
+  // Warp 2 loads, warp 5 loads 31 lanes, then warp 2 is relaunched while
+  // active and warp 5's last lane is offered in the next cycle.
+  bit          directed = 1'b1;
+  longint      directed_held = -1;
+  longint      directed_drain = -1;
+  longint      directed_last_taken = -1;
+  longint      directed_last_written = -1;
+  longint      directed_active = -1;
+  logic [7:0]  directed_order [$];
+
+  task automatic store_reset_model();
+    foreach (pending[index]) row_known[{pending[index].warp, pending[index].lane}] = 1'b0;
+    pending.delete();
+    for (int warp = 0; warp < 8; warp++) begin
+      warp_mode[warp]    = EMPTY;
+      warp_written[warp] = 0;
+    end
+    for (int stage = 0; stage < 3; stage++) read_due[stage] = 1'b0;
+  endtask
+
+  task automatic store_step();
+    warp_mode_t old_mode [8];
+    launch_t    head;
+    launch_t    incoming;
+    bit         open;
+    bit         busy;
+    bit         expected_write;
+    bit         expected_ready;
+    int         held_index;
+    logic [7:0] id;
+
+    if (sampled_rst) begin
+      // A launch pending at a reset edge may still reach its row
+      store_reset_model();
+      if (launch_clear_valid)
+        store_error("reset", $sformatf("launch_clear_valid high after a reset edge, id %02h", launch_clear_id));
+      if (launch_ready) store_error("ready", "launch_ready high with rst high");
+    end else begin
+      old_mode = warp_mode;
+
+      // Find the launches held after the edge before
+      held_index = -1;
+      foreach (pending[index])
+        if (held_index < 0 && holds(old_mode[pending[index].warp])) held_index = index;
+
+      // Expect the head to be written unless held or its bank is read
+      expected_write = 1'b0;
+      open = 1'b0;
+      busy = 1'b0;
+      if (pending.size() > 0) begin
+        head = pending[0];
+        open = !holds(old_mode[head.warp]);
+        busy = read_due[0] && read_due_id[0][1:0] == head.lane[1:0];
+        expected_write = open && !busy;
+      end
+
+      // Check the write that the edge made
+      if (launch_clear_valid) begin
+        if (pending.size() == 0) begin
+          store_error("write", $sformatf("launch_clear_valid high with no launch pending, id %02h", launch_clear_id));
+        end else begin
+          if (launch_clear_id !== {head.warp, head.lane})
+            store_error("order", $sformatf("id %02h written, expected the oldest pending %s taken at edge %0d",
+                                           launch_clear_id, launch_name(head), head.taken));
+          else
+            launches_checked++;
+          if (!open)
+            store_error("held", $sformatf("%s written while warp %0d is %s", launch_name(head), head.warp,
+                                          old_mode[head.warp].name()));
+          else if (busy)
+            store_error("bank", $sformatf("%s written while a read holds bank %0d", launch_name(head),
+                                          head.lane[1:0]));
+          void'(pending.pop_front());
+          id = {head.warp, head.lane};
+          row_ray[id]   = head.ray;
+          row_known[id] = 1'b1;
+          if (open) begin
+            if (warp_mode[head.warp] == EMPTY) begin
+              warp_mode[head.warp]    = LOADING;
+              warp_written[head.warp] = 0;
+            end
+            warp_written[head.warp]++;
+            if (warp_written[head.warp] == 32) begin
+              warp_mode[head.warp]   = ACTIVE;
+              active_edge[head.warp] = store_edge;
+              loads_completed++;
+              if (directed && head.warp == 3'd5) directed_active = store_edge;
+            end
+          end
+          if (directed && id == 8'hbf) directed_last_written = store_edge;
+        end
+      end else if (expected_write) begin
+        store_error("write", $sformatf("%s taken at edge %0d not written with warp %0d %s and bank %0d free",
+                                       launch_name(head), head.taken, head.warp, old_mode[head.warp].name(),
+                                       head.lane[1:0]));
+      end else if (pending.size() > 0 && open && busy) begin
+        bank_waits++;
+      end
+
+      // Step the warps that retire and drain
+      if (sampled_eow) begin
+        if (old_mode[sampled_eow_warp] != ACTIVE) stop_fail("ray_store bench pulsed eow_retire for an idle warp");
+        warp_mode[sampled_eow_warp] = DRAINING;
+        eow_edge[sampled_eow_warp]  = store_edge;
+        if (store_edge == active_edge[sampled_eow_warp] + 1) eow_first_edge++;
+      end
+      if (sampled_drain) begin
+        if (old_mode[sampled_drain_warp] != DRAINING) stop_fail("ray_store bench pulsed drain_done for a warp not draining");
+        warp_mode[sampled_drain_warp] = EMPTY;
+        if (store_edge == eow_edge[sampled_drain_warp] + 1) drain_first_edge++;
+        if (directed && sampled_drain_warp == 3'd2) directed_drain = store_edge;
+      end
+
+      // Take the launch that the edge accepted
+      if (sampled_valid && sampled_ready) begin
+        incoming.ray   = sampled_data[229:0];
+        incoming.warp  = sampled_data[232:230];
+        incoming.lane  = sampled_data[237:233];
+        incoming.taken = store_edge;
+        incoming.held  = 1'b0;
+        if (held_index >= 0)
+          store_error("behind held", $sformatf("%s taken at edge %0d behind a held %s taken at edge %0d",
+                                               launch_name(incoming), store_edge, launch_name(pending[held_index]),
+                                               pending[held_index].taken));
+        else if (pending.size() + (launch_clear_valid ? 1 : 0) >= 2)
+          store_error("full", $sformatf("%s taken at edge %0d with two launches pending", launch_name(incoming),
+                                        store_edge));
+        if (sampled_drain && incoming.warp == sampled_drain_warp) taken_at_drain_end++;
+        if (directed && incoming.warp == 3'd2 && incoming.lane == 5'd0 && directed_held < 0 &&
+            directed_order.size() < 2)
+          directed_held = store_edge;
+        if (directed && incoming.warp == 3'd5 && incoming.lane == 5'd31) directed_last_taken = store_edge;
+        pending.push_back(incoming);
+        launches_taken++;
+      end
+    end
+
+    // Follow the reads, which return three cycles after the request
+    read_due[2]       = read_due[1];
+    read_due_id[2]    = read_due_id[1];
+    read_due_known[2] = read_due_known[1];
+    read_due_ray[2]   = read_due_ray[1];
+    read_due[1]       = read_due[0];
+    read_due_id[1]    = read_due_id[0];
+    read_due_known[1] = read_due_known[0];
+    read_due_ray[1]   = read_due_ray[0];
+    read_due[0]       = sampled_read && !sampled_rst;
+    read_due_id[0]    = sampled_read_id;
+    read_due_known[0] = row_known[sampled_read_id];
+    read_due_ray[0]   = row_ray[sampled_read_id];
+    if (sampled_rst) for (int stage = 0; stage < 3; stage++) read_due[stage] = 1'b0;
+
+    if (store_rd_valid !== read_due[2]) begin
+      store_error("read", $sformatf("ray_rd_valid %0b, expected %0b", store_rd_valid, read_due[2]));
+    end else if (read_due[2] && read_due_known[2]) begin
+      if (store_rd_data !== read_due_ray[2])
+        store_error("read", $sformatf("ray %02h read back as %058h, written as %058h", read_due_id[2],
+                                      store_rd_data, read_due_ray[2]));
+      reads_checked++;
+    end
+
+    // Mark the launches held after this edge
+    // A pending launch counts as held while its warp is active or draining.
+    // That includes a launch taken while its load's last launch still waited
+    // for a read of its bank, which the load makes active only later.
+    held_index = -1;
+    foreach (pending[index]) begin
+      if (holds(warp_mode[pending[index].warp])) begin
+        if (held_index < 0) held_index = index;
+        if (!pending[index].held) begin
+          pending[index].held = 1'b1;
+          if (pending[index].taken != store_edge) held_after_take++;
+          else if (holds(old_mode[pending[index].warp])) held_at_take++;
+          else held_by_load_end++;
+        end
+      end
+    end
+    if (held_index >= 0) held_cycles++;
+    if (pending.size() == 2) pairs_pending++;
+
+    // Check launch_ready and warp_active after this edge
+    expected_ready = !sampled_rst && pending.size() < 2 && held_index < 0;
+    if (launch_ready !== expected_ready) begin
+      if (held_index >= 0)
+        store_error("ready", $sformatf("launch_ready high after edge %0d with a %s held", store_edge,
+                                       launch_name(pending[held_index])));
+      else
+        store_error("ready", $sformatf("launch_ready %0b after edge %0d, expected %0b with %0d pending",
+                                       launch_ready, store_edge, expected_ready, pending.size()));
+    end
+    for (int warp = 0; warp < 8; warp++) begin
+      if (warp_active[warp] !== (warp_mode[warp] == ACTIVE))
+        store_error("active", $sformatf("warp_active[%0d] %0b after edge %0d with the warp %s", warp,
+                                        warp_active[warp], store_edge, warp_mode[warp].name()));
+    end
+  endtask
+
+  // Ray store stimulus state
+  logic [63:0] store_state;
+  longint      store_cycle = 0;
+  int          store_reset_left = RESET_CYCLES;
+  int          store_phase_left = 0;
+  int          offer_percent = 50;
+  int          read_percent = 25;
+  int          aim_percent = 40;
+  int          relaunch_weight = 1;
+  int          eow_scale = 4;
+  int          drain_scale = 4;
+  bit          store_draining = 1'b0;
+  bit          store_done = 1'b0;
+  bit          launch_offered = 1'b0;
+  int          store_quiet = 0;
+  longint      store_drain_start = 0;
+  int          load_order [8][32];
+  int          load_next [8];
+  longint      eow_due [8];
+  longint      drain_due [8];
+  logic [7:0]  last_written_id = '0;
+  int          last_offer_warp = -1;
+
+  // Start a load in random lane order
+  task automatic start_load(input int warp);
+    int other;
+    int swap;
+    for (int lane = 0; lane < 32; lane++) load_order[warp][lane] = lane;
+    for (int lane = 31; lane > 0; lane--) begin
+      other = below(store_state, lane + 1);
+      swap  = load_order[warp][lane];
+      load_order[warp][lane]  = load_order[warp][other];
+      load_order[warp][other] = swap;
+    end
+    load_next[warp] = 0;
+  endtask
+
+  // Offer one launch
+  task automatic offer_launch(input int warp, input int lane);
+    logic [255:0] data;
+    data          = {word(store_state), word(store_state), word(store_state), word(store_state)};
+    data[232:230] = 3'(warp);
+    data[237:233] = 5'(lane);
+    launch_data    <= data;
+    launch_valid   <= 1'b1;
+    launch_offered = 1'b1;
+    last_offer_warp = warp;
+  endtask
+
+  // Pick the warp of the next launch
+  // Loads in progress come first, then new loads into empty warps. The
+  // relaunch weight sets how often a new load goes to a warp that is still
+  // loading, active or draining.
+  function automatic int pick_warp();
+    int weight [8];
+    int total;
+    int draw;
+    total = 0;
+    for (int warp = 0; warp < 8; warp++) begin
+      if (load_next[warp] < 32) weight[warp] = 6;
+      else if (warp_mode[warp] == EMPTY) weight[warp] = 3;
+      else weight[warp] = relaunch_weight;
+      total += weight[warp];
+    end
+    if (total == 0) return -1;
+    draw = below(store_state, total);
+    for (int warp = 0; warp < 8; warp++) begin
+      if (draw < weight[warp]) return warp;
+      draw -= weight[warp];
+    end
+    return -1;
+  endfunction
+
+  function automatic longint delay(input int scale);
+    return scale == 0 ? 0 : longint'(below(store_state, scale + 1));
+  endfunction
+
+  task automatic store_clear_stimulus();
+    launch_offered = 1'b0;
+    for (int warp = 0; warp < 8; warp++) begin
+      load_next[warp] = 32;
+      eow_due[warp]   = -1;
+      drain_due[warp] = -1;
+    end
+  endtask
+
+  // Drive the ray store
+  // The model steps first, so the stimulus for the next edge sees the warps
+  // as they stand after the edge just passed.
+  always @(negedge clk) begin
+    int     warp;
+    int     aim;
+    bit     reads_allowed;
+    longint quarter;
+
+    store_step();
+    if (launch_clear_valid) last_written_id = launch_clear_id;
+    if (sampled_valid && sampled_ready) launch_offered = 1'b0;
+
+    quarter = run_cycles / 4;
+    if (!store_draining && store_cycle > 0 && store_cycle % quarter == 0 && store_cycle < run_cycles) begin
+      store_reset_left = RESET_CYCLES + below(store_state, 4);
+      store_resets++;
+    end
+
+    // Schedule the end of each active and draining warp
+    for (int index = 0; index < 8; index++) begin
+      if (warp_mode[index] == ACTIVE && eow_due[index] < 0) eow_due[index] = store_edge + 1 + delay(eow_scale);
+      if (warp_mode[index] == DRAINING && drain_due[index] < 0)
+        drain_due[index] = store_edge + 1 + delay(drain_scale);
+      if (warp_mode[index] != ACTIVE) eow_due[index] = -1;
+      if (warp_mode[index] != DRAINING) drain_due[index] = -1;
+    end
+
+    if (store_reset_left > 0) begin
+      store_reset_left--;
+      store_clear_stimulus();
+      store_rst        <= 1'b1;
+      launch_valid     <= below(store_state, 2) == 0;
+      launch_data      <= {word(store_state), word(store_state), word(store_state), word(store_state)};
+      store_rd_req     <= 1'b0;
+      eow_retire_valid <= 1'b0;
+      drain_done_valid <= 1'b0;
+    end else begin
+      store_rst <= 1'b0;
+
+      // Change the rates now and then
+      if (store_phase_left == 0) begin
+        offer_percent    = RATES[below(store_state, 5)];
+        read_percent     = below(store_state, 4) == 0 ? 0 : RATES[below(store_state, 5)];
+        aim_percent      = 20 * below(store_state, 4);
+        relaunch_weight  = below(store_state, 4);
+        eow_scale        = below(store_state, 3) == 0 ? 0 : below(store_state, 2) == 0 ? 8 : 200;
+        drain_scale      = below(store_state, 3) == 0 ? 0 : below(store_state, 2) == 0 ? 8 : 200;
+        store_phase_left = 200 + below(store_state, 800);
+      end
+      store_phase_left--;
+      if (store_draining) begin
+        eow_scale   = 4;
+        drain_scale = 4;
+      end
+
+      // End warps that are due, one of each kind for each edge
+      eow_retire_valid <= 1'b0;
+      drain_done_valid <= 1'b0;
+      if (!directed) begin
+        warp = -1;
+        for (int index = 0; index < 8; index++)
+          if (warp < 0 && eow_due[index] >= 0 && eow_due[index] <= store_edge + 1) warp = index;
+        if (warp >= 0) begin
+          eow_retire_valid <= 1'b1;
+          eow_retire_warp  <= 3'(warp);
+          eow_due[warp] = -2;
+        end
+
+        // Offer a relaunch now and then that meets the end of the drain
+        warp = -1;
+        for (int index = 0; index < 8; index++)
+          if (warp < 0 && drain_due[index] >= 0 && drain_due[index] <= store_edge + 1) warp = index;
+        if (warp >= 0) begin
+          drain_done_valid <= 1'b1;
+          drain_done_warp  <= 3'(warp);
+          drain_due[warp] = -2;
+          if (!launch_offered && !store_draining && below(store_state, 2) == 0) begin
+            if (load_next[warp] >= 32) start_load(warp);
+            offer_launch(warp, load_order[warp][load_next[warp]]);
+            load_next[warp]++;
+          end
+        end
+      end else begin
+        if (directed_held >= 0 && warp_mode[2] == ACTIVE && store_edge == directed_held + 16) begin
+          eow_retire_valid <= 1'b1;
+          eow_retire_warp  <= 3'd2;
+        end
+        if (warp_mode[2] == DRAINING && store_edge == eow_edge[2] + 16) begin
+          drain_done_valid <= 1'b1;
+          drain_done_warp  <= 3'd2;
+        end
+      end
+
+      // Launches
+      if (!launch_offered) begin
+        launch_valid <= 1'b0;
+        if (directed) begin
+          if (directed_order.size() > 0) begin
+            offer_launch(int'(directed_order[0][7:5]), int'(directed_order[0][4:0]));
+            void'(directed_order.pop_front());
+          end
+        end else if (!store_draining && below(store_state, 100) < offer_percent) begin
+          // Follow a load's last launch with a relaunch now and then
+          if (last_offer_warp >= 0 && load_next[last_offer_warp] == 32 && below(store_state, 4) == 0)
+            warp = last_offer_warp;
+          else
+            warp = pick_warp();
+          if (warp >= 0) begin
+            if (load_next[warp] >= 32) start_load(warp);
+            offer_launch(warp, load_order[warp][load_next[warp]]);
+            load_next[warp]++;
+          end
+        end
+      end
+
+      // Reads, aimed now and then at the bank of the oldest pending launch
+      // or at the row written last
+      reads_allowed = !directed && !store_draining && store_cycle % quarter < quarter - 5;
+      store_rd_req <= reads_allowed && below(store_state, 100) < read_percent;
+      aim = below(store_state, 100);
+      if (aim < aim_percent && pending.size() > 0)
+        store_rd_id <= {3'(below(store_state, 8)), 3'(below(store_state, 8)), pending[0].lane[1:0]};
+      else if (aim < aim_percent + 20)
+        store_rd_id <= last_written_id;
+      else
+        store_rd_id <= 8'(below(store_state, 256));
+    end
+
+    // Leave the directed order once warp 5 is active
+    if (directed && (directed_active >= 0 ||
+                     (directed_drain >= 0 && store_edge > directed_drain + 500))) begin
+      if (directed_held < 0)
+        store_error("directed", "the relaunch of warp 2 was never taken");
+      else if (directed_drain < 0)
+        store_error("directed", "the drain of warp 2 never ended");
+      else if (directed_last_taken <= directed_drain)
+        store_error("directed", $sformatf("warp 5 lane 31 taken at edge %0d, not after the drain of warp 2 ended at edge %0d",
+                                          directed_last_taken, directed_drain));
+      else if (directed_active < 0)
+        store_error("directed", $sformatf("warp 5 not active 500 edges after the drain of warp 2 ended at edge %0d",
+                                          directed_drain));
+      $display("control_units: ray_store directed: warp 2 lane 0 taken at edge %0d, drain of warp 2 ended at edge %0d, warp 5 lane 31 taken at edge %0d and written at edge %0d, warp 5 active at edge %0d",
+               directed_held, directed_drain, directed_last_taken, directed_last_written, directed_active);
+      directed = 1'b0;
+      load_next[2] = 32;
+      if (warp_mode[2] == LOADING) begin
+        start_load(2);
+        for (int index = 1; index < 32; index++) begin
+          if (load_order[2][index] == 0) begin
+            load_order[2][index] = load_order[2][0];
+            load_order[2][0]     = 0;
+          end
+        end
+        load_next[2] = 1;
+      end
+    end
+
+    // Drain: finish the offered launch and end every warp
+    if (store_draining && !store_done) begin
+      if (pending.size() == 0 && !launch_offered) store_quiet++;
+      else store_quiet = 0;
+      if (store_quiet == QUIET_CYCLES) begin
+        store_done = 1'b1;
+      end else if (store_cycle - store_drain_start > DISPATCH_DRAIN_LIMIT) begin
+        store_error("drain", $sformatf("%0d launches never written after %0d drain cycles", pending.size(),
+                                       DISPATCH_DRAIN_LIMIT));
+        store_done = 1'b1;
+      end
+    end
+
+    store_cycle++;
+    if (store_cycle == run_cycles) begin
+      store_draining    = 1'b1;
+      store_drain_start = store_cycle;
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     cycle++;
@@ -652,6 +1237,11 @@ module control_units_tb;
     if (run_cycles < 200000) stop_fail($sformatf("+cycles=%0d is too short for the coverage floors", run_cycles));
     queue_state    = 64'(seed) ^ 64'h9e37_79b9_7f4a_7c15;
     dispatch_state = 64'(seed) ^ 64'hc2b2_ae3d_27d4_eb4f;
+    store_state    = 64'(seed) ^ 64'h1656_67b1_9e37_79f9;
+    for (int lane = 0; lane < 32; lane++) directed_order.push_back({3'd2, 5'(lane)});
+    for (int lane = 0; lane < 31; lane++) directed_order.push_back({3'd5, 5'(lane)});
+    directed_order.push_back({3'd2, 5'd0});
+    directed_order.push_back({3'd5, 5'd31});
     $display("control_units: seed %0d, %0d cycles for each unit", seed, run_cycles);
 
     // Silence the queue's overflow assertion
@@ -659,13 +1249,13 @@ module control_units_tb;
     // that each one is dropped.
     $assertoff(0, node_queue_unit);
 
-    // Wait for both units, reporting progress
+    // Wait for every unit, reporting progress
     next_progress = PROGRESS_STEP;
-    while (!(queue_done && dispatch_done)) begin
+    while (!(queue_done && dispatch_done && store_done)) begin
       @(posedge clk);
       if (cycle == next_progress) begin
-        $display("control_units: cycle %0d, %0d node entries and %0d tests checked, %0d errors", cycle,
-                 entries_checked, tests_checked, queue_errors + dispatch_errors);
+        $display("control_units: cycle %0d, %0d node entries, %0d tests and %0d launches checked, %0d errors", cycle,
+                 entries_checked, tests_checked, launches_checked, queue_errors + dispatch_errors + store_errors);
         next_progress += PROGRESS_STEP;
       end
     end
@@ -698,17 +1288,39 @@ module control_units_tb;
     need("dispatcher", "moves onto an empty slot", moves_to_empty, 100);
     need("dispatcher", "steps onto an empty slot", steps_to_empty, 100);
     need("dispatcher", "steps between slots that differ", steps_changing, 100);
+    $display("control_units: ray_store coverage: %0d launches taken, %0d loads completed, %0d reads checked, %0d edges with two launches pending",
+             launches_taken, loads_completed, reads_checked, pairs_pending);
+    $display("control_units: ray_store coverage: %0d launches held when taken, %0d held by the write of their load's last launch at the same edge, %0d held after they were taken",
+             held_at_take, held_by_load_end, held_after_take);
+    $display("control_units: ray_store coverage: %0d edges with a launch held, %0d launches taken at the end of their warp's drain, %0d edges a launch waited for a read of its bank",
+             held_cycles, taken_at_drain_end, bank_waits);
+    $display("control_units: ray_store coverage: %0d eow_retire and %0d drain_done pulses at the first edge allowed, %0d resets",
+             eow_first_edge, drain_first_edge, store_resets);
+    need("ray_store", "loads completed", loads_completed, 1000);
+    need("ray_store", "reads checked", reads_checked, 10000);
+    need("ray_store", "edges with two launches pending", pairs_pending, 1000);
+    need("ray_store", "launches held when taken", held_at_take, 100);
+    need("ray_store", "launches held by the write of their load's last launch", held_by_load_end, 100);
+    need("ray_store", "launches held after they were taken", held_after_take, 10);
+    need("ray_store", "launches taken at the end of their warp's drain", taken_at_drain_end, 100);
+    need("ray_store", "edges a launch waited for a read of its bank", bank_waits, 1000);
+    need("ray_store", "eow_retire pulses at the first edge allowed", eow_first_edge, 100);
+    need("ray_store", "drain_done pulses at the first edge allowed", drain_first_edge, 100);
 
     // Report the errors of each check, then the totals
     foreach (queue_check_errors[check])
       $display("control_units: node_queue check %s, %0d errors", check, queue_check_errors[check]);
     foreach (dispatch_check_errors[check])
       $display("control_units: dispatcher check %s, %0d errors", check, dispatch_check_errors[check]);
+    foreach (store_check_errors[check])
+      $display("control_units: ray_store check %s, %0d errors", check, store_check_errors[check]);
     $display("control_units: node_queue %0d cycles, %0d entries checked, %0d errors", run_cycles, entries_checked,
              queue_errors);
     $display("control_units: dispatcher %0d cycles, %0d tests checked, %0d errors", run_cycles, tests_checked,
              dispatch_errors);
-    if (queue_errors + dispatch_errors + coverage_short != 0)
+    $display("control_units: ray_store %0d cycles, %0d launches checked, %0d errors", run_cycles, launches_checked,
+             store_errors);
+    if (queue_errors + dispatch_errors + store_errors + coverage_short != 0)
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");
