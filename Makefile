@@ -175,8 +175,9 @@ check-fp-units:
 	    --fault tests/cases/fp_mul_sticky_short/sticky_short.sed; test $$? -eq 1
 	@echo "check-fp-units: the pipes passed and both bad cases gave mismatches"
 
-# Check the node queue and the dispatcher on their own
-# Each bad case must end in errors (exit 1), not in any other failure.
+# Check the node queue, the dispatcher and the ray store on their own
+# Each bad case must end in errors (exit 1), not in any other failure. The
+# ray store's case must also show a launch taken behind a held one.
 CONTROL_UNITS := $(BUILD)/control_units
 
 check-control-units:
@@ -189,7 +190,10 @@ check-control-units:
 	    --fault tests/cases/dispatch_step_full/step_full.sed; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_stepped_off --jobs $(PNR_THREADS) \
 	    --fault tests/cases/dispatch_stepped_off/stepped_off.sed; test $$? -eq 1
-	@echo "check-control-units: the units passed and all four bad cases gave errors"
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_behind_held --jobs $(PNR_THREADS) \
+	    --fault tests/cases/launch_behind_held/behind_held.sed \
+	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
+	@echo "check-control-units: the units passed and all five bad cases gave errors"
 
 # Check the sustained rate at one, two and three lanes
 # Each lane count runs on a copy of the top with another LANES default. The
