@@ -271,8 +271,9 @@ Command                             What it does
                                     it.
 ``make check-fp-units``             The FP32 pipe unit bench on the RTL, and on two bad cases
                                     that must end in mismatches. CI runs it.
-``make check-control-units``        The node queue and dispatcher unit bench on the RTL, and
-                                    on four bad cases that must end in errors. CI runs it.
+``make check-control-units``        The control unit bench (node queue, dispatcher and ray
+                                    store) on the RTL, and on five bad cases that must end in
+                                    errors. CI runs it.
 ``make power-split``                Splits the power of one sign-off folder by group, unit
                                     and macro, with each macro's access rate, into
                                     ``build/power/split_1100.rst`` or ``split_1000.rst``.
