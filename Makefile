@@ -214,6 +214,18 @@ check-lanes: bench-copy
 	grep -q -E '^lane_check: FAIL LANES=3 sparse_cycles_per_test [0-9.]+ above 3\.40$$' $(LANES_DIR)/tag_short.log
 	@echo "check-lanes: passed, and the bad case failed on the sparse figure of three lanes"
 
+# Check the register block's crossings to the core on their own
+# The bad case must end in a culling mode that CTRL never held (exit 1).
+CROSSING_UNITS := $(BUILD)/crossing_units
+
+check-crossing-units:
+	scripts/crossing_unit_bench --out $(CROSSING_UNITS)/rtl --jobs $(PNR_THREADS)
+	scripts/crossing_unit_bench --out $(CROSSING_UNITS)/cull_mode_unfiltered --jobs $(PNR_THREADS) \
+	    --fault tests/cases/cull_mode_unfiltered/unfiltered.sed \
+	    --expect 'cull_mode [0-3] at core edge [0-9]+ after the change from [0-3] to [0-3] .*, neither the old nor the new value'; \
+	    test $$? -eq 1
+	@echo "check-crossing-units: the crossings passed and the bad case gave errors"
+
 # Hold the two grades' design descriptions to the core period alone
 # The bad case changes one bench run of the 1,100 MHz description and must
 # fail with its own line.
@@ -281,5 +293,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-control-units check-lanes check-grades congestion ci-flow ci \
+.PHONY: all synth floorplan place check-place check-floorplan check-gating check-fp-units check-control-units check-crossing-units check-lanes check-grades congestion ci-flow ci \
 	signoff signoff-1100 signoff-1000 mutant-draws clean FORCE

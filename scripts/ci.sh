@@ -83,6 +83,7 @@ step flow make ci-flow
 step gating make check-gating
 step fp_units make check-fp-units
 step control_units make check-control-units
+step crossing_units make check-crossing-units
 step early signoff run signoff/kunene_rti_1100.toml --early build/place/kunene_rti.def "${signoff_jobs[@]}" \
     --out build/signoff/ci_early
 
