@@ -161,6 +161,7 @@ module crossing_unit_tb;
   longint  coincident [2];
   longint  both_bits = 0;
   int      check_errors [string];
+  int      stray_values [string];
 
   task automatic field_error(input int field, input string check, input string message);
     field_errors[field]++;
@@ -204,10 +205,12 @@ module crossing_unit_tb;
     if (!tracking[field]) return;
     since = edges_since(change_time[field]);
 
-    if (have_old[field] && value != old_value[field] && value != new_value[field])
+    if (have_old[field] && value != old_value[field] && value != new_value[field]) begin
+      stray_values[$sformatf("%s %0d after changes from %0d to %0d by the %s", field_name[field], value,
+                             old_value[field], new_value[field], change_cause[field])]++;
       field_error(field, "value", $sformatf("%s %0d at core edge %0d after %s, neither the old nor the new value",
                                             field_name[field], value, since, change_text(field)));
-    else if (shown_new[field] && have_old[field] && value == old_value[field] && value != new_value[field])
+    end else if (shown_new[field] && have_old[field] && value == old_value[field] && value != new_value[field])
       field_error(field, "back", $sformatf("%s back at %0d at core edge %0d after %s", field_name[field], value,
                                            since, change_text(field)));
 
@@ -595,6 +598,7 @@ module crossing_unit_tb;
     need("cull_mode changes of both bits", both_bits, 1000);
 
     // Report the errors of each check, then the totals
+    foreach (stray_values[stray]) $display("crossing_units: %s, %0d edges", stray, stray_values[stray]);
     foreach (check_errors[check]) $display("crossing_units: check %s, %0d errors", check, check_errors[check]);
     for (int field = 0; field < 2; field++)
       $display("crossing_units: %s %0d fabric cycles, %0d changes checked, %0d errors", field_name[field],
