@@ -274,6 +274,10 @@ Command                             What it does
 ``make check-control-units``        The control unit bench (node queue, dispatcher and ray
                                     store) on the RTL, and on five bad cases that must end in
                                     errors. CI runs it.
+``make check-crossing-units``       The crossing unit bench (``CTRL`` to ``cull_mode`` and
+                                    ``dispatch_enable``) on the RTL with a synchronizer model
+                                    that may resolve late, and on one bad case that must end
+                                    in errors. CI runs it.
 ``make power-split``                Splits the power of one sign-off folder by group, unit
                                     and macro, with each macro's access rate, into
                                     ``build/power/split_1100.rst`` or ``split_1000.rst``.
