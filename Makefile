@@ -193,7 +193,10 @@ check-control-units:
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_behind_held --jobs $(PNR_THREADS) \
 	    --fault tests/cases/launch_behind_held/behind_held.sed \
 	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
-	@echo "check-control-units: the units passed and all five bad cases gave errors"
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_loading_term_off --jobs $(PNR_THREADS) \
+	    --fault tests/cases/launch_loading_term_off/loading_term_off.sed \
+	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
+	@echo "check-control-units: the units passed and all six bad cases gave errors"
 
 # Check the sustained rate at one, two and three lanes
 # Each lane count runs on a copy of the top with another LANES default. The
