@@ -256,15 +256,22 @@ ci:
 # The layout and its own checks come first, then the sign-off at 1,100 MHz
 # and at 1,000 MHz, each in its own folder. The second runs even when the
 # first fails, so that both reports are kept. SIGNOFF_ARGS can add --record
-# or --release.
+# or --release. The function checks then run again on the testbench copy
+# with the design's ID, which stand in for the locked bench's ID reads.
 SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := finish views signoff-own
 GRADE_CONFIGS := $(TOP)_1100 $(TOP)
+
+BENCH_COPY_CHECKS := bench,coverage,mutants,gatesim
 
 signoff: $(SIGNOFF_LAYOUT) sweep sweep-ci mutant-draws check-lanes
 	status=0; \
 	signoff run signoff/$(TOP)_1100.toml --out $(BUILD)/signoff/$(TOP)_1100 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	    signoff run signoff/$${config}_bench_copy.toml --only $(BENCH_COPY_CHECKS) \
+	        --out $(BUILD)/signoff/$${config}_bench_copy || status=1; \
+	done; \
 	exit $$status
 
 # Sign off one grade alone
@@ -275,16 +282,17 @@ signoff-1000: $(SIGNOFF_LAYOUT)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
 
 # Draw the mutants of both grades with other seeds
-# The sign-off runs the default draw. These draws must meet the same bars.
+# The sign-off runs the default draw. These draws must meet the same bars, on
+# the testbench copy with the design's ID.
 MUTANT_SEEDS ?= 2 3
 MUTANT_JOBS ?= 8
 
-mutant-draws:
+mutant-draws: bench-copy
 	status=0; \
 	for seed in $(MUTANT_SEEDS); do \
 	    for config in $(GRADE_CONFIGS); do \
 	        echo "mutant-draws: $$config, seed $$seed"; \
-	        signoff run signoff/$$config.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	        signoff run signoff/$${config}_bench_copy.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
 	            --out $(BUILD)/signoff/mutants_$${config}_seed$$seed | grep -E "survivor|^(PASS|FAIL) |^SIGNOFF"; \
 	        test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	    done; \
