@@ -35,7 +35,8 @@ and of the first signed-off layout of release 2.1 (commit ecbf67a) were
 compared pin by pin, which found DR-53. The plan's section on release 2.2
 was read in the same way before work on it, against the flow's hold repairs
 and the integration notes as they stood, and that reading found DR-54 to
-DR-58.
+DR-58. A reading of release 2.2's RTL against the interface and the
+requirements found DR-59 to DR-61, which release 2.3 mends.
 
 Each row names the testbench run (``+test=NAME`` in ``tb/``) or the layout run
 that covers it. Up to release 1.2 the runs of the idle flag were added by a
@@ -760,3 +761,39 @@ kept in the README's results table.
        6 ps goal stands whatever the row shows.
      - ``own-row-timing`` and its bad case ``row_branch_late``
        (``runs/row_timing.rst``).
+   * - DR-59
+     - high
+     - Warp 2 is loaded and active, warp 5 has 31 of its launches, and the
+       producer relaunches warp 2 and then sends warp 5's 32nd launch. The
+       launch buffer takes warp 5's launch behind the held one, the
+       producer may then send warp 5's node result, and that node result
+       waits at the head of the node queue ahead of warp 2's end-of-warp
+       node result. Warp 2 never drains and the block stops.
+     - ``launch_ready`` falls at the edge that takes a launch into an active
+       or draining warp, so no launch is taken behind a held one, and
+       rises at the edge after the warp's last result beat. ``ID`` reads
+       function revision 1.2.
+     - ``make check-control-units``: the ray store's launch contract, the
+       failing order, random traffic, and the bad cases
+       ``launch_behind_held`` and ``launch_loading_term_off``.
+   * - DR-60
+     - medium
+     - With ``LANES`` = 3 and one test per node result, about 20 node
+       results are in flight, but the retire table held 16 whatever the
+       lane count. The sparse run gave 4.30 cycles per test against 3.33.
+     - The node tag has five bits and the table 32 entries with three
+       lanes, and four bits and 16 entries otherwise.
+     - ``make check-lanes``: every bench run at one, two and three lanes,
+       both rate figures against 10/``LANES``, and the bad case
+       ``lanes_tag_short``.
+   * - DR-61
+     - high
+     - ``CTRL`` holds mode 3 and a fabric reset in mid-traffic turns it into
+       mode 0 at one fabric edge. Each bit crosses through its own
+       synchronizer, so the lanes can see mode 1 or 2 for one core cycle
+       and cull a hit that both modes keep.
+     - The core takes the two synchronized bits only once they have held
+       one value at two core edges, so it sees the old mode or the new one.
+     - ``make check-crossing-units``: the register block with a
+       synchronizer model whose first stage may keep the old value for one
+       more edge, and the bad case ``cull_mode_unfiltered``.

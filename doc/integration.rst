@@ -418,8 +418,7 @@ Reset              Clock           Minimum length                   What the len
                                                                     ``dispatch_enable``
 =================  ==============  ===============================  ===========================================
 
-At 1.0 GHz and 500 MHz both terms of each minimum give the same length. With
-other clocks, take the longer of the two terms.
+Take the longer of the two terms at your clocks.
 
 A core reset alone clears the warp states, the queues, the retire table, the
 staging full bits, the lanes' valid bits and the counters. The stream stages
@@ -452,16 +451,16 @@ third edge. The testbench checks the ports only once the third edge of each
 clock has passed.
 
 Hold both pins low from power-up, with both clocks running, for at least the
-lengths in the table above (32 ``core_clk`` cycles and 8 ``s_axi_aclk`` cycles
-at the specified frequencies), each counted from the first edge of the clock
+lengths in the table above (34 ``core_clk`` cycles at 1.1 GHz and 32 at
+1.0 GHz, and 8 ``s_axi_aclk`` cycles at both grades), each counted from the first edge of the clock
 that starts later. Cycles before a clock runs do not count, because a
 synchronizer moves only on the edges of its clock. Each domain also sees the
 other through synchronizers that power up unknown. The ``CTRL`` reset value is
 in the fabric registers from the third ``s_axi_aclk`` edge and reaches the
-core's copies of ``dispatch_enable``, ``count_enable`` and ``cull_mode`` at
-most three ``core_clk`` edges later. The core reset reaches ``STATUS[0]``
+core's copies of ``dispatch_enable`` and ``count_enable`` at most three
+``core_clk`` edges later, and of ``cull_mode`` at most five. The core reset reaches ``STATUS[0]``
 after three ``core_clk`` edges and then at most three ``s_axi_aclk`` edges. At
-the specified frequencies each of these ends within 9 ns of the later clock's
+the specified frequencies each of these ends within 11 ns of the later clock's
 first edge, well inside both minimums. A core reset that ended sooner could
 leave ``count_enable`` at 0 for the first launches, which would then not be
 counted.
@@ -528,7 +527,7 @@ The producer must also keep these rules:
 4. Staging slots are filled in ring order, one beat per slot use, and node
    results take their slot ranges in the same order. A node result's first
    slot is the previous node result's first slot plus its triangle count,
-   modulo 64.
+   modulo 64. After a reset the ring may start at any slot.
 5. A node result is sent only once the producer has been granted a triangle
    credit for each slot of its range. Slot uses are counted in ring order
    from the reset. The 64 credits after the reset cover the first 64 uses, and
@@ -626,10 +625,11 @@ every crossing with a reason (count under What was checked and what was
 not), the idle flag's core register by its name, ``u_axi_regs.idle_state``.
 It takes ``scan_en`` as 0, so paths along the scan chains are not searched.
 
-Because each ``CTRL`` bit is synchronized alone, a write that changes both
-``cull_mode`` bits can show an intermediate culling mode to the core for one
-cycle. Change ``cull_mode`` only while the block is idle, with no test
-running, as the next section describes. A counter read takes a snapshot of
+The core takes the two ``cull_mode`` bits only once both have held one value
+at two core edges, so a write or a fabric reset that changes both bits never
+shows the lanes a mode that ``CTRL`` did not hold. Tests in flight can still
+see either the old or the new mode, so change ``cull_mode`` only while the
+block is idle, as the next section describes. A counter read takes a snapshot of
 all four counters through the handshake, so it takes several fabric cycles.
 
 The clocks may run at any ratio and phase. Each crossing follows within a
@@ -638,13 +638,31 @@ latencies, gives for any pair of periods, and your logic must accept every
 edge of a window. The testbench checks the windows in runs at several ratios
 and phases, and ``make sweep`` runs every run at core periods of 0.85 to
 1.05 ns, both grades' periods among them, against fabric periods of 1.9 to
-2.1 ns. The sweep found no fault of the design, so no release carries an
-erratum.
+2.1 ns. The sweep found no fault of the design. Release 2.3 mends three
+faults that no run of the sweep reaches, and every earlier release carries
+them:
+
+.. table:: Faults mended in release 2.3
+
+   ==================================  =============================================  =============================================
+   Fault                               Failing case                                   With an earlier release
+   ==================================  =============================================  =============================================
+   The block stops after a launch      A launch into an active warp is held, a launch  Launch a warp again only after its last
+   into an active warp                 of another warp that completes a load is taken  result beat has been taken
+                                       behind it, and that load's node result reaches
+                                       the block ahead of the held warp's last one
+   A lost hit after a fabric reset     ``cull_mode`` 3 in mid-traffic, then a fabric   Write ``cull_mode`` 0, not 3, for no culling,
+                                       reset: the two bits can reach the core a cycle  so that a fabric reset leaves the mode as it
+                                       apart, and a test sees mode 1 or 2             is
+   Three lanes test at one in 4.3      RTL built with ``LANES`` = 3 and one test per  None needed for the released layouts, which
+   cycles, not 3.33                    node result: the retire table held 16 node     have two lanes
+                                       results
+   ==================================  =============================================  =============================================
 
 Changing the culling mode
 -------------------------
 
-From release 1.2 (``ID`` reads 0x4B520101), ``STATUS[1]`` shows when the
+From release 1.2 (``ID`` reads 0x4B520101 or later), ``STATUS[1]`` shows when the
 block is idle. Change ``cull_mode`` or ``count_enable`` with this sequence:
 
 1. Write ``CTRL`` with ``dispatch_enable`` at 0 and the other fields as they
@@ -655,7 +673,8 @@ block is idle. Change ``cull_mode`` or ``count_enable`` with this sequence:
 4. Write ``CTRL`` with the same fields and ``dispatch_enable`` at 1.
 
 The time-out follows from the flag's latency (*Kunene-RTI interface*, section
-Idle flag): the flag reads 1 at most about 75 ns after the clear's response.
+Idle flag): the flag reads 1 at most 76 ns after the clear's response at
+1.0 GHz and 70 ns at 1.1 GHz.
 No port can hold a test in flight for longer, because an operand read loses at
 most one cycle to each triangle beat and the hit update takes the hit banks
 ahead of the drain, whatever ``result_ready`` does. A time-out of 1 us (500
@@ -664,8 +683,9 @@ latency of your interconnect. Count it in time or in fabric cycles, not in
 reads.
 
 A poll that times out means that the core clock has stopped or that the
-block is faulty. Leave ``cull_mode`` as it is and report the error with the
-``STATUS`` value and the counters. To recover, reset the core domain with
+block is faulty. Leave ``cull_mode`` as it is. With the core clock stopped, a
+counter read is not answered until the clock runs again, so report the
+``STATUS`` value alone, and reset the core domain once its clock runs, with
 the producer rules of a core reset. The reset clears all tests in flight and
 keeps ``CTRL``. ``STATUS[1]`` then reads 1, and you can go on with step 3.
 Warps that were loaded are lost in the reset and must be launched again.

@@ -200,8 +200,8 @@ A node result covers the slots ``first`` to ``first + count - 1`` modulo 64.
      - 1 on beat 7, the last of the warp
 
 A warp drains as eight beats, ``b = 0`` to ``7``, in that order. Idle cycles
-may separate them. A ray with no hit returns distance ``0x7F800000`` and index
-``0xFFFFFFFF``.
+may separate them. The beats of two warps never interleave. A ray with no hit
+returns distance ``0x7F800000`` and index ``0xFFFFFFFF``.
 
 Streams
 -------
@@ -238,6 +238,7 @@ The producer must follow these rules.
 4. Staging slots are filled in ring order, one beat per slot use, and node
    results take their slot ranges in the same order, so that a node result's
    first slot is the previous node result's first slot plus its count.
+   After a reset the ring may start at any slot.
 5. A node result is sent only once the producer has been granted a triangle
    credit for every slot of its range. Slot uses are counted in ring order
    from the reset: the 64 credits after the reset cover the first 64 uses, and
@@ -253,8 +254,12 @@ Launch and results
 ``launch_valid``, ``launch_ready`` and ``result_valid``, ``result_ready`` are
 valid/ready handshakes. A transfer happens in a cycle in which both are high.
 The sender holds its data while valid is high and ready is low.
-``launch_ready`` is low while the core domain is in reset, and while a launch
-is held for a warp that has not finished draining.
+``launch_ready`` is low while the core domain is in reset, while the launch
+buffer's two entries both hold launches not yet written, and while a launch is
+held. A launch into a warp that is active or draining is taken and held until
+the warp's last result beat has been taken. ``launch_ready`` falls at the edge
+that takes the held launch, so no launch of any warp is taken behind it, and
+rises again at the edge after the one that takes the warp's last result beat.
 
 Registers
 ---------
@@ -272,7 +277,7 @@ The registers are 32 bits wide. Bits 1:0 of the address are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B520101
+     - 0x4B520102
      - [31:16] block number 0x4B52, [15:8] and [7:0] function revision,
        major and minor
    * - 0x004
@@ -353,11 +358,15 @@ synchronizer ``u_idle_sync`` and is read through the ``STATUS`` read path.
 
 A test counts as in flight from the cycle after the dispatcher issues it into
 an operand buffer until it leaves its lane, for a miss, or writes its hit
-record. That takes up to about 13 cycles in the operand buffer, 41 cycles in
-the lane from its start and, for a hit, 10 more cycles in the reciprocal and
-the hit update, or more while the reciprocal serves the other lane. Queued node results, resident rays, staged triangles and
-warps that drain do not count, so the flag rises after a clear whatever
-traffic waits. Once ``STATUS[1]`` reads 1, it stays 1 until
+record. The operand buffer holds it for at most 15 cycles: its ray and
+triangle reads take four cycles, or five when a triangle beat delays the
+triangle read, and the lane then takes it at the next start of its 10-cycle
+frame. The lane holds it for 41 cycles from its start. A hit then takes 10
+more cycles in the reciprocal and the hit update, plus one cycle for each
+other lane whose hit the reciprocal takes first, which is at most ``LANES`` -
+1 because the lanes start their frames together. Queued node results,
+resident rays, staged triangles and warps that drain do not count, so the
+flag rises after a clear whatever traffic waits. Once ``STATUS[1]`` reads 1, it stays 1 until
 ``dispatch_enable`` is set again, because no test can be issued while the
 synchronized enable is low.
 
@@ -401,9 +410,11 @@ After a clear, ``idle_state`` rises at the third core edge only if no test is
 in flight by then. A test that was issued before ``dispatch_enable`` fell in
 the core still runs to its lane exit or hit-bank write, and ``idle_state``
 rises at the first core edge after the last cycle with a test in flight. From
-the stage lengths above, that is at most about 65 core cycles after the last
-issue. Read data shows the rise at the latest three fabric edges (6 ns) after
-that core edge.
+the stage lengths above, that is at most 56 core edges after the edge at which
+the last test issues when the tests in flight miss, and at most 65 +
+``LANES`` when one of them hits (66, 67 and 68 for one, two and three lanes).
+Read data shows the rise at the latest three fabric edges (6 ns) after that
+core edge.
 
 After a set, every read whose data is loaded at fabric edge 4 or later (8 ns)
 returns ``STATUS[1]`` at 0. A read loaded at edge 3 or earlier can still
@@ -427,8 +438,9 @@ safe when the clear's write response is accepted at least two fabric cycles
 (4 ns) after the set's write response.
 
 The register block meets this by itself. It takes the next write only after
-the previous response has been accepted, and answers it two fabric edges
-later, so two write responses are always at least three fabric cycles (6 ns)
+the previous response has been accepted, and raises ``s_axi_bvalid`` at the
+fabric edge after the one at which it has taken both the address and the
+data, so two write responses are always at least three fabric cycles (6 ns)
 apart. At 1.0 GHz and 500 MHz you need no wait beyond the rule that the first
 poll read follows the clear's write response.
 
@@ -514,7 +526,9 @@ delays, edge 3 appears only where edge 1 coincides with the change.
      - core edge 2 or 3
      - ``launch_ready``, ``result_valid``, ``credit_tri`` and
        ``credit_node`` are low from core edge 3 after the pin falls at the
-       latest, and stay low until core edge 2 after it rises at the earliest
+       latest, and stay low until core edge 2 after it rises at the earliest.
+       ``launch_ready`` rises at core edge 3 after the pin rises, or edge 4
+       when the synchronizer's first stage keeps the old value
    * - ``s_axi_aresetn`` to the fabric domain
      - the pin's edge
      - fabric edge 2 or 3
@@ -523,8 +537,11 @@ delays, edge 3 appears only where edge 1 coincides with the change.
        rises at the earliest
    * - ``CTRL`` fields to the core (one synchronizer for each bit)
      - the fabric edge at which the write completes, which raises
-       ``s_axi_bvalid`` (call it W)
-     - core edge 2 or 3 after W
+       ``s_axi_bvalid``, or at which a fabric reset takes effect (call it W)
+     - ``dispatch_enable`` and ``count_enable`` at core edge 2 or 3 after W.
+       ``cull_mode`` at core edge 4 or 5 after W, because the core takes its
+       two synchronized bits only once they have held one value at two
+       edges, so it never shows a mode that ``CTRL`` did not hold
      - with ``count_enable`` changed, a launch taken at core edge 2 after W
        or later is counted by the new value, one taken before W (core edge
        0 or earlier) by the old, and one taken at core edge 1 by either
@@ -550,8 +567,7 @@ delays, edge 3 appears only where edge 1 coincides with the change.
        reset (the state is registered once on ``core_clk``)
      - fabric edge 2 or 3 after that core edge
      - a read whose data is loaded after that fabric edge returns the new
-       ``STATUS[0]``, and while it reads 1 a counter read is answered with 0
-       at the fabric edge after A
+       ``STATUS[0]``
    * - Idle flag (``STATUS[1]``), release 1.2 onward
      - ``idle_state`` changes at the core edge after the one at which the
        synchronized ``dispatch_enable`` changes with no test in flight, or
@@ -588,17 +604,18 @@ Requests that meet
        other order. A slot's full bit clears when the node result that used
        it retires, so a test of the slot's next use waits for the new
        triangle.
-   * - The 32nd launch of a load taken behind a launch held for a draining
-       warp
-     - The load becomes active only once that launch is written, after the
-       drain ends. Its node results, which the producer may send once the
-       launch is taken, wait in the queue until then.
    * - A launch into a warp that is active or draining
-     - Held, with ``launch_ready`` low, until the warp's last result beat has
-       been taken. Launches into other warps wait behind it.
+     - Taken and held until the warp's last result beat has been taken, as
+       section Launch and results gives. No launch is taken behind it, so
+       every load whose 32nd launch has been taken can become active, and the
+       node queue never waits behind a node result whose load cannot. A
+       producer that sends node results in a fixed order must not queue the
+       held warp's node results behind those of a load whose launches are not
+       all taken.
    * - A launch and a test read of one ray bank in one cycle
      - The read goes first and the launch is written a cycle later. Not
-       visible at the ports apart from ``launch_ready``.
+       visible at the ports apart from ``launch_ready``. Each such read can
+       hold ``launch_ready`` low for one cycle.
    * - A triangle beat and a test read of the staging banks in one cycle
      - The beat is written and the read retries. Not visible at the ports.
    * - A hit update and a drain read of the hit banks in one cycle
@@ -623,7 +640,9 @@ Requests that meet
    * - A core reset while beats pass through
      - Every beat still leaves the east edge two cycles later.
    * - A core reset during a counter read
-     - The read returns 0.
+     - The read returns 0 if, at any fabric edge from the one after A up to
+       the one that loads the word, a ``STATUS`` read loaded at that edge
+       would return ``STATUS[0]`` = 1, and the word otherwise.
    * - A fabric reset during an AXI transfer
      - The transfer is dropped. The master resets with the same pin.
    * - A fabric reset alone

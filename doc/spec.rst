@@ -170,7 +170,8 @@ Units and pipeline
        returns one ``credit_tri`` pulse per slot, at most one every second
        cycle.
    * - ``ray_store``
-     - Launch capture, the four ray banks and the warp states.
+     - Launch capture in a two-entry buffer, the four ray banks and the warp
+       states.
    * - ``compactor``
      - Takes the active lanes of queued node results in order and packs them
        into dense batches of eight slots, each holding lanes of at most four
@@ -188,7 +189,8 @@ Units and pipeline
      - Read, compare and write of hit records with forwarding, the two hit
        banks and the 256 record valid bits.
    * - ``retire``
-     - Sixteen-entry table of node results in flight, indexed by node tag.
+     - Table of node results in flight, indexed by node tag, with 16 entries
+       for one or two lanes and 32 for three.
        Retires them in order, frees their staging slots and starts the drain
        of a warp on its end-of-warp node result.
    * - ``drain``
@@ -231,18 +233,26 @@ staging banks for a cycle and wins over reads, and the producer leaves at least
 one cycle between two triangle beats for the same copy, so at least five of the
 ten cycles of a frame are free for the two triangle reads that the lanes need.
 
-The retire table keeps 16 node results in flight. A node result with one test
-retires about 65 cycles after it is taken, and at one test per 5 cycles 13 node
-results are then in flight, so the table covers the worst case of one test per
-node result.
+The retire table holds a node result from the cycle in which the compactor
+takes it until it retires. The worst case for the table is one test per node
+result. Such a node result retires 57 to 74 core cycles after it is taken when
+it waits behind no other (sparse, idle and review runs of the testbench), so at
+one test every 10/``LANES`` cycles up to 8, 15 and 23 node results are in
+flight with one, two and three lanes. The table therefore has 16 entries and a
+four-bit node tag for one or two lanes, and 32 entries and a five-bit tag for
+three. The sparse run sustains one test every 9.98, 4.98 and 3.35 cycles at
+``LANES`` = 1, 2 and 3 (``make check-lanes``).
 
 Ordering
 ~~~~~~~~
 
 A warp is loaded by exactly 32 launches and becomes active when the last one is
 written. The compactor takes a node result only when its warp is active. A
-launch for a warp that is active or draining waits until the warp's drain has
-sent its last beat. A node result may arrive before its triangles, and a test
+launch for a warp that is active or draining is held in the launch buffer
+until the warp's drain has sent its last beat, and no launch is taken behind
+it. A launch taken behind it could complete a load whose node results would
+then wait at the head of the node queue ahead of the held warp's last node
+result, which the drain needs. A node result may arrive before its triangles, and a test
 waits for its slot's full bit. A test is complete at its hit-bank write for a
 hit, or when it leaves the lane for a miss, and node results retire in the
 order the compactor took them. The drain of a warp starts when its end-of-warp
@@ -339,6 +349,13 @@ A fabric reset alone clears the control register to its reset value and the
 fabric side of the counter handshake, and leaves the counts alone. A counter
 read after it returns the live count.
 
+Each bit of the control register crosses to the core through a synchronizer
+of its own. ``cull_mode`` is the one field of two bits, so the core takes it
+only once both synchronized bits have held one value at two core edges. A
+change of both bits, such as a fabric reset in mid-traffic that turns mode 3
+into mode 0, therefore never shows the lanes a mode that neither the old nor
+the new value holds.
+
 Idle flag
 ~~~~~~~~~
 
@@ -410,9 +427,10 @@ interface*, section Idle flag.
        ``dispatch_enable`` reaching the core and the idle flag returning to
        the fabric (4 core cycles and 3 fabric cycles)
 
-At the design's clocks both terms of each minimum give the same length. The
-second term is longer only when the clocks are far from a ratio of 2:1, for
-example 36 core cycles at 0.85 ns against 2.1 ns.
+At 1.1 GHz the core reset needs 34 ``core_clk`` cycles and at 1.0 GHz 32,
+and the fabric reset needs 8 ``s_axi_aclk`` cycles at both grades. The second
+term of the core reset is longer whenever the core clock runs faster than
+twice the fabric clock, for example 36 core cycles at 0.85 ns against 2.1 ns.
 
 Both resets may be asserted together or apart, in any phase of the other
 clock. The credit pulses that the block can send in the two cycles before its
@@ -651,6 +669,15 @@ and registers. A release that changes only the layout keeps it.
      - 1.1, 0x4B520101
      - Release 2.1's RTL and pins on a new layout whose hold repairs keep at
        least 6 ps of hold in every mode and corner at both grades.
+     - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
+       ``make finish``.
+   * - 2.3
+     - 1.2, 0x4B520102
+     - Three faults mended in the RTL (DR-59 to DR-61): no launch is taken
+       behind a launch held for an active or draining warp, the retire table
+       has 32 entries with three lanes, and the core takes ``cull_mode`` only
+       once its two bits agree at two edges. New layout with every pin at
+       release 2.2's place and the same flow.
      - ``rtl/``, ``tb/``, ``model/`` and ``flow/`` of this repository, by
        ``make finish``.
 
