@@ -175,9 +175,9 @@ check-fp-units:
 	    --fault tests/cases/fp_mul_sticky_short/sticky_short.sed; test $$? -eq 1
 	@echo "check-fp-units: the pipes passed and both bad cases gave mismatches"
 
-# Check the node queue, the dispatcher and the ray store on their own
-# Each bad case must end in errors (exit 1), not in any other failure. The
-# ray store's case must also show a launch taken behind a held one.
+# Check the node queue, the compactor, the dispatcher and the ray store on their own
+# Each bad case must end in errors (exit 1), not in any other failure. A case
+# with --expect must also show the error line of its own check.
 CONTROL_UNITS := $(BUILD)/control_units
 
 check-control-units:

@@ -1,4 +1,4 @@
-// Node queue, dispatcher and ray store testbench
+// Control unit testbench
 
 `timescale 1ns / 1ps
 
@@ -84,7 +84,7 @@ module control_units_tb;
   // Build a lane mask
   // Kind 0 sets exactly a drawn number of lanes, kind 1 one run of ones,
   // kind 2 a full group of four lanes over sparse others, kind 3 random bits.
-  function automatic logic [31:0] lane_mask();
+  function automatic logic [31:0] lane_mask(inout logic [63:0] state);
     logic [31:0] mask;
     int          need;
     int          start;
@@ -92,27 +92,27 @@ module control_units_tb;
     int          group;
 
     mask = '0;
-    case (below(queue_state, 4))
+    case (below(state, 4))
       0: begin
-        need = below(queue_state, 33);
+        need = below(state, 33);
         for (int lane = 0; lane < 32; lane++) begin
-          if (below(queue_state, 32 - lane) < need) begin
+          if (below(state, 32 - lane) < need) begin
             mask[lane] = 1'b1;
             need--;
           end
         end
       end
       1: begin
-        start  = below(queue_state, 32);
-        length = 1 + below(queue_state, 32 - start);
+        start  = below(state, 32);
+        length = 1 + below(state, 32 - start);
         for (int lane = start; lane < start + length; lane++) mask[lane] = 1'b1;
       end
       2: begin
-        group = below(queue_state, 8);
-        mask  = 32'(word(queue_state)) & 32'(word(queue_state));
+        group = below(state, 8);
+        mask  = 32'(word(state)) & 32'(word(state));
         mask |= 32'hf << (4 * group);
       end
-      default: mask = 32'(word(queue_state));
+      default: mask = 32'(word(state));
     endcase
     return mask;
   endfunction
@@ -144,7 +144,7 @@ module control_units_tb;
       end
       queue_phase_left--;
       data           = word(queue_state);
-      data[40:9]     = lane_mask();
+      data[40:9]     = lane_mask(queue_state);
       node_cap_data  <= data;
       node_cap_valid <= !queue_draining && below(queue_state, 100) < push_percent;
       nq_pop         <= queue_draining || below(queue_state, 100) < pop_percent;
@@ -251,6 +251,401 @@ module control_units_tb;
           for (int group = 0; group < 8; group++)
             if (node_cap_data[9 + 4 * group +: 4] == 4'hf) group_seen[group]++;
         end
+      end
+    end
+  end
+
+  // Compactor under test
+  localparam int TAGS = 16;
+
+  logic             compact_rst = 1'b1;
+  logic             head_valid = 1'b0;
+  logic [63:0]      head_data = '0;
+  logic [5:0]       head_ones = '0;
+  logic             head_pop;
+  logic [7:0]       active_warps = '0;
+  logic             alloc_valid;
+  logic             alloc_ready = 1'b0;
+  logic [3:0]       alloc_tag = '0;
+  logic [2:0]       alloc_warp;
+  logic [5:0]       alloc_first;
+  logic [4:0]       alloc_count;
+  logic             alloc_eow;
+  logic [9:0]       alloc_tests;
+  logic             packed_valid;
+  logic             packed_ready = 1'b0;
+  logic [7:0]       packed_slot_valid;
+  logic [7:0][2:0]  packed_warp;
+  logic [7:0][4:0]  packed_lane;
+  logic [7:0][3:0]  packed_tag;
+  logic [7:0][5:0]  packed_first;
+  logic [7:0][4:0]  packed_count;
+
+  compactor compactor_unit (
+    .clk              (clk),
+    .rst              (compact_rst),
+    .nq_valid         (head_valid),
+    .nq_data          (head_data),
+    .nq_ones          (head_ones),
+    .nq_pop           (head_pop),
+    .warp_active      (active_warps),
+    .alloc_valid      (alloc_valid),
+    .alloc_ready      (alloc_ready),
+    .alloc_tag        (alloc_tag),
+    .alloc_warp       (alloc_warp),
+    .alloc_first      (alloc_first),
+    .alloc_count      (alloc_count),
+    .alloc_eow        (alloc_eow),
+    .alloc_tests      (alloc_tests),
+    .batch_valid      (packed_valid),
+    .batch_ready      (packed_ready),
+    .batch_slot_valid (packed_slot_valid),
+    .batch_warp       (packed_warp),
+    .batch_lane       (packed_lane),
+    .batch_tag        (packed_tag),
+    .batch_first      (packed_first),
+    .batch_count      (packed_count)
+  );
+
+  // Node results queued for the compactor
+  typedef struct packed {
+    logic [2:0]  warp;
+    logic [31:0] mask;
+    logic [5:0]  first;
+    logic [4:0]  count;
+    logic        eow;
+    int          number;
+  } node_t;
+
+  // Node results taken whose lanes are not all packed
+  typedef struct packed {
+    node_t       node;
+    logic [3:0]  tag;
+    logic [31:0] remaining;
+  } flight_t;
+
+  node_t       node_results [$];
+  flight_t     in_flight [$];
+  bit          head_taken = 1'b0;
+  bit          head_waited = 1'b0;
+  int          node_number = 0;
+
+  // Retire table model
+  // Tags are handed out and retired in ring order, as the retire table does.
+  // A tag retires a random delay after the last lane of its node result is
+  // packed, or after the take for a node result without tests.
+  bit          tag_busy [TAGS];
+  longint      tag_due [TAGS];
+  int          tag_tail = 0;
+  int          tag_head = 0;
+
+  // Compactor stimulus state
+  logic [63:0] compact_state;
+  logic [63:0] node_state;
+  longint      compact_cycle = 0;
+  longint      compact_edge = 0;
+  int          compact_reset_left = RESET_CYCLES;
+  int          compact_phase_left = 0;
+  int          node_percent = 50;
+  int          active_percent = 50;
+  int          flip_percent = 5;
+  int          unpack_percent = 50;
+  int          retire_scale = 8;
+  bit          compact_draining = 1'b0;
+  bit          compact_done = 1'b0;
+  int          compact_quiet = 0;
+  longint      compact_drain_start = 0;
+
+  // Build a node result
+  // About one in twenty carries no triangles. Half have one to three
+  // lanes, so that batches fill with four node results, and the others take
+  // the node queue's four kinds of lane mask, 0 lanes included.
+  function automatic node_t next_node();
+    node_t node;
+    node.warp  = 3'(below(node_state, 8));
+    node.first = 6'(below(node_state, 64));
+    node.count = below(node_state, 20) == 0 ? 5'd0 : 5'(1 + below(node_state, 16));
+    node.eow   = below(node_state, 8) == 0;
+    if (below(node_state, 2) == 0) begin
+      node.mask = '0;
+      for (int lane = below(node_state, 3); lane < 3; lane++) node.mask[below(node_state, 32)] = 1'b1;
+    end else begin
+      node.mask = lane_mask(node_state);
+    end
+    node.number = node_number++;
+    return node;
+  endfunction
+
+  task automatic compact_reset_model();
+    node_results.delete();
+    in_flight.delete();
+    head_taken  = 1'b0;
+    head_waited = 1'b0;
+    for (int tag = 0; tag < TAGS; tag++) tag_busy[tag] = 1'b0;
+    tag_tail = 0;
+    tag_head = 0;
+  endtask
+
+  // Drive the compactor's reset, warp_active and batch_ready
+  // The queue head and the retire allocation are registered outputs of their
+  // units, so the model step below drives them at the edge.
+  always @(negedge clk) begin
+    if (!compact_draining && compact_cycle > 0 && compact_cycle % (run_cycles / 4) == 0 && compact_cycle < run_cycles)
+      compact_reset_left = RESET_CYCLES + below(compact_state, 4);
+
+    if (compact_reset_left > 0) begin
+      compact_reset_left--;
+      compact_rst  <= 1'b1;
+      packed_ready <= 1'b0;
+      active_warps <= 8'(below(compact_state, 256));
+    end else begin
+      compact_rst <= 1'b0;
+
+      // Change the rates now and then
+      if (compact_phase_left == 0) begin
+        node_percent       = RATES[below(compact_state, 5)];
+        active_percent     = RATES[1 + below(compact_state, 4)];
+        flip_percent       = 1 + below(compact_state, 10);
+        unpack_percent     = RATES[below(compact_state, 5)];
+        retire_scale       = below(compact_state, 3) == 0 ? 0 : below(compact_state, 2) == 0 ? 8 : 60;
+        compact_phase_left = 200 + below(compact_state, 800);
+      end
+      compact_phase_left--;
+      if (compact_draining) begin
+        active_percent = 100;
+        flip_percent   = 100;
+        unpack_percent = 100;
+        retire_scale   = 4;
+      end
+
+      // Redraw some warp_active bits
+      for (int warp = 0; warp < 8; warp++)
+        if (below(compact_state, 100) < flip_percent)
+          active_warps[warp] <= below(compact_state, 100) < active_percent;
+
+      // Take batches at random, as the dispatcher frees its next-slot register
+      packed_ready <= packed_valid && below(compact_state, 100) < unpack_percent;
+    end
+
+    compact_cycle++;
+    if (compact_cycle == run_cycles) begin
+      compact_draining    = 1'b1;
+      compact_drain_start = compact_cycle;
+    end
+  end
+
+  // Compactor checks
+  bit               compact_checking = 1'b0;
+  int               compact_errors = 0;
+  int               compact_check_errors [string];
+  longint           nodes_taken = 0;
+  longint           lanes_checked = 0;
+  longint           empty_takes = 0;
+  longint           inactive_waits = 0;
+  longint           takes_on_rise = 0;
+  longint           batches_checked = 0;
+  longint           full_batches = 0;
+  longint           four_node_batches = 0;
+  longint           split_nodes = 0;
+  logic [7:0]       active_before = '0;
+  bit               packed_held = 1'b0;
+  logic [7:0]       held_slot_valid;
+  logic [7:0][2:0]  held_warp;
+  logic [7:0][4:0]  held_lane;
+  logic [7:0][3:0]  held_tag;
+  logic [7:0][5:0]  held_first;
+  logic [7:0][4:0]  held_count;
+
+  task automatic compact_error(input string check, input string message);
+    compact_errors++;
+    compact_check_errors[check]++;
+    if (compact_errors <= SHOWN_ERRORS) $display("ERROR: compactor edge %0d: %s", compact_edge, message);
+  endtask
+
+  function automatic string node_name(input node_t node);
+    return $sformatf("node result %0d of warp %0d", node.number, node.warp);
+  endfunction
+
+  // Check a batch slot against the oldest node result with lanes left
+  function automatic string slot_name(input int slot);
+    return $sformatf("slot %0d (warp %0d lane %0d tag %0d first %0d count %0d)", slot, packed_warp[slot],
+                     packed_lane[slot], packed_tag[slot], packed_first[slot], packed_count[slot]);
+  endfunction
+
+  task automatic check_slot(input int slot, inout int nodes, inout int last_number);
+    flight_t oldest;
+
+    if (in_flight.size() == 0) begin
+      compact_error("order", $sformatf("%s packed with no lanes left of any node result taken", slot_name(slot)));
+      return;
+    end
+    oldest = in_flight[0];
+    if (packed_tag[slot] !== oldest.tag || packed_warp[slot] !== oldest.node.warp ||
+        packed_first[slot] !== oldest.node.first || packed_count[slot] !== oldest.node.count) begin
+      compact_error("order", $sformatf("%s packed, expected a lane of %s with tag %0d first %0d count %0d",
+                                       slot_name(slot), node_name(oldest.node), oldest.tag, oldest.node.first,
+                                       oldest.node.count));
+      return;
+    end
+    if (!oldest.remaining[packed_lane[slot]]) begin
+      compact_error("lane", $sformatf("%s packed, but lane %0d of %s is %s", slot_name(slot), packed_lane[slot],
+                                      node_name(oldest.node),
+                                      oldest.node.mask[packed_lane[slot]] ? "packed already" : "not active"));
+      return;
+    end
+    lanes_checked++;
+    if (oldest.node.number != last_number) begin
+      nodes++;
+      if (slot == 0 && oldest.remaining != oldest.node.mask) split_nodes++;
+      last_number = oldest.node.number;
+    end
+    in_flight[0].remaining[packed_lane[slot]] = 1'b0;
+    if (in_flight[0].remaining == '0) begin
+      tag_due[oldest.tag] = compact_edge + longint'(below(node_state, retire_scale + 1));
+      void'(in_flight.pop_front());
+    end
+  endtask
+
+  // Check the take of the head against the queue and warp_active
+  task automatic check_take();
+    node_t   head;
+    flight_t taken;
+
+    if (node_results.size() == 0) begin
+      compact_error("take", "node result taken with the queue empty");
+    end else if (head_taken) begin
+      compact_error("take", $sformatf("%s taken twice", node_name(node_results[0])));
+    end else begin
+      head = node_results[0];
+      if (!active_warps[head.warp])
+        compact_error("warp", $sformatf("%s taken with the warp not active (warp_active %08b)", node_name(head),
+                                        active_warps));
+      if (alloc_warp !== head.warp || alloc_first !== head.first || alloc_count !== head.count ||
+          alloc_eow !== head.eow)
+        compact_error("alloc", $sformatf("%s allocated as warp %0d first %0d count %0d eow %0b, expected first %0d count %0d eow %0b",
+                                         node_name(head), alloc_warp, alloc_first, alloc_count, alloc_eow,
+                                         head.first, head.count, head.eow));
+      if (int'(alloc_tests) != $countones(head.mask) * int'(head.count))
+        compact_error("alloc", $sformatf("%s allocated with %0d tests, expected %0d", node_name(head), alloc_tests,
+                                         $countones(head.mask) * int'(head.count)));
+      if (head_waited && active_warps[head.warp] && !active_before[head.warp]) takes_on_rise++;
+      head_taken = 1'b1;
+      nodes_taken++;
+      tag_busy[alloc_tag] = 1'b1;
+      tag_tail = (tag_tail + 1) % TAGS;
+      if (head.mask == '0 || head.count == '0) begin
+        empty_takes++;
+        tag_due[alloc_tag] = compact_edge + longint'(below(node_state, retire_scale + 1));
+      end else begin
+        taken.node      = head;
+        taken.tag       = alloc_tag;
+        taken.remaining = head.mask;
+        in_flight.push_back(taken);
+        tag_due[alloc_tag] = -1;
+      end
+    end
+  endtask
+
+  // Free the head, which must have been taken
+  task automatic check_pop();
+    if (node_results.size() == 0) begin
+      compact_error("pop", "nq_pop with the queue empty");
+    end else begin
+      if (!head_taken)
+        compact_error("pop", $sformatf("%s popped before it was taken", node_name(node_results[0])));
+      void'(node_results.pop_front());
+      head_taken  = 1'b0;
+      head_waited = 1'b0;
+    end
+  endtask
+
+  // Check a batch taken, slot by slot
+  task automatic check_batch();
+    int slots;
+    int nodes;
+    int last_number;
+
+    slots = 0;
+    while (slots < 8 && packed_slot_valid[slots]) slots++;
+    if (slots == 0 || packed_slot_valid != 8'((1 << slots) - 1)) begin
+      compact_error("shape", $sformatf("batch with slot valid bits %08b", packed_slot_valid));
+    end else begin
+      nodes = 0;
+      last_number = -1;
+      for (int slot = 0; slot < slots; slot++) check_slot(slot, nodes, last_number);
+      if (nodes > 4) compact_error("nodes", $sformatf("batch holds lanes of %0d node results", nodes));
+      batches_checked++;
+      if (slots == 8) full_batches++;
+      if (nodes == 4) four_node_batches++;
+    end
+  endtask
+
+  // Step the compactor's models at each edge
+  always @(posedge clk) begin
+    node_t head;
+
+    compact_edge++;
+    if (compact_rst) begin
+      compact_reset_model();
+      packed_held = 1'b0;
+      compact_checking = 1'b1;
+    end else if (compact_checking) begin
+      if (alloc_valid && alloc_ready) begin
+        check_take();
+      end else if (node_results.size() > 0 && !head_taken && !active_warps[node_results[0].warp]) begin
+        inactive_waits++;
+        head_waited = 1'b1;
+      end
+      if (head_pop) check_pop();
+
+      // A batch stays unchanged until it is taken
+      if (packed_held && (packed_valid !== 1'b1 || packed_slot_valid !== held_slot_valid ||
+                          packed_warp !== held_warp || packed_lane !== held_lane || packed_tag !== held_tag ||
+                          packed_first !== held_first || packed_count !== held_count))
+        compact_error("hold", "batch changed or withdrawn before batch_ready");
+      packed_held     = packed_valid && !packed_ready;
+      held_slot_valid = packed_slot_valid;
+      held_warp       = packed_warp;
+      held_lane       = packed_lane;
+      held_tag        = packed_tag;
+      held_first      = packed_first;
+      held_count      = packed_count;
+      if (packed_valid && packed_ready) check_batch();
+    end
+    active_before = active_warps;
+
+    // Retire the oldest tag once it is due
+    if (!compact_rst && tag_busy[tag_head] && tag_due[tag_head] >= 0 && tag_due[tag_head] <= compact_edge) begin
+      tag_busy[tag_head] = 1'b0;
+      tag_head = (tag_head + 1) % TAGS;
+    end
+    alloc_ready <= !tag_busy[tag_tail];
+    alloc_tag   <= 4'(tag_tail);
+
+    // Queue node results and present the head, as the node queue does after its edge
+    if (!compact_rst && !compact_draining && node_results.size() < DEPTH && below(node_state, 100) < node_percent)
+      node_results.push_back(next_node());
+    head_valid <= node_results.size() > 0;
+    if (node_results.size() > 0) begin
+      head = node_results[0];
+      head_data <= {11'd0, head.eow, head.count, head.first, head.mask, head.warp, 6'd0};
+      head_ones <= 6'($countones(head.mask));
+    end
+  end
+
+  // Finish the drain once every node result has left the queue and been packed
+  always @(posedge clk) begin
+    if (compact_draining && !compact_done) begin
+      if (node_results.size() == 0 && in_flight.size() == 0 && !packed_valid)
+        compact_quiet++;
+      else
+        compact_quiet = 0;
+      if (compact_quiet == QUIET_CYCLES) begin
+        compact_done = 1'b1;
+      end else if (compact_cycle - compact_drain_start > DISPATCH_DRAIN_LIMIT) begin
+        compact_error("drain", $sformatf("%0d node results queued and %0d with lanes left after %0d drain cycles",
+                                         node_results.size(), in_flight.size(), DISPATCH_DRAIN_LIMIT));
+        compact_done = 1'b1;
       end
     end
   end
@@ -1238,6 +1633,8 @@ module control_units_tb;
     queue_state    = 64'(seed) ^ 64'h9e37_79b9_7f4a_7c15;
     dispatch_state = 64'(seed) ^ 64'hc2b2_ae3d_27d4_eb4f;
     store_state    = 64'(seed) ^ 64'h1656_67b1_9e37_79f9;
+    compact_state  = 64'(seed) ^ 64'h27d4_eb2f_1656_67c5;
+    node_state     = 64'(seed) ^ 64'h85eb_ca77_c2b2_ae63;
     for (int lane = 0; lane < 32; lane++) directed_order.push_back({3'd2, 5'(lane)});
     for (int lane = 0; lane < 31; lane++) directed_order.push_back({3'd5, 5'(lane)});
     directed_order.push_back({3'd2, 5'd0});
@@ -1251,11 +1648,12 @@ module control_units_tb;
 
     // Wait for every unit, reporting progress
     next_progress = PROGRESS_STEP;
-    while (!(queue_done && dispatch_done && store_done)) begin
+    while (!(queue_done && compact_done && dispatch_done && store_done)) begin
       @(posedge clk);
       if (cycle == next_progress) begin
-        $display("control_units: cycle %0d, %0d node entries, %0d tests and %0d launches checked, %0d errors", cycle,
-                 entries_checked, tests_checked, launches_checked, queue_errors + dispatch_errors + store_errors);
+        $display("control_units: cycle %0d, %0d node entries, %0d lanes, %0d tests and %0d launches checked, %0d errors",
+                 cycle, entries_checked, lanes_checked, tests_checked, launches_checked,
+                 queue_errors + compact_errors + dispatch_errors + store_errors);
         next_progress += PROGRESS_STEP;
       end
     end
@@ -1275,6 +1673,18 @@ module control_units_tb;
     $display("control_units: node_queue coverage: %0d entries with %0d lanes (rarest density), %0d with lanes %0d to %0d set (rarest group)",
              density_seen[rarest_density], rarest_density, group_seen[rarest_group], 4 * rarest_group,
              4 * rarest_group + 3);
+    $display("control_units: compactor coverage: %0d node results taken, %0d of them without tests, %0d batches checked",
+             nodes_taken, empty_takes, batches_checked);
+    $display("control_units: compactor coverage: %0d edges the head waited for its warp, %0d node results taken at the first edge their warp was active",
+             inactive_waits, takes_on_rise);
+    $display("control_units: compactor coverage: %0d batches of eight lanes, %0d of four node results, %0d node results split between batches",
+             full_batches, four_node_batches, split_nodes);
+    need("compactor", "node results without tests", empty_takes, 100);
+    need("compactor", "edges the head waited for its warp", inactive_waits, 10000);
+    need("compactor", "node results taken at the first edge their warp was active", takes_on_rise, 100);
+    need("compactor", "batches of eight lanes", full_batches, 1000);
+    need("compactor", "batches of four node results", four_node_batches, 100);
+    need("compactor", "node results split between batches", split_nodes, 1000);
     $display("control_units: dispatcher coverage: %0d moves, %0d steps, %0d held cycles", moves, steps, stays);
     $display("control_units: dispatcher coverage: %0d moves and %0d steps onto an empty slot, %0d steps between slots that differ",
              moves_to_empty, steps_to_empty, steps_changing);
@@ -1310,17 +1720,21 @@ module control_units_tb;
     // Report the errors of each check, then the totals
     foreach (queue_check_errors[check])
       $display("control_units: node_queue check %s, %0d errors", check, queue_check_errors[check]);
+    foreach (compact_check_errors[check])
+      $display("control_units: compactor check %s, %0d errors", check, compact_check_errors[check]);
     foreach (dispatch_check_errors[check])
       $display("control_units: dispatcher check %s, %0d errors", check, dispatch_check_errors[check]);
     foreach (store_check_errors[check])
       $display("control_units: ray_store check %s, %0d errors", check, store_check_errors[check]);
     $display("control_units: node_queue %0d cycles, %0d entries checked, %0d errors", run_cycles, entries_checked,
              queue_errors);
+    $display("control_units: compactor %0d cycles, %0d lanes checked, %0d errors", run_cycles, lanes_checked,
+             compact_errors);
     $display("control_units: dispatcher %0d cycles, %0d tests checked, %0d errors", run_cycles, tests_checked,
              dispatch_errors);
     $display("control_units: ray_store %0d cycles, %0d launches checked, %0d errors", run_cycles, launches_checked,
              store_errors);
-    if (queue_errors + dispatch_errors + store_errors + coverage_short != 0)
+    if (queue_errors + compact_errors + dispatch_errors + store_errors + coverage_short != 0)
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");
