@@ -186,6 +186,9 @@ check-control-units:
 	    --fault tests/cases/nq_count_bit2/count_bit2.sed; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/nq_pop_empty --jobs $(PNR_THREADS) \
 	    --fault tests/cases/nq_pop_empty/pop_empty.sed; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/compact_inactive_warp --jobs $(PNR_THREADS) \
+	    --fault tests/cases/compact_inactive_warp/inactive_warp.sed \
+	    --expect 'node result [0-9]+ of warp [0-7] taken with the warp not active'; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_step_full --jobs $(PNR_THREADS) \
 	    --fault tests/cases/dispatch_step_full/step_full.sed; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_stepped_off --jobs $(PNR_THREADS) \
@@ -196,7 +199,7 @@ check-control-units:
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_loading_term_off --jobs $(PNR_THREADS) \
 	    --fault tests/cases/launch_loading_term_off/loading_term_off.sed \
 	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
-	@echo "check-control-units: the units passed and all six bad cases gave errors"
+	@echo "check-control-units: the units passed and all seven bad cases gave errors"
 
 # Check the sustained rate at one, two and three lanes
 # Each lane count runs on a copy of the top with another LANES default. The
