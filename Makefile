@@ -193,13 +193,16 @@ check-control-units:
 	    --fault tests/cases/dispatch_step_full/step_full.sed; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_stepped_off --jobs $(PNR_THREADS) \
 	    --fault tests/cases/dispatch_stepped_off/stepped_off.sed; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/dispatch_zero_count --jobs $(PNR_THREADS) \
+	    --fault tests/cases/dispatch_zero_count/zero_count.sed \
+	    --expect 'test of ray [0-9a-f]+ from slot [0-9]+ issued, expected ray'; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_behind_held --jobs $(PNR_THREADS) \
 	    --fault tests/cases/launch_behind_held/behind_held.sed \
 	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_loading_term_off --jobs $(PNR_THREADS) \
 	    --fault tests/cases/launch_loading_term_off/loading_term_off.sed \
 	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
-	@echo "check-control-units: the units passed and all seven bad cases gave errors"
+	@echo "check-control-units: the units passed and all eight bad cases gave errors"
 
 # Check the sustained rate at one, two and three lanes
 # Each lane count runs on a copy of the top with another LANES default. The
