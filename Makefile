@@ -202,7 +202,13 @@ check-control-units:
 	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_loading_term_off --jobs $(PNR_THREADS) \
 	    --fault tests/cases/launch_loading_term_off/loading_term_off.sed \
 	    --expect 'launch of warp [0-7] lane [0-9]+ taken at edge [0-9]+ behind a held launch'; test $$? -eq 1
-	@echo "check-control-units: the units passed and all eight bad cases gave errors"
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_drain_unheld --jobs $(PNR_THREADS) \
+	    --fault tests/cases/launch_drain_unheld/drain_unheld.sed \
+	    --expect 'launch_ready high after edge [0-9]+ with a launch of warp [0-7] lane [0-9]+ held'; test $$? -eq 1
+	scripts/control_unit_bench --out $(CONTROL_UNITS)/launch_drain_end_missed --jobs $(PNR_THREADS) \
+	    --fault tests/cases/launch_drain_end_missed/drain_end_missed.sed \
+	    --expect 'launch_ready 0 after edge [0-9]+, expected 1'; test $$? -eq 1
+	@echo "check-control-units: the units passed and all ten bad cases gave errors"
 
 # Check the sustained rate at one, two and three lanes
 # Each lane count runs on a copy of the top with another LANES default. The
