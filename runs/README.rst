@@ -271,9 +271,9 @@ Command                             What it does
                                     it.
 ``make check-fp-units``             The FP32 pipe unit bench on the RTL, and on two bad cases
                                     that must end in mismatches. CI runs it.
-``make check-control-units``        The control unit bench (node queue, dispatcher and ray
-                                    store) on the RTL, and on five bad cases that must end in
-                                    errors. CI runs it.
+``make check-control-units``        The control unit bench (node queue, compactor, dispatcher
+                                    and ray store) on the RTL, and on ten bad cases that must
+                                    end in errors. CI runs it.
 ``make check-crossing-units``       The crossing unit bench (``CTRL`` to ``cull_mode`` and
                                     ``dispatch_enable``) on the RTL with a synchronizer model
                                     that may resolve late, and on one bad case that must end
