@@ -225,6 +225,23 @@ this file give the reports behind each run that decided something.
      - 34,227
      - ``signoff_release22.rst``, ``row_timing.rst``, ``hold_cells.rst``,
        ``layout.png``
+   * - signoff_release23
+     - e9a763f (RTL and layout), 29834c2 (views), b7f11a0 (figures of the
+       recording runs)
+     - the three mended faults, rebuild from synthesis to GDS and views with
+       release 2.2's flow, own checks, sweeps, lane check and mutant draws
+       of a fresh clone of 84fca3e with the same DEF, whole sign-off of both
+       grades with ``--record``: SIGNOFF OPEN at both grades, 25 checks
+       passed each, with bench, coverage, mutants and gate-level simulation
+       open on the locked testbench's ID reads, and those four passed on
+       the testbench copy
+     - +35.0 (SS, sign-off, 0.909 ns); +91.8 at 1.0 ns
+     - 0
+     - +12.3 SS, +8.8 TT, +6.2 FF
+     - 0 (14 gcell edges over the derated capacity)
+     - 0
+     - 34,227
+     - ``signoff_release23.rst``, ``layout.png``
 
 Check and record targets
 ------------------------
@@ -278,6 +295,16 @@ Command                             What it does
                                     ``dispatch_enable``) on the RTL with a synchronizer model
                                     that may resolve late, and on one bad case that must end
                                     in errors. CI runs it.
+``make check-lanes``                Every bench run on copies of the top at one, two and
+                                    three lanes, with both rate figures held to 1.02 x
+                                    10/``LANES`` cycles per test, and the bad case
+                                    ``lanes_tag_short``, which must fail on the sparse figure
+                                    of three lanes alone. CI and ``make signoff`` run it.
+``make bench-copy``                 Writes ``build/bench/`` with a copy of the locked
+                                    testbench that expects the RTL's ``ID`` and the two
+                                    design descriptions that name it. The sweeps, the lane
+                                    check, the bench fault cases, the mutant draws and the
+                                    ``*_bench_copy.toml`` sign-off configurations use it.
 ``make power-split``                Splits the power of one sign-off folder by group, unit
                                     and macro, with each macro's access rate, into
                                     ``build/power/split_1100.rst`` or ``split_1000.rst``.
@@ -298,8 +325,8 @@ Command                             What it does
                                     the bad case ``snapshot_ack_pulse``, which must pass at
                                     the design's clocks and fail the grid. CI and ``make
                                     signoff`` run it.
-``make mutant-draws``               The sign-off's mutation check with seeds 2 and 3 on both
-                                    configurations. ``make signoff`` runs it.
+``make mutant-draws``               The sign-off's mutation check with seeds 2 and 3 at both
+                                    grades, on the testbench copy. ``make signoff`` runs it.
 ``make mutant-93``                  The proof that settles mutant 93 on a view of lane 1,
                                     with a stuck-at-0 case that must fail. ``make
                                     mutant-93-block`` compares the whole mutated block with
