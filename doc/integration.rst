@@ -2,8 +2,8 @@ Kunene-RTI integration notes
 ============================
 
 Kunene-RTI is the ray-triangle batch intersector of one shader core. It is
-delivered as an ASAP7 hard macro. Release 2.2 runs ``core_clk`` at 1.1 GHz,
-and the same layout is signed off at 1.0 GHz as well. The GPU carries 48
+delivered as an ASAP7 hard macro. Release 2.3 runs ``core_clk`` at 1.1 GHz,
+and the same layout serves a 1.0 GHz grade as well. The GPU carries 48
 copies in twelve rows of four. The copies of a row abut, and the triangle and
 node-result streams pass from each copy to its east neighbour through pins
 that meet at the shared edge. The cluster's north-south buses cross the rows
@@ -11,13 +11,20 @@ on M7 tracks that the block leaves free. The function behind the ports is
 given in *Kunene-RTI specification* and the behaviour at the ports, cycle by
 cycle, in *Kunene-RTI interface*.
 
-These notes describe release 2.2. Each table of measured figures names the
+These notes describe release 2.3. Each table of measured figures names the
 run that gave it, by its name in the table of runs. Run
-``signoff_release22`` is the whole sign-off of the release layout at both
-grades, with the project's own checks of a fresh clone whose layout equals
-it byte for byte. What changed in earlier releases is given under Releases.
+``signoff_release23`` is the recording run of each grade's sign-off
+configuration on the working build of the release layout, with the
+project's own checks on the same build. The routed DEF and netlist of a
+fresh clone equal that build's byte for byte. What changed in earlier
+releases is given under Releases.
 
-.. table:: Grades of release 2.2
+Release 2.3 is not signed off. Both recording runs ended in SIGNOFF OPEN,
+because the locked testbench expects ``ID`` 0x4B520101 and four of its runs
+fail on their ID reads alone (``tb/pending``). The same function checks
+passed on the testbench copy (``signoff/*_bench_copy.toml``).
+
+.. table:: Grades of release 2.3
 
    =========  ============  ================================  =============================================================
    Grade      ``core_clk``  Sign-off configuration            Hand-off constraints
@@ -283,26 +290,25 @@ The port buffers of the stream and launch data inputs are delay cells
 (``HB4xp67``). The minimum input delay of 0 counts from the early arrival of
 the reference register, while a port register captures on its late arrival,
 and the delay cell covers the clock derates, the hold uncertainty and the
-flop's hold time. Seven triangle stream inputs take one more small delay
-cell each to keep the 7 ps hold margin, between the port buffer and the
-stage register inside the strip. Their setup slack at SS is given below.
+flop's hold time. No stream input needs a hold cell beyond its port buffer
+in this layout. The setup slack of the stream inputs at SS is given below.
 
-.. table:: Clock arrival at the register clock pins, run signoff_release22, 1.1 GHz
+.. table:: Clock arrival at the register clock pins, run signoff_release23, 1.1 GHz
 
    ========================================================================  ================  ========  ================
    Figure                                                                    SS                TT        FF
    ========================================================================  ================  ========  ================
-   ``core_clk`` mean arrival (insertion delay)                               287.5 ps          209.8 ps  166.4 ps
-   ``s_axi_aclk`` mean arrival                                               60.4 ps           44.9 ps   36.1 ps
-   ``core_clk`` port registers, largest distance from the mean (2,116)       24.7 ps           20.4 ps   18.6 ps
-   ``s_axi_aclk`` port registers, largest distance from the mean (69)        0.7 ps            0.7 ps    0.7 ps
-   ``core_clk`` skew between register clock pins, worst corner               44.1 ps
-   Macro clock lead over the mean, behind the clock gates (10 pins)          68.9 to 106.2 ps            40.3 to 62.3 ps
-   ``wclk`` less ``rclk`` of each register file                              0.0 and -0.1 ps             0.0 and -0.1 ps
-   Macro clock pin slew                                                                        29.0 to
-                                                                                               44.0 ps
-   Worst register clock pin slew                                                               30.5 ps
-   Worst setup at a clock gate enable (a ray bank's ``ce``)                  +89.0 ps
+   ``core_clk`` mean arrival (insertion delay)                               249.1 ps          181.4 ps  144.1 ps
+   ``s_axi_aclk`` mean arrival                                               59.6 ps           44.1 ps   35.3 ps
+   ``core_clk`` port registers, largest distance from the mean (2,115)       15.8 ps           13.1 ps   13.6 ps
+   ``s_axi_aclk`` port registers, largest distance from the mean (69)        0.3 ps            0.4 ps    0.5 ps
+   ``core_clk`` skew between register clock pins, worst corner               34.2 ps
+   Macro clock lead over the mean, behind the clock gates (10 pins)          79.2 to 88.0 ps             41.5 to 48.1 ps
+   ``wclk`` less ``rclk`` of each register file                              -1.5 and -0.1 ps            -0.6 and -0.1 ps
+   Macro clock pin slew                                                                        22.8 to
+                                                                                               36.6 ps
+   Worst register clock pin slew                                                               35.6 ps
+   Worst setup at a clock gate enable (a ray bank's ``ce``)                  +112.9 ps
    ========================================================================  ================  ========  ================
 
 Sign-off allows a port register 5% of the period from the mean, 45.5 ps at
@@ -341,17 +347,17 @@ cluster's skew and wiring. The table gives the worst port slack of each
 interface from the own hand-off constraint check, which times the extracted
 block under the flow's constraints, one corner a session.
 
-.. table:: Worst port slack by interface, functional mode, run signoff_release22
+.. table:: Worst port slack by interface, functional mode, run signoff_release23
 
    ==================  ====================  ====================  ==========
    Ports               Setup at SS, 1.1 GHz  Setup at SS, 1.0 GHz  Hold at FF
    ==================  ====================  ====================  ==========
-   Stream inputs       +236.2 ps             +281.7 ps             +7.7 ps
-   Stream outputs      +229.4 ps             +274.9 ps             +39.8 ps
-   South inputs        +68.4 ps              +123.0 ps             +16.1 ps
-   South outputs       +120.9 ps             +175.5 ps             +44.6 ps
-   AXI4-Lite inputs    +456.2 ps             +456.2 ps             +7.2 ps
-   AXI4-Lite outputs   +538.7 ps             +538.7 ps             +12.3 ps
+   Stream inputs       +250.7 ps             +296.2 ps             +6.2 ps
+   Stream outputs      +224.7 ps             +270.2 ps             +38.1 ps
+   South inputs        +36.6 ps              +91.2 ps              +12.1 ps
+   South outputs       +111.2 ps             +165.8 ps             +40.4 ps
+   AXI4-Lite inputs    +422.8 ps             +422.8 ps             +7.8 ps
+   AXI4-Lite outputs   +500.9 ps             +500.9 ps             +12.9 ps
    ==================  ====================  ====================  ==========
 
 The stream crossing between neighbours is timed directly by ``make
@@ -359,16 +365,16 @@ own-seam``, on two abutted copies of the hand-off Liberty views with one
 ``core_clk`` at both pins, each corner in a session of its own, with
 propagated clocks and the uncertainties of the constraints.
 
-.. table:: Stream crossing between abutted copies, run signoff_release22
+.. table:: Stream crossing between abutted copies, run signoff_release23
 
    ======  =======================  ===========  =======================  ===========
    Corner  Setup, triangle stream,  Hold,        Setup, node stream,      Hold,
            1.1 and 1.0 GHz          triangle     1.1 and 1.0 GHz          node stream
                                     stream
    ======  =======================  ===========  =======================  ===========
-   SS      +568.1 ps, +659.1 ps     +153.6 ps    +577.1 ps, +668.1 ps     +154.1 ps
-   TT      +656.3 ps, +747.3 ps     +110.8 ps    +669.3 ps, +760.3 ps     +107.6 ps
-   FF      +705.0 ps, +796.0 ps     +78.8 ps     +719.8 ps, +810.8 ps     +76.7 ps
+   SS      +560.4 ps, +651.4 ps     +147.2 ps    +589.0 ps, +680.0 ps     +153.5 ps
+   TT      +643.0 ps, +734.0 ps     +105.4 ps    +670.7 ps, +761.7 ps     +112.0 ps
+   FF      +688.0 ps, +779.0 ps     +77.8 ps     +715.2 ps, +806.2 ps     +83.5 ps
    ======  =======================  ===========  =======================  ===========
 
 On the views, a copy's ``core_clk`` may arrive later than that of its west
@@ -376,19 +382,19 @@ neighbour by up to the worst hold slack at FF in this table before hold
 fails, and earlier by up to the worst setup slack at SS of its grade before
 setup fails. The check shows both limits by timing the seam 1 ps inside and
 1 ps outside each. Flat timing of the extracted copies reads the seam 10 to
-21 ps worse than the views (section Hold margin in a row of four), so take
-the late limit as about 61 ps at FF, not 76.7 ps, and keep the skew between
+20 ps worse than the views (section Hold margin in a row of four), so take
+the late limit as about 63 ps at FF, not 77.8 ps, and keep the skew between
 neighbours well inside it. The check also splits the worst setup path at the seam at SS, and
 each side stays well inside the half period (454.5 ps at 1.1 GHz) that the
 constraints give it:
 
-.. table:: Worst setup path at the seam by side, SS, 1.1 GHz, run signoff_release22
+.. table:: Worst setup path at the seam by side, SS, 1.1 GHz, run signoff_release23
 
    ===================  ========
    Side                 Takes
    ===================  ========
-   Output side          195.0 ps
-   Input side           145.9 ps
+   Output side          194.5 ps
+   Input side           154.1 ps
    ===================  ========
 
 Time the views with propagated clocks. With ideal clocks the clock tree arcs
@@ -564,14 +570,14 @@ its input to its output unchanged. The final order of the flops in each chain
 is written to ``build/cts/chain_order.tsv`` and the summary to
 ``build/stitch/chains.tsv``.
 
-.. table:: Scan chains, run signoff_release22
+.. table:: Scan chains, run signoff_release23
 
    ======  ==============  ========================================  ===============================
    Chain   Clock           Flops                                     Ports
    ======  ==============  ========================================  ===============================
-   0 to 6  ``core_clk``    1,614 or 1,615 (1,614 in chains 0 and 2)  ``scan_in[n]``, ``scan_out[n]``
+   0 to 6  ``core_clk``    1,615 or 1,616 (1,616 in chains 2 and 3)  ``scan_in[n]``, ``scan_out[n]``
    7       ``s_axi_aclk``  80                                        ``scan_in[7]``, ``scan_out[7]``
-   all                     11,383
+   all                     11,387
    ======  ==============  ========================================  ===============================
 
 In shift, ``scan_en`` is high and both clocks run at 100 MHz from the same
@@ -705,20 +711,20 @@ from that run, with 2.2 mW for each 64x256 macro and 1.1 mW for each 128x64
 macro at 1.1 GHz (2.0 and 1.0 mW at 1.0 GHz) added to the power of its
 timing view, and both supplies ideal at the M7 pins.
 
-.. table:: Power and IR drop, run signoff_release22
+.. table:: Power and IR drop, run signoff_release23
 
    =========================================================================  ==============================  ==============================
    Figure                                                                     1.1 GHz                         1.0 GHz
    =========================================================================  ==============================  ==============================
-   Total power at TT, workload                                                56.75 mW                        51.74 mW
-   of it in the SRAM macros (estimate)                                        18.52 mW                        16.94 mW
-   of it in the clock network                                                 7.42 mW                         6.76 mW
-   of it leakage                                                              1.15 mW                         1.15 mW
-   Energy per test (power x 5.0 cycles x period)                              258 pJ                          259 pJ
+   Total power at TT, workload                                                56.57 mW                        51.58 mW
+   of it in the SRAM macros (estimate)                                        18.53 mW                        16.94 mW
+   of it in the clock network                                                 7.46 mW                         6.80 mW
+   of it leakage                                                              1.13 mW                         1.13 mW
+   Energy per test (power x 5.0 cycles x period)                              257 pJ                          258 pJ
    48 copies at that activity                                                 2.72 W                          2.48 W
-   Static IR drop, ``VDD``, worst at the clock root buffer (112.9, 74.8)      0.58% (4.05 mV)                 0.53% (3.68 mV)
-   Static IR drop, ``VSS``, worst at the clock root buffer (112.9, 74.5)      0.53% (3.69 mV)                 0.48% (3.36 mV)
-   Left for the cluster grid within 2% per rail                               1.42% on ``VDD``, 1.47% on      1.47% on ``VDD``, 1.52% on
+   Static IR drop, ``VDD``, worst at a ``core_clk`` leaf buffer (42.8, 81.3)  0.38% (2.68 mV)                 0.35% (2.44 mV)
+   Static IR drop, ``VSS``, worst at a stream input buffer (37.4, 74.5)       0.40% (2.82 mV)                 0.37% (2.57 mV)
+   Left for the cluster grid within 2% per rail                               1.62% on ``VDD``, 1.60% on      1.65% on ``VDD``, 1.63% on
                                                                               ``VSS``                         ``VSS``
    =========================================================================  ==============================  ==============================
 
@@ -728,8 +734,9 @@ gates the macros see an edge only in a cycle with an access, and the views
 charge nothing in the other cycles. A compiled SRAM that stops its own clock
 when it is not enabled would draw less than its view when ungated and gain
 less from the gates, so plan the cluster's power from the memory that you
-use. The worst drop, at the root buffer of the clock tree, rests on the same
-views.
+use. The worst drops lie in the west stream strip beside the macro column,
+at a ``core_clk`` leaf buffer and at a stream input buffer, and they rest on
+the same views.
 
 The drop in the cluster grid adds to the block's drop, so the cluster has
 only what the block leaves of the specification's 2% per rail.
@@ -742,14 +749,14 @@ block timed alone, so the block keeps at least 6 ps of hold in every mode and
 corner at both grades. Its flow repairs hold to 7 ps, which covers the gap
 between the flow's timing and sign-off's, at the endpoints under it alone.
 
-.. table:: Hold in the block alone, run signoff_release22
+.. table:: Hold in the block alone, run signoff_release23
 
    =============================  =====================================================================
    Figure                         Value
    =============================  =====================================================================
-   Worst hold at FF, both modes   +7.1 ps, at the scan input of ``lane1.u_lane1.hold[1][1]``
-   Worst hold at TT and SS        +12.1 ps and +21.7 ps
-   Hold cells                     613, sorted by class and unit in the run's record
+   Worst hold at FF, both modes   +6.2 ps, from ``tri_in_valid`` to ``u_stream_pipe.tri_in_valid_q``
+   Worst hold at TT and SS        +8.8 ps and +12.3 ps
+   Hold cells                     906, sorted by class and unit in the run's record
    =============================  =====================================================================
 
 ``make own-row-timing`` times four copies flat as you abut them: each
@@ -759,16 +766,16 @@ port a row port under the block's constraints. Each copy takes ``core_clk``
 and ``s_axi_aclk`` through a cluster branch of its own, a ``BUFx4`` and
 40 um of M5, with 10 ps of latency spread between neighbours.
 
-.. table:: Row of four timed flat, run signoff_release22
+.. table:: Row of four timed flat, run signoff_release23
 
    ========================================  ===================================================
    Figure                                    Value
    ========================================  ===================================================
-   Hold inside each copy, FF, TT and SS      +7.06, +11.89 and +21.99 ps
-   Largest penalty against the block alone   0.19 ps of hold (TT), 0.02 ps of setup
-   Seam hold at FF, worst                    +50.8 ps with 10 ps of spread between neighbours
-   Seam setup at SS, 1.1 GHz, worst          +528.6 ps
-   Slew at a copy's clock root, SS to FF     86 to 64 ps in the row, 51 to 35 ps in the block
+   Hold inside each copy, FF, TT and SS      +7.10, +8.63 and +12.35 ps
+   Largest penalty against the block alone   0.19 ps of hold (TT), under 0.01 ps of setup
+   Seam hold at FF, worst                    +52.8 ps with 10 ps of spread between neighbours
+   Seam setup at SS, 1.1 GHz, worst          +522.4 ps
+   Slew at a copy's clock root, SS to FF     62 to 42 ps in the row, 32 to 19 ps in the block
                                              alone
    ========================================  ===================================================
 
@@ -778,7 +785,7 @@ pessimism removal takes it off, and the slower slew at the clock root moves
 only delay that both ends share. Drive each copy's ``core_clk`` and
 ``s_axi_aclk`` pins with at least a ``BUFx4`` through no more than about
 40 um of M5, and keep the latency spread between neighbours within 10 ps, as
-the row does. The seams keep wide margins but read 10 to 21 ps worse flat
+the row does. The seams keep wide margins but read 10 to 20 ps worse flat
 than on the views (section Clocks), a gap traced only in part.
 
 Views
@@ -802,13 +809,13 @@ with the reference. The files therefore need no sign-off installation, but
 they hold for this layout at their own corner only, and they time the clocks
 as propagated through the block's own tree in the hand-off netlist and SPEF.
 
-.. table:: Reference arrival in the hand-off constraints, run signoff_release22
+.. table:: Reference arrival in the hand-off constraints, run signoff_release23
 
    ==============  ===================  ===================  ===================
    Clock           SS, early and late   TT, early and late   FF, early and late
    ==============  ===================  ===================  ===================
-   ``core_clk``    267.9 and 307.2 ps   195.5 and 224.1 ps   155.2 and 177.5 ps
-   ``s_axi_aclk``  55.7 and 65.2 ps     41.5 and 48.4 ps     33.5 and 38.8 ps
+   ``core_clk``    229.1 and 267.6 ps   166.5 and 195.9 ps   132.6 and 155.3 ps
+   ``s_axi_aclk``  55.0 and 64.3 ps     40.8 and 47.4 ps     32.8 and 37.8 ps
    ==============  ===================  ===================  ===================
 
 The arrivals are the same at both grades, and only the budgets added to
@@ -848,7 +855,7 @@ every corner.
 
 The project's own checks compare each view with the routed block.
 
-.. table:: Checks of the views, run signoff_release22
+.. table:: Checks of the views, run signoff_release23
 
    ========================  ========================================================  ============================================================
    Check                     What it compares                                          Result
@@ -860,7 +867,7 @@ The project's own checks compare each view with the routed block.
                              spacing open, the first track of the east neighbour
                              included
    ``make own-liberty``      Every port arc of the SS, TT and FF views against the     pass, 5,736 arcs at each corner and point, at 0.909 ns and
-                             extracted block, at the driver and load of the            at 1.0 ns, largest difference 4.8 ps
+                             extracted block, at the driver and load of the            at 1.0 ns, largest difference 3.6 ps
                              constraints and at two more table points, within the
                              specification's 10 ps
    ``make own-handoff-sdc``  Port slacks of a fresh session on the hand-off netlist,   pass, 1,491 ports in each grade's functional mode and in
@@ -886,7 +893,7 @@ and M1 only at the landing of each new V1 via on a spare's M1 pin. The pins,
 the supply straps, the obstructions of the abstract and the reserved M7
 tracks stay as they are, so the cluster needs no change for it, though the
 block's timing views and netlist are issued again with the fix. Every
-cluster of release 2.2 is unused.
+cluster of release 2.3 is unused.
 
 Releases
 --------
@@ -917,12 +924,19 @@ Release  ``ID``      What changed                                             Ab
 2.2      0x4B520101  At least 6 ps of hold in every mode and corner, on a     unchanged from release 2.1, pin for pin
                      new layout of release 2.1's RTL. The hold cells, the
                      routing and the timing views are new.
+2.3      0x4B520102  Three faults mended in the RTL (DR-59 to DR-61), on a    unchanged from release 2.2, pin for pin, with all
+                     new layout made with release 2.2's flow.                 1,493 pins of ``views/kunene_rti.lef`` equal to
+                                                                              release 2.2's
 =======  ==========  =======================================================  ==================================================
 
-Nothing changes in what the ports do from release 2.0 to 2.2. The function,
-the port budgets, every cycle at the ports, the outline, every pin, the
-macro places, the power grid and the reserved M7 tracks are release 2.0's,
-so a cluster floorplan made for release 2.0 or 2.1 takes release 2.2
+Nothing changed at the ports from release 2.0 to 2.2. Release 2.3 changes
+three things that you see there. ``launch_ready`` now falls at the edge that
+takes a launch into an active or draining warp, so no launch is taken behind
+the held one. A new ``cull_mode`` reaches the lanes at core edge 4 or 5
+after the ``CTRL`` write completes or a fabric reset takes effect. ``ID``
+reads 0x4B520102. The port budgets, the outline, every pin, the macro
+places, the power grid and the reserved M7 tracks stay as they were, so a
+cluster floorplan made for release 2.0, 2.1 or 2.2 takes release 2.3
 unchanged. If your cluster was made for release 1.1 or 1.2, take the north
 and south offsets from the tables under Pins or from the abstract of a 2.x
 release, not from release 1.1's.
@@ -930,21 +944,24 @@ release, not from release 1.1's.
 What was checked and what was not
 ---------------------------------
 
-The block passed the whole sign-off of both grades in both modes at SS, TT
-and FF, with SIGNOFF PASS for each, and the project's own checks of a fresh
-clone with the same layout passed, each also failing on its bad case. The
-release run signed off a fresh clone of the release commit with the release
-bars, with SIGNOFF PASS at both grades (run ``signoff_release22``).
+The recording runs of both grades ended in SIGNOFF OPEN. Each passed 25
+checks in both modes at SS, TT and FF, and left the testbench, coverage,
+mutant and gate-level checks open, because the runs ``core_reset``,
+``fabric_reset``, ``both_resets`` and ``axi`` of the locked testbench fail
+on their ID reads alone, on the RTL and on both netlists. Those four checks
+passed at both grades on the testbench copy, which expects 0x4B520102. The
+project's own checks passed on the same build, each also failing on its bad
+case (run ``signoff_release23``). No release run has signed off release 2.3.
 
-.. table:: Coverage of some checks, run signoff_release22
+.. table:: Coverage of some checks, run signoff_release23
 
    ===============================================  ====================================
    Figure                                           Value
    ===============================================  ====================================
    Crossings found and listed with a reason         138
    DRC windows run                                  74 of the die's 368
-   DRC markers not judged                           36,519, in 11 rules
-   Equivalence points resting on random cycles      476 of 36,764, on 20,000 cycles
+   DRC markers not judged                           34,321, in 11 rules
+   Equivalence points resting on random cycles      466 of 36,776, on 20,000 cycles
    ===============================================  ====================================
 
 The following limits apply to the result:
@@ -962,9 +979,12 @@ The following limits apply to the result:
 * The kit has no antenna rules, so no antenna check ran.
 * The locked testbench does not reach the adder's shift clamp for an
   exponent difference above 31 with the second operand the larger, so a
-  mutant there survives the sign-off's draw. The FP unit bench (``make
-  check-fp-units``) catches it, outside sign-off, whose mutant check runs
-  only the block's own bench.
+  mutant there (28) survives the draw of the mutant check. The FP unit bench
+  (``make check-fp-units``) catches it, outside sign-off, whose mutant check
+  runs only the block's own bench.
+* Mutant 13, the ray store's test for a loading warp held at 0, survives the
+  same draw. The control unit bench (``make check-control-units``) catches
+  it, outside sign-off.
 * The clock sweep ran on the RTL. The netlists ran the testbench's twelve
   runs, each at its own ratio and phase, from random and all-ones starts.
   Clock pairs beyond the sweep's grid were tried only in single runs.
@@ -977,14 +997,14 @@ The following limits apply to the result:
 * The row of four was timed flat on a modelled cluster branch, not on your
   clock tree, and the seam's gap between the views and flat timing is traced
   only in part (section Hold margin in a row of four).
-* Mutant 104 survives in the sign-off's mutant check, and 93 in the draw
-  with seed 3. A lane's start held at 1 in the load of the axis registers
-  changes no result, because those registers are read only in the frame
-  that a start opens and every start loads them. ``make mutant-104`` and
-  ``make mutant-93`` prove from reset that the mutated lane's axis register
-  equals the design's whenever a started test reads it, but the direct
-  comparison of the whole block stays undecided, so both remain listed as
-  survivors.
+* Mutant 104 survives the mutant check on the testbench copy, and 93
+  survived release 2.2's draw with seed 3. A lane's start held at 1 in the
+  load of the axis registers changes no result, because those registers are
+  read only in the frame that a start opens and every start loads them.
+  ``make mutant-104`` and ``make mutant-93`` prove from reset that the
+  mutated lane's axis register equals the design's whenever a started test
+  reads it, but the direct comparison of the whole block stays undecided, so
+  both remain listed as survivors.
 * A clock gate's enable held at 1 changes no output either, and the mutant
   check did not draw one. ``make check-gating`` catches it for the lane
   gates and the ten macro gates, outside sign-off, because that bench
