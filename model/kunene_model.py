@@ -577,9 +577,11 @@ def run(launches, triangles, nodes, cull_mode, table, core_id=CORE_ID, events=No
 ID_BLOCK = 0x4B52
 
 # Function revision of each release
-# Release 1.2 adds STATUS[1] and is the first to change the function.
-FUNCTION_REVISION = {"1.0": (1, 0), "1.1": (1, 0), "1.2": (1, 1)}
-RELEASE = "1.2"
+# Release 1.2 adds STATUS[1] and is the first to change the function. Release
+# 2.3 holds launch_ready low behind a held launch.
+FUNCTION_REVISION = {"1.0": (1, 0), "1.1": (1, 0), "1.2": (1, 1), "2.0": (1, 1), "2.1": (1, 1),
+                     "2.2": (1, 1), "2.3": (1, 2)}
+RELEASE = "2.3"
 
 
 def id_value(revision):

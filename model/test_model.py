@@ -460,6 +460,8 @@ def test_id_by_function_revision():
     assert model.id_value(model.FUNCTION_REVISION["1.0"]) == 0x4B520100
     assert model.id_value(model.FUNCTION_REVISION["1.1"]) == 0x4B520100
     assert model.id_value(model.FUNCTION_REVISION["1.2"]) == 0x4B520101
+    assert model.id_value(model.FUNCTION_REVISION["2.2"]) == 0x4B520101
+    assert model.id_value(model.FUNCTION_REVISION["2.3"]) == 0x4B520102
 
 
 def test_id_matches_rtl():
