@@ -119,45 +119,45 @@ ci-flow: place check-place check-floorplan equiv-place
 # in any other way.
 GATING := $(BUILD)/gating
 
-check-gating:
-	scripts/gating_bench --out $(GATING)/rtl --jobs $(PNR_THREADS)
-	scripts/gating_bench --out $(GATING)/enable_on --jobs $(PNR_THREADS) \
+check-gating: bench-copy
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/rtl --jobs $(PNR_THREADS)
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/enable_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_enable_on/enable_on.sed --fault-file rtl/test_lane.sv \
 	    --expect 'u_lane[0-9]\.u_clock_gate: gated clock rose in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/sram_open --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_open --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_open/sram_open.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: gated clock rose in cycle [0-9]+ with \S+\.clk not enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/sram_write_missed --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_write_missed --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_write_missed/sram_write_missed.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: missed an access in cycle [0-9]+, \S+\.clk enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/read_gate_write --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/read_gate_write --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_read_gate_write/read_gate_write.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect 'u_hit_bank[01]\.u_read_gate: missed an access in cycle [0-9]+, \S+\.rclk enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/write_gate_read --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/write_gate_read --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_write_gate_read/write_gate_read.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect 'u_hit_bank[01]\.u_write_gate: gated clock rose in cycle [0-9]+ with \S+\.wclk not enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/sram_bypass --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_bypass --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_bypass/sram_bypass.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: \S+\.clk rose in cycle [0-9]+ and the gate output did not'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/ray_ce_on --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/ray_ce_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_ray_ce_on/ray_ce_on.sed --fault-file rtl/ray_store.sv \
 	    --expect 'u_ray_bank[0-3]\.u_clock_gate: gated clock rose in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/staging_ce_on --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/staging_ce_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_staging_ce_on/staging_ce_on.sed --fault-file rtl/tri_staging.sv \
 	    --expect 'u_tri_bank[01]\.u_clock_gate: staging read in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/staging_read_writes --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/staging_read_writes --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_staging_read_writes/staging_read_writes.sed --fault-file rtl/tri_staging.sv \
 	    --expect 'u_tri_bank[01]\.u_clock_gate: [0-9]+ staging writes by cycle [0-9]+ against [0-9]+ triangle beats'; \
 	    test $$? -eq 1
-	scripts/gating_bench --out $(GATING)/gate_renamed --jobs $(PNR_THREADS) \
+	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/gate_renamed --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_gate_renamed/gate_renamed.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect '^clock gate u_hit_update\.u_hit_bank0\.u_write_gate found 0 times'; \
 	    test $$? -eq 1
