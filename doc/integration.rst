@@ -650,20 +650,21 @@ them:
 
 .. table:: Faults mended in release 2.3
 
-   ==================================  =============================================  =============================================
-   Fault                               Failing case                                   With an earlier release
-   ==================================  =============================================  =============================================
-   The block stops after a launch      A launch into an active warp is held, a launch  Launch a warp again only after its last
-   into an active warp                 of another warp that completes a load is taken  result beat has been taken
-                                       behind it, and that load's node result reaches
-                                       the block ahead of the held warp's last one
-   A lost hit after a fabric reset     ``cull_mode`` 3 in mid-traffic, then a fabric   Write ``cull_mode`` 0, not 3, for no culling,
-                                       reset: the two bits can reach the core a cycle  so that a fabric reset leaves the mode as it
-                                       apart, and a test sees mode 1 or 2             is
-   Three lanes test at one in 4.3      RTL built with ``LANES`` = 3 and one test per  None needed for the released layouts, which
-   cycles, not 3.33                    node result: the retire table held 16 node     have two lanes
-                                       results
-   ==================================  =============================================  =============================================
+   ================================  ================================================  ==============================================
+   Fault                             Failing case                                      With an earlier release
+   ================================  ================================================  ==============================================
+   The block stops after a relaunch  A launch into an active warp is held, a launch    Launch a warp again only after its last
+                                     of another warp that completes a load is taken    result beat has been taken
+                                     behind it, and that load's node result reaches
+                                     the block ahead of the held warp's last one
+   A hit lost after a fabric reset   ``cull_mode`` 3 in mid-traffic, then a fabric     Write ``cull_mode`` 0, not 3, for no culling,
+                                     reset: the two bits can reach the core a cycle    so that a fabric reset leaves the mode as it
+                                     apart, and a test sees mode 1 or 2                is
+   Three lanes under their rate      RTL built with ``LANES`` = 3 and one test per     None needed for the released layouts, which
+                                     node result: the retire table held 16 node        have two lanes
+                                     results, and the rate fell to one test in 4.3
+                                     cycles against 3.33
+   ================================  ================================================  ==============================================
 
 Changing the culling mode
 -------------------------

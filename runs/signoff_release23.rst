@@ -119,7 +119,7 @@ Results
      - 56.57 and 51.58 mW
    * - Energy per test, 0.909 and 1.0 ns
      - 258 and 259 pJ
-     - 263 and 263 pJ
+     - 257 and 258 pJ
    * - Hold cells
      - 613
      - 906
