@@ -900,9 +900,8 @@ Releases
 --------
 
 ``ID`` holds the function revision, which changes only with the ports and
-registers. Each release is named by the commit that its release run signed
-off (README, section Releases), and the views of a release stay at its
-commit.
+registers. Each release is named by the commit of its release run (README,
+section Releases), and the views of a release stay at its commit.
 
 =======  ==========  =======================================================  ==================================================
 Release  ``ID``      What changed                                             Abstract
@@ -952,7 +951,9 @@ mutant and gate-level checks open, because the runs ``core_reset``,
 on their ID reads alone, on the RTL and on both netlists. Those four checks
 passed at both grades on the testbench copy, which expects 0x4B520102. The
 project's own checks passed on the same build, each also failing on its bad
-case (run ``signoff_release23``). No release run has signed off release 2.3.
+case (run ``signoff_release23``). The release run on a fresh clone gave
+SIGNOFF FAIL at both grades on those items alone, so release 2.3 is not
+signed off.
 
 .. table:: Coverage of some checks, run signoff_release23
 

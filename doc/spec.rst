@@ -731,7 +731,7 @@ and change no stage of the flow. The repository carries no tags.
        sweeps and mutant draws, then ``signoff/kunene_rti_1100.toml`` and
        ``signoff/kunene_rti.toml``
    * - 2.3
-     - b8b08ae
+     - 041b70c
      - release 2.3's layout, views and own checks, the sweeps, the lane
        check and mutant draws on the testbench copy, then
        ``signoff/kunene_rti_1100.toml`` and ``signoff/kunene_rti.toml``,

@@ -234,7 +234,9 @@ this file give the reports behind each run that decided something.
        grades with ``--record``: SIGNOFF OPEN at both grades, 25 checks
        passed each, with bench, coverage, mutants and gate-level simulation
        open on the locked testbench's ID reads, and those four passed on
-       the testbench copy
+       the testbench copy; then ``make signoff SIGNOFF_ARGS=--release`` on
+       the fresh clone updated to 041b70c: SIGNOFF FAIL at both grades on
+       those items alone (26 checks passed each), the copy's four passed
      - +35.0 (SS, sign-off, 0.909 ns); +91.8 at 1.0 ns
      - 0
      - +12.3 SS, +8.8 TT, +6.2 FF

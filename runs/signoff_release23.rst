@@ -249,3 +249,28 @@ What was not done
 * Unchanged from release 2.2: no register clock gates, typical-only SRAM
   views, one RC set, LVS without devices, DRC on 74 of 368 windows, spare
   flops off the chains, the sweep on the RTL only.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on the fresh clone, updated to
+041b70c (documents, the model's release table and the gating bench on the
+copy) on the build of its first phase, ran from 06:56 to 07:40. Every own
+check passed and failed on each of its bad cases, ``make sweep`` passed 720
+runs, ``make sweep-ci`` passed with every bench fault case failing on its own
+error line, the lane check passed and its bad case failed, and the mutant
+draws met both bars with the survivors given above. The release bars allow
+no open item, so both configurations failed on the pending items alone, and
+``make signoff`` ended with exit 2:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL kunene_rti_1100 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL kunene_rti (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PARTIAL kunene_rti_1100_bench_copy (not signed off): 4 passed; not run: lock, design, size, ...
+   SIGNOFF PARTIAL kunene_rti_bench_copy (not signed off): 4 passed; not run: lock, design, size, ...
+
+Every failed item is a run of the locked testbench that reads ``ID``, or a
+check that needs those runs. Every figure equals the recording runs'.
