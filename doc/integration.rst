@@ -552,10 +552,13 @@ delay a pulse by well under 30 core cycles.
 
 Launches and results use valid/ready handshakes on ``core_clk``. A
 transfer happens in a cycle in which valid and ready are both high, and the
-sender holds its data while valid is high and ready is low. ``launch_ready`` is
-low during a core reset and while a launch is held for a warp that is still
-active or draining, and launches into other warps wait behind it until the
-warp's last result beat has been taken. A warp returns as eight beats in
+sender holds its data while valid is high and ready is low. A launch into a
+warp that is still active or draining is taken and held, and no launch is
+taken behind it until the warp's last result beat has been taken
+(*Kunene-RTI interface*, section Launch and results, gives the edges). If
+your producer sends node results in a fixed order, it must therefore not
+queue a held warp's node results behind those of a load whose launches are
+not all taken. A warp returns as eight beats in
 order, four records per beat in lane order, with ``result_warp`` naming the
 warp and ``result_last`` high on the eighth. Idle cycles may separate the
 beats, whose bit fields *Kunene-RTI interface*, section Beats, gives.
