@@ -45,7 +45,7 @@ module kunene_rti_tb;
   localparam logic [11:0] ADDR_HIT_COUNT = 12'h014;
   localparam logic [11:0] ADDR_NODE_COUNT = 12'h018;
   localparam logic [11:0] ADDR_RAY_COUNT = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h4B52_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0102;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0002;
   localparam logic [1:0] RESP_OKAY = 2'b00;
