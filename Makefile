@@ -119,45 +119,45 @@ ci-flow: place check-place check-floorplan equiv-place
 # in any other way.
 GATING := $(BUILD)/gating
 
-check-gating: bench-copy
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/rtl --jobs $(PNR_THREADS)
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/enable_on --jobs $(PNR_THREADS) \
+check-gating:
+	scripts/gating_bench --out $(GATING)/rtl --jobs $(PNR_THREADS)
+	scripts/gating_bench --out $(GATING)/enable_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_enable_on/enable_on.sed --fault-file rtl/test_lane.sv \
 	    --expect 'u_lane[0-9]\.u_clock_gate: gated clock rose in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_open --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/sram_open --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_open/sram_open.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: gated clock rose in cycle [0-9]+ with \S+\.clk not enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_write_missed --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/sram_write_missed --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_write_missed/sram_write_missed.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: missed an access in cycle [0-9]+, \S+\.clk enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/read_gate_write --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/read_gate_write --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_read_gate_write/read_gate_write.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect 'u_hit_bank[01]\.u_read_gate: missed an access in cycle [0-9]+, \S+\.rclk enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/write_gate_read --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/write_gate_read --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_write_gate_read/write_gate_read.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect 'u_hit_bank[01]\.u_write_gate: gated clock rose in cycle [0-9]+ with \S+\.wclk not enabled'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/sram_bypass --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/sram_bypass --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_sram_bypass/sram_bypass.sed --fault-file rtl/sram_64x256.sv \
 	    --expect '_bank[0-9]\.u_clock_gate: \S+\.clk rose in cycle [0-9]+ and the gate output did not'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/ray_ce_on --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/ray_ce_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_ray_ce_on/ray_ce_on.sed --fault-file rtl/ray_store.sv \
 	    --expect 'u_ray_bank[0-3]\.u_clock_gate: gated clock rose in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/staging_ce_on --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/staging_ce_on --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_staging_ce_on/staging_ce_on.sed --fault-file rtl/tri_staging.sv \
 	    --expect 'u_tri_bank[01]\.u_clock_gate: staging read in cycle [0-9]+ with no load outstanding'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/staging_read_writes --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/staging_read_writes --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_staging_read_writes/staging_read_writes.sed --fault-file rtl/tri_staging.sv \
 	    --expect 'u_tri_bank[01]\.u_clock_gate: [0-9]+ staging writes by cycle [0-9]+ against [0-9]+ triangle beats'; \
 	    test $$? -eq 1
-	scripts/gating_bench --design $(BENCH_DESIGN) --out $(GATING)/gate_renamed --jobs $(PNR_THREADS) \
+	scripts/gating_bench --out $(GATING)/gate_renamed --jobs $(PNR_THREADS) \
 	    --fault tests/cases/gating_gate_renamed/gate_renamed.sed --fault-file rtl/regfile_128x64.sv \
 	    --expect '^clock gate u_hit_update\.u_hit_bank0\.u_write_gate found 0 times'; \
 	    test $$? -eq 1
@@ -217,9 +217,9 @@ check-control-units:
 LANES_DIR := $(BUILD)/lanes
 LANES_JOBS ?= 4
 LANES_CASE := tests/cases/lanes_tag_short/tag_short.sed
-LANE_CHECK = scripts/lane_check --design $(BENCH_DESIGN) --jobs $(LANES_JOBS)
+LANE_CHECK = scripts/lane_check --design design.json --jobs $(LANES_JOBS)
 
-check-lanes: bench-copy
+check-lanes:
 	$(LANE_CHECK) --out $(LANES_DIR)/rtl
 	@echo "check-lanes: the bad case must fail on the sparse figure of three lanes"
 	@mkdir -p $(LANES_DIR)
@@ -268,22 +268,15 @@ ci:
 # The layout and its own checks come first, then the sign-off at 1,100 MHz
 # and at 1,000 MHz, each in its own folder. The second runs even when the
 # first fails, so that both reports are kept. SIGNOFF_ARGS can add --record
-# or --release. The function checks then run again on the testbench copy
-# with the design's ID, which stand in for the locked bench's ID reads.
+# or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUT := finish views signoff-own
 GRADE_CONFIGS := $(TOP)_1100 $(TOP)
-
-BENCH_COPY_CHECKS := bench,coverage,mutants,gatesim
 
 signoff: $(SIGNOFF_LAYOUT) sweep sweep-ci mutant-draws check-lanes
 	status=0; \
 	signoff run signoff/$(TOP)_1100.toml --out $(BUILD)/signoff/$(TOP)_1100 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	for config in $(GRADE_CONFIGS); do \
-	    signoff run signoff/$${config}_bench_copy.toml --only $(BENCH_COPY_CHECKS) \
-	        --out $(BUILD)/signoff/$${config}_bench_copy || status=1; \
-	done; \
 	exit $$status
 
 # Sign off one grade alone
@@ -294,17 +287,16 @@ signoff-1000: $(SIGNOFF_LAYOUT)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_ARGS)
 
 # Draw the mutants of both grades with other seeds
-# The sign-off runs the default draw. These draws must meet the same bars, on
-# the testbench copy with the design's ID.
+# The sign-off runs the default draw. These draws must meet the same bars.
 MUTANT_SEEDS ?= 2 3
 MUTANT_JOBS ?= 8
 
-mutant-draws: bench-copy
+mutant-draws:
 	status=0; \
 	for seed in $(MUTANT_SEEDS); do \
 	    for config in $(GRADE_CONFIGS); do \
 	        echo "mutant-draws: $$config, seed $$seed"; \
-	        signoff run signoff/$${config}_bench_copy.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
+	        signoff run signoff/$$config.toml --only mutants --seed $$seed -j $(MUTANT_JOBS) \
 	            --out $(BUILD)/signoff/mutants_$${config}_seed$$seed | grep -E "survivor|^(PASS|FAIL) |^SIGNOFF"; \
 	        test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	    done; \

@@ -6,33 +6,22 @@ SWEEP_DIR := $(BUILD)/sweep
 SWEEP_FAULT := tests/cases/snapshot_ack_pulse/ack_pulse.patch
 SWEEP = scripts/clock_sweep --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT)
 
-# Copy the testbench with the design's ID
-# The testbench is locked at function revision 1.1 and the RTL reads 1.2. The
-# own bench checks run a copy in which only the expected ID differs, and the
-# sign-off lists the locked bench's ID reads as pending.
-BENCH_COPY_DIR := $(BUILD)/bench
-BENCH_DESIGN := $(BENCH_COPY_DIR)/design.json
-
-bench-copy:
-	python3 scripts/bench_copy.py --design design.json --out $(BENCH_COPY_DIR)
-	python3 scripts/bench_copy.py --design design_1100.json --out $(BENCH_COPY_DIR)
-
 # Sweep the full grid
-sweep: bench-copy
-	$(SWEEP) --grid full --design $(BENCH_DESIGN) --out $(SWEEP_DIR)/full
+sweep:
+	$(SWEEP) --grid full --design design.json --out $(SWEEP_DIR)/full
 
 # Sweep the reduced grid, then the bad case
 # The bad case must pass at the design's clocks and fail the reduced grid
 # with failing runs (exit 1), not with a sweep that could not run (exit 2).
 sweep-ci: check-bench-faults
-	$(SWEEP) --grid ci --design $(BENCH_DESIGN) --out $(SWEEP_DIR)/ci
+	$(SWEEP) --grid ci --design design.json --out $(SWEEP_DIR)/ci
 	@echo "sweep-ci: the bad case must pass at the design's clocks"
-	$(SWEEP) --grid design --design $(BENCH_DESIGN) --fault $(SWEEP_FAULT) --out $(SWEEP_DIR)/ci_fault_design
+	$(SWEEP) --grid design --design design.json --fault $(SWEEP_FAULT) --out $(SWEEP_DIR)/ci_fault_design
 	@echo "sweep-ci: the bad case must fail the reduced grid"
-	$(SWEEP) --grid ci --design $(BENCH_DESIGN) --fault $(SWEEP_FAULT) --out $(SWEEP_DIR)/ci_fault; test $$? -eq 1
+	$(SWEEP) --grid ci --design design.json --fault $(SWEEP_FAULT) --out $(SWEEP_DIR)/ci_fault; test $$? -eq 1
 	@echo "sweep-ci: the design passed, and the bad case passed at the design's clocks and failed the grid"
 
-.PHONY: bench-copy sweep sweep-ci
+.PHONY: sweep sweep-ci
 
 # Bad cases of the testbench's checks
 # The window cases move one crossing by a flop, to one side of its window. Two
@@ -45,7 +34,7 @@ BENCH_FAULTS := tests/cases/bench_faults.tsv
 FAULT_DIR := $(SWEEP_DIR)/faults
 FAULT_POINT := --grid ci --core 0.909 --fabric 2.1 --phase 0.77
 
-check-bench-faults: bench-copy
+check-bench-faults:
 	@mkdir -p $(FAULT_DIR)
 	@test -s $(BENCH_FAULTS) || { echo "check-bench-faults: FAIL $(BENCH_FAULTS) is missing or empty"; exit 1; }
 	@rows=0; cases=0; bad_inputs=0; problems=(); \
@@ -56,7 +45,7 @@ check-bench-faults: bench-copy
 	    log=$(FAULT_DIR)/$$name.log; \
 	    rm -f $$log; \
 	    echo "check-bench-faults: $$name, verdict $$verdict expected"; \
-	    $(SWEEP) $(FAULT_POINT) --design $(BENCH_DESIGN) --fault "$$patch" --expect "$$error" \
+	    $(SWEEP) $(FAULT_POINT) --design design.json --fault "$$patch" --expect "$$error" \
 	        --out $(FAULT_DIR)/$$name > $$log 2>&1 < /dev/null; \
 	    status=$$?; \
 	    if [ ! -s $$log ]; then \

@@ -67,13 +67,6 @@ collect_bench() {
 start_bench bench_1100 signoff/kunene_rti_1100.toml build/signoff/ci_bench_1100
 start_bench bench_1000 signoff/kunene_rti.toml build/signoff/ci_bench_1000
 
-# Run the function checks on the testbench copy with the design's ID
-# The locked bench's ID reads stand in tb/pending, so the bench, coverage and
-# mutant results of this release come from the copy.
-step bench_copy make bench-copy
-start_bench bench_copy_1100 signoff/kunene_rti_1100_bench_copy.toml build/signoff/ci_bench_copy_1100 \
-    bench,coverage,mutants
-
 # Start the clock sweep and the bench's bad cases in the background
 sweep_start=$SECONDS
 echo "ci: sweep: make sweep-ci SWEEP_JOBS=$SWEEP_JOBS (in the background)"
@@ -97,7 +90,6 @@ step early signoff run signoff/kunene_rti_1100.toml --early build/place/kunene_r
 # Collect the bench checks
 collect_bench bench_1100
 collect_bench bench_1000
-collect_bench bench_copy_1100
 
 # Collect the clock sweep
 if wait "$sweep_pid"; then
