@@ -642,7 +642,8 @@ Requests that meet
    * - A core reset during a counter read
      - The read returns 0 if, at any fabric edge from the one after A up to
        the one that loads the word, a ``STATUS`` read loaded at that edge
-       would return ``STATUS[0]`` = 1, and the word otherwise.
+       would return ``STATUS[0]`` = 1, and the word otherwise. The 0 is
+       loaded at the first such edge.
    * - A fabric reset during an AXI transfer
      - The transfer is dropped. The master resets with the same pin.
    * - A fabric reset alone
