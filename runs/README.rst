@@ -302,11 +302,6 @@ Command                             What it does
                                     10/``LANES`` cycles per test, and the bad case
                                     ``lanes_tag_short``, which must fail on the sparse figure
                                     of three lanes alone. CI and ``make signoff`` run it.
-``make bench-copy``                 Writes ``build/bench/`` with a copy of the locked
-                                    testbench that expects the RTL's ``ID`` and the two
-                                    design descriptions that name it. The sweeps, the lane
-                                    check, the bench fault cases, the mutant draws and the
-                                    ``*_bench_copy.toml`` sign-off configurations use it.
 ``make power-split``                Splits the power of one sign-off folder by group, unit
                                     and macro, with each macro's access rate, into
                                     ``build/power/split_1100.rst`` or ``split_1000.rst``.
@@ -328,7 +323,7 @@ Command                             What it does
                                     the design's clocks and fail the grid. CI and ``make
                                     signoff`` run it.
 ``make mutant-draws``               The sign-off's mutation check with seeds 2 and 3 at both
-                                    grades, on the testbench copy. ``make signoff`` runs it.
+                                    grades. ``make signoff`` runs it.
 ``make mutant-93``                  The proof that settles mutant 93 on a view of lane 1,
                                     with a stuck-at-0 case that must fail. ``make
                                     mutant-93-block`` compares the whole mutated block with
