@@ -13,16 +13,13 @@ cycle, in *Kunene-RTI interface*.
 
 These notes describe release 2.3. Each table of measured figures names the
 run that gave it, by its name in the table of runs. Run
-``signoff_release23`` is the recording run of each grade's sign-off
-configuration on the working build of the release layout, with the
-project's own checks on the same build. The routed DEF and netlist of a
-fresh clone equal that build's byte for byte. What changed in earlier
-releases is given under Releases.
+``signoff_release23`` is the release run of each grade's sign-off
+configuration on a fresh clone, with the project's own checks on the working
+build of the release layout, whose routed DEF and netlist equal the clone's
+byte for byte. What changed in earlier releases is given under Releases.
 
-Release 2.3 is not signed off. Both recording runs ended in SIGNOFF OPEN,
-because the locked testbench expects ``ID`` 0x4B520101 and four of its runs
-fail on their ID reads alone (``tb/pending``). The same function checks
-passed on the testbench copy (``signoff/*_bench_copy.toml``).
+Release 2.3 is signed off at both grades. Its release run on a fresh clone
+ended in SIGNOFF PASS for both sign-off configurations, with nothing open.
 
 .. table:: Grades of release 2.3
 
@@ -947,16 +944,10 @@ release, not from release 1.1's.
 What was checked and what was not
 ---------------------------------
 
-The recording runs of both grades ended in SIGNOFF OPEN. Each passed 25
-checks in both modes at SS, TT and FF, and left the testbench, coverage,
-mutant and gate-level checks open, because the runs ``core_reset``,
-``fabric_reset``, ``both_resets`` and ``axi`` of the locked testbench fail
-on their ID reads alone, on the RTL and on both netlists. Those four checks
-passed at both grades on the testbench copy, which expects 0x4B520102. The
-project's own checks passed on the same build, each also failing on its bad
-case (run ``signoff_release23``). The release run on a fresh clone gave
-SIGNOFF FAIL at both grades on those items alone, so release 2.3 is not
-signed off.
+The release run of both grades ended in SIGNOFF PASS, with 30 checks
+passed each in both modes at SS, TT and FF, and the project's own checks
+passed on the same clone, each also failing on its bad case (run
+``signoff_release23``).
 
 .. table:: Coverage of some checks, run signoff_release23
 
@@ -1002,7 +993,7 @@ The following limits apply to the result:
 * The row of four was timed flat on a modelled cluster branch, not on your
   clock tree, and the seam's gap between the views and flat timing is traced
   only in part (section Hold margin in a row of four).
-* Mutant 104 survives the mutant check on the testbench copy, and 93
+* Mutant 104 survives the mutant check, and 93
   survived release 2.2's draw with seed 3. A lane's start held at 1 in the
   load of the axis registers changes no result, because those registers are
   read only in the frame that a start opens and every start loads them.

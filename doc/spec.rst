@@ -731,31 +731,26 @@ and change no stage of the flow. The repository carries no tags.
        sweeps and mutant draws, then ``signoff/kunene_rti_1100.toml`` and
        ``signoff/kunene_rti.toml``
    * - 2.3
-     - 041b70c
+     - a4bc397
      - release 2.3's layout, views and own checks, the sweeps, the lane
-       check and mutant draws on the testbench copy, then
-       ``signoff/kunene_rti_1100.toml`` and ``signoff/kunene_rti.toml``,
-       which end in SIGNOFF OPEN on the locked testbench's ID reads, and
-       the two ``*_bench_copy.toml`` configurations
+       check and mutant draws, then ``signoff/kunene_rti_1100.toml`` and
+       ``signoff/kunene_rti.toml``
 
 Commit 13f0efc signed off releases 1.1 and 1.2 again, on their layouts,
 with the testbench of the clock-ratio work, and its rebuild gave DEFs equal
 byte for byte to those of the release 1.2 run. No earlier release was
 rebuilt for release 2.0, 2.1, 2.2 or 2.3.
 
-The sign-off's ``lock`` check compares a clone with the specification's
-locked files of today. Since release 2.0 these hold the release 1.2
-testbench in ``tb/`` and the 1,100 MHz limits, so at the commits of
-releases 1.0 to 1.2 ``lock`` fails on ``tb/kunene_rti_tb.sv`` and the
-missing ``signoff/kunene_rti_1100.limits.toml`` (seen with ``signoff lock``
-on a checkout of 77507b0). Since release 2.1 the locked 1,100 MHz limits
-also set the power goal of 76.0 mW, so at 7f0e9ee ``lock`` fails on
-``signoff/kunene_rti_1100.limits.toml`` alone, which lacks the goal there.
-Since release 2.2 both limits files also set the hold goal of 6 ps, so at
-14ed343 and earlier ``lock`` also fails on ``signoff/kunene_rti.limits.toml``.
-The locked testbench still expects ``ID`` 0x4B520101, the function revision
-1.1, so from release 2.3 its four runs that read ``ID`` fail on that read
-alone, and ``tb/pending`` lists them with the checks that need them.
-Both were found by comparing the files, and ``signoff lock`` was not run on
-those commits. The layouts, views and every other check are those of the
-release runs.
+The sign-off's ``lock`` check compares a clone with the specification's locked
+files of today: release 2.3's testbench, which expects ``ID`` 0x4B520102, and
+the limits of both grades, with the 1,100 MHz power goal and both hold goals.
+At the commits of releases 1.0 to 1.2 ``lock`` fails on
+``tb/kunene_rti_tb.sv`` and the missing
+``signoff/kunene_rti_1100.limits.toml`` (seen with ``signoff lock`` on a
+checkout of 77507b0). At those of releases 2.0 to 2.2 it fails on the
+testbench, whose ``ID_VALUE`` is the only difference, at 7f0e9ee also on
+``signoff/kunene_rti_1100.limits.toml``, which lacks the power goal of 76.0
+mW, and at 14ed343 and earlier also on ``signoff/kunene_rti.limits.toml``,
+which lacks the hold goal of 6 ps. These were found by comparing the files,
+and ``signoff lock`` was not run on those commits. The layouts, views and
+every other check are those of the release runs.

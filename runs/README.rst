@@ -227,7 +227,7 @@ this file give the reports behind each run that decided something.
        ``layout.png``
    * - signoff_release23
      - e9a763f (RTL and layout), 29834c2 (views), b7f11a0 (figures of the
-       recording runs)
+       recording runs), a4bc397 (release run)
      - the three mended faults, rebuild from synthesis to GDS and views with
        release 2.2's flow, own checks, sweeps, lane check and mutant draws
        of a fresh clone of 84fca3e with the same DEF, whole sign-off of both
@@ -236,7 +236,10 @@ this file give the reports behind each run that decided something.
        open on the locked testbench's ID reads, and those four passed on
        the testbench copy; then ``make signoff SIGNOFF_ARGS=--release`` on
        the fresh clone updated to 041b70c: SIGNOFF FAIL at both grades on
-       those items alone (26 checks passed each), the copy's four passed
+       those items alone (26 checks passed each), the copy's four passed;
+       with the locked testbench at ``ID`` 0x4B520102, ``make signoff
+       SIGNOFF_ARGS=--release`` on a fresh clone of a4bc397: SIGNOFF PASS at
+       both grades, 30 checks passed each
      - +35.0 (SS, sign-off, 0.909 ns); +91.8 at 1.0 ns
      - 0
      - +12.3 SS, +8.8 TT, +6.2 FF
